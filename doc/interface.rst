@@ -1,0 +1,436 @@
+Perlis-CT interface
+===================
+
+This document lists what you see at the ports and registers of ``perlis_ct`` and of its lane
+partition ``ct_lane``. The rules behind them are in the Perlis-CT specification.
+
+Every valid and ready pair transfers on a rising edge of its clock at which both are high.
+Once valid is high it stays high, with its data unchanged, until the transfer. Ready may
+change at any time, and the block's own ready outputs come straight from flops.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - ring reset, active low
+   * - ``desc0_valid``, ``desc1_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - descriptor valid, streams 0 and 1
+   * - ``desc0_ready``, ``desc1_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - descriptor ready
+   * - ``desc0_data``, ``desc1_data``
+     - in
+     - 224
+     - ``clk``
+     - west
+     - descriptor
+   * - ``verdict_valid``
+     - out
+     - 2
+     - ``clk``
+     - east
+     - bit 0: slot 0 (older) valid; bit 1: slot 1 valid, only with bit 0
+   * - ``verdict_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - both slots are taken when high
+   * - ``verdict_data``
+     - out
+     - 48
+     - ``clk``
+     - east
+     - slot 0 in bits 23:0, slot 1 in bits 47:24
+   * - ``install_valid``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - install message valid
+   * - ``install_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - install ready
+   * - ``install_data``
+     - in
+     - 160
+     - ``clk``
+     - north
+     - install message
+   * - ``miss_valid``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - miss message valid
+   * - ``miss_ready``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - miss ready
+   * - ``miss_data``
+     - out
+     - 160
+     - ``clk``
+     - north
+     - miss message
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - ring frame valid
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - ring frame taken when high with valid
+   * - ``ring_in_data``
+     - in
+     - 47
+     - ``ring_clk``
+     - south
+     - ring frame
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - ring frame valid, never held off
+   * - ``ring_out_data``
+     - out
+     - 47
+     - ``ring_clk``
+     - south
+     - ring frame
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 144
+     -
+     - south
+     - chain inputs: 15:0 the top's own, 16 + 16i to 31 + 16i lane i's
+   * - ``scan_out``
+     - out
+     - 144
+     -
+     - south
+     - chain outputs, numbered as ``scan_in``
+
+``ring_out_valid`` has no ready. You must take every frame that leaves the ring.
+
+Lane ports
+----------
+
+The lane's links to the top are registered at both ends. Credits are one-cycle pulses, each
+worth one transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     - clocks and raw resets, synchronized inside the lane
+   * - ``lane_id``
+     - in
+     - 3
+     - lane number, tied at the top
+   * - ``dsp0_data``, ``dsp1_data``
+     - in
+     - 230
+     - stream buses: descriptor in 223:0, tag in 229:224
+   * - ``dsp_take0``, ``dsp_take1``
+     - in
+     - 1
+     - take the stream's bus this cycle; never both in one cycle
+   * - ``dsp_credit``
+     - out
+     - 1
+     - one queue entry freed
+   * - ``vrd_valid``
+     - out
+     - 1
+     - verdict valid
+   * - ``vrd_data``
+     - out
+     - 30
+     - verdict in 23:0, tag in 29:24
+   * - ``vrd_credit``
+     - in
+     - 1
+     - one verdict skid entry freed; the lane starts with 4 credits
+   * - ``miss_valid``, ``miss_last``
+     - out
+     - 1
+     - miss beat valid; last beat of the message
+   * - ``miss_data``
+     - out
+     - 80
+     - miss beat: message bits 79:0, then 159:80
+   * - ``miss_credit``
+     - in
+     - 1
+     - one miss beat buffer freed; the lane starts with 4 credits
+   * - ``install_valid``, ``install_last``
+     - in
+     - 1
+     - install beat valid; last beat of the message
+   * - ``install_data``
+     - in
+     - 80
+     - install beat: message bits 79:0, then 159:80
+   * - ``install_credit``
+     - out
+     - 1
+     - one install beat buffer freed; 4 after the sweep, then one per beat taken
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 47
+     - ring frame from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 47
+     - ring frame to the next node
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - scan; chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``
+
+Registers
+---------
+
+Each node has 64 register addresses of 32 bits. The top is node 0 and lane i is node i + 1.
+
+Top node
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x50435400
+     - block identifier
+   * - 0x01
+     - ``SCRATCH``
+     - read, write
+     - 0
+     - no function; for ring tests
+   * - 0x10
+     - ``ACCEPTED0``
+     - read, write clears
+     - 0
+     - descriptors accepted on stream 0
+   * - 0x11
+     - ``ACCEPTED1``
+     - read, write clears
+     - 0
+     - descriptors accepted on stream 1
+   * - 0x12
+     - ``COLLISION_STALLS``
+     - read, write clears
+     - 0
+     - cycles in which a skid head waits for an older descriptor of the other stream bound
+       for the same lane
+   * - 0x13
+     - ``CREDIT_STALLS``
+     - read, write clears
+     - 0
+     - cycles in which a skid head waits for its lane's credit
+   * - 0x14
+     - ``ROB_STALLS``
+     - read, write clears
+     - 0
+     - cycles in which fewer than two reorder-buffer slots are free
+   * - 0x15
+     - ``VERDICT_BACKPRESSURE``
+     - read, write clears
+     - 0
+     - cycles with ``verdict_valid[0]`` high and ``verdict_ready`` low
+
+A cycle in which both heads stall for one reason counts once.
+
+Lane nodes
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``CONFIG``
+     - read, write
+     - 0x0000000A
+     - bits 3:0 ``AGE_SHIFT``: the age epoch counts every 2\ :sup:`AGE_SHIFT` cycles
+   * - 0x01
+     - ``ECC_INJECT``
+     - read, write
+     - 0
+     - bits 6:0 first bit index, 7 arm it, 14:8 second bit index, 15 arm it; arm bits clear
+       after the next write of the lane
+   * - 0x02
+     - ``EPOCH``
+     - read
+     - 0
+     - bits 7:0 the current age epoch
+   * - 0x03
+     - ``LANE``
+     - read
+     -
+     - bits 2:0 the lane number
+   * - 0x10
+     - ``LOOKUPS``
+     - read, write clears
+     - 0
+     - lookups issued
+   * - 0x11
+     - ``HITS``
+     - read, write clears
+     - 0
+     - lookups that hit
+   * - 0x12
+     - ``MISSES``
+     - read, write clears
+     - 0
+     - lookups that missed
+   * - 0x13
+     - ``WINDOW_DROPS``
+     - read, write clears
+     - 0
+     - verdicts with result DROP_WINDOW
+   * - 0x14
+     - ``STATE_DROPS``
+     - read, write clears
+     - 0
+     - verdicts with result DROP_STATE
+   * - 0x15
+     - ``ECC_CORRECTED``
+     - read, write clears
+     - 0
+     - single-bit errors seen in either way by a lookup or install
+   * - 0x16
+     - ``ECC_UNCORRECTABLE``
+     - read, write clears
+     - 0
+     - double-bit errors seen in either way by a lookup or install
+   * - 0x17
+     - ``INSTALLS``
+     - read, write clears
+     - 0
+     - install, delete and raw-write messages executed
+   * - 0x18
+     - ``STALLS``
+     - read, write clears
+     - 0
+     - cycles in which a descriptor waits at the issue stage and no lookup issues
+
+Bits that a register does not define read as zero and ignore writes.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two descriptors of one session, one on each stream, on one edge
+     - Stream 0 is older; its verdict and its state change come first.
+   * - A younger descriptor for lane A while an older one for A waits in the other stream
+     - The younger one waits; each lane receives its descriptors in tag order.
+   * - Two packets of one session in consecutive cycles at the issue stage
+     - The second is held one cycle and reads the first's new record by forwarding.
+   * - A packet of a session whose write-back is in flight (2 to 4 cycles after)
+     - It uses the in-flight record, never the stale SRAM copy.
+   * - An install and a lookup on one set
+     - The waiting install blocks new lookups of the set; lookups issued before it finish
+       first, and later lookups see the install's result.
+   * - An install that finds its session's valid record
+     - Nothing is written; the cached record is kept.
+   * - Two installs of one new session
+     - The first writes a way, the second finds the signature and writes nothing.
+   * - Delete of a session that is not cached
+     - Nothing is written.
+   * - A single-bit error in the hit way
+     - Corrected, counted, and repaired by the hit's write-back.
+   * - A single-bit error in the other way
+     - Corrected for the compare and counted, never written.
+   * - A double-bit error in a way
+     - The way never hits, is counted, and is the first victim of an install.
+   * - A ring frame to a busy node
+     - ``busy`` is set and the request is ignored; send it again later.
+   * - A ring access while the core domain is in reset
+     - Answered with ``error``; nothing changes, and nothing runs after the reset.
+   * - A core reset in mid-traffic
+     - Everything in flight is lost; ring and ring-domain state stay.
+   * - A ring reset in mid-traffic
+     - Frames and the access in progress are lost; registers and traffic stay.
+   * - The first cycle after a core reset ends
+     - ``desc*_ready`` may be high and descriptors are taken into the skid buffers; they
+       wait for lane credits, which come after the sweep.
+   * - The first ring cycle after a ring reset ends
+     - ``ring_in_ready`` is low; it rises four ring cycles after the top's node leaves
+       reset.

@@ -1,0 +1,715 @@
+Perlis-CT specification
+=======================
+
+Perlis-CT tracks TCP connections for a firewall's packet path. It takes two descriptor
+streams from the packet parser, finds each packet's session in one of eight lanes, checks
+the segment against the session's window and state, and returns one 24-bit verdict per
+descriptor in the order in which the descriptors were accepted. Packets of unknown sessions
+are reported to the flow-setup engine on the miss port, and the engine installs their records
+on the install port.
+
+The block is built in ASAP7 at 850 MHz on a reduced cell list. It is the top level
+``perlis_ct``, which holds the dispatcher, the verdict path, the miss and install heads and
+the register ring, and eight placements of one hardened lane partition, ``ct_lane``
+(``u_lane0`` to ``u_lane7``). Ports and registers are listed in the Perlis-CT interface
+document. This document gives the rules behind them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock ``clk``
+     - 1.176 ns (850 MHz)
+   * - Ring clock ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+   * - Core reset ``rst_n``
+     - active low, asynchronous input, at least 4 ``clk`` cycles long
+   * - Ring reset ``ring_rst_n``
+     - active low, asynchronous input, at least 3 ``ring_clk`` cycles long
+   * - Modes
+     - ``func``, and ``shift`` (``scan_en`` = 1, both clocks at 10 ns)
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+reset. Each level brings each raw reset through its own two-flop reset synchronizer for each
+clock that uses it, so a lane can leave reset one cycle before or after the top. Every clock
+gate's enable includes its domain's synchronized reset, so gated registers reset too.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset returns all core-domain state to its reset value, configuration registers and
+counters included. Every descriptor, verdict, miss and install that is inside the block when
+``rst_n`` falls is lost, and you must treat them as lost. While the top is in reset,
+``desc0_ready``, ``desc1_ready`` and ``install_ready`` are low and ``verdict_valid`` and
+``miss_valid`` are low.
+
+After the reset each lane runs an initialization sweep of 256 cycles that writes an invalid
+record (the all-zero codeword, whose check bits are zero) into every set of both ways,
+because the SRAMs have no reset. A lane returns no queue credits and no install credits
+until its sweep has ended, so no descriptor or install reaches logic that is still in reset or
+sweeping. The top accepts descriptors into its skid buffers as soon as it leaves reset, and
+they wait there for credits. The first verdict therefore comes about 270 cycles after the
+reset ends.
+
+A ring access that reaches a node while that node's core domain is in reset is answered at
+once with the error flag set and changes nothing (see `Register ring`_).
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset clears the ring nodes, their frames and their handshake state on both sides of
+the crossing. Configuration registers and counters, which live in the core domain, keep their
+values, and descriptor traffic goes on undisturbed. ``ring_out_valid`` and ``ring_in_ready``
+are low during the reset. ``ring_in_ready`` rises four ring cycles after the top's ring
+node leaves reset. Every node uses the same two-flop synchronizer on the same raw reset, so
+every lane's node has left reset by then. An access whose frame or handshake was in progress
+when the reset came is lost. A write that the core domain had already carried out stays
+carried out.
+
+Data flow
+---------
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor has 224 bits, from bit 0 up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 31:0
+     - source address
+     - hash, canonical order, signature, miss message
+   * - 63:32
+     - destination address
+     - hash, canonical order, signature, miss message
+   * - 79:64
+     - source port
+     - hash, canonical order, signature, miss message
+   * - 95:80
+     - destination port
+     - hash, canonical order, signature, miss message
+   * - 103:96
+     - protocol
+     - signature and miss message
+   * - 135:104
+     - sequence number
+     - window check, state update, miss message
+   * - 167:136
+     - acknowledgment number
+     - window check
+   * - 183:168
+     - window
+     - not read; carried for the policy block
+   * - 191:184
+     - flags (bit 0 FIN, 1 SYN, 2 RST, 3 PSH, 4 ACK, 5 URG, 6 ECE, 7 CWR)
+     - state machine, window check, miss message
+   * - 207:192
+     - length (payload bytes)
+     - state update
+   * - 223:208
+     - handle
+     - returned in the verdict
+
+The parser sends only TCP segments. The protocol is part of the session key but selects no
+other rule.
+
+Hash, lane and set
+~~~~~~~~~~~~~~~~~~
+
+The lane and the set index come from a hash that is the same for both directions of a
+session. Take the 48-bit endpoint difference
+
+``x[31:0] = source address XOR destination address``,
+``x[47:32] = source port XOR destination port``,
+
+and fold it to 16 bits, with ``rotl16(v, n)`` a left rotation of a 16-bit value:
+
+``h = x[15:0] XOR rotl16(x[31:16], 5) XOR rotl16(x[47:32], 11)``.
+
+The lane is ``h[2:0]`` and the set index is ``h[10:3]``. Because ``x`` does not change when
+source and destination swap, both directions of a session reach the same lane and set, and
+no comparator lies ahead of the lane select.
+
+Canonical order, direction and signature
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An endpoint's key is its address and port as one 48-bit number, address in the upper
+bits. The direction bit is 1 when the source key is greater than the destination key, and 0
+otherwise (also when they are equal). The canonical tuple puts the lower endpoint first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - lower endpoint's address
+   * - 63:32
+     - higher endpoint's address
+   * - 79:64
+     - lower endpoint's port
+   * - 95:80
+     - higher endpoint's port
+   * - 103:96
+     - protocol
+
+The 34-bit signature ``sig`` of a canonical tuple ``c`` is
+
+``sig = c[33:0] XOR rotl34(c[67:34], 7) XOR rotl34(c[101:68], 19) XOR {32'b0, c[103:102]}``.
+
+The flow-setup engine computes the same signature for the records it installs. Two sessions
+with the same lane, set and signature are indistinguishable to the tracker. With random
+traffic this happens once in 2\ :sup:`34` pairs of sessions in a set.
+
+Direction ``d`` of a packet is its direction bit. The session record keeps one next
+expected sequence number and one window scale for each direction, and the flag ``orig``
+names the direction of the packet that opened the session. A packet is from the originator
+when ``d = orig`` and from the responder otherwise.
+
+Dispatcher
+~~~~~~~~~~
+
+Each stream enters a two-entry skid buffer, so ``desc0_ready`` and ``desc1_ready`` come
+straight from flops. A stream's ready is high when its skid buffer has a free entry and at
+least two reorder-buffer slots are free. On the edge that accepts a descriptor it gets its
+6-bit arrival tag, which is its reorder-buffer slot. Tags count up by one per accepted
+descriptor and wrap. When both streams are accepted on one edge, stream 0 gets the lower
+tag and is the older.
+
+The dispatcher computes the lane of both skid heads and sends each head to its lane when
+
+- the lane has a queue credit,
+- the other stream's head does not go to the same lane with an older tag in this cycle, and
+- no entry of the other stream's skid buffer is older and bound for the same lane.
+
+Ages compare tags relative to the reorder buffer's head, because tags wrap. The rule keeps
+every lane's descriptors in tag order, so the packets of one session are processed in
+arrival order whichever stream carries them. Two descriptors for one lane in a cycle, or a
+lane without credit, stall one stream, and the younger stream waits.
+
+The dispatcher holds a credit counter for each lane. It is zero after reset. Each lane
+returns one credit for each queue entry once its sweep has ended, and one more each time
+a descriptor leaves its queue. A descriptor is sent only when its lane has a credit, so no
+combinational ready crosses the die. Every other link between the top and a lane is also
+registered at both ends and flow-controlled by credits.
+
+Stream 0's broadcast register drives a bus along the centre channel, and stream 1's drives a
+copy along the north channel for the top row and one along the south channel for the bottom
+row. Each bus carries the 224 data bits and the 6 tag bits, with a take signal for each lane.
+A lane keeps at most one descriptor a cycle.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Inside a lane, descriptors wait in a flop queue of ``LANE_QUEUE_DEPTH`` entries (8), which is
+bypassed when it is empty. The issue stage owns the port of the session cache, four
+256 x 64 SRAMs that are read together at one set index. Way 0 is in SRAMs A (codeword bits
+63:0) and B (127:64), way 1 in C and D. In each cycle the issue stage grants, in this order:
+
+#. the write of an operation issued five cycles earlier that writes (a hit's write-back, an
+   install, a delete or a raw write),
+#. the operation at the head of the install buffer,
+#. the initialization sweep (after reset only),
+#. a lookup of the queue head.
+
+The write distance of five cycles is odd on purpose. One session at full rate then alternates
+reads and writes, which gives exactly one descriptor every two cycles.
+
+A lookup of the queue head is issued only when all of these hold:
+
+- the verdict FIFO and the miss FIFO have room for this lookup and every lookup in flight,
+  so a lane never has to drop a result;
+- the lookup issued in the previous cycle does not have the same set index and signature
+  (this keeps the packets of one session at least two cycles apart);
+- no install for the same set is waiting at the head of the install buffer or in flight.
+
+An install is issued when no operation issued in the last five cycles has its set. A waiting
+install blocks new lookups of its set, so the operations in flight drain within five cycles
+and the install issues. Write-backs, installs and the sweep never wait on the output FIFOs, so
+a flow-setup engine that holds ``miss_ready`` low until its install is taken cannot deadlock a
+lane.
+
+Uncontended latency is counted in clock edges from the edge that accepts a descriptor to
+the edge that presents its verdict on ``verdict_valid``. It must be at most 13, and the
+pipeline gives 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Stage
+   * - 1
+     - top
+     - input skid register, tag and reorder-buffer slot
+   * - 2
+     - top
+     - hash, lane select, oldest-first and credit check, broadcast register
+   * - 3
+     - lane
+     - input register (samples both streams)
+   * - 4
+     - lane
+     - queue bypass, set index, SRAM address (the SRAM captures it)
+   * - 5
+     - lane
+     - SRAM read, ECC syndrome register
+   * - 6
+     - lane
+     - correction, signature compare, hit way, in-flight compare
+   * - 7
+     - lane
+     - window check (first cycle of the loop)
+   * - 8
+     - lane
+     - state update, new record, verdict code (second cycle)
+   * - 9
+     - lane
+     - verdict FIFO head, write-back encode (the SRAM captures the write)
+   * - 10
+     - top
+     - verdict skid and arbitration, reorder-buffer write
+   * - 11
+     - top
+     - reorder-buffer head selection
+   * - 12
+     - top
+     - verdict output register
+
+Forwarding
+~~~~~~~~~~
+
+An operation issued at edge t reads the SRAMs at t and, if it writes, the SRAMs capture its
+write at edge t + 5. A read at edge t + 6 or later sees the new record. A read at t + 1 to
+t + 4 sees the old one, so its record must come from the writer instead. The in-flight
+compare matches the consumer's set index and hit way against every operation whose write
+happens after the consumer's own read, and the youngest match wins. The consumer then uses
+that operation's new record in place of the one it read. An entry therefore stays in the
+in-flight table until its write is visible to a read. The window check, the state update and
+the forwarding of the new record form the two-cycle loop: a consumer issued two cycles after
+its producer takes the producer's new record into its window check on the cycle after the
+producer computed it.
+
+Session record
+~~~~~~~~~~~~~~
+
+A record has 120 data bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 4:1
+     - connection state
+   * - 5
+     - ``orig``, the originator's direction
+   * - 13:6
+     - age stamp
+   * - 45:14
+     - next expected sequence, direction 0
+   * - 77:46
+     - next expected sequence, direction 1
+   * - 81:78
+     - window scale, direction 0
+   * - 85:82
+     - window scale, direction 1
+   * - 119:86
+     - signature
+
+The window scale of direction ``d`` is the scale that the receiver of direction ``d``'s
+segments announced, so it bounds the sequence numbers that direction may send.
+
+Error correction
+~~~~~~~~~~~~~~~~
+
+A record is stored as a 128-bit codeword of an extended Hamming SEC-DED code: the data in
+bits 119:0, seven check bits in 126:120 and the overall parity in bit 127. Data bit ``i`` has
+the Hamming position ``pos(i)``, the ``i``-th integer from 3 upward that is not a power of
+two (``pos(0) = 3``, ``pos(1) = 5``, ``pos(2) = 6``, ``pos(3) = 7``, ``pos(4) = 9``, up to
+``pos(119) = 127``). Check bit ``j`` is the XOR of every data bit whose position has bit ``j``
+set. The overall parity makes the XOR of all 128 bits zero.
+
+On a read, the syndrome is the recomputed check bits XOR the stored ones, and the parity
+error is the XOR of all 128 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parity error
+     - Syndrome
+     - Meaning
+     - Action
+   * - 0
+     - 0
+     - no error
+     - use the data
+   * - 1
+     - any
+     - single-bit error
+     - flip the data bit whose position equals the syndrome (none if the error is in a check
+       bit or the parity bit), count it as corrected
+   * - 0
+     - not 0
+     - double-bit error
+     - treat the way as invalid, count it as uncorrectable
+
+Every lookup and every install counts the errors of both ways that it reads, so one read can
+add to a counter twice. A corrected single-bit error in the hit way is repaired by that
+lookup's own write-back. An error in the other way is counted but not written, so a stale
+copy can never overwrite a newer record. A way with a double-bit error never hits and is
+the first victim of an install. The ``ECC_INJECT`` register flips chosen codeword bits in the
+next write of the lane, so you can inject both kinds of error.
+
+Lookup
+~~~~~~
+
+A lookup hits the way whose corrected record is valid, has no double-bit error and holds
+the packet's signature. If both ways match, which only raw writes can cause, way 0 wins.
+If an operation in flight matches the set and the hit way, its new record replaces the one
+read.
+
+A miss gives the verdict code ``0x02`` (state 0, result MISS) at once, sends a miss message,
+and writes nothing.
+
+A hit runs the state machine and the window check below and writes the record back to the
+hit way in every case. The write-back refreshes the age stamp and repairs a corrected error.
+It changes the state and the sequence numbers only when the packet is accepted.
+
+State machine
+~~~~~~~~~~~~~
+
+The flags give the packet one class, the first that applies: RST (RST set), SYN-ACK (SYN and
+ACK set), SYN (SYN set), FIN (FIN set), ACK (ACK set), NONE. The table lists every accepted
+transition. Any other combination of state, class and sender is dropped with result
+DROP_STATE, and so is every packet in state NONE or in a state code from 9 to 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Class
+     - Sender
+     - Next state
+   * - SYN_SENT (1)
+     - SYN
+     - originator
+     - SYN_SENT
+   * - SYN_SENT
+     - SYN-ACK
+     - responder
+     - SYN_RECV
+   * - SYN_RECV (2)
+     - SYN-ACK
+     - responder
+     - SYN_RECV
+   * - SYN_RECV
+     - ACK
+     - originator
+     - ESTABLISHED
+   * - SYN_RECV
+     - FIN
+     - originator
+     - FIN_WAIT_O
+   * - ESTABLISHED (3)
+     - ACK
+     - either
+     - ESTABLISHED
+   * - ESTABLISHED
+     - FIN
+     - originator
+     - FIN_WAIT_O
+   * - ESTABLISHED
+     - FIN
+     - responder
+     - FIN_WAIT_R
+   * - FIN_WAIT_O (4)
+     - ACK
+     - either
+     - FIN_WAIT_O
+   * - FIN_WAIT_O
+     - FIN
+     - originator
+     - FIN_WAIT_O
+   * - FIN_WAIT_O
+     - FIN
+     - responder
+     - LAST_ACK
+   * - FIN_WAIT_R (5)
+     - ACK
+     - either
+     - FIN_WAIT_R
+   * - FIN_WAIT_R
+     - FIN
+     - responder
+     - FIN_WAIT_R
+   * - FIN_WAIT_R
+     - FIN
+     - originator
+     - LAST_ACK
+   * - LAST_ACK (6)
+     - ACK
+     - either
+     - TIME_WAIT
+   * - LAST_ACK
+     - FIN
+     - either
+     - LAST_ACK
+   * - TIME_WAIT (7)
+     - ACK or FIN
+     - either
+     - TIME_WAIT
+   * - TIME_WAIT
+     - SYN
+     - either
+     - SYN_SENT, reopened
+   * - CLOSED (8)
+     - RST
+     - either
+     - CLOSED
+   * - CLOSED
+     - SYN
+     - either
+     - SYN_SENT, reopened
+   * - 1 to 7
+     - RST
+     - either
+     - CLOSED
+
+A reopening SYN makes its sender the originator (``orig = d``).
+
+Window check
+~~~~~~~~~~~~
+
+A packet whose class and sender the table accepts is then checked against the window. The
+sequence of direction ``d`` is unknown in state SYN_SENT when ``d`` is the responder's
+direction, and known otherwise. All arithmetic is modulo 2\ :sup:`32`, and a difference is read
+as a signed 32-bit number.
+
+- Sequence rule: with ``W = 65535 << min(wscale[d], 14)``, the difference
+  ``seq - next_seq[d]`` must lie in ``[-W, W]``. The rule is skipped when direction ``d``'s
+  sequence is unknown and for a reopening SYN.
+- Acknowledgment rule: when the ACK flag is set and the other direction's sequence is known,
+  ``ack - next_seq[1-d]`` must not be above 0, because an acknowledgment may not pass data
+  that was never seen.
+
+A packet that breaks either rule is dropped with result DROP_WINDOW, and the record keeps
+its state and sequence numbers.
+
+State update
+~~~~~~~~~~~~
+
+An accepted packet ends at ``end = seq + length + SYN + FIN`` (flags as 0 or 1). The next
+expected sequence of its direction becomes ``end`` when that sequence was unknown, for a
+reopening SYN, or when ``end - next_seq[d]`` is above 0. Otherwise it stays. The state takes
+the table's next state, and ``orig`` changes only on a reopening SYN. The age stamp of every
+write is the lane's current epoch.
+
+Verdicts
+~~~~~~~~
+
+A verdict is the 16-bit handle (bits 15:0) and an 8-bit code (bits 23:16). The code's bits
+3:0 are the result and bits 7:4 are the state after the packet: the next state on ACCEPT,
+the unchanged state on a drop, and 0 on a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Name
+     - Meaning
+   * - 1
+     - ACCEPT
+     - hit, state and window rules met
+   * - 2
+     - MISS
+     - no record; a miss message was sent
+   * - 3
+     - DROP_WINDOW
+     - hit, sequence or acknowledgment outside the window
+   * - 4
+     - DROP_STATE
+     - hit, the flags are not allowed in the state
+
+Miss and install messages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss message has 160 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 103:0
+     - the descriptor's five-tuple as received (bits 103:0)
+   * - 135:104
+     - sequence number
+   * - 143:136
+     - flags
+   * - 144
+     - direction bit
+   * - 147:145
+     - lane
+   * - 155:148
+     - set index
+   * - 159:156
+     - zero
+
+Each miss produces one message. Messages of one lane leave in the order of their lookups;
+the order between lanes is free.
+
+An install message has 160 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - opcode: 0 install, 1 delete, 2 raw write, 3 ignored
+   * - 4:2
+     - lane
+   * - 12:5
+     - set index
+   * - 13
+     - way, for a raw write
+   * - 15:14
+     - zero
+   * - 135:16
+     - record (install), or a record whose signature field names the session (delete)
+   * - 143:16
+     - codeword (raw write)
+   * - 159:144
+     - zero
+
+The install head forwards each message to the lane that it names. Messages to one lane take
+effect in the order in which ``install_ready`` accepted them. An install is a read, compare
+and write through the lookup pipeline and costs two SRAM cycles. It reads both ways and
+compares the signature with every valid way that has no double-bit error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Found in the set
+     - Outcome
+   * - install
+     - a valid way with the signature
+     - no write; the newer record in the cache is kept
+   * - install
+     - no such way, an invalid or double-error way
+     - write the first such way (way 0 before way 1)
+   * - install
+     - no such way, both ways valid
+     - write the older way; the older way is the one whose age is further behind the current
+       epoch (modulo 256), way 0 on a tie
+   * - delete
+     - a valid way with the signature
+     - write the all-zero codeword to it
+   * - delete
+     - no such way
+     - no write
+   * - raw write
+     - anything
+     - write the given codeword to the given way, unchanged
+   * - 3
+     - anything
+     - nothing
+
+An installed record is written with its valid bit set and the current epoch as its age,
+whatever the message held in those fields. To replace a live record on purpose, send a
+delete followed by an install, or a raw write. Because a waiting install blocks lookups of
+its set and issues only when nothing is in flight for that set, an install never meets a
+write-back in flight and never takes a way that has a write in flight.
+
+Every executed message (opcodes 0 to 2) counts in the lane's ``INSTALLS`` counter.
+
+Verdict path
+~~~~~~~~~~~~
+
+Each lane has a verdict FIFO and a miss FIFO at its outputs. Verdicts leave the lane with their
+tag on a valid-and-credit link. The top holds a four-entry skid for each lane, and the lane's
+four credits cover the whole loop, so one lane can send one verdict a cycle. The arbiter has
+four reorder-buffer write ports, and lanes ``u_lane(2k)`` and ``u_lane(2k+1)`` share port k
+in round-robin order.
+
+The reorder buffer has 64 flop entries written by tag. It releases the head entry when that
+entry is valid, and the next entry only together with the head. Slot 0 of the verdict port
+(bits 23:0 of ``verdict_data``) is the older, and ``verdict_valid[1]`` is high only with
+``verdict_valid[0]``. The output register holds its verdicts until ``verdict_ready`` is high
+at an edge, and both slots transfer on that edge. A released entry frees its slot for the
+dispatcher.
+
+Misses of all lanes merge through a tree of registered round-robin stages that keep each
+message's two 80-bit beats together, and leave on the miss port. ``miss_ready`` ends at a
+register. The install head holds a two-entry skid, so ``install_ready`` comes from a flop,
+and it forwards each install in two beats to the named lane using that lane's install
+credits.
+
+Register ring
+-------------
+
+The ring is a daisy chain on ``ring_clk``: ``ring_in``, the top's node (node 0), ``u_lane0`` to
+``u_lane7`` (nodes 1 to 8), then ``ring_out``. A frame moves one node a ring cycle and never
+stalls inside the ring, so accesses are posted. The top takes a frame when ``ring_in_valid``
+and ``ring_in_ready`` are both high at a ``ring_clk`` edge. A frame has 47 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - operation: 0 no-op, 1 read, 2 write, 3 no-op
+   * - 5:2
+     - node
+   * - 11:6
+     - register address
+   * - 43:12
+     - data
+   * - 44
+     - answered
+   * - 45
+     - busy
+   * - 46
+     - error
+
+You send a frame with bits 46:44 at zero. A frame for a node number that no node has
+leaves ``ring_out`` unchanged. The addressed node sets ``answered``. If it is idle and the
+operation is a read or a write, it takes the request. If it is still working on an earlier
+request, it sets ``busy`` and ignores this one. In both cases it replaces the data field with
+its result register and sets ``error`` from the last completed access. The result register
+holds the data of the last completed read, and zero after a write or an access that ended in
+error. The result of a read therefore comes back in the next frame that you send to that
+node, for example a no-op. A no-op never starts an access.
+
+A node that takes a request holds the operation, address and data stable and runs a
+four-phase request and acknowledge handshake through two-flop synchronizers to its core
+domain. The access is done, and the node idle, within 8 ring cycles when ``clk`` runs.
+The core-side handshake flops are reset only by the ring reset. While the core domain is in
+reset they acknowledge at once with the error flag and change nothing, so no request runs
+twice after a core reset.
+
+Writing a counter clears it, whatever the data. Counters count up by one per event and wrap
+at 2\ :sup:`32`. Reads of an unmapped address return zero, and writes to read-only or unmapped
+addresses are ignored. The registers are listed in the Perlis-CT interface document.
+
+Age and error injection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps an 8-bit age epoch that counts up by one every 2\ :sup:`AGE_SHIFT` core
+cycles (``CONFIG.AGE_SHIFT``, 10 after reset). ``ECC_INJECT`` holds two bit indexes of a
+codeword and an arm bit for each. The next write of the lane (a write-back, an install, a
+delete or a raw write, not the sweep) flips each armed bit of the codeword it writes, and
+the arm bits then clear. Arm one bit for a single-bit error and both for a double-bit error.
