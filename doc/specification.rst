@@ -635,6 +635,13 @@ write-back in flight and never takes a way that has a write in flight.
 
 Every executed message (opcodes 0 to 2) counts in the lane's ``INSTALLS`` counter.
 
+An install takes effect when it issues in its lane. The order between an install and the
+lookups of its set that are already queued or in flight in that lane is free: each of them
+sees either the old or the new content of the set. Once one lookup has seen the install,
+every later lookup of that lane sees it too, because lookups issue in tag order and a waiting
+install blocks its set. Each lookup issued after the install reaches the head of the
+lane's install buffer sees it.
+
 Verdict path
 ~~~~~~~~~~~~
 
@@ -713,3 +720,146 @@ cycles (``CONFIG.AGE_SHIFT``, 10 after reset). ``ECC_INJECT`` holds two bit inde
 codeword and an arm bit for each. The next write of the lane (a write-back, an install, a
 delete or a raw write, not the sweep) flips each armed bit of the codeword it writes, and
 the arm bits then clear. Arm one bit for a single-bit error and both for a double-bit error.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The eight lanes stand in two rows of four: ``u_lane0`` to
+``u_lane3`` in the bottom row, placed R0, and ``u_lane4`` to ``u_lane7`` in the top row,
+placed MX, so that every lane's inner edge faces the centre channel between the rows. Lane i
+and lane i + 4 are vertical neighbours across that channel. The dispatcher fills a west
+region and the verdict arbiter and reorder buffer an east region, with the install and miss
+heads at the north end of the east region. Every channel, between two lanes or between a
+lane and the north or south die edge, is at most 12 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``desc0_*``, ``desc1_*``
+   * - east
+     - ``verdict_*``
+   * - north
+     - ``install_*``, ``miss_*``
+   * - south
+     - ``clk`` (below the middle of the lane array), ``rst_n``, ``ring_*``, ``scan_*``
+
+In its own frame a lane has an inner edge (north), which faces the centre channel, and an
+outer edge (south). The inner edge carries stream 0, the queue credit, the install and miss
+links and the ``clk`` pin in its middle. The outer edge carries stream 1, the verdict link,
+the ring and the scan pins. The four SRAMs of a lane form one stack on the same side of
+every lane, flush with the lane boundary and with their pin edges toward the lookup logic.
+The stacks of neighbouring lanes are therefore never back to back, since 12 mW of macros
+in one column is the hot spot of the IR budget.
+
+Lane size
+~~~~~~~~~
+
+A lane of 22,000 cells has about 3,400 um\ :sup:`2` of cells, and its four macros
+(16.72 x 42.0 um each) have 2,809 um\ :sup:`2`. At 52% utilization the lane core needs
+about 6,200 / 0.52 = 11,900 um\ :sup:`2`. The die's height is two lanes and three channels,
+and its width four lanes, three channels and the two regions. For a width of twice the
+height, the regions together get ``4 (H - W) + 36`` um, where W and H are the lane's width
+and height. A lane about 16 um taller than it is wide (about 102 x 118 um) therefore leaves
+about 100 um for the west and east regions, which hold the top's 18,000 cells at about 60%
+utilization. Trial synthesis replaces these figures (see `Implementation`_).
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+A 12 um channel holds about 330 M2, 250 M4 and 190 M6 horizontal tracks before power,
+repeaters and pin access, about 770 in all, or about 515 after the router's derating and
+the power straps. Each channel carries about half of that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Channel
+     - Wires
+   * - stream 0 bus, its take signals, queue credits
+     - centre
+     - about 250
+   * - install bus and miss merge, between the lanes and the north-east heads
+     - centre
+     - about 180
+   * - stream 1 bus and take signals of the row
+     - north (top row), south (bottom row)
+     - about 235 each
+   * - verdict links and credits of the row
+     - north, south
+     - about 130 each
+   * - ring hops between lanes
+     - north, south
+     - about 48 a hop
+
+The lanes route on M1 to M6 only, so the top crosses them on M7, which runs north and
+south, and no top signal runs east and west over a lane. The scan chains of the top row
+reach their lanes' outer edges on M7 over the lanes from the south edge, so scan uses no
+channel. The flow checks each channel's use at global route.
+
+Clocking
+--------
+
+``clk`` enters at the south edge below the middle of the lane array. A top-level tree on M6
+and M7 brings it to the eight lane ``clk`` pins in the centre channel with equal branch
+lengths, and the taps for the west and east regions are padded to the lanes' latency.
+
+The insertion cap of 595 ps from the ``clk`` port to every flop and macro clock pin holds
+with the 5% late derate and the port's driving cell (about 25 ps). The nominal budget is
+therefore about (595 - 25) / 1.05 = 543 ps, which the plan splits into at most 230 ps of top
+trunk and 290 ps inside a lane, with SLVT clock buffers where they help. The lane tree hangs
+the SRAM clock pins on the register tree. Skew must stay within 100 ps overall and 80 ps
+inside a lane. Insertion and skew are measured on the flat routed top.
+
+``ring_clk`` reaches only the ring nodes: the top's node near the south edge and each lane's
+node at its outer edge. It has no insertion cap. The two clocks are asynchronous. Every
+path between them passes a two-flop synchronizer or is held stable by the ring handshake. Each
+is bounded by a maximum delay of one period of the receiving clock rather than cut, because
+the core domain uses held ring data about two core cycles after the request is synchronized.
+
+Power
+-----
+
+Each lane has its own grid up to M6, with its supply pins on M6. The top adds a mesh on M8
+and M9 and joins the lanes through M7, with extra straps and feed points over the SRAM
+columns. IR analysis uses 3 mW for each SRAM macro. The 2% static drop limit is shared
+between the levels because their drops add: 0.3% inside a lane and 1.7% at the top. At the
+typical corner's 0.7 V that is 2.1 mV and 11.9 mV. The top's supplies are fed at the chip's
+bump positions, which the integration notes state.
+
+Cell list
+---------
+
+The fab's yield review approved a reduced library. A script derives the excluded cells from
+the installed Liberty files at build time and only removes cells:
+
+- Every cell with a fractional drive strength, that is a drive suffix with a ``p``
+  (``xp33``, ``xp5``, ``xp67``, ``x1p5``, ``x2p67``, ``x5p33`` and so on), is excluded. The
+  fillers stay. The HB hold buffers and the fractional ``CKINVDC`` and ``ICG...DC`` cells
+  fall under this rule.
+- Every AND-OR or OR-AND gate with three legs of three inputs (``AO333``, ``AOI333``,
+  ``OA333``, ``OAI333``) is excluded.
+- Every SLVT flop, latch and clock gate is excluded. SLVT combinational cells and clock
+  buffers stay.
+
+Synthesis, every repair step, hold buffering and every ECO use the list, and a project script
+counts excluded cells in every netlist and routed database. SLVT cells may be at most 35% of
+the instances at the routed top.
+
+Scan
+----
+
+The modes are ``func`` and ``shift``. Every flop becomes an SDFH scan flop, whose QN output
+inverts the chain. Chains hold at most 400 flops, stay in one partition and one clock
+domain, and never end on a synchronizer's first stage. Each lane has 16 chains: 0 to 14 on
+``clk`` and 15 on ``ring_clk``. The top has 16 of its own, numbered alike, and passes each
+lane's chains to its own ports. Clock gates are ICG cells with their test enable on
+``scan_en``. In shift mode both clocks run at 10 ns and every port has 4.5 ns.
+
+Implementation
+--------------
+
+``LANE_QUEUE_DEPTH`` is 8 until trial synthesis decides it.
