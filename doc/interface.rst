@@ -223,7 +223,7 @@ worth one transfer.
    * - ``miss_credit``
      - in
      - 1
-     - one miss beat buffer freed; the lane starts with 4 credits
+     - one miss beat buffer freed; the lane starts with 2 credits
    * - ``install_valid``, ``install_last``
      - in
      - 1

@@ -276,13 +276,13 @@ pipeline gives 12:
      - verdict FIFO head, write-back encode (the SRAM captures the write)
    * - 10
      - top
-     - verdict skid and arbitration, reorder-buffer write
+     - verdict link register (head of the lane's skid)
    * - 11
      - top
-     - reorder-buffer head selection
+     - arbitration, reorder-buffer write
    * - 12
      - top
-     - verdict output register
+     - reorder-buffer head selection, verdict output register
 
 Forwarding
 ~~~~~~~~~~
@@ -708,7 +708,7 @@ The core-side handshake flops are reset only by the ring reset. While the core d
 reset they acknowledge at once with the error flag and change nothing, so no request runs
 twice after a core reset.
 
-Writing a counter clears it, whatever the data. Counters count up by one per event and wrap
+Writing a counter clears it, whatever the data, and an event in the same cycle is lost. Counters count up by one per event and wrap
 at 2\ :sup:`32`. Reads of an unmapped address return zero, and writes to read-only or unmapped
 addresses are ignored. The registers are listed in the Perlis-CT interface document.
 

@@ -23,7 +23,7 @@ package ct_pkg;
 
   // Link credits
   localparam int VERDICT_CREDITS  = 4;
-  localparam int MISS_CREDITS     = 4;
+  localparam int MISS_CREDITS     = 2;
   localparam int INSTALL_CREDITS  = 4;
 
   // Descriptor fields

@@ -113,7 +113,9 @@ def main():
     # Write the list, the rules behind it and the dont-use patterns
     out_dir = Path(options.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
-    (out_dir / "excluded.txt").write_text("".join(f"{cell}\n" for cell in excluded))
+    # The excluded list holds the yield review's rules alone; DFFHQx4 is only kept out of synthesis
+    reviewed = [cell for cell, rules in excluded.items() if set(rules) - {"no_scan_twin"}]
+    (out_dir / "excluded.txt").write_text("".join(f"{cell}\n" for cell in reviewed))
     (out_dir / "excluded.tsv").write_text("cell\trules\n" + "".join(f"{cell}\t{','.join(rules)}\n" for cell, rules in excluded.items()))
     (out_dir / "dont_use.txt").write_text("".join(f"{cell}\n" for cell in excluded))
     print(f"cell_list: wrote {out_dir}/excluded.txt, excluded.tsv and dont_use.txt")

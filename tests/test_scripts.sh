@@ -38,9 +38,13 @@ check cell_list_cut_file 1 "unbalanced braces" python3 scripts/cell_list.py --li
 # Derive the list from the installed kit
 check cell_list_kit 0 "excluded, " python3 scripts/cell_list.py --out-dir $out/kit
 for cell in NAND2xp5_ASAP7_75t_R HB1xp67_ASAP7_75t_L CKINVDCx9p33_ASAP7_75t_SL ICGx2p67DC_ASAP7_75t_R AO333x2_ASAP7_75t_R \
-            OAI333xp33_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL ICGx1_ASAP7_75t_SL DHLx1_ASAP7_75t_SL DFFHQx4_ASAP7_75t_R; do
+            OAI333xp33_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL ICGx1_ASAP7_75t_SL DHLx1_ASAP7_75t_SL; do
   check kit_excludes_$cell 0 "" grep -qx "$cell" $out/kit/excluded.txt
 done
+
+# Keep DFFHQx4 out of synthesis without counting it as excluded
+check kit_dont_use_DFFHQx4 0 "" grep -qx DFFHQx4_ASAP7_75t_R $out/kit/dont_use.txt
+check kit_counts_DFFHQx4 1 "" grep -qx DFFHQx4_ASAP7_75t_R $out/kit/excluded.txt
 for cell in NAND2x1_ASAP7_75t_R AO332x1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L ICGx1_ASAP7_75t_R \
             BUFx4_ASAP7_75t_SL CKINVDCx8_ASAP7_75t_SL TIELOx1_ASAP7_75t_R; do
   check kit_keeps_$cell 1 "" grep -qx "$cell" $out/kit/excluded.txt

@@ -1,0 +1,141 @@
+// Install head and beat fan-out
+
+module ct_install_fanout
+  import ct_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+
+  input  logic                    install_valid,
+  output logic                    install_ready,
+  input  logic [MESSAGE_BITS-1:0] install_data,
+
+  input  logic [LANES-1:0]        lane_credit,
+  output logic [LANES-1:0]        beat_valid,
+  output logic                    beat_last,
+  output logic [BEAT_BITS-1:0]    beat_data
+);
+
+  localparam int CREDIT_BITS = $clog2(INSTALL_CREDITS + 1);
+
+  logic                          accept;
+  logic                          head_valid;
+  logic [MESSAGE_BITS-1:0]       head_data;
+  logic                          second_valid;
+  logic [MESSAGE_BITS-1:0]       second_data;
+  logic                          head_valid_next;
+  logic                          second_valid_next;
+  logic                          load_head;
+  logic                          load_second;
+  logic                          head_clk;
+  logic                          second_clk;
+
+  logic [2:0]                    head_lane;
+  logic                          upper_beat;
+  logic                          send;
+  logic                          finish;
+
+  logic [LANES-1:0]              credit_received;
+  logic [LANES-1:0][CREDIT_BITS-1:0] credit_count;
+  logic [LANES-1:0]              lane_sent;
+
+  assign accept = install_valid & install_ready;
+
+  // Keep a two-entry skid, head first
+  assign load_head   = (finish | ~head_valid) & (second_valid | accept);
+  assign load_second = accept & head_valid & (~finish | second_valid);
+
+  assign head_valid_next   = (head_valid & ~finish) | second_valid | accept;
+  assign second_valid_next = (second_valid & ~finish) | load_second;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid    <= 1'b0;
+      second_valid  <= 1'b0;
+      install_ready <= 1'b0;
+    end else begin
+      head_valid    <= head_valid_next;
+      second_valid  <= second_valid_next;
+      install_ready <= ~second_valid_next;
+    end
+  end
+
+  ct_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load_head | reset),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (second_valid) begin
+      head_data <= second_data;
+    end else begin
+      head_data <= install_data;
+    end
+  end
+
+  ct_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (load_second | reset),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_data <= install_data;
+  end
+
+  // Send the head in two beats, each on a credit of its lane
+  assign head_lane = head_data[I_LANE +: 3];
+  assign send      = head_valid & (credit_count[head_lane] != '0);
+  assign finish    = send & upper_beat;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      upper_beat <= 1'b0;
+    end else if (send) begin
+      upper_beat <= ~upper_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= '0;
+    end else begin
+      beat_valid <= lane_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      beat_last <= upper_beat;
+      beat_data <= upper_beat ? head_data[MESSAGE_BITS-1:BEAT_BITS] : head_data[BEAT_BITS-1:0];
+    end
+  end
+
+  // Count install credits of each lane
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_received <= '0;
+    end else begin
+      credit_received <= lane_credit;
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    assign lane_sent[i] = send && head_lane == 3'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_count <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        credit_count[i] <= credit_count[i] + CREDIT_BITS'(credit_received[i]) - CREDIT_BITS'(lane_sent[i]);
+      end
+    end
+  end
+
+endmodule

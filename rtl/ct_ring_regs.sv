@@ -1,0 +1,52 @@
+// Ring registers and event counters
+
+module ct_ring_regs #(
+  parameter int COUNTERS = 1
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     access_valid,
+  input  logic                     access_write,
+  input  logic [5:0]               access_address,
+  input  logic [31:0]              access_write_data,
+  output logic [31:0]              access_read_data,
+  input  logic [COUNTERS-1:0][1:0] count_increments,
+  output logic                     local_write,
+  input  logic [31:0]              local_read_data
+);
+
+  localparam logic [5:0] COUNTER_BASE = 6'h10;
+
+  logic [COUNTERS-1:0][31:0] counters;
+  logic                      counter_write;
+
+  assign local_write   = access_valid & access_write & ~access_address[5] & ~access_address[4];
+  assign counter_write = access_valid & access_write;
+
+  // Count events, clearing a counter on a write to it
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        counters[i] <= '0;
+      end else if (counter_write && (access_address == COUNTER_BASE + 6'(i))) begin
+        counters[i] <= '0;
+      end else begin
+        counters[i] <= counters[i] + 32'(count_increments[i]);
+      end
+    end
+  end
+
+  // Select the read data
+  always_comb begin
+    access_read_data = '0;
+    if (access_address < COUNTER_BASE) begin
+      access_read_data = local_read_data;
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (access_address == COUNTER_BASE + 6'(i)) begin
+        access_read_data = counters[i];
+      end
+    end
+  end
+
+endmodule
