@@ -19,7 +19,7 @@ module ct_link_receiver #(
 );
 
   localparam int QUEUE_ENTRIES = ENTRIES - 1;
-  localparam int POINTER_BITS  = $clog2(QUEUE_ENTRIES);
+  localparam int POINTER_BITS  = (QUEUE_ENTRIES > 1) ? $clog2(QUEUE_ENTRIES) : 1;
   localparam int COUNT_BITS    = $clog2(QUEUE_ENTRIES + 1);
 
   logic                    arrival_valid;

@@ -17,23 +17,34 @@ module ct_ring_regs #(
 
   localparam logic [5:0] COUNTER_BASE = 6'h10;
 
+  logic [COUNTERS-1:0][15:0] counts_low;
+  logic [COUNTERS-1:0][15:0] counts_high;
+  logic [COUNTERS-1:0]       carries;
   logic [COUNTERS-1:0][31:0] counters;
   logic                      counter_write;
 
   assign local_write   = access_valid & access_write & ~access_address[5] & ~access_address[4];
   assign counter_write = access_valid & access_write;
 
-  // Count events, clearing a counter on a write to it
+  // Count events, clearing a counter on a write to it. The upper half takes the lower
+  // half's carry one cycle later, because a 32-bit add does not fit the cycle.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     always_ff @(posedge clk) begin
       if (reset) begin
-        counters[i] <= '0;
+        counts_low[i]  <= '0;
+        counts_high[i] <= '0;
+        carries[i]     <= 1'b0;
       end else if (counter_write && (access_address == COUNTER_BASE + 6'(i))) begin
-        counters[i] <= '0;
+        counts_low[i]  <= '0;
+        counts_high[i] <= '0;
+        carries[i]     <= 1'b0;
       end else begin
-        counters[i] <= counters[i] + 32'(count_increments[i]);
+        {carries[i], counts_low[i]} <= 17'(counts_low[i]) + 17'(count_increments[i]);
+        counts_high[i]              <= counts_high[i] + 16'(carries[i]);
       end
     end
+
+    assign counters[i] = {counts_high[i] + 16'(carries[i]), counts_low[i]};
   end
 
   // Select the read data
