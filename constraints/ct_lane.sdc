@@ -82,7 +82,7 @@ set scan_budget 0
 if {$lane_mode eq "shift"} {
   set scan_budget 4500
 }
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 19} {incr chain} {
   if {$lane_mode ne "func"} {
     budget_ports $core_reference input $scan_budget [get_ports "scan_in\[$chain\]"]
   }
@@ -98,9 +98,9 @@ budget_ports $ring_reference output 4500 [get_ports {ring_out_valid ring_out_dat
 
 # Budget the scan chain on ring_clk
 if {$lane_mode ne "func"} {
-  budget_ports $ring_reference input $scan_budget [get_ports {scan_in[15]}]
+  budget_ports $ring_reference input $scan_budget [get_ports {scan_in[19]}]
 }
-budget_ports $ring_reference output $scan_budget [get_ports {scan_out[15]}]
+budget_ports $ring_reference output $scan_budget [get_ports {scan_out[19]}]
 
 # In func mode scan_out carries the last flop of each chain, whose value means nothing while scan_en is low, so it is not timed.
 if {$lane_mode eq "func"} {

@@ -85,13 +85,14 @@ budget_ports $core_reference output $message_budget [get_ports install_ready]
 budget_ports $core_reference output $message_budget [get_ports {miss_valid miss_data*}]
 budget_ports $core_reference input $message_budget [get_ports miss_ready]
 
-# Budget the scan chains, of which every sixteenth runs on ring_clk (south)
+# Budget the scan chains: the top's chain 31 and each lane's chain 19 run on ring_clk (south)
 set scan_budget 0
 if {$top_mode eq "shift"} {
   set scan_budget 4500
 }
-for {set chain 0} {$chain < 144} {incr chain} {
-  set reference [expr {$chain % 16 == 15 ? $ring_reference : $core_reference}]
+for {set chain 0} {$chain < 192} {incr chain} {
+  set on_ring [expr {$chain < 32 ? $chain == 31 : ($chain - 32) % 20 == 19}]
+  set reference [expr {$on_ring ? $ring_reference : $core_reference}]
   if {$top_mode ne "func"} {
     budget_ports $reference input $scan_budget [get_ports "scan_in\[$chain\]"]
   }

@@ -154,13 +154,14 @@ Top-level ports
      - scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
-     - 144
+     - 192
      -
      - south
-     - chain inputs: 15:0 the top's own, 16 + 16i to 31 + 16i lane i's
+     - chain inputs: 31:0 the top's own (0 to 30 on ``clk``, 31 on ``ring_clk``), 32 + 20i to
+       51 + 20i lane i's
    * - ``scan_out``
      - out
-     - 144
+     - 192
      -
      - south
      - chain outputs, numbered as ``scan_in``
@@ -246,8 +247,8 @@ worth one transfer.
      - ring frame to the next node
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 16, 16
-     - scan; chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``
+     - 1, 20, 20
+     - scan; chains 0 to 18 on ``clk``, chain 19 on ``ring_clk``
 
 Registers
 ---------

@@ -17,8 +17,8 @@ package ct_pkg;
   localparam int SETS             = 256;
   localparam int SET_BITS         = 8;
   localparam int RING_BITS        = 47;
-  localparam int LANE_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS  = 16;
+  localparam int LANE_SCAN_CHAINS = 20;
+  localparam int TOP_SCAN_CHAINS  = 32;
   localparam int SCAN_CHAINS      = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 
   // Link credits
