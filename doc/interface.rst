@@ -415,6 +415,12 @@ Where requests meet
      - The first writes a way, the second finds the signature and writes nothing.
    * - Delete of a session that is not cached
      - Nothing is written.
+   * - Delete of a session whose signature both ways hold (only raw writes can cause this)
+     - Way 0 is cleared.
+   * - A ring write to ``ECC_INJECT`` in the cycle of a lane write
+     - The ring write wins and its arm bits stay set; that lane write uses the old value.
+   * - A ring write to a counter in the cycle of a counted event
+     - The counter is cleared and the event is not counted.
    * - A single-bit error in the hit way
      - Corrected, counted, and repaired by the hit's write-back.
    * - A single-bit error in the other way
