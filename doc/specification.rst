@@ -658,8 +658,12 @@ entry is valid, and the next entry only together with the head. Slot 0 of the ve
 at an edge, and both slots transfer on that edge. A released entry frees its slot for the
 dispatcher.
 
-Misses of all lanes merge through a tree of registered round-robin stages that keep each
-message's two 80-bit beats together, and leave on the miss port. ``miss_ready`` ends at a
+Misses of all lanes merge through a chain of registered round-robin stages that keep each
+message's two 80-bit beats together, and leave on the miss port. The first stage of each
+column merges lane i and lane i + 4, which face each other across the centre channel, and the
+columns join one 80-bit beat bus from west to east. The port therefore carries at most one
+message every two cycles, and under a sustained stream of misses the eastern columns get a
+larger share than the western ones. Every message still leaves within a bounded time. ``miss_ready`` ends at a
 register. The install head holds a two-entry skid, so ``install_ready`` comes from a flop,
 and it forwards each install in two beats to the named lane using that lane's install
 credits.

@@ -1,4 +1,4 @@
-// Miss merge tree and miss port
+// Miss merge chain and miss port
 
 module ct_miss_merge
   import ct_pkg::*;
@@ -22,21 +22,20 @@ module ct_miss_merge
   logic [LANES-1:0][BEAT_BITS-1:0]    link_data;
   logic [LANES-1:0]                   link_pop;
 
-  logic [3:0]                         pair_valid;
-  logic [3:0]                         pair_last;
-  logic [3:0][BEAT_BITS-1:0]          pair_data;
-  logic [3:0]                         pair_pop;
+  logic [3:0]                         column_valid;
+  logic [3:0]                         column_last;
+  logic [3:0][BEAT_BITS-1:0]          column_data;
+  logic [3:0]                         column_pop;
 
-  logic [1:0]                         half_valid;
-  logic [1:0]                         half_last;
-  logic [1:0][BEAT_BITS-1:0]          half_data;
-  logic [1:0]                         half_pop;
+  logic [3:0]                         chain_valid;
+  logic [3:0]                         chain_last;
+  logic [3:0][BEAT_BITS-1:0]          chain_data;
+  logic [3:0]                         chain_pop;
 
-  logic [1:0]                         first_valid;
-  logic [BEAT_BITS-1:0]               first_data [2];
-  logic [1:0]                         complete;
-  logic                               favour;
-  logic                               select;
+  logic                               first_valid;
+  logic [BEAT_BITS-1:0]               first_data;
+  logic                               take_first;
+  logic                               first_clk;
   logic                               push;
   logic [MESSAGE_BITS-1:0]            push_data;
 
@@ -48,7 +47,7 @@ module ct_miss_merge
   logic                               head_clk;
   logic                               second_clk;
 
-  // Receive four beats of each lane
+  // Receive the beats of each lane
   for (genvar i = 0; i < LANES; i++) begin : g_link
     ct_link_receiver #(
       .WIDTH   (BEAT_BITS + 1),
@@ -66,88 +65,71 @@ module ct_miss_merge
     );
   end
 
-  // Merge lane pairs
-  for (genvar p = 0; p < 4; p++) begin : g_pair
+  // Merge the two lanes of each column, which face each other across the centre channel
+  for (genvar c = 0; c < 4; c++) begin : g_column
     ct_miss_stage u_stage (
       .clk       (clk),
       .reset     (reset),
       .scan_en   (scan_en),
-      .in_valid  (link_valid[2*p +: 2]),
-      .in_last   (link_last[2*p +: 2]),
-      .in_data   (link_data[2*p +: 2]),
-      .in_pop    (link_pop[2*p +: 2]),
-      .out_valid (pair_valid[p]),
-      .out_last  (pair_last[p]),
-      .out_data  (pair_data[p]),
-      .out_pop   (pair_pop[p])
+      .in_valid  ({link_valid[c + 4], link_valid[c]}),
+      .in_last   ({link_last[c + 4], link_last[c]}),
+      .in_data   ({link_data[c + 4], link_data[c]}),
+      .in_pop    ({link_pop[c + 4], link_pop[c]}),
+      .out_valid (column_valid[c]),
+      .out_last  (column_last[c]),
+      .out_data  (column_data[c]),
+      .out_pop   (column_pop[c])
     );
   end
 
-  // Merge pairs into halves
-  for (genvar h = 0; h < 2; h++) begin : g_half
+  // Chain the columns from west to east, so one beat bus runs along the centre channel.
+  // Each stage alternates between the chain and its column, so the western columns share
+  // the chain's half and a message waits at most three turns at each stage.
+  assign chain_valid[0] = column_valid[0];
+  assign chain_last[0]  = column_last[0];
+  assign chain_data[0]  = column_data[0];
+  assign column_pop[0]  = chain_pop[0];
+
+  for (genvar c = 1; c < 4; c++) begin : g_chain
     ct_miss_stage u_stage (
       .clk       (clk),
       .reset     (reset),
       .scan_en   (scan_en),
-      .in_valid  (pair_valid[2*h +: 2]),
-      .in_last   (pair_last[2*h +: 2]),
-      .in_data   (pair_data[2*h +: 2]),
-      .in_pop    (pair_pop[2*h +: 2]),
-      .out_valid (half_valid[h]),
-      .out_last  (half_last[h]),
-      .out_data  (half_data[h]),
-      .out_pop   (half_pop[h])
+      .in_valid  ({column_valid[c], chain_valid[c - 1]}),
+      .in_last   ({column_last[c], chain_last[c - 1]}),
+      .in_data   ({column_data[c], chain_data[c - 1]}),
+      .in_pop    ({column_pop[c], chain_pop[c - 1]}),
+      .out_valid (chain_valid[c]),
+      .out_last  (chain_last[c]),
+      .out_data  (chain_data[c]),
+      .out_pop   (chain_pop[c])
     );
   end
 
-  // Join each half's beats into whole messages
-  for (genvar h = 0; h < 2; h++) begin : g_join
-    logic                 take_first;
-    logic                 first_clk;
-    logic [BEAT_BITS-1:0] stored;
+  // Join the chain's beats into whole messages
+  assign take_first   = ~first_valid & chain_valid[3] & ~chain_last[3];
+  assign push         = first_valid & chain_valid[3] & chain_last[3] & ~second_valid;
+  assign push_data    = {chain_data[3], first_data};
+  assign chain_pop[3] = take_first | push;
 
-    assign first_data[h] = stored;
+  ct_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (take_first | reset),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
 
-    assign take_first  = ~first_valid[h] & half_valid[h] & ~half_last[h];
-    assign complete[h] = first_valid[h] & half_valid[h] & half_last[h];
-    assign half_pop[h] = take_first | (push & (select == 1'(h)));
-
-    ct_clock_gate u_first_gate (
-      .clk         (clk),
-      .enable      (take_first | reset),
-      .test_enable (scan_en),
-      .gated_clk   (first_clk)
-    );
-
-    always_ff @(posedge first_clk) begin
-      stored <= half_data[h];
-    end
+  always_ff @(posedge first_clk) begin
+    first_data <= chain_data[3];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      first_valid <= '0;
-    end else begin
-      for (int h = 0; h < 2; h++) begin
-        if (~first_valid[h] & half_valid[h] & ~half_last[h]) begin
-          first_valid[h] <= 1'b1;
-        end else if (push && select == 1'(h)) begin
-          first_valid[h] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // Choose a whole message from either half in turn
-  assign select    = (complete[0] & complete[1]) ? favour : complete[1];
-  assign push      = (complete[0] | complete[1]) & ~second_valid;
-  assign push_data = select ? {half_data[1], first_data[1]} : {half_data[0], first_data[0]};
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      favour <= 1'b0;
+      first_valid <= 1'b0;
+    end else if (take_first) begin
+      first_valid <= 1'b1;
     end else if (push) begin
-      favour <= ~select;
+      first_valid <= 1'b0;
     end
   end
 
