@@ -1,0 +1,73 @@
+# Lane partition layout settings
+
+set DESIGN_NAME ct_lane
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7
+
+# Technology, cells and macros
+set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SC_LEF [list \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set ADDITIONAL_LEFS [list $PLATFORM_DIR/lef/fakeram_256x64.lef]
+
+# The SRAM has a typical view only, which every corner reads
+set ADDITIONAL_LIBS [dict create \
+  SS $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib \
+  FF $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib \
+  TT $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib]
+set VT_FLAVORS {RVT LVT SLVT}
+set CORNER SS
+
+# Floorplan
+set PLACE_SITE asap7sc7p5t
+set CORE_UTILIZATION 52
+set CORE_ASPECT_RATIO 1.10
+set UTILIZATION_RANGE_LOW 51.0
+set UTILIZATION_RANGE_HIGH 56.0
+set MACRO_MASTER fakeram_256x64
+set MACRO_ORIENT MY
+set MACRO_STACK_GAP 4.32
+set MACRO_ROWS_HALO_X 1.08
+set MACRO_ROWS_HALO_Y 0.54
+set MACRO_PIN_KEEPOUT 4.32
+set MACRO_PIN_KEEPOUT_DENSITY 50
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAPCELL_DISTANCE 25
+set TAP_ROW_MIN_WIDTH 5.4
+
+# Pin sides: inner edge (north) toward the centre channel, outer edge (south) toward the die edge
+set PIN_SIDES [dict create \
+  north {clk rst_n lane_id* dsp0_data* dsp_take0 dsp_credit install_* miss_*} \
+  south {dsp1_data* dsp_take1 vrd_* ring_* scan_*}]
+
+# Pins on M5, where the top's channel wires drop onto them
+set IO_PLACER_V M5
+set IO_PLACER_H M4
+set PIN_EDGE_MARGIN 2.0
+
+# Routing
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M6
+set MIN_CLK_ROUTING_LAYER M4
+
+# Power grid
+set PDN_PIN_LAYER M6
+set PDN_M5_PITCH 2.16
+set PDN_M6_PITCH 4.32
+set PDN_MACRO_M5_PITCH 1.08
+
+# Scan
+set SCAN_MAX_CHAIN 400
+set SCAN_CHAINS [dict create \
+  clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} \
+  ring_clk {19}]
+set SYNC_FIRST_STAGE {*first_stage*}
+set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
+set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement and repair
+set PLACE_DENSITY 0.62
+set SETUP_SLACK_MARGIN 0
+set MAX_FANOUT 24
+set THREADS 8
