@@ -65,6 +65,10 @@ proc open_stage {name} {
 
 # Write the checkpoint of this stage
 proc save_stage {name} {
+  # Tie the supplies of cells that this stage created (scan flops, buffers) to the grid
+  if {[llength [[ord::get_db_block] getGlobalConnects]] > 0} {
+    global_connect
+  }
   write_db $::BUILD_DIR/$name.odb
   write_def $::BUILD_DIR/$name.def
   puts "saved $name"

@@ -1,0 +1,208 @@
+# Perlis-CT build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+BUILD := build
+CELLS := $(BUILD)/cells
+LANE := $(BUILD)/ct_lane
+TOP := $(BUILD)/perlis_ct
+
+include tools/tools.mk
+
+.PHONY: all cells synth-lane synth-top check-cells test-scripts FORCE
+
+all: synth-lane synth-top
+
+# Source files of each level, as its design description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+LANE_FILES := $(call design_files,ct_lane)
+TOP_FILES := $(call design_files,perlis_ct)
+
+# Record the hash of a stage's inputs and command; the record changes only when they do
+define record_inputs
+	@mkdir -p $(dir $@)
+	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1) </dev/null; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Cell list
+KIT_LIBS := $(sort $(foreach flavour,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_*.lib*)))
+CELL_LIST := python3 scripts/cell_list.py --out-dir $(CELLS)
+
+$(CELLS)/inputs.sum: FORCE
+	$(call record_inputs,scripts/cell_list.py $(KIT_LIBS),$(CELL_LIST) $(FLOW_HOME))
+
+$(CELLS)/excluded.txt $(CELLS)/dont_use.txt &: $(CELLS)/inputs.sum
+	$(CELL_LIST)
+
+cells: $(CELLS)/excluded.txt
+
+# Inputs that every synthesis run reads besides its sources
+SYNTH_INPUTS := tools/synth.tcl $(CELLS)/dont_use.txt /opt/signoff/sdc.tcl $(filter %_SS_nldm_%,$(KIT_LIBS)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+# Lane synthesis
+SYNTH_LANE = $(call synthesize,ct_lane,$(LANE),constraints/ct_lane.sdc,$(CELLS)/dont_use.txt,$(LANE_FILES))
+
+$(LANE)/synth.sum: $(CELLS)/dont_use.txt FORCE
+	$(call record_inputs,$(LANE_FILES) constraints/ct_lane.sdc $(SYNTH_INPUTS),$(SYNTH_LANE) $(SYNTH_VERSION))
+
+$(LANE)/synth.v: $(LANE)/synth.sum
+	$(SYNTH_LANE) 2>&1 | tee $(LANE)/synth.log
+
+synth-lane: $(LANE)/synth.v
+
+# Top synthesis, with the lanes as black boxes
+SYNTH_TOP = $(call synthesize,perlis_ct,$(TOP),constraints/perlis_ct.sdc,$(CELLS)/dont_use.txt,$(TOP_FILES),ct_lane)
+
+$(TOP)/synth.sum: $(CELLS)/dont_use.txt FORCE
+	$(call record_inputs,$(TOP_FILES) constraints/perlis_ct.sdc $(SYNTH_INPUTS),$(SYNTH_TOP) $(SYNTH_VERSION))
+
+$(TOP)/synth.v: $(TOP)/synth.sum
+	$(SYNTH_TOP) 2>&1 | tee $(TOP)/synth.log
+
+synth-top: $(TOP)/synth.v
+
+# Count excluded cells in the netlists built so far
+check-cells: $(CELLS)/excluded.txt
+	python3 scripts/count_excluded.py --excluded $(CELLS)/excluded.txt $(wildcard $(LANE)/synth.v $(TOP)/synth.v)
+
+# Tests of the cell list scripts
+test-scripts:
+	bash tests/test_scripts.sh
+
+FORCE:
+
+# Layout settings of each level, passed to every stage
+LAYOUT_SHARED := flow/common.tcl $(CELLS)/dont_use.txt /opt/signoff/sdc.tcl \
+  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef fakeram_256x64.lef \
+  $(foreach flavor,R L SL,asap7sc7p5t_28_$(flavor)_1x_220121a.lef))
+LANE_SETTINGS := flow/ct_lane.cfg.tcl constraints/ct_lane.sdc
+TOP_SETTINGS := flow/perlis_ct.cfg.tcl constraints/perlis_ct.sdc
+LANE_LAYOUT := FLOW_CONFIG=flow/ct_lane.cfg.tcl BUILD_DIR=$(LANE) NETLIST=$(LANE)/synth.v \
+  SDC=constraints/ct_lane.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
+TOP_LAYOUT := FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v LANE_DIR=$(LANE) \
+  SDC=constraints/perlis_ct.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
+LANE_VIEWS := $(LANE)/views/ct_lane.lef $(foreach corner,SS FF TT,$(LANE)/views/ct_lane_$(corner).lib)
+
+# One layout step: folder, name, script, inputs, environment, product
+define layout_step
+$(1)/$(2).sum: $(4) FORCE
+	$$(call record_inputs,$(4) $(3) $$(LAYOUT_SHARED),$(5) $$(LAYOUT_VERSION))
+
+$(6): $(1)/$(2).sum
+	@echo "layout $(1) $(2)"
+	@mkdir -p $(1)/logs
+	$(5) $$(call run_layout,$(3),$(1)/logs/$(2).log) || { tail -20 $(1)/logs/$(2).log; exit 1; }
+endef
+layout_stage = $(call layout_step,$(1),$(2),$(3),$(4),$(5),$(1)/$(2).odb)
+
+# Lane layout through detailed placement
+$(eval $(call layout_stage,$(LANE),1_floorplan,flow/lane_floorplan.tcl,$(LANE)/synth.v $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),2_pdn,flow/lane_pdn.tcl,$(LANE)/1_floorplan.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),3_scan_swap,flow/scan_swap.tcl,$(LANE)/2_pdn.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),4_global_place,flow/global_place.tcl,$(LANE)/3_scan_swap.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),5_scan_stitch,flow/scan_stitch.tcl,$(LANE)/4_global_place.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),6_detail_place,flow/detail_place.tcl,$(LANE)/5_scan_stitch.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+
+# Placed timing of the lane in the functional mode
+$(eval $(call layout_step,$(LANE),place_timing,flow/timing_report.tcl,$(LANE)/6_detail_place.odb $(LANE_SETTINGS),\
+  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func,$(LANE)/reports/place_timing_func.rpt))
+
+# Lane abstract and timing views, one corner a session
+$(foreach corner,SS FF TT,$(eval $(call layout_step,$(LANE),abstract_$(corner),flow/lane_abstract.tcl,\
+  $(LANE)/6_detail_place.odb $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=func CORNER=$(corner),$(LANE)/views/ct_lane_$(corner).lib)))
+$(LANE)/views/ct_lane.lef: $(LANE)/views/ct_lane_SS.lib
+
+# Top layout through detailed placement, on the lane views
+$(eval $(call layout_stage,$(TOP),1_floorplan,flow/top_floorplan.tcl,$(TOP)/synth.v $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),2_pdn,flow/top_pdn.tcl,$(TOP)/1_floorplan.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),3_scan_swap,flow/scan_swap.tcl,$(TOP)/2_pdn.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),4_global_place,flow/global_place.tcl,$(TOP)/3_scan_swap.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),5_scan_stitch,flow/scan_stitch.tcl,$(TOP)/4_global_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),6_detail_place,flow/detail_place.tcl,$(TOP)/5_scan_stitch.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+
+$(eval $(call layout_step,$(TOP),place_timing,flow/timing_report.tcl,$(TOP)/6_detail_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
+  $(TOP_LAYOUT) REPORT_SDC=constraints/perlis_ct.sdc SIGNOFF_MODE=func,$(TOP)/reports/place_timing_func.rpt))
+
+# Use of each channel after global routing of the placed top
+$(eval $(call layout_step,$(TOP),channel_congestion,flow/channel_congestion.tcl,$(TOP)/6_detail_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
+  $(TOP_LAYOUT),$(TOP)/reports/channel_congestion.txt))
+
+.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top congestion-top
+floorplan-lane: $(LANE)/2_pdn.odb
+place-lane: $(LANE)/reports/place_timing_func.rpt
+abstract-lane: $(LANE_VIEWS)
+floorplan-top: $(TOP)/2_pdn.odb
+place-top: $(TOP)/reports/place_timing_func.rpt
+congestion-top: $(TOP)/reports/channel_congestion.txt
+
+# Floorplan and scan check of each placed level
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+OPENROAD := openroad -exit -no_splash
+.PHONY: check-floorplan-lane check-floorplan-top test-floorplan-check picture-lane picture-top
+
+check-floorplan-lane: $(LANE)/6_detail_place.odb
+	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_DEF=$(LANE)/6_detail_place.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
+	  CHECK_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" $(OPENROAD) scripts/check_floorplan.tcl \
+	  | tee $(LANE)/reports/check_floorplan.txt | grep -v '^\[INFO'
+
+check-floorplan-top: $(TOP)/6_detail_place.odb
+	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_DEF=$(TOP)/6_detail_place.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
+	  CHECK_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" $(OPENROAD) scripts/check_floorplan.tcl \
+	  | tee $(TOP)/reports/check_floorplan.txt | grep -v '^\[INFO'
+
+# The check must fail on broken copies of the placed lane
+test-floorplan-check: $(LANE)/6_detail_place.odb
+	bash tests/test_check_floorplan.sh $(LANE)/6_detail_place.def
+
+# Pictures of the placed levels for the run records
+picture-lane: $(LANE)/6_detail_place.odb
+	PICTURE_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" PICTURE_DEF=$(LANE)/6_detail_place.def \
+	  PICTURE_PNG=$(CURDIR)/runs/ct_lane_place.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_picture.tcl | grep -v '^\[INFO'
+
+picture-top: $(TOP)/6_detail_place.odb
+	PICTURE_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" PICTURE_DEF=$(TOP)/6_detail_place.def \
+	  PICTURE_PNG=$(CURDIR)/runs/perlis_ct_place.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_picture.tcl | grep -v '^\[INFO'
+
+# Stitched lane: its netlist, and its setup in the flow's mode and the functional mode
+.PHONY: stitch-lane check-setup-lane test-setup-check
+stitch-lane: $(LANE)/5_scan_stitch.odb
+
+$(LANE)/5_scan_stitch.v: $(LANE)/5_scan_stitch.odb scripts/write_netlist.tcl
+	FLOW_CONFIG=flow/ct_lane.cfg.tcl NETLIST_DEF=$(LANE)/5_scan_stitch.def NETLIST_OUT=$@ \
+	  $(OPENROAD) scripts/write_netlist.tcl > $(LANE)/logs/5_scan_stitch_netlist.log 2>&1 \
+	  || { tail -20 $(LANE)/logs/5_scan_stitch_netlist.log; exit 1; }
+	@tail -1 $(LANE)/logs/5_scan_stitch_netlist.log
+
+# Shift mode is left to the sign-off early run, because check_setup counts the D pins that scan_en turns off.
+SETUP_MODES := flow func
+check-setup-lane: $(LANE)/5_scan_stitch.odb
+	@mkdir -p $(LANE)/reports
+	@failed=0; \
+	for mode in $(SETUP_MODES); do \
+	  report=$(LANE)/reports/check_setup_$$mode.txt; \
+	  FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_DEF=$(LANE)/5_scan_stitch.def CHECK_SDC=constraints/ct_lane.sdc \
+	    SIGNOFF_MODE=$$mode $(OPENROAD) scripts/check_setup.tcl > $$report 2>&1 || failed=1; \
+	  grep -E '^(checking|PASS|FAIL|Warning: There)|checks failed$$' $$report || true; \
+	  grep -q '^0 checks failed$$' $$report || failed=1; \
+	done; \
+	exit $$failed
+
+# The check must fail on broken copies of the stitched lane and its constraints
+test-setup-check: $(LANE)/5_scan_stitch.odb
+	bash tests/test_check_setup.sh $(LANE)/5_scan_stitch.def
+
+include tools/equiv.mk
+
+# Checks of every landing; add mutants to the sign-off checks once the bench passes
+CI_SIGNOFF_ONLY ?= lock,design,bench
+.PHONY: ci
+ci:
+	CI_SIGNOFF_ONLY=$(CI_SIGNOFF_ONLY) bash scripts/ci.sh

@@ -1,0 +1,2 @@
+# Leave the verdict outputs without a budget
+/get_ports {vrd_valid vrd_data\*}/d
