@@ -58,13 +58,32 @@
       "rtl/ct_miss_merge.sv",
       "rtl/ct_install_fanout.sv",
       "rtl/perlis_ct.sv",
+      "tb/perlis_ct_model.sv",
+      "tb/perlis_ct_agents.sv",
+      "tb/perlis_ct_steps.sv",
+      "tb/perlis_ct_tests.sv",
+      "tb/perlis_ct_runs.sv",
+      "tb/perlis_ct_rules.sv",
+      "tb/perlis_ct_ring.sv",
       "tb/perlis_ct_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=session",
+      "+test=order",
+      "+test=backpressure",
+      "+test=rob",
+      "+test=all_miss",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ecc",
+      "+test=install",
+      "+test=ring",
+      "+test=rules"
+    ],
+    "seconds": 15
   },
   "spec": "doc/specification.rst",
   "model": null,

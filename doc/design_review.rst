@@ -1,0 +1,146 @@
+Perlis-CT design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan, and who worked concrete cases through it. A second reading of the plan and the
+requirements added the cases R-1 to R-4. Each row gives the failing case, its severity, the
+fix that the specification now carries, and the test or run that covers it. The testbench runs
+are named as ``make bench`` runs them, and the models as ``make model`` runs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-1
+     - Data and its ACK of one session, accepted together for one lane, were dispatched ACK
+       first by a round-robin collision rule, and the ACK passed the next expected sequence.
+       A head stalled on a credit was tagged after younger descriptors.
+     - high
+     - Tag and reorder-buffer slot on the accepting edge, stream 0 older on a tie; collisions
+       and credit waits resolved oldest tag first.
+     - bench ``order``, ``backpressure``; model ``dispatch_order``
+     - passes
+   * - DR-2
+     - A packet issued five cycles after its predecessor read the old record after the
+       predecessor had left the in-flight table, and its write-back undid the update.
+     - high
+     - The in-flight compare covers every write that happens after the consumer's read.
+     - bench ``session`` (spacing 2 to 8); model ``lane_pipeline``
+     - passes
+   * - DR-3
+     - With an even lookup-to-write distance one session reached 3 packets in 7 cycles.
+     - medium
+     - Write distance of five cycles.
+     - bench ``session`` (figure 0.5); model ``lane_pipeline``
+     - passes
+   * - DR-4
+     - After a reset every lookup missed, the miss path filled, and lookups past issue lost
+       their results; reserving credits at issue capped throughput.
+     - high
+     - Verdict and miss FIFOs in each lane; a lookup issues only with room for all in flight;
+       write-backs, installs and the sweep never wait on them.
+     - bench ``all_miss``, ``workload``; model ``lane_pipeline``
+     - passes
+   * - DR-5
+     - An install could not choose its way, could be overwritten by a write-back in flight, and
+       duplicate installs left a session in both ways.
+     - high
+     - Install as read, compare and write through the pipeline with a set lock.
+     - bench ``install``; model ``set_messages``
+     - passes
+   * - DR-6
+     - ECC repair of the other way rolled a record back; a double-error way was never cleared.
+     - medium
+     - Only the hit way's write-back repairs; a double-error way is invalid and the first
+       victim.
+     - bench ``ecc``; model ``set_messages``
+     - passes
+   * - DR-7
+     - The four-phase handshake did not fit a frame that never stalls, and a core reset replayed
+       a ring write.
+     - medium
+     - Posted accesses with a busy status; core-side handshake flops reset by the ring reset
+       alone; minimum reset pulse widths.
+     - bench ``ring``, ``core_reset``, ``ring_reset``; model ``ring_handshake``
+     - passes
+   * - DR-8
+     - Gated registers kept their values through reset; shift paths went unrepaired.
+     - medium
+     - Every clock gate's enable includes the synchronized reset; the flow's constraints leave
+       ``scan_en`` free.
+     - bench ``core_reset``; shift-mode slack at sign-off
+     - bench passes; shift slack open until sign-off
+   * - DR-9
+     - ``install_ready`` returned from the addressed lane could not meet its budget.
+     - high
+     - Two-entry skid at the install head; installs forwarded by credits.
+     - sign-off timing of ``install_*`` and ``miss_*``
+     - open until sign-off
+   * - DR-10
+     - The channels were planned over their track capacity.
+     - high
+     - Stream 1 copied along the north and south channels, verdicts along their row's outer
+       channel, install bus and one miss chain in the centre channel, scan on M7.
+     - channel use at global route of the top
+     - see the run records
+   * - DR-11
+     - The IR split was off, and back-to-back SRAM stacks made a hot spot.
+     - medium
+     - 0.3% in a lane and 1.7% at the top; one stack per lane on the same side; straps over
+       the stacks.
+     - sign-off ``ir`` at both levels
+     - open until sign-off
+   * - DR-12
+     - The canonical compare and the hash did not fit one cycle in the dispatcher.
+     - medium
+     - Symmetric hash ``H(source) XOR H(destination)`` for lane and set; canonical order
+       beside it in the lane.
+     - placed timing at the slow corner
+     - passes at placement
+   * - DR-13
+     - The insertion budget had no room for the derate and the port's driving cell.
+     - medium
+     - About 540 ps nominal: 230 ps of trunk, 290 ps in a lane.
+     - insertion and skew on the flat routed top
+     - open until routing
+   * - DR-14
+     - Releasing the two oldest valid entries let tag 12 leave before tag 10.
+     - low
+     - Release the head, and the next entry only with the head.
+     - bench ``rob``
+     - passes
+   * - R-1
+     - A stalled skid head let a younger descriptor of the other stream reach a lane before an
+       older one for that lane waiting behind it.
+     - high
+     - A head waits while any entry of the other stream's skid is older and bound for the same
+       lane; ages count from the reorder-buffer head.
+     - bench ``order``; model ``dispatch_order``
+     - passes
+   * - R-2
+     - A session at full rate kept an install to its set waiting forever, and the install head
+       then blocked every lane.
+     - high
+     - A waiting install blocks new lookups of its set.
+     - bench ``install``; model ``lane_pipeline``
+     - passes
+   * - R-3
+     - A late install of a cached session overwrote newer state with the engine's stale copy.
+     - high
+     - An install that finds a valid record of its session writes nothing.
+     - bench ``install``; model ``set_messages``
+     - passes
+   * - R-4
+     - A ring frame sent in the first ring cycle after the ring reset was lost, since the ring
+       input had no ready.
+     - medium
+     - ``ring_in_ready``, low in reset and until four ring cycles after the top's node leaves
+       it.
+     - bench ``ring_reset``
+     - passes
