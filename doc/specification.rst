@@ -233,7 +233,7 @@ A lookup of the queue head is issued only when all of these hold:
 
 An install is issued when no operation issued in the last five cycles has its set. A waiting
 install blocks new lookups of its set, so the operations in flight drain within five cycles
-and the install issues. Write-backs, installs and the sweep never wait on the output FIFOs, so
+and the install issues within six cycles of reaching the head of the lane's install buffer. Write-backs, installs and the sweep never wait on the output FIFOs, so
 a flow-setup engine that holds ``miss_ready`` low until its install is taken cannot deadlock a
 lane.
 
@@ -364,8 +364,8 @@ error is the XOR of all 128 bits.
      - double-bit error
      - treat the way as invalid, count it as uncorrectable
 
-Every lookup and every install counts the errors of both ways that it reads, so one read can
-add to a counter twice. A corrected single-bit error in the hit way is repaired by that
+Every lookup and every install message (install, delete or raw write) counts the errors of
+both ways that it reads, so one read can add to a counter twice. A corrected single-bit error in the hit way is repaired by that
 lookup's own write-back. An error in the other way is counted but not written, so a stale
 copy can never overwrite a newer record. A way with a double-bit error never hits and is
 the first victim of an install. The ``ECC_INJECT`` register flips chosen codeword bits in the
@@ -720,10 +720,14 @@ Age and error injection
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane keeps an 8-bit age epoch that counts up by one every 2\ :sup:`AGE_SHIFT` core
-cycles (``CONFIG.AGE_SHIFT``, 10 after reset). ``ECC_INJECT`` holds two bit indexes of a
+cycles (``CONFIG.AGE_SHIFT``, 10 after reset). It starts at zero when the core reset ends and
+counts through the sweep. A new ``AGE_SHIFT`` takes effect at once, so the first period after
+the change can be shorter. ``ECC_INJECT`` holds two bit indexes of a
 codeword and an arm bit for each. The next write of the lane (a write-back, an install, a
 delete or a raw write, not the sweep) flips each armed bit of the codeword it writes, and
-the arm bits then clear. Arm one bit for a single-bit error and both for a double-bit error.
+the arm bits then clear, while the indexes stay. Arm one bit for a single-bit error and both,
+at different indexes, for a double-bit error. Two armed bits with the same index flip that bit
+once.
 
 Floorplan
 ---------
