@@ -220,7 +220,9 @@ bypassed when it is empty. The issue stage owns the port of the session cache, f
 #. the initialization sweep (after reset only),
 #. a lookup of the queue head.
 
-The write distance of five cycles is odd on purpose. One session at full rate then alternates
+A lane issues one lookup a cycle while its queue holds descriptors of different sessions,
+its FIFOs have room and no write or install takes the port, so a burst of misses to one idle
+lane leaves on consecutive cycles. The write distance of five cycles is odd on purpose. One session at full rate then alternates
 reads and writes, which gives exactly one descriptor every two cycles.
 
 A lookup of the queue head is issued only when all of these hold:
