@@ -11,6 +11,7 @@ LANE := $(BUILD)/ct_lane
 TOP := $(BUILD)/perlis_ct
 
 include tools/tools.mk
+include tb/bench.mk
 
 .PHONY: all cells synth-lane synth-top check-cells test-scripts FORCE
 
@@ -76,6 +77,16 @@ test-scripts:
 
 FORCE:
 
+# Cells' and macros' abstracts and layouts
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS := $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+# Stream a routed DEF to GDS with the platform's layer map: design, DEF, GDS, LEFs, layouts
+stream_gds = klayout -zz -r scripts/stream_gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  -rd design=$(1) -rd def_file=$(2) -rd out_file=$(3) -rd lefs="$(abspath $(4))" -rd gds_files="$(abspath $(5))" \
+  -rd black_boxes=fakeram_256x64 | tee $(basename $(3))_gds.log
+
 # Layout settings of each level, passed to every stage
 LAYOUT_SHARED := flow/common.tcl $(CELLS)/dont_use.txt /opt/signoff/sdc.tcl \
   $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef fakeram_256x64.lef \
@@ -110,11 +121,29 @@ $(eval $(call layout_stage,$(LANE),6_detail_place,flow/detail_place.tcl,$(LANE)/
 
 # Placed timing of the lane in the functional mode
 $(eval $(call layout_step,$(LANE),place_timing,flow/timing_report.tcl,$(LANE)/6_detail_place.odb $(LANE_SETTINGS),\
-  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func,$(LANE)/reports/place_timing_func.rpt))
+  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=6_detail_place REPORT_WIRES=placement \
+  REPORT_NAME=place,$(LANE)/reports/place_timing_func.rpt))
 
-# Lane abstract and timing views, one corner a session
+# Lane clock tree, repair, routing and fill
+$(eval $(call layout_stage,$(LANE),7_clock_tree,flow/lane_clock_tree.tcl,$(LANE)/6_detail_place.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),8_repair_timing,flow/repair_timing.tcl,$(LANE)/7_clock_tree.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),9_global_route,flow/global_route.tcl,$(LANE)/8_repair_timing.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),10_detail_route,flow/detail_route.tcl,$(LANE)/9_global_route.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),11_final,flow/final.tcl,$(LANE)/10_detail_route.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef: $(LANE)/11_final.odb
+
+# Timing of the lane's stages in the functional mode
+$(eval $(call layout_step,$(LANE),route_timing,flow/timing_report.tcl,$(LANE)/11_final.odb $(LANE_SETTINGS),\
+  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=11_final REPORT_WIRES=extracted \
+  REPORT_NAME=route,$(LANE)/reports/route_timing_func.rpt))
+
+# Lane GDS: the routed DEF with the cells' layouts; the SRAM, which the kit ships without one, stays a black box
+$(LANE)/final.gds: $(LANE)/final.def scripts/stream_gds.py
+	$(call stream_gds,ct_lane,$<,$@,$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef,$(CELL_GDS))
+
+# Lane abstract and timing views from the routed lane, one corner a session
 $(foreach corner,SS FF TT,$(eval $(call layout_step,$(LANE),abstract_$(corner),flow/lane_abstract.tcl,\
-  $(LANE)/6_detail_place.odb $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=func CORNER=$(corner),$(LANE)/views/ct_lane_$(corner).lib)))
+  $(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=func CORNER=$(corner),$(LANE)/views/ct_lane_$(corner).lib)))
 $(LANE)/views/ct_lane.lef: $(LANE)/views/ct_lane_SS.lib
 
 # Top layout through detailed placement, on the lane views
@@ -126,23 +155,43 @@ $(eval $(call layout_stage,$(TOP),5_scan_stitch,flow/scan_stitch.tcl,$(TOP)/4_gl
 $(eval $(call layout_stage,$(TOP),6_detail_place,flow/detail_place.tcl,$(TOP)/5_scan_stitch.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
 
 $(eval $(call layout_step,$(TOP),place_timing,flow/timing_report.tcl,$(TOP)/6_detail_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
-  $(TOP_LAYOUT) REPORT_SDC=constraints/perlis_ct.sdc SIGNOFF_MODE=func,$(TOP)/reports/place_timing_func.rpt))
+  $(TOP_LAYOUT) REPORT_SDC=constraints/perlis_ct.sdc SIGNOFF_MODE=func REPORT_STAGE=6_detail_place REPORT_WIRES=placement \
+  REPORT_NAME=place,$(TOP)/reports/place_timing_func.rpt))
+
+# Top clock tree, repair, routing and fill
+$(eval $(call layout_stage,$(TOP),7_clock_tree,flow/top_clock_tree.tcl,$(TOP)/6_detail_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),8_repair_timing,flow/repair_timing.tcl,$(TOP)/7_clock_tree.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),9_global_route,flow/global_route.tcl,$(TOP)/8_repair_timing.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),10_detail_route,flow/detail_route.tcl,$(TOP)/9_global_route.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),11_final,flow/final.tcl,$(TOP)/10_detail_route.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/11_final.odb
+
+$(eval $(call layout_step,$(TOP),route_timing,flow/timing_report.tcl,$(TOP)/11_final.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
+  $(TOP_LAYOUT) REPORT_SDC=constraints/perlis_ct.sdc SIGNOFF_MODE=func REPORT_STAGE=11_final REPORT_WIRES=extracted \
+  REPORT_NAME=route,$(TOP)/reports/route_timing_func.rpt))
+
+# Top GDS, merged with the lane's
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds scripts/stream_gds.py
+	$(call stream_gds,perlis_ct,$<,$@,$(CELL_LEFS) $(LANE)/views/ct_lane.lef,$(CELL_GDS) $(LANE)/final.gds)
 
 # Use of each channel after global routing of the placed top
 $(eval $(call layout_step,$(TOP),channel_congestion,flow/channel_congestion.tcl,$(TOP)/6_detail_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
   $(TOP_LAYOUT),$(TOP)/reports/channel_congestion.txt))
 
-.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top congestion-top
+.PHONY: floorplan-lane place-lane route-lane gds-lane abstract-lane floorplan-top place-top congestion-top \
+  route-top gds-top
 floorplan-lane: $(LANE)/2_pdn.odb
 place-lane: $(LANE)/reports/place_timing_func.rpt
+route-lane: $(LANE)/reports/route_timing_func.rpt
+gds-lane: $(LANE)/final.gds
 abstract-lane: $(LANE_VIEWS)
 floorplan-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/reports/place_timing_func.rpt
 congestion-top: $(TOP)/reports/channel_congestion.txt
+route-top: $(TOP)/reports/route_timing_func.rpt
+gds-top: $(TOP)/final.gds
 
 # Floorplan and scan check of each placed level
-KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
-CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 OPENROAD := openroad -exit -no_splash
 .PHONY: check-floorplan-lane check-floorplan-top test-floorplan-check picture-lane picture-top
 
@@ -202,7 +251,7 @@ test-setup-check: $(LANE)/5_scan_stitch.odb
 include tools/equiv.mk
 
 # Checks of every landing; add mutants to the sign-off checks once the bench passes
-CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
 .PHONY: ci
 ci:
 	CI_SIGNOFF_ONLY=$(CI_SIGNOFF_ONLY) bash scripts/ci.sh

@@ -15,17 +15,18 @@ proc read_physical {} {
   }
 }
 
-# Read the timing views of one corner
-proc read_timing {corner} {
+# Read the timing views of one corner, into a named corner of the session if given
+proc read_timing {corner {session_corner ""}} {
+  set options [expr {$session_corner eq "" ? {} : [list -corner $session_corner]}]
   foreach flavor $::VT_FLAVORS {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       foreach lib [glob $::PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*] {
-        read_liberty $lib
+        read_liberty {*}$options $lib
       }
     }
   }
   foreach lib [dict get $::ADDITIONAL_LIBS $corner] {
-    read_liberty $lib
+    read_liberty {*}$options $lib
   }
 }
 
@@ -45,6 +46,13 @@ proc set_layout_rules {} {
   }
   set_dont_use $patterns
   source $::PLATFORM_DIR/setRC.tcl
+
+  # Estimate clock wires on M5, where the tree runs, not at the platform's 51 ohm/um
+  set_wire_rc -clock -layer M5
+
+  # Give M8 and M9, which the platform leaves without resistance, the extraction rules' values
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # Limit routing to the level's layers, once the tracks exist
@@ -53,14 +61,30 @@ proc set_layers {} {
     -clock $::MIN_CLK_ROUTING_LAYER-$::MAX_ROUTING_LAYER
 }
 
-# Open the checkpoint of an earlier stage
-proc open_stage {name} {
-  read_timing $::CORNER
+# Open the checkpoint of an earlier stage, with the level's corner or with several named ones
+proc open_stage {name {corners ""}} {
+  if {$corners eq ""} {
+    read_timing $::CORNER
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_timing $corner $corner
+    }
+  }
   read_db $::BUILD_DIR/$name.odb
   read_sdc $::env(SDC)
   set_layout_rules
   set_layers
   puts "opened $name: [llength [get_cells *]] cells"
+}
+
+# Time the built tree with the given parasitics: the SDC's port budgets then count from the
+# registers' mean clock arrival, so it is read again once the wires are known
+proc time_built_tree {args} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  {*}$args
+  read_sdc $::env(SDC)
 }
 
 # Write the checkpoint of this stage
@@ -91,6 +115,48 @@ proc keep_supply_pins_on {layer} {
     }
   }
   puts "dropped $dropped supply pin shapes off $layer"
+}
+
+# Add each new cell that stands in a fence to that fence's group. The legalizer keeps cells of
+# no group out of every fence, so repair buffers on the fenced nets would pile up at its edges.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach fence [$region getBoundaries] {
+        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
+  puts "$joined new cells joined the fences they stand in"
+}
+
+# Remove the fences once their cells are placed: the legalizer would keep the clock tree's and the
+# repairs' buffers out of them, far from their loads
+proc drop_fences {} {
+  set block [ord::get_db_block]
+  set count [llength [$block getRegions]]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  puts "dropped $count fences"
 }
 
 # Find the instances of one master

@@ -23,11 +23,14 @@ set CORNER SS
 set PLACE_SITE asap7sc7p5t
 set CORE_UTILIZATION 52
 set CORE_ASPECT_RATIO 1.10
+set CORE_EDGE_MARGIN 0.54
 set UTILIZATION_RANGE_LOW 51.0
 set UTILIZATION_RANGE_HIGH 56.0
 set MACRO_MASTER fakeram_256x64
 set MACRO_ORIENT MY
 set MACRO_STACK_GAP 4.32
+set MACRO_Y_GRID 2.16
+set MACRO_STACK_SPACE_Y 0.48
 set MACRO_ROWS_HALO_X 1.08
 set MACRO_ROWS_HALO_Y 0.54
 set MACRO_PIN_KEEPOUT 4.32
@@ -45,6 +48,7 @@ set PIN_SIDES [dict create \
 set IO_PLACER_V M5
 set IO_PLACER_H M4
 set PIN_EDGE_MARGIN 2.0
+set MISS_PIN_SPAN 10.0
 
 # Routing
 set MIN_ROUTING_LAYER M2
@@ -71,3 +75,26 @@ set PLACE_DENSITY 0.62
 set SETUP_SLACK_MARGIN 0
 set MAX_FANOUT 24
 set THREADS 8
+
+# Clock tree: SLVT buffers, skew held well inside the lane's 80 ps
+set CTS_BUFFERS {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
+set CTS_MAX_SKEW 40
+set CTS_MACRO_PIN clk
+
+# Repair after the tree, at the slow and fast corners. The setup margin is what routing took
+# from the placed estimate; the hold margin covers the lane read flat at the top.
+set REPAIR_CORNERS {SS FF}
+set REPAIR_SETUP_MARGIN 20
+set HOLD_SLACK_MARGIN 8
+
+# Routing: the platform's share of each layer kept for detailed routing
+set ROUTING_ADJUSTMENT 0.25
+
+# Fill: decap where it fits, then plain fillers, in each flavor so that the implants run on
+set FILL_CELLS {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend FILL_CELLS ${cell}_ASAP7_75t_$flavor
+  }
+}

@@ -16,14 +16,22 @@ close $source_file
 close $view_file
 set ::env(SDC) $view_sdc
 
-open_stage 6_detail_place
-estimate_parasitics -placement
+# Time the routed lane with its tree and its extracted wires
+open_stage 11_final
+time_built_tree read_spef $BUILD_DIR/final.spef
 set views $BUILD_DIR/views
 file mkdir $views
 
 # Write the timing view of this corner
 write_timing_model -library_name ${DESIGN_NAME}_$CORNER $views/${DESIGN_NAME}_$CORNER.lib
 puts "wrote the $CORNER view"
+
+# Note the registers' mean clock latency behind the clk pin, which the top balances its own to
+set latency [mean_clock_arrival clk]
+set latency_file [open $views/${DESIGN_NAME}_${CORNER}_clock.txt w]
+puts $latency_file [format "clk %.2f" $latency]
+close $latency_file
+puts [format "mean clock latency behind clk at %s: %.1f ps" $CORNER $latency]
 
 # Write the abstract once, from the slow corner's session
 if {$CORNER eq "SS"} {

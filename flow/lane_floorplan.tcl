@@ -49,13 +49,14 @@ set sites [expr {int(ceil(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width))}
 set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
 set rows [expr {$rows + ($rows % 2)}]
 set lane_width [expr {$sites * $site_width}]
-set lane_height [expr {$rows * $row_height}]
+set lane_height [expr {$rows * $row_height + 2 * $CORE_EDGE_MARGIN}]
 puts [format "lane outline %.3f x %.3f um, %d rows of %d sites" $lane_width $lane_height $rows $sites]
 
-# Make the rows over the whole die, so that pins sit on the lane boundary
+# Make the rows over the whole width, so that pins sit on the lane boundary, and keep them off
+# the pin edges: the rails' via stacks there leave the router no room to reach the pins
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $lane_width $lane_height] \
-  -core_area [list 0 0 $lane_width $lane_height]
+  -core_area [list 0 $CORE_EDGE_MARGIN $lane_width [expr {$lane_height - $CORE_EDGE_MARGIN}]]
 source $PLATFORM_DIR/openRoad/make_tracks.tcl
 set_layers
 
@@ -67,15 +68,20 @@ if {[llength $macros] != 4} {
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [to_microns [$macro_master getWidth]]
 set macro_height [to_microns [$macro_master getHeight]]
-set stack_height [expr {2 * $macro_height}]
-set stack_bottom [expr {round(($lane_height - $stack_height) / 2 / $row_height) * $row_height}]
+set stack_height [expr {2 * $macro_height + $MACRO_STACK_SPACE_Y}]
+
+# Centre the stack on a grid of whole rows and M4 tracks, so that the SRAMs' M4 pins lie on tracks
+set stack_bottom [expr {round(($lane_height - $stack_height) / 2 / $MACRO_Y_GRID) * $MACRO_Y_GRID}]
+
 set right_column [expr {$macro_width + $MACRO_STACK_GAP}]
 set stack_right [expr {$right_column + $macro_width}]
 
-# Way 0 (A, B) above way 1 (C, D); the first of each pair nearer the logic
+# Way 0 (A, B) above way 1 (C, D); the first of each pair nearer the logic. The upper SRAMs stand
+# a few tracks clear of the lower ones, whose edge is too near their lowest pin.
+set upper [expr {$stack_bottom + $macro_height + $MACRO_STACK_SPACE_Y}]
 set places [list \
-  [list $right_column [expr {$stack_bottom + $macro_height}]] \
-  [list 0 [expr {$stack_bottom + $macro_height}]] \
+  [list $right_column $upper] \
+  [list 0 $upper] \
   [list $right_column $stack_bottom] \
   [list 0 $stack_bottom]]
 foreach macro $macros place $places {
@@ -137,7 +143,11 @@ set inner_first $PIN_EDGE_MARGIN
 set inner_last [expr {$lane_width - $PIN_EDGE_MARGIN}]
 spread_groups top $inner_first [expr {$middle - 1.0}] {dsp0_data* {dsp_take0 dsp_credit}}
 spread_groups top [expr {$middle - 1.0}] [expr {$middle + 1.0}] {{rst_n lane_id*}}
-spread_groups top [expr {$middle + 1.0}] $inner_last {install_* miss_*}
+spread_groups top [expr {$middle + 1.0}] [expr {$inner_last - $MISS_PIN_SPAN}] {install_*}
+
+# Put the miss beats at the east end, next to the gap where the top merges the column's misses,
+# so that they take no run along the centre channel
+spread_groups top [expr {$inner_last - $MISS_PIN_SPAN}] $inner_last {miss_*}
 
 # Outer edge: ring from the west neighbour, stream 1, test and ring clocks, verdicts, ring to the east
 set outer_first $PIN_EDGE_MARGIN

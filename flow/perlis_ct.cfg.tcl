@@ -24,6 +24,7 @@ set LANE_MASTER ct_lane
 set LANE_ROWS {{u_lane0 u_lane1 u_lane2 u_lane3} {u_lane4 u_lane5 u_lane6 u_lane7}}
 set CHANNEL_WIDTH 12.0
 set DIE_ASPECT 2.0
+set CORE_EDGE_MARGIN 0.54
 set LANE_X_GRID 0.432
 set LANE_Y_GRID 0.54
 set MACRO_ROWS_HALO_X 1.08
@@ -34,12 +35,27 @@ set TAP_ROW_MIN_WIDTH 5.4
 
 # Regions of the top's own logic, by instance name, the first match winning. The ring node and
 # its registers sit with the dispatcher near the ring ports, so that their read multiplexer
-# stays local. The miss receivers and merge stages sit level with the centre channel, where
-# the lanes' miss links arrive. Only the message assembly and the install head go to the north end.
+# stays local. Each of the first three columns receives its two lanes' misses in the gap east
+# of the column, where their miss pins end, and merges them, and the chain from the west, at
+# the head of that gap, so that the chain's beat bus runs along the north channel toward the
+# miss port and leaves the centre channel to stream 0, the installs and the lanes' miss links.
+# The last column's receivers and column stage join the east region beside its miss pins. The
+# last chain stage, the message assembly and the install head go to the north end, where the
+# chain arrives along the north channel, so that it need not cross the heads to reach the east
+# region.
+set MISS_LINK_MODULES {
+  {u_miss_merge.g_link[0] u_miss_merge.g_link[4]}
+  {u_miss_merge.g_link[1] u_miss_merge.g_link[5]}
+  {u_miss_merge.g_link[2] u_miss_merge.g_link[6]}}
+set MISS_STAGE_MODULES {
+  {u_miss_merge.g_column[0]}
+  {u_miss_merge.g_column[1] u_miss_merge.g_chain[1]}
+  {u_miss_merge.g_column[2] u_miss_merge.g_chain[2]}}
 set WEST_MODULES {u_dispatch u_ring_node u_ring_regs scratch ring_in_ready ring_ready_count}
-set EAST_MODULES {u_verdict_arb u_rob u_miss_merge.g_link u_miss_merge.g_pair u_miss_merge.g_half}
+set EAST_MODULES {u_verdict_arb u_rob u_miss_merge.g_link[3] u_miss_merge.g_link[7] u_miss_merge.g_column[3]}
 set NORTH_EAST_MODULES {u_miss_merge u_install_fanout}
 set REGION_UTILIZATION 55
+set MISS_STAGE_UTILIZATION 50
 set REGION_PASSES 6
 set REGION_NET_PINS 16
 
@@ -87,3 +103,35 @@ set PLACE_DENSITY 0.60
 set SETUP_SLACK_MARGIN 0
 set MAX_FANOUT 24
 set THREADS 8
+
+# Clock tree: the top's registers on a tree of SLVT buffers from the die's centre, and a trunk
+# of its own to the eight lanes' clk pins along the centre channel, with equal branches. The
+# top's registers lead the lanes' by BALANCE_LEAD picoseconds. The register tree spans the
+# whole die, so its upper levels take the largest buffers; with BUFx12 and BUFx8 alone it came
+# about 30 ps later.
+set CTS_BUFFERS {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
+set CTS_MAX_SKEW 40
+set TRUNK_BUFFER BUFx16f_ASAP7_75t_SL
+set DELAY_BUFFER BUFx2_ASAP7_75t_R
+set TRUNK_PORT_Y 4.0
+set TRUNK_ROOT_SPACING 2.0
+set BALANCE_LEAD 15
+set BALANCE_TOLERANCE 8
+set BALANCE_LIMIT 16
+
+# Repair after the tree, at the slow and fast corners
+set REPAIR_CORNERS {SS FF}
+set REPAIR_SETUP_MARGIN 20
+set HOLD_SLACK_MARGIN 8
+
+# Routing: the platform's share of each layer kept for detailed routing
+set ROUTING_ADJUSTMENT 0.25
+
+# Fill: decap where it fits, then plain fillers, in each flavor so that the implants run on
+set FILL_CELLS {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend FILL_CELLS ${cell}_ASAP7_75t_$flavor
+  }
+}

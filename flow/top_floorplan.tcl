@@ -27,9 +27,14 @@ foreach {plain scan} $SCAN_FLOP_MAP {
     dict set scan_map ${plain}_ASAP7_75t_$flavor ${scan}_ASAP7_75t_$flavor
   }
 }
+set region_modules {}
+foreach links $MISS_LINK_MODULES stages $MISS_STAGE_MODULES column {0 1 2} {
+  lappend region_modules miss_links_$column $links miss_stages_$column $stages
+}
+lappend region_modules west $WEST_MODULES east $EAST_MODULES north_east $NORTH_EAST_MODULES
 proc region_by_name {name} {
   set plain [string map {\\ ""} $name]
-  foreach {region modules} [list west $::WEST_MODULES east $::EAST_MODULES north_east $::NORTH_EAST_MODULES] {
+  foreach {region modules} $::region_modules {
     foreach module $modules {
       if {[string first $module $plain] == 0 && [string index $plain [string length $module]] in {. [ / $}} {
         return $region
@@ -75,7 +80,10 @@ for {set pass 0} {$pass < $REGION_PASSES} {incr pass} {
 }
 
 # Sum the area of each region's cells, flops counted as their scan twins
-set areas [dict create west 0.0 east 0.0 north_east 0.0 free 0.0]
+set areas [dict create free 0.0]
+foreach {region modules} $region_modules {
+  dict set areas $region 0.0
+}
 dict for {inst region} $region_of {
   set master [$inst getMaster]
   if {[dict exists $scan_map [$master getName]]} {
@@ -121,9 +129,11 @@ set east_left [expr {[lindex $lane_x end] + $lane_width}]
 set east_width [expr {$die_width - $east_left}]
 puts [format "die %.3f x %.3f um, west region %.3f um, east region %.3f um" $die_width $die_height $west_width $east_width]
 
+# Keep the rows off the south and north edges: the rails' via stacks there leave the router no
+# room to reach the pins
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $CORE_EDGE_MARGIN $die_width [expr {$die_height - $CORE_EDGE_MARGIN}]]
 source $PLATFORM_DIR/openRoad/make_tracks.tcl
 set_layers
 
@@ -150,6 +160,19 @@ set regions [dict create \
   west [list 0 0 $west_width $die_height] \
   east [list $east_left 0 $die_width [expr {$die_height - $heads_height}]] \
   north_east [list $east_left [expr {$die_height - $heads_height}] $die_width $die_height]]
+
+# Fence each column's miss receivers in the gap east of it, from the centre channel up and down
+# the vertical channels between the lanes, and its merge stages at the head of that gap, each as
+# tall as its area needs
+set gap_middle [expr {($bottom_y + $lane_height + $top_y) / 2}]
+foreach column {0 1 2} {
+  set west [expr {[lindex $lane_x $column] + $lane_width + $MACRO_ROWS_HALO_X}]
+  set east [expr {[lindex $lane_x [expr {$column + 1}]] - $MACRO_ROWS_HALO_X}]
+  set height [snap_up [expr {[dict get $areas miss_links_$column] / ($MISS_STAGE_UTILIZATION / 100.0) / ($east - $west)}] $LANE_Y_GRID]
+  dict set regions miss_links_$column [list $west [expr {$gap_middle - $height / 2}] $east [expr {$gap_middle + $height / 2}]]
+  set height [snap_up [expr {[dict get $areas miss_stages_$column] / ($MISS_STAGE_UTILIZATION / 100.0) / ($east - $west)}] $LANE_Y_GRID]
+  dict set regions miss_stages_$column [list $west [expr {$top_y + $lane_height - $height}] $east [expr {$top_y + $lane_height}]]
+}
 
 dict for {region box} $regions {
   set fence [odb::dbRegion_create $block $region]

@@ -3,8 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-only=${CI_SIGNOFF_ONLY:-lock,design,bench}
-cores=4
+only=${CI_SIGNOFF_ONLY:-lock,design,bench,mutants}
+cores=12
 logs=build/ci/logs
 out=build/signoff-ci
 rm -rf "$logs" build/ci/count.txt

@@ -1,0 +1,21 @@
+# Fill and final database
+
+source [file dirname [info script]]/common.tcl
+
+open_stage 10_detail_route
+
+# Fill every gap in the rows, decap first, and join the new cells to the supplies
+filler_placement $FILL_CELLS
+global_connect
+check_placement
+
+# Write the database, its DEF and the netlist before extraction, which drops the router's patches
+save_stage 11_final
+write_def $BUILD_DIR/final.def
+write_verilog $BUILD_DIR/final.v
+puts "wrote final.def and final.v"
+
+# Extract the routed wires and keep them for the views and the top
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+write_spef $BUILD_DIR/final.spef
+puts "wrote final.spef"

@@ -1,0 +1,96 @@
+Runs
+====
+
+Each row is one layout run that decided something, with the record that describes it. Slack
+is the worst of the functional mode, setup at SS and hold at FF, in picoseconds. Placed rows use
+ideal clocks and placement wires, and routed rows the final stage's extraction. Sign-off
+figures come from ``signoff run`` with the groups ``slack`` and ``electrical`` only, which
+passed on both final levels. Overflow is that of global routing. DRC counts the router's own
+checker, since the kit's DRC deck has not been run. Area is the cell area without fill, decap
+and taps, with the core's use by cells, taps and macros. Figures that rest on the SRAM's
+typical-only view, in the lane and through the lanes' views at the top, are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``ct_lane``, first placement
+     - detailed placement
+     - 0 (+120.8)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 52.9% of the core
+     - Placement of the lane and the top
+   * - ``ct_lane``, routed
+     - final, GDS, views
+     - 0 (+93.0; sign-off +106.7)
+     - 0
+     - +7.8 (sign-off +7.6)
+     - none
+     - 0
+     - 3,319.4 um2, 54.9%
+     - Clock tree and routing of the lane
+   * - ``perlis_ct``, eight miss links
+     - detailed placement
+     - 0 (+119.0)
+     - 0
+     - n/a
+     - 11% of the die, up to 504%
+     - n/a
+     - 72.3% with the lanes
+     - Placement of the lane and the top
+   * - ``perlis_ct``, miss chain, regions unchanged
+     - detailed placement
+     - not timed
+     - not timed
+     - n/a
+     - 10% of the die, up to 452%
+     - n/a
+     - n/a
+     - Miss chain in the centre channel
+   * - ``perlis_ct``, receivers fenced at the miss pins
+     - detailed placement
+     - 0 (+159.9)
+     - 0
+     - n/a
+     - 740 gcell edges, up to 163%
+     - n/a
+     - 72.1% with the lanes
+     - Miss chain in the centre channel
+   * - ``perlis_ct``, merge in the gaps, stages at their head
+     - detailed placement
+     - 0 (+167.0)
+     - 0
+     - n/a
+     - none
+     - n/a
+     - 5,882.8 um2, 71.9% with the lanes
+     - Miss chain in the centre channel
+   * - ``perlis_ct``, routed, last chain stage in the east region
+     - final, GDS
+     - 0 (+63.5; sign-off +72.6)
+     - 0
+     - +11.2 (sign-off +8.9)
+     - none
+     - 0 (sign-off: 9 slew faults)
+     - 6,927.3 um2, 72.6% with the lanes
+     - Routing of the top
+   * - ``perlis_ct``, routed
+     - final, GDS
+     - 0 (+76.8; sign-off +81.8)
+     - 0
+     - +6.7 (sign-off +6.8)
+     - none
+     - 0
+     - 7,003.3 um2, 72.7% with the lanes
+     - Routing of the top
