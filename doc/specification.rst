@@ -663,7 +663,8 @@ dispatcher.
 Misses of all lanes merge through a chain of registered round-robin stages that keep each
 message's two 80-bit beats together, and leave on the miss port. The first stage of each
 column merges lane i and lane i + 4, which face each other across the centre channel, and the
-columns join one 80-bit beat bus from west to east. The port therefore carries at most one
+columns join one 80-bit beat bus from west to east. Each column's receivers and stages sit in
+the gap east of the column, so the chain runs along the north channel to the heads. The port therefore carries at most one
 message every two cycles, and under a sustained stream of misses the eastern columns get a
 larger share than the western ones. Every message still leaves within a bounded time. ``miss_ready`` ends at a
 register. The install head holds a two-entry skid, so ``install_ready`` comes from a flop,
@@ -792,9 +793,12 @@ the power straps. Each channel carries about half of that:
    * - stream 0 bus, its take signals, queue credits
      - centre
      - about 250
-   * - install bus and miss merge, between the lanes and the north-east heads
+   * - install bus from the north-east head
      - centre
-     - about 180
+     - about 90
+   * - miss chain, from the gaps east of each column to the north-east head
+     - north
+     - about 85
    * - stream 1 bus and take signals of the row
      - north (top row), south (bottom row)
      - about 235 each
@@ -813,9 +817,11 @@ channel. The flow checks each channel's use at global route.
 Clocking
 --------
 
-``clk`` enters at the south edge below the middle of the lane array. A top-level tree on M6
-and M7 brings it to the eight lane ``clk`` pins in the centre channel with equal branch
-lengths, and the taps for the west and east regions are padded to the lanes' latency.
+``clk`` enters at the south edge below the middle of the lane array. A top-level trunk
+brings it to the eight lane ``clk`` pins in the centre channel with equal branch lengths, and
+the trees of the top's own registers are padded to the lanes' latency less about 15 ps. That
+small lead of the top's registers keeps the links from the lanes, which start late in the lane
+and end early at the top, free of hold buffers.
 
 The insertion cap of 595 ps from the ``clk`` port to every flop and macro clock pin holds
 with the 5% late derate and the port's driving cell (about 25 ps). The nominal budget is
