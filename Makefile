@@ -12,6 +12,7 @@ TOP := $(BUILD)/perlis_ct
 
 include tools/tools.mk
 include tb/bench.mk
+include model/model.mk
 
 .PHONY: all cells synth-lane synth-top check-cells test-scripts FORCE
 

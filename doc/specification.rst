@@ -235,7 +235,9 @@ A lookup of the queue head is issued only when all of these hold:
 
 An install is issued when no operation issued in the last five cycles has its set. A waiting
 install blocks new lookups of its set, so the operations in flight drain within five cycles
-and the install issues within six cycles of reaching the head of the lane's install buffer. Write-backs, installs and the sweep never wait on the output FIFOs, so
+and the install issues within ten cycles of reaching the head of the lane's install buffer.
+The write-backs of lookups to other sets, issued before the install arrived, can hold the port
+for four of those cycles, so the bound is six cycles only when no such lookups are in flight. Write-backs, installs and the sweep never wait on the output FIFOs, so
 a flow-setup engine that holds ``miss_ready`` low until its install is taken cannot deadlock a
 lane.
 
@@ -876,6 +878,391 @@ domain, and never end on a synchronizer's first stage. Each lane has 20 chains: 
 flops a lane and 8,088 at the top, so the chains hold about 300 and 270 flops and leave room
 below the limit of 400. Clock gates are ICG cells with their test enable on
 ``scan_en``. In shift mode both clocks run at 10 ns and every port has 4.5 ns.
+
+Protocol models
+---------------
+
+The lane protocol is model-checked. Four Murphi models in ``model/`` describe it at the
+smallest size at which requests collide, and the rumur model checker explores every state
+that they can reach. The message model follows one set of the session cache with two
+sessions, at the level of lookups, verdicts, misses, installs, deletes and write-backs.
+The pipeline model follows the lane cycle by cycle from the queue head to the output FIFOs.
+Two small models cover the links on either side of the lane, the dispatcher's collision and
+credit rule and the ring node's handshake with the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - What it follows
+     - Size
+   * - ``set_messages.m``
+     - lookups with their verdicts and misses, installs and duplicate installs, deletes,
+       write-backs, ECC repair and forwarding from the in-flight table, on one set
+     - 2 sessions, 2 ways, queue of 2, 3 operations in flight, 2 install messages,
+       FIFOs of 2
+   * - ``lane_pipeline.m``
+     - the input register and queue head, the issue arbiter, the hold of the same set and
+       signature, the install set lock, the in-flight table with youngest-match forwarding,
+       the SRAM port with writes five cycles after issue, the verdict and miss FIFOs with
+       their room rule, stalling outputs and the flow-setup engine, cycle by cycle
+     - 2 sessions in one set and lookups of other sets, 2 ways, queue of 2, FIFOs of 4,
+       install buffer of 1
+   * - ``dispatch_order.m``
+     - both skid buffers, arrival order, and the oldest-first collision and credit rule
+     - 2 streams of 2 entries, 2 lanes
+   * - ``ring_handshake.m``
+     - one ring node, its four-phase handshake through two-flop synchronizers, the busy
+       status, core reset and ring reset
+     - 1 node, 2 requests
+
+Run ``make model`` to check them. The target installs nothing and stops at once when
+``rumur`` is missing (install the Debian package ``rumur``). Each model is translated by
+rumur, compiled with ``cc -O2 -mcx16`` and run with a limit of five minutes. The correct
+models run on two threads and must report no error. Every model also carries the faults
+that it must find, selected by its ``FAULT`` constant. ``make model`` runs each of them on
+one thread, so that its counterexample repeats exactly, and expects it to break one named
+property. Any other error, a missing error and a time-out all fail the run. The run ends
+with a count of passed and failed variants and is not part of CI.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Property
+     - Checked in
+   * - Ownership
+     - A session is in at most one way.
+     - message, pipeline
+   * - Ownership
+     - An install or delete never takes a way that has a write in flight.
+     - message, pipeline
+   * - Data
+     - A lookup hits exactly when its session has a record, and it sees the newest record
+       of its session, by forwarding where that record is still in flight.
+     - message, pipeline
+   * - Data
+     - No write-back and no ECC repair rolls a record back.
+     - message, pipeline
+   * - Data
+     - An install that finds its session's valid record leaves it unchanged, and an install
+       never evicts a live record while a way is invalid or holds a double-bit error.
+     - message, pipeline
+   * - Data
+     - A write-back or delete reaches only a way that holds its session. Any other write
+       that a way receives is an error.
+     - message, pipeline
+   * - Data
+     - When nothing is in flight, the set holds the newest record of every session that has
+       one, and no other.
+     - message, pipeline
+   * - Order
+     - One session's packets get their verdicts in arrival order.
+     - message
+   * - Order
+     - Each lane receives its descriptors in arrival order, and two descriptors never reach
+       one lane in one cycle.
+     - dispatcher
+   * - Loss
+     - No verdict, miss message or queue entry is lost.
+     - pipeline
+   * - Rate
+     - A session whose last two lookups issued two cycles apart issues its next lookup two
+       cycles after the last, while the outputs keep up (at most one verdict and no miss
+       waiting).
+     - pipeline
+   * - Progress
+     - An install issues within ten cycles of reaching the head of the install buffer, and
+       within six when the lane has no traffic to other sets.
+     - pipeline
+   * - Progress
+     - The set can always drain, and no state is without a way out. In the pipeline model
+       the lane also moves at least once in seven cycles while its outputs are taken.
+     - message, pipeline
+   * - Progress
+     - The oldest waiting descriptor goes when its lane has credit.
+     - dispatcher
+   * - Ring
+     - No ring access runs twice, an access answered without error ran exactly once, and a
+       node is idle again within eight ring cycles of taking a request.
+     - ring
+
+Data is abstract. A record is named by its session and by how many writes of that session
+were ordered after it, so the newest record of a session has lag 0. The reference that
+the models check against orders every operation at its issue, which is the order that the
+lane must keep.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The window check and the TCP state machine. Every hit writes a new record, as every
+  write-back does because it refreshes the age.
+- Signatures, set indexes and hashing. Two sessions share one set, and the lookups of other
+  sets in the pipeline model never repeat a signature and always hit.
+- Raw writes, which may put one session in both ways on purpose, and eviction of a live
+  record by age, which needs a third session in the set.
+- The initialization sweep. The models start after it with both ways invalid.
+- ECC in the pipeline model, and storage errors while operations are in flight in the
+  message model. The message model injects single-bit and double-bit errors only while the
+  set is idle.
+- Deletes together with lookups of other sets. With both, the pipeline model ran past five
+  minutes (12.4 million states after 300 s and still growing), so ``make model`` checks it
+  twice, once with lookups of other sets and no deletes and once with one set and deletes.
+- Tag wrap-around in the dispatcher, the reorder buffer, the verdict arbiter, the miss merge
+  and the install beats. A lane's queue depth is 2, not 8, and its credit returns in the
+  cycle in which the entry leaves.
+- Counters, the age epoch and the error injection register.
+
+What the models had to decide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An operation that issues at edge t reads the SRAMs at t, compares at t + 2, runs its
+  window check in the cycle before t + 3, registers its new record at t + 4 and writes at
+  t + 5, when its verdict also enters the verdict FIFO. Its in-flight entry stays until
+  edge t + 6.
+- A consumer issued two cycles after its producer takes the producer's record in its
+  window check. A consumer three or four cycles behind takes it at its compare, because
+  the entry leaves at t + 6.
+- The room rule counts the registered FIFO occupancy and every lookup issued in the last
+  five cycles, the one that writes in this cycle included.
+- The install lock counts every operation of the set issued in the last five cycles. A
+  waiting install blocks lookups of its set only, so lookups of other sets keep issuing.
+- The flow-setup engine holds one message, takes a miss only when it holds none, and may
+  install or delete either session at any time. The lane's install buffer holds one
+  message.
+- The message model resolves and writes operations in issue order, and an operation's
+  producers are the older operations whose write had not happened at its read.
+- The ring model lets the core clock run at least twice as fast as the ring clock, holds
+  each reset for its minimum pulse, and does not judge the status of an access that a ring
+  reset interrupts, because such an access is lost.
+- rumur's own liveness check did not finish on the pipeline model within five minutes, so
+  the pipeline model counts cycles without progress instead, besides rumur's check for a
+  state without a way out.
+
+Results
+~~~~~~~
+
+``make model`` passed all 32 variants in 15 min 50 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Configuration
+     - States
+     - Time (s)
+     - Result
+   * - ``set_messages.m``
+     - as given
+     - 5,836,712
+     - 160
+     - no error
+   * - ``lane_pipeline.m``
+     - lookups of other sets, no deletes
+     - 6,825,671
+     - 138
+     - no error
+   * - ``lane_pipeline.m``
+     - one set with deletes
+     - 5,759,693
+     - 121
+     - no error
+   * - ``dispatch_order.m``
+     - as given
+     - 165
+     - 0
+     - no error
+   * - ``ring_handshake.m``
+     - as given
+     - 5,738
+     - 0
+     - no error
+
+Three figures came out of the runs, and the variants ``install_bound_of_8``,
+``one_set_install_bound_of_4`` and ``fifo_depth_of_3`` show that each is the tightest that
+passes. The install bound of six cycles that the lane pipeline section states holds only
+when the lane has no traffic to other sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Reason
+   * - Cycles from an install reaching the head of the install buffer to its issue
+     - at most 10
+     - The operations of its set drain in five cycles, but the write-backs of other sets'
+       lookups that issued meanwhile can hold the SRAM port for four more. The model's
+       ``INSTALL_BOUND`` counts the nine cycles of waiting.
+   * - Same, when the lane has no traffic to other sets
+     - at most 6
+     - Nothing of its set issues after the install arrives, and nothing else writes.
+   * - Entries in the verdict FIFO and in the miss FIFO
+     - at least 4
+     - One session at full rate has two lookups in flight and one verdict waiting when its
+       next lookup needs room. With three entries it loses its slot even when a verdict is
+       taken every cycle.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each seeded fault gives the counterexample below, which is the shortest that the checker
+finds. Sessions are A and B, and cycles count from the first issue of the sequence. Each
+sequence is a testbench test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Property broken
+     - Sequence
+   * - In-flight entry leaves at its write (message model, DR-2)
+     - a lookup sees a stale record
+     - A is cached in way 0. Lookups P1 and P2 of A issue one after the other. P1 writes
+       before P2 compares, and its entry leaves the table at that write. P2 uses the record
+       it read before P1's write.
+   * - Install without the set lock (message model, DR-5)
+     - a lookup misses the newest record of its session
+     - A misses and the engine installs it. The next packet of A issues while the install
+       is in flight, reads the set before the install's write and misses.
+   * - Install ignores the signature (DR-5)
+     - a session is in at most one way
+     - Two packets of A miss, so the engine sends two installs of A. The first writes way 0.
+       The second takes the invalid way 1, and A is in both ways.
+   * - Install rewrites the record it finds (DR-5)
+     - an install that finds its session's record changes it
+     - As above, but the second install finds A in way 0 and writes its own record over it,
+       which would discard every update that A received between the two installs.
+   * - ECC repair of the other way (DR-6)
+     - an ECC repair rolls a record back
+     - A is in way 0 with a single-bit error, B in way 1. Lookups of A and of B issue back to
+       back. A's write-back stores A's new record, and then B's write-back repairs way 0
+       with the old copy of A that it read.
+   * - Double-error way kept as valid with its garbage age (DR-6)
+     - an install evicts a live record while a way is free
+     - Way 0 has a double-bit error and A is installed in way 1. B misses, and its install
+       takes way 1 because the garbage age of way 0 looks newer, which evicts A.
+   * - Deletes do not lock the set (DR-5)
+     - an install or delete takes a way that has a write in flight
+     - A misses and its install is in flight to way 0. A delete of A issues before the
+       install's write and takes way 0 as well.
+   * - Installs wait for room in the miss FIFO (DR-4)
+     - deadlock
+     - Two packets of A miss and fill the miss FIFO. The engine fills the install buffer
+       with two deletes. The deletes wait for miss FIFO room, the engine cannot take a miss
+       while the install buffer is full, and lookups wait behind the deletes.
+   * - In-flight entry leaves at its write (pipeline model, DR-2)
+     - a lookup sees a stale record
+     - A is installed. P1 of A issues at cycle 0 and hits. P2 of A issues at cycle 4 and
+       reads the old record. P1 writes at cycle 5 and leaves the table, so P2's compare at
+       cycle 6 finds no producer.
+   * - Write distance of six (DR-3)
+     - a session at full rate loses its issue slot
+     - A lookup of another set issues at cycle 0 and lookups of A at cycles 2 and 4. At
+       cycle 6 the other set's write takes the port, and A's next lookup waits. A session
+       alone loses the same cycle to its own write-back and settles at three packets in
+       seven cycles.
+   * - No hold of the same set and signature
+     - a forwarded record is not ready for the window check
+     - A is installed, and two packets of A reach the issue stage in consecutive cycles.
+       The second issues at cycle 1, and its window check in cycle 3 needs the first
+       packet's new record, which is registered only at cycle 4.
+   * - Install without the set lock (pipeline model, DR-5)
+     - a lookup misses the newest record of its session
+     - A misses and its install issues at cycle 0. A packet of A issues at cycle 1, reads
+       the set before the install's write at cycle 5 and misses.
+   * - A waiting install does not block lookups of its set
+     - an install waits longer than its bound
+     - A delete of A waits at the head of the install buffer while packets of A arrive
+       every five cycles. Each lookup restarts the delete's five-cycle window, so it never
+       issues.
+   * - Room for one lookup instead of all in flight (DR-4)
+     - a verdict is lost
+     - The verdict output stalls. Lookups of A and B issue in five consecutive cycles, each
+       with room for itself, and the fifth verdict finds the four-entry FIFO full.
+   * - Installs wait for room in the output FIFOs (DR-4)
+     - an install waits longer than its bound
+     - The verdict output stalls. Lookups of A and B issue in four consecutive cycles, and
+       a delete that arrives meanwhile waits for FIFO room past its bound. A flow-setup
+       engine that holds ``miss_ready`` low until its install is taken then stops the lane
+       for good.
+   * - The hold compares with the last lookup, not the previous cycle's
+     - the lane stops although its outputs drain
+     - A misses and is installed. The next packet of A reaches the head and is held for
+       good, because the last lookup was of A, many cycles earlier.
+   * - The queue credit ignores the input register
+     - the lane queue overflows
+     - A delete holds the set while packets of A arrive in three consecutive cycles. The
+       dispatcher sends the third while the queue holds one packet and the input register
+       another, and the third then finds the queue full.
+   * - Room checked in the verdict FIFO only (DR-4)
+     - a miss message is lost
+     - The engine stops taking misses while verdicts are taken. Lookups of A and B, which
+       all miss, issue in consecutive cycles after an earlier miss, and the fifth miss
+       finds the four-entry miss FIFO full.
+   * - The install always takes way 0 when it does not find its session (DR-5)
+     - an install evicts a live record while a way is free
+     - A is installed in way 0. B misses, and its install writes way 0 although way 1 is
+       invalid.
+   * - Round-robin collision rule (DR-1)
+     - a lane receives its descriptors out of arrival order
+     - Stream 1 accepts A0, and a cycle later stream 0 accepts A1 for the same lane. When
+       the lane has credit, the pointer favours stream 0 and A1 reaches the lane first.
+   * - Heads compared, waiting entries not (DR-1)
+     - a lane receives its descriptors out of arrival order
+     - Stream 0 holds B0 for a lane without credit and then A0. Stream 1 accepts A1. When
+       lane A has credit, A1 goes ahead of A0.
+   * - Both heads wait for both credits
+     - the oldest descriptor waits although its lane has credit
+     - Stream 0 holds A0 and stream 1 the younger B0. Lane A has credit and lane B has
+       none, and A0 waits.
+   * - Core reset clears the handshake flops (DR-7)
+     - a ring access runs twice
+     - A write is taken, runs in the core domain and is acknowledged. A core reset clears
+       the acknowledge while the request is still high, and after the reset the core side
+       runs the write again.
+   * - Node takes a frame while busy (DR-7)
+     - a taken access is lost without an error
+     - A frame is taken, and a second frame reaches the node before the core domain has
+       seen the first request. It replaces the held request, and the first access is lost.
+
+Checks that no seeded fault breaks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks below guard against faults that none of the variants contains, so no run has
+seen them fail yet. Each needs a variant of its own before the models are taken as
+complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Checks
+   * - message, pipeline
+     - a write-back rolls a record back, a write-back or delete reaches a way without its
+       session, a lookup hits a session that has no record, a lookup takes or forwards
+       another session's record, an install or delete takes a way that a lookup in flight
+       will write, and the invariant on an idle set
+   * - message
+     - a session's packets are processed out of arrival order, an ECC repair reaches a way
+       that no longer holds the record, an install rolls its session's record back
+   * - pipeline
+     - a session is in at most one way, an install overwrites its own session's record, an
+       install or delete takes a way that has a write in flight, an install finds no free
+       way
+   * - dispatcher
+     - two descriptors for one lane in one cycle
+   * - ring
+     - an access runs after its request ended, an access that ran is answered with an
+       error, an access answered without error did not run once, a node stays busy longer
+       than its bound
+
+The liveness property of the message model was seen to fail once, on the
+``install_needs_room`` variant with rumur's own check for a state without a way out
+switched off. ``make model`` keeps that check on, and the variant fails on it instead.
 
 Implementation
 --------------
