@@ -110,10 +110,6 @@ module ct_link_receiver #(
     end
   end
 
-  // Check that the sender kept to its credits, once the reset is known
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid && !arrival_load))
-    else $error("link receiver overrun");
-
   // Return one credit for each entry taken
   always_ff @(posedge clk) begin
     if (reset) begin

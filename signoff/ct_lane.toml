@@ -62,13 +62,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "rst_n and ring_rst_n are asynchronous inputs, synchronized inside the lane"
 
-# In shift every register loads its scan input, so no raw reset reaches a register
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_en high selects the scan input of every flop, including the reset synchronizers"
-
 [[crossing]]
 scheme = "static"
 from = ["lane_id"]
@@ -86,3 +79,9 @@ scheme = "qualified"
 from = ["*u_ring_node.held_*", "*u_ring_node.core_result_*"]
 modes = ["func"]
 reason = "the node holds the access and the result stable while the synchronized request or acknowledge that selects them is high"
+
+# The descriptor's window field (bits 183:168) is carried for the policy block and read by no rule
+[[allow]]
+what = "unread_input"
+names = ["dsp0_data[168]", "dsp0_data[169]", "dsp0_data[170]", "dsp0_data[171]", "dsp0_data[172]", "dsp0_data[173]", "dsp0_data[174]", "dsp0_data[175]", "dsp0_data[176]", "dsp0_data[177]", "dsp0_data[178]", "dsp0_data[179]", "dsp0_data[180]", "dsp0_data[181]", "dsp0_data[182]", "dsp0_data[183]", "dsp1_data[168]", "dsp1_data[169]", "dsp1_data[170]", "dsp1_data[171]", "dsp1_data[172]", "dsp1_data[173]", "dsp1_data[174]", "dsp1_data[175]", "dsp1_data[176]", "dsp1_data[177]", "dsp1_data[178]", "dsp1_data[179]", "dsp1_data[180]", "dsp1_data[181]", "dsp1_data[182]", "dsp1_data[183]"]
+reason = "the window field of both stream buses is not read by the tracker"

@@ -42,13 +42,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "rst_n and ring_rst_n are asynchronous inputs, synchronized at each level"
 
-# In shift every register loads its scan input, so no raw reset reaches a register
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_en high selects the scan input of every flop, including the reset synchronizers"
-
 # Ring handshake: the request goes to clk and the acknowledge to ring_clk through ct_sync
 [[crossing]]
 scheme = "synchroniser"
