@@ -95,7 +95,7 @@ are named as ``make bench`` runs them, and the models as ``make model`` runs the
      - 0.3% in a lane and 1.7% at the top; one stack per lane on the same side; straps over
        the stacks.
      - sign-off ``ir`` at both levels
-     - open until sign-off
+     - passed: 0.228% in the lane, 0.479% at the top fed at the bumps
    * - DR-12
      - The canonical compare and the hash did not fit one cycle in the dispatcher.
      - medium

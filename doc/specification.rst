@@ -842,11 +842,13 @@ Power
 -----
 
 Each lane has its own grid up to M6, with its supply pins on M6. The top adds a mesh on M8
-and M9 and joins the lanes through M7, with extra straps and feed points over the SRAM
-columns. IR analysis uses 3 mW for each SRAM macro. The 2% static drop limit is shared
-between the levels because their drops add: 0.3% inside a lane and 1.7% at the top. At the
-typical corner's 0.7 V that is 2.1 mV and 11.9 mV. The top's supplies are fed at the chip's
-bump positions, which the integration notes state.
+and M9 and joins the lanes through M7, with extra M7 straps over the SRAM columns. IR analysis
+uses 3 mW for each SRAM macro. The 2% static drop limit is shared between the levels because
+their drops add: 0.3% inside a lane and 1.7% at the top. At the typical corner's 0.7 V that is
+2.1 mV and 11.9 mV. The top's supplies are fed at the chip's bump positions, which the
+integration notes state. M8 and M9 carry power alone, a ``VSS`` and ``VDD`` strap pair every
+5.4 um on each, laid out from the bump plan so that every pad covers three straps of its own
+net on both layers.
 
 Cell list
 ---------

@@ -81,12 +81,20 @@ set MIN_CLK_ROUTING_LAYER M4
 # Power grid
 set PDN_PIN_LAYER M9
 set PDN_M7_PITCH 10.8
-set PDN_M8_PITCH 21.6
-set PDN_M9_WIDTH 1.6
-set PDN_M8_WIDTH 1.6
 
-# The lane's SRAM stack: two 16.72 um columns and a 4.32 um gap against its west edge
-set SRAM_STACK_CENTRE 18.88
+# Bumps: 16 um pads on a 43.2 um grid centred on the die, VDD at the first pad and VDD and VSS
+# alternating along both axes. The chip's bump array sets these, and the M8 and M9 straps follow it.
+set BUMP_PITCH 43.2
+set BUMP_SIZE 16.0
+set BUMP_ORIGIN {22.68 22.14}
+
+# M8 and M9 carry power alone: a VDD and VSS pair every 5.4 um, eight to a bump pitch, so that
+# each pad covers three straps of its net on both layers
+set PDN_TOP_PITCH 5.4
+set PDN_TOP_WIDTH 1.6
+set PDN_TOP_SPACING 1.0
+
+# M7 straps over the lane's SRAM stack, which holds two 16.72 um columns and a 4.32 um gap against its west edge
 set SRAM_STACK_STRAPS 14
 
 # Scan

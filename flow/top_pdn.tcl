@@ -11,15 +11,18 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Space the M9 straps a quarter of the lane pitch apart, one of each four over an SRAM stack
-set lanes [instances_of $LANE_MASTER]
-set first_lane [$block findInst [lindex $LANE_ROWS 0 0]]
-set second_lane [$block findInst [lindex $LANE_ROWS 0 1]]
-set lane_pitch [to_microns [expr {[lindex [$second_lane getLocation] 0] - [lindex [$first_lane getLocation] 0]}]]
-set stack_centre [expr {[to_microns [lindex [$first_lane getLocation] 0]] + $SRAM_STACK_CENTRE}]
-set m9_pitch [expr {$lane_pitch / 4}]
-set m9_offset [expr {fmod($stack_centre - $PDN_M9_WIDTH, $m9_pitch)}]
-puts [format "M9 straps every %.3f um from %.3f um, on the SRAM stacks" $m9_pitch $m9_offset]
+# Centre each bump between a VSS and a VDD strap on M8 and M9, where a pad covers three straps of
+# each net. The straps repeat every strap pitch, so the bump pitch must be a whole number of them.
+set strap_pairs [expr {$BUMP_PITCH / $PDN_TOP_PITCH}]
+if {abs($strap_pairs - round($strap_pairs)) > 1e-6} {
+  error "bump pitch $BUMP_PITCH is no whole number of strap pitches $PDN_TOP_PITCH"
+}
+set core [$block getCoreArea]
+set pair_centre [expr {($PDN_TOP_WIDTH + $PDN_TOP_SPACING) / 2}]
+set m9_offset [expr {fmod([lindex $BUMP_ORIGIN 0] - $pair_centre - [to_microns [$core xMin]], $PDN_TOP_PITCH)}]
+set m8_offset [expr {fmod([lindex $BUMP_ORIGIN 1] - $pair_centre - [to_microns [$core yMin]], $PDN_TOP_PITCH)}]
+puts [format "M8 and M9 strap pairs every %.3f um from %.3f and %.3f um, %d to a bump pitch" \
+  $PDN_TOP_PITCH $m8_offset $m9_offset [expr {round($strap_pairs)}]]
 
 # Rails in the regions and channels, a mesh on M5 to M7 there, M8 and M9 over the whole die
 define_pdn_grid -name top -voltage_domains CORE -pins $PDN_PIN_LAYER
@@ -28,8 +31,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch $PDN_M7_PITCH -offset 2.16
-add_pdn_stripe -grid top -layer M8 -width $PDN_M8_WIDTH -spacing 1.0 -pitch $PDN_M8_PITCH -offset 4.32
-add_pdn_stripe -grid top -layer M9 -width $PDN_M9_WIDTH -spacing 1.0 -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid top -layer M8 -width $PDN_TOP_WIDTH -spacing $PDN_TOP_SPACING -pitch $PDN_TOP_PITCH -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $PDN_TOP_WIDTH -spacing $PDN_TOP_SPACING -pitch $PDN_TOP_PITCH -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -94,3 +94,12 @@ typical-only view, in the lane and through the lanes' views at the top, are esti
      - 0
      - 7,003.3 um2, 72.7% with the lanes
      - Routing of the top
+   * - ``perlis_ct``, routed, M8 and M9 under the bumps
+     - final, GDS
+     - 0 (+88.6)
+     - 0
+     - +6.0
+     - none
+     - 0
+     - 7,196.0 um2, 72.8% with the lanes
+     - IR drop and bumps of the top

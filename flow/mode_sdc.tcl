@@ -1,0 +1,15 @@
+# Constraints of one mode for the hand-off
+
+source [file dirname [info script]]/common.tcl
+
+# Read the mode's constraints on the routed level, so that every clock reference and port budget
+# is resolved against its built tree
+open_stage 11_final
+time_built_tree read_spef $BUILD_DIR/final.spef
+set views $BUILD_DIR/views
+file mkdir $views
+
+# Write them as plain SDC, which needs none of the project's procedures
+set mode $::env(SIGNOFF_MODE)
+write_sdc -no_timestamp $views/${DESIGN_NAME}_$mode.sdc
+puts "wrote the $mode constraints"

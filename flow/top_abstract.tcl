@@ -1,0 +1,33 @@
+# Top abstract and timing view of one corner
+
+source [file dirname [info script]]/common.tcl
+
+# Drop the input drivers from the constraints, since the view would count the clock
+# port's driver into every arc
+set source_file [open $::env(SDC) r]
+set view_sdc $BUILD_DIR/abstract_$CORNER.sdc
+set view_file [open $view_sdc w]
+foreach line [split [read $source_file] "\n"] {
+  if {![string match "*set_driving_cell*" $line]} {
+    puts $view_file $line
+  }
+}
+close $source_file
+close $view_file
+set ::env(SDC) $view_sdc
+
+# Time the routed top with its tree and its extracted wires, the lanes by their views
+open_stage 11_final
+time_built_tree read_spef $BUILD_DIR/final.spef
+set views $BUILD_DIR/views
+file mkdir $views
+
+# Write the timing view of this corner
+write_timing_model -library_name ${DESIGN_NAME}_$CORNER $views/${DESIGN_NAME}_$CORNER.lib
+puts "wrote the $CORNER view"
+
+# Write the abstract once, from the slow corner's session
+if {$CORNER eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$DESIGN_NAME.lef
+  puts "wrote the abstract"
+}

@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Bump, clock-cell and hand-off script tests
+
+set -u
+cd "$(dirname "$0")/.."
+out=build/integration/tests
+cases=tests/cases/bumps
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Run one case and hold its exit status and output to what is expected
+check() {
+  local name=$1 want=$2 text=$3
+  shift 3
+  local log=$out/$name.log status
+  "$@" >"$log" 2>&1
+  status=$?
+  if [ "$status" -eq "$want" ] && { [ -z "$text" ] || grep -q -- "$text" "$log"; }; then
+    echo "PASS $name (exit $status)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: exit $status, wanted $want and '$text'; see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Feed each pad at the crossings of its own net's straps
+bumps="python3 scripts/bump_sources.py --settings $cases/plan.tcl"
+check bumps_crossings 0 '\["M9", 64.800, 24.200\]' $bumps --def $cases/straps.def
+check bumps_own_net_only 1 '' grep -q '\["M9", 62.200' $out/bumps_crossings.log
+check bumps_missed_pad 1 "no VSS M8 and M9 crossing under the pad at (64.800, 21.600)" $bumps --def $cases/missed_pad.def
+check bumps_no_def 1 "FAIL bump sources" $bumps --def $cases/no_such.def
+check bumps_no_plan 1 "no BUMP_PITCH, BUMP_SIZE, BUMP_ORIGIN" python3 scripts/bump_sources.py --def $cases/straps.def \
+  --settings $cases/config.toml
+
+# Write the table into a configuration twice, and refuse one with a [power] table of its own
+cp $cases/config.toml $out/config.toml
+check bumps_write 0 "PASS" $bumps --def $cases/straps.def --toml $out/config.toml
+check bumps_write_again 0 "PASS" $bumps --def $cases/straps.def --toml $out/config.toml
+check bumps_one_table 0 "" test "$(grep -c '^\[power\]' $out/config.toml)" -eq 1
+cp $cases/own_power.toml $out/own_power.toml
+check bumps_own_table 1 "did not write" $bumps --def $cases/straps.def --toml $out/own_power.toml
+
+# Count the cells that drive clock nets, each block once a copy
+clock="python3 scripts/clock_cells.py"
+check clock_cells 0 "3 in all, RVT 0 (0.0%), LVT 1 (33.3%), SLVT 2 (66.7%)" $clock tests/cases/clock/top.def tests/cases/clock/block.def
+check clock_cells_no_nets 1 "no DESIGN, COMPONENTS or NETS section" $clock $cases/straps.def tests/cases/clock/block.def
+check clock_cells_unplaced 1 "the top places no top" $clock tests/cases/clock/top.def tests/cases/clock/top.def
+
+# Build a small level's views
+level=$out/level
+mkdir -p $level/views
+echo "DESIGN block ;" > $level/final.def
+sleep 1
+echo "gds" > $level/final.gds
+echo "MACRO block" > $level/views/block.lef
+echo "module block (clk);" > $level/final.v
+echo '*DESIGN "block"' > $level/final.spef
+for corner in SS TT FF; do echo 'cell ("block") {' > $level/views/block_$corner.lib; done
+for mode in func shift; do echo "create_clock -name clk" > $level/views/block_$mode.sdc; done
+
+# Collect them, then refuse a missing, an empty, a stale and a wrong view
+handoff="python3 scripts/collect_handoff.py --out $out/handoff --level block=$level"
+check handoff_views 0 "PASS handoff: 9 views of block" $handoff
+check handoff_manifest 0 "" grep -q "block/block_shift.sdc" $out/handoff/MANIFEST
+rm $level/views/block_TT.lib
+check handoff_missing 1 "block Liberty TT: $level/views/block_TT.lib is missing" $handoff
+check handoff_kept 0 "" test -f $out/handoff/block/block_TT.lib
+echo 'cell ("block") {' > $level/views/block_TT.lib
+: > $level/final.spef
+check handoff_empty 1 "block SPEF: $level/final.spef is empty" $handoff
+echo '*DESIGN "block"' > $level/final.spef
+touch $level/final.def
+check handoff_stale 1 "is older than $level/final.def" $handoff
+touch $level/final.gds $level/final.v $level/final.spef $level/views/*
+echo "MACRO other" > $level/views/block.lef
+check handoff_wrong 1 "holds no 'MACRO block'" $handoff
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
