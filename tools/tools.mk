@@ -26,3 +26,7 @@ LAYOUT_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 
 # Run one layout script: script, log
 run_layout = $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -log $(2) -exit $(1) >/dev/null
+
+# Checks of the routed levels in the router's timer, one session a script: script, log. The notes on each
+# file read and on the fill cells, which have no timing view, go to the log alone.
+run_check = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2) | { grep -v -E 'generated-by|STA-0198|LPN-0068' || true; }
