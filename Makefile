@@ -192,6 +192,35 @@ congestion-top: $(TOP)/reports/channel_congestion.txt
 route-top: $(TOP)/reports/route_timing_func.rpt
 gds-top: $(TOP)/final.gds
 
+# Top abstract and timing views from the routed top, one corner a session
+$(foreach corner,SS FF TT,$(eval $(call layout_step,$(TOP),abstract_$(corner),flow/top_abstract.tcl,\
+  $(TOP)/11_final.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=func CORNER=$(corner),$(TOP)/views/perlis_ct_$(corner).lib)))
+$(TOP)/views/perlis_ct.lef: $(TOP)/views/perlis_ct_SS.lib
+TOP_VIEWS := $(TOP)/views/perlis_ct.lef $(foreach corner,SS FF TT,$(TOP)/views/perlis_ct_$(corner).lib)
+
+# Constraints of each mode for the hand-off, resolved on each routed level
+$(foreach mode,func shift,$(eval $(call layout_step,$(LANE),sdc_$(mode),flow/mode_sdc.tcl,\
+  $(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=$(mode),$(LANE)/views/ct_lane_$(mode).sdc)))
+$(foreach mode,func shift,$(eval $(call layout_step,$(TOP),sdc_$(mode),flow/mode_sdc.tcl,\
+  $(TOP)/11_final.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=$(mode),$(TOP)/views/perlis_ct_$(mode).sdc)))
+MODE_SDC := $(foreach mode,func shift,$(LANE)/views/ct_lane_$(mode).sdc $(TOP)/views/perlis_ct_$(mode).sdc)
+
+.PHONY: abstract-top views bump-sources handoff test-integration
+abstract-top: $(TOP_VIEWS)
+views: $(LANE_VIEWS) $(TOP_VIEWS) $(MODE_SDC)
+
+# Feed points of the top's supplies under the bumps, written into its sign-off configuration
+bump-sources:
+	python3 scripts/bump_sources.py --def $(TOP)/final.def --settings flow/perlis_ct.cfg.tcl --toml signoff/perlis_ct.toml
+
+# Copy the built views of both levels for chip integration; this builds nothing and fails on a missing or stale view
+handoff:
+	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --level ct_lane=$(LANE) --level perlis_ct=$(TOP)
+
+# The bump, clock-cell and hand-off scripts must fail on broken inputs
+test-integration:
+	bash tests/test_integration.sh
+
 # Floorplan and scan check of each placed level
 OPENROAD := openroad -exit -no_splash
 .PHONY: check-floorplan-lane check-floorplan-top test-floorplan-check picture-lane picture-top
@@ -256,3 +285,122 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
 .PHONY: ci
 ci:
 	CI_SIGNOFF_ONLY=$(CI_SIGNOFF_ONLY) bash scripts/ci.sh
+
+# Checks of the routed levels that sign-off leaves to the project. They read the current build and
+# rebuild nothing, so that a check never starts a layout. make signoff builds first.
+CHECKS ?= $(BUILD)/checks
+CHECK_LIBERTY := $(BUILD)/checks/liberty
+FLAT_SDC ?= constraints/perlis_ct.sdc
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+CLOCK_CORNERS ?= SS TT FF
+FLAT_CHECK = FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(TOP) LANE_DIR=$(LANE) CHECK_LIBERTY=$(CHECK_LIBERTY) \
+  CHECK_SDC=$(FLAT_SDC)
+SEQ_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib)
+.PHONY: checks check-flat-timing check-clock check-vt check-excluded check-final-lane check-final-top \
+  check-scan-lane check-scan-top check-ir test-checks signoff
+
+# Copy the sequential cells' views without the condition on the clock gates' clock arc. OpenSTA
+# otherwise passes no clock edge through a gate whose test enable is held high, and leaves its
+# registers unclocked in shift mode.
+$(CHECK_LIBERTY)/copied: $(SEQ_LIBS)
+	@mkdir -p $(CHECK_LIBERTY)
+	@for lib in $(SEQ_LIBS); do \
+	  copy=$(CHECK_LIBERTY)/$$(basename $$lib); \
+	  awk '/^ *timing \(\) *\{/ {timing = 1} /^ *internal_power \(\) *\{/ {timing = 0} \
+	    timing && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {next} {print}' $$lib > $$copy; \
+	  dropped=$$(($$(wc -l < $$lib) - $$(wc -l < $$copy))); \
+	  [ $$dropped -gt 0 ] || { echo "no clock gate condition dropped from $$lib"; exit 1; }; \
+	done
+	@echo "copied $(words $(SEQ_LIBS)) sequential views to $(CHECK_LIBERTY)"
+	@touch $@
+
+# Time the routed top flat with the lanes' netlists, in both modes at the slow and fast corners
+check-flat-timing: $(CHECK_LIBERTY)/copied
+	@mkdir -p $(CHECKS)/logs
+	@passed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "flat timing, mode $$mode, corner $$corner"; \
+	    $(FLAT_CHECK) SIGNOFF_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$(CHECKS)/flat_timing/$${mode}_$$corner.rpt \
+	      $(call run_check,scripts/flat_timing.tcl,$(CHECKS)/logs/flat_timing_$${mode}_$$corner.log) \
+	      && passed=$$((passed + 1)); \
+	  done; \
+	done; \
+	sessions=$$(($(words $(FLAT_MODES)) * $(words $(FLAT_CORNERS)))); \
+	echo "flat timing: $$passed of $$sessions mode and corner sessions passed"; \
+	[ $$passed -eq $$sessions ]
+
+# Measure the core clock's insertion and skew on the flat routed top at every corner
+check-clock: $(CHECK_LIBERTY)/copied
+	@mkdir -p $(CHECKS)/logs
+	@passed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  echo "clock insertion, corner $$corner"; \
+	  $(FLAT_CHECK) SIGNOFF_MODE=func CHECK_CORNER=$$corner CHECK_REPORT=$(CHECKS)/clock/insertion_$$corner.txt \
+	    $(call run_check,scripts/clock_insertion.tcl,$(CHECKS)/logs/clock_insertion_$$corner.log) \
+	    && passed=$$((passed + 1)); \
+	done; \
+	echo "clock insertion: $$passed of $(words $(CLOCK_CORNERS)) corners passed"; \
+	[ $$passed -eq $(words $(CLOCK_CORNERS)) ]
+
+# Share of SLVT cells at the routed top, each lane copy counted
+check-vt:
+	python3 scripts/vt_share.py $(TOP)/final.def $(LANE)/final.def
+
+# Count excluded cells in every netlist and routed layout of both levels
+check-excluded: $(CELLS)/excluded.txt
+	python3 scripts/count_excluded.py --excluded $(CELLS)/excluded.txt $(LANE)/synth.v $(LANE)/final.v $(LANE)/final.def \
+	  $(TOP)/synth.v $(TOP)/final.v $(TOP)/final.def
+
+# Run the floorplan check on the routed levels, for the lane's utilization window and the top's channels
+check-final-lane:
+	@mkdir -p $(CHECKS)
+	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_DEF=$(LANE)/final.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
+	  CHECK_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" $(OPENROAD) scripts/check_floorplan.tcl \
+	  | tee $(CHECKS)/final_floorplan_lane.txt | grep -v -E '^\[INFO|^PASS scan chain'
+
+check-final-top:
+	@mkdir -p $(CHECKS)
+	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_DEF=$(TOP)/final.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
+	  CHECK_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" $(OPENROAD) scripts/check_floorplan.tcl \
+	  | tee $(CHECKS)/final_floorplan_top.txt | grep -v -E '^\[INFO|^PASS scan chain'
+
+# Shift a pattern through every chain of the final netlists, the lane alone and the top with its lanes
+check-scan-lane:
+	python3 scripts/scan_shift.py --top ct_lane --netlist $(LANE)/final.v --chains $(LANE)/scan_chains.txt \
+	  --out $(CHECKS)/scan/ct_lane --threads $(THREADS)
+
+check-scan-top:
+	python3 scripts/scan_shift.py --top perlis_ct --netlist $(TOP)/final.v --netlist $(LANE)/final.v \
+	  --chains $(TOP)/scan_chains.txt --block-chains $(LANE)/scan_chains.txt --out $(CHECKS)/scan/perlis_ct \
+	  --threads $(THREADS)
+
+# Add the lane's and the top's static drops from their sign-off reports
+check-ir:
+	python3 scripts/ir_sum.py --lane $(BUILD)/signoff/ct_lane/report.json --top $(BUILD)/signoff/perlis_ct/report.json
+
+# Every check above, then their summary
+checks:
+	bash scripts/signoff.sh --checks
+
+# Rebuild both levels, sign them off one at a time, and run every check
+signoff:
+	bash scripts/signoff.sh
+
+# The checks must fail on the project's broken inputs
+test-checks: $(CHECK_LIBERTY)/copied
+	bash tests/test_checks.sh
+
+# Figures of the clock owner's note: the core clock's arrival by level and kind of sink at every
+# corner on the flat routed top, and the flavours of the clock-tree cells
+.PHONY: clock-note
+clock-note: $(CHECK_LIBERTY)/copied
+	@mkdir -p $(CHECKS)/logs
+	@for corner in SS TT FF; do \
+	  echo "clock sinks, corner $$corner"; \
+	  $(FLAT_CHECK) SIGNOFF_MODE=func CHECK_CORNER=$$corner CHECK_REPORT=$(CHECKS)/clock/sinks_$$corner.txt \
+	    $(call run_check,scripts/clock_sinks.tcl,$(CHECKS)/logs/clock_sinks_$$corner.log); \
+	  cat $(CHECKS)/clock/sinks_$$corner.txt; \
+	done
+	python3 scripts/clock_cells.py $(TOP)/final.def $(LANE)/final.def

@@ -129,14 +129,14 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $wrong] == 0}] "supply pins" "[llength $wrong] supply pin shapes off $PDN_PIN_LAYER"
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, without the fill and decap of a routed layout
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$master getName]]} {
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
