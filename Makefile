@@ -281,7 +281,7 @@ test-setup-check: $(LANE)/5_scan_stitch.odb
 include tools/equiv.mk
 
 # Checks of every landing; add mutants to the sign-off checks once the bench passes
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 .PHONY: ci
 ci:
 	CI_SIGNOFF_ONLY=$(CI_SIGNOFF_ONLY) bash scripts/ci.sh

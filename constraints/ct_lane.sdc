@@ -118,6 +118,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n lane_id*}]
 # Bound the clock crossings
 # The clocks are asynchronous. Each path between them enters a two-flop synchronizer or carries data that the ring handshake holds stable, so it is bounded by one period of the receiving clock instead of cut.
 set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The core domain uses held ring data about two core cycles after the synchronized request, so one core period bounds it.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Hold between the asynchronous clocks has no meaning, since their edges drift; the maximum delays above stay.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Hold from ring_clk to clk is left out for the same reason.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -100,6 +100,15 @@ for {set chain 0} {$chain < 192} {incr chain} {
 }
 if {$top_mode eq "flow"} {
   budget_ports $core_reference input $scan_budget [get_ports scan_en]
+
+  # Pad the scan inputs for hold by 20 ps more than sign-off asks. The chain heads are clocked
+  # later than the mean arrival that the budgets count from, and shift mode at FF read -0.5 ps
+  # at sign-off and -0.7 ps flat with the flow's common margin alone.
+  for {set chain 0} {$chain < 192} {incr chain} {
+    set on_ring [expr {$chain < 32 ? $chain == 31 : ($chain - 32) % 20 == 19}]
+    set reference [expr {$on_ring ? $ring_reference : $core_reference}]
+    set_input_delay {*}$reference -min -20 [get_ports "scan_in\[$chain\]"]
+  }
 }
 
 # Budget the register ring on ring_clk (south)
@@ -122,6 +131,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Bound the clock crossings
 # The clocks are asynchronous. Each path between them enters a two-flop synchronizer or carries data that the ring handshake holds stable, so it is bounded by one period of the receiving clock instead of cut.
 set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The core domain uses held ring data about two core cycles after the synchronized request, so one core period bounds it.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Hold between the asynchronous clocks has no meaning, since their edges drift; the maximum delays above stay.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Hold from ring_clk to clk is left out for the same reason.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-only=${CI_SIGNOFF_ONLY:-lock,design,bench,mutants}
+only=${CI_SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}
 cores=12
 logs=build/ci/logs
 out=build/signoff-ci

@@ -4,6 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
+record=""
+if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
+  record="--record"
+fi
 logs=build/checks/logs
 summary=build/checks/summary.txt
 mkdir -p "$logs"
@@ -21,8 +25,8 @@ step() {
 if [[ ${1:-} != --checks ]]; then
   step build-lane "make gds-lane abstract-lane"
   step build-top "make gds-top"
-  step signoff-lane "signoff run signoff/ct_lane.toml -j $jobs"
-  step signoff-top "signoff run signoff/perlis_ct.toml -j $jobs"
+  step signoff-lane "signoff run signoff/ct_lane.toml -j $jobs $record"
+  step signoff-top "signoff run signoff/perlis_ct.toml -j $jobs $record"
 fi
 
 # Run the project's own checks of the routed levels
