@@ -1269,4 +1269,33 @@ switched off. ``make model`` keeps that check on, and the variant fails on it in
 Implementation
 --------------
 
-``LANE_QUEUE_DEPTH`` is 8 until trial synthesis decides it.
+Trial synthesis at the slow corner with the cell list gave these sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Flops
+   * - ``ct_lane``, queue depth 8
+     - 22,000
+     - 14,689 with 4 macros
+     - 5,633
+   * - ``ct_lane``, queue depth 4
+     - 22,000
+     - 13,219 with 4 macros
+     - 4,597
+   * - ``perlis_ct``, own logic
+     - 18,000
+     - 26,324
+     - 9,402
+
+``LANE_QUEUE_DEPTH`` is therefore 8: a shallower queue takes the lane further from its planned
+size, and the throughput figure holds only at depth 8. Two credits instead of four on each
+lane's miss link then took 1,296 flops from the top. At the final synthesis the lane has
+14,798 cells and the top 24,438, and the routed top holds 185,826 logic cells with every lane
+counted, against the planned 194,000.
+
+The RTL is frozen at commit ``3e18a7e``. A later change to the RTL needs a reason from a
+report, a review or a failing test, and its commit names it.
