@@ -767,6 +767,13 @@ every lane, flush with the lane boundary and with their pin edges toward the loo
 The stacks of neighbouring lanes are therefore never back to back, since 12 mW of macros
 in one column is the hot spot of the IR budget.
 
+The macro's pins all lie on one edge, and four macros in one column would be taller than the
+lane. The stack is therefore two columns of two against the lane's west edge, every macro
+placed MY so that its pins face east. The inner column faces the lookup logic directly. The
+outer column faces a 4.32 um gap behind the inner one, which holds no rows: the outer
+column's pins route through the gap and over the inner column on M5 and M6. A keep-out east
+of the stack leaves room for the hold buffers of the SRAM inputs.
+
 Lane size
 ~~~~~~~~~
 
