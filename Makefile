@@ -143,8 +143,9 @@ $(LANE)/final.gds: $(LANE)/final.def scripts/stream_gds.py
 	$(call stream_gds,ct_lane,$<,$@,$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef,$(CELL_GDS))
 
 # Lane abstract and timing views from the routed lane, one corner a session
-$(foreach corner,SS FF TT,$(eval $(call layout_step,$(LANE),abstract_$(corner),flow/lane_abstract.tcl,\
-  $(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=func CORNER=$(corner),$(LANE)/views/ct_lane_$(corner).lib)))
+$(foreach corner,SS FF TT,$(eval $(call layout_step,$(LANE),abstract_$(corner),flow/abstract.tcl,\
+  $(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=func CORNER=$(corner) LATENCY_NOTE=1,\
+  $(LANE)/views/ct_lane_$(corner).lib)))
 $(LANE)/views/ct_lane.lef: $(LANE)/views/ct_lane_SS.lib
 
 # Top layout through detailed placement, on the lane views
@@ -193,7 +194,7 @@ route-top: $(TOP)/reports/route_timing_func.rpt
 gds-top: $(TOP)/final.gds
 
 # Top abstract and timing views from the routed top, one corner a session
-$(foreach corner,SS FF TT,$(eval $(call layout_step,$(TOP),abstract_$(corner),flow/top_abstract.tcl,\
+$(foreach corner,SS FF TT,$(eval $(call layout_step,$(TOP),abstract_$(corner),flow/abstract.tcl,\
   $(TOP)/11_final.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=func CORNER=$(corner),$(TOP)/views/perlis_ct_$(corner).lib)))
 $(TOP)/views/perlis_ct.lef: $(TOP)/views/perlis_ct_SS.lib
 TOP_VIEWS := $(TOP)/views/perlis_ct.lef $(foreach corner,SS FF TT,$(TOP)/views/perlis_ct_$(corner).lib)

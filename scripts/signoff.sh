@@ -12,14 +12,7 @@ logs=build/checks/logs
 summary=build/checks/summary.txt
 mkdir -p "$logs"
 
-names=()
-commands=()
-
-# Add one step: name, command
-step() {
-  names+=("$1")
-  commands+=("$2")
-}
+source scripts/steps.sh
 
 # Build the lane to GDS and its views, then the top, and sign off each level alone
 if [[ ${1:-} != --checks ]]; then
@@ -40,35 +33,17 @@ step scan-lane "make check-scan-lane"
 step scan-top "make check-scan-top"
 step ir "make check-ir"
 
-# Run every step, even after a failure, and keep each one's output
-passed=0
-failed=0
-rows=()
+# Keep the verdicts and figures of one step
 figures=()
-total=${#names[@]}
-for index in "${!names[@]}"; do
-  name=${names[$index]}
-  command=${commands[$index]}
-  echo "=== step $((index + 1)) of $total, $name: $command"
-  start=$(date +%s)
-  bash -o pipefail -c "$command" 2>&1 | tee "$logs/$name.log"
-  status=${PIPESTATUS[0]}
-  seconds=$(($(date +%s) - start))
-  if [[ $status -eq 0 ]]; then
-    verdict=PASS
-    passed=$((passed + 1))
-  else
-    verdict=FAIL
-    failed=$((failed + 1))
-  fi
-  echo "=== step $((index + 1)) of $total, $name: $verdict (exit $status) in $seconds s"
-  rows+=("$(printf '%-5s %-15s %6d s' "$verdict" "$name" "$seconds")")
-
-  # Keep the verdicts and figures of the step
+keep_figures() {
+  local name=$1 line
   while IFS= read -r line; do
     figures+=("$name: $line")
   done < <(grep -E '^SIGNOFF [A-Z]+|^(PASS|FAIL) (flat timing|clock insertion|vt share|scan shift|ir sum|utilization|channel)|^count_excluded: .*(excluded$|PASS|FAIL)|checks failed$' "$logs/$name.log")
-done
+}
+
+# Run every step, even after a failure, and keep each one's output
+run_steps "$logs" keep_figures
 
 # Write the summary
 {

@@ -9,27 +9,7 @@ lane=build/ct_lane
 top=build/perlis_ct
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-
-# Run one case and hold its exit status and output to what is expected
-check() {
-  local name=$1 want=$2 text=$3
-  shift 3
-  local log=$out/$name.log status
-  echo "case $name"
-  "$@" >"$log" 2>&1
-  status=$?
-  if { [ "$want" = fail ] && [ "$status" -ne 0 ]; } || { [ "$want" = pass ] && [ "$status" -eq 0 ]; }; then
-    if grep -q -- "$text" "$log"; then
-      echo "PASS $name (exit $status)"
-      passed=$((passed + 1))
-      return
-    fi
-  fi
-  echo "FAIL $name: exit $status, wanted $want with '$text'; see $log"
-  failed=$((failed + 1))
-}
+source tests/lib.sh
 
 # Make a broken copy of a file and see that the edit changed it: tool, edit, source, copy
 broken_copy() {
@@ -99,7 +79,7 @@ check scan_input_tied fail "FAIL scan shift: 1 of 20 chains wrong" \
   make --no-print-directory check-scan-lane CHECKS=$out/scan LANE=$out/lane_scan_tied
 
 # IR sum: shares within budget pass, a top over its share fails, and a missing report or figure fails
-check ir_within pass "PASS ir sum: lane 0.210% + top 1.520% = 1.730%" \
+check ir_within 0 "PASS ir sum: lane 0.210% + top 1.520% = 1.730%" \
   python3 scripts/ir_sum.py --lane $cases/ir_lane.json --top $cases/ir_top.json
 check ir_top_over fail "FAIL ir sum: .*top 1.830% over 1.7%" \
   python3 scripts/ir_sum.py --lane $cases/ir_lane.json --top $cases/ir_top_over.json
@@ -108,5 +88,4 @@ check ir_report_missing fail "FAIL ir sum: cannot read the top's drop" \
 check ir_figure_missing fail "gives no ir_drop_pct" \
   python3 scripts/ir_sum.py --lane $cases/ir_lane.json --top $cases/ir_top_no_figure.json
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+report

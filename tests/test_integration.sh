@@ -7,24 +7,7 @@ out=build/integration/tests
 cases=tests/cases/bumps
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-
-# Run one case and hold its exit status and output to what is expected
-check() {
-  local name=$1 want=$2 text=$3
-  shift 3
-  local log=$out/$name.log status
-  "$@" >"$log" 2>&1
-  status=$?
-  if [ "$status" -eq "$want" ] && { [ -z "$text" ] || grep -q -- "$text" "$log"; }; then
-    echo "PASS $name (exit $status)"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name: exit $status, wanted $want and '$text'; see $log"
-    failed=$((failed + 1))
-  fi
-}
+source tests/lib.sh
 
 # Feed each pad at the crossings of its own net's straps
 bumps="python3 scripts/bump_sources.py --settings $cases/plan.tcl"
@@ -78,5 +61,4 @@ touch $level/final.gds $level/final.v $level/final.spef $level/views/*
 echo "MACRO other" > $level/views/block.lef
 check handoff_wrong 1 "holds no 'MACRO block'" $handoff
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+report

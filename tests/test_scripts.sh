@@ -7,24 +7,7 @@ out=build/cells/tests
 cases=tests/cases
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-
-# Run one case and hold its exit status and output to what is expected
-check() {
-  local name=$1 want=$2 text=$3
-  shift 3
-  local log=$out/$name.log status
-  "$@" >"$log" 2>&1
-  status=$?
-  if [ "$status" -eq "$want" ] && { [ -z "$text" ] || grep -q -- "$text" "$log"; }; then
-    echo "PASS $name (exit $status)"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name: exit $status, wanted $want and '$text'; see $log"
-    failed=$((failed + 1))
-  fi
-}
+source tests/lib.sh
 
 # Derive a list from the project's own small libraries
 check cell_list_rules 0 "9 excluded" python3 scripts/cell_list.py --lib-dir $cases/liberty --out-dir $out/rules
@@ -65,5 +48,4 @@ check count_no_cells 2 "no cell instances" python3 scripts/count_excluded.py --e
 check count_short_def 2 "COMPONENTS declares 3" python3 scripts/count_excluded.py --excluded $list $cases/netlists/short.def
 check count_missing_list 2 "cannot read the excluded list" python3 scripts/count_excluded.py --excluded $out/no_such_list.txt $cases/netlists/clean.v
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+report

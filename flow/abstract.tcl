@@ -1,9 +1,9 @@
-# Top abstract and timing view of one corner
+# Abstract and timing view of one corner
 
 source [file dirname [info script]]/common.tcl
 
 # Drop the input drivers from the constraints, since the view would count the clock
-# port's driver into every arc
+# port's driver into every arc and hide hold at the level above
 set source_file [open $::env(SDC) r]
 set view_sdc $BUILD_DIR/abstract_$CORNER.sdc
 set view_file [open $view_sdc w]
@@ -16,7 +16,7 @@ close $source_file
 close $view_file
 set ::env(SDC) $view_sdc
 
-# Time the routed top with its tree and its extracted wires, the lanes by their views
+# Time the routed level with its tree and its extracted wires, the lanes of the top by their views
 open_stage 11_final
 time_built_tree read_spef $BUILD_DIR/final.spef
 set views $BUILD_DIR/views
@@ -25,6 +25,15 @@ file mkdir $views
 # Write the timing view of this corner
 write_timing_model -library_name ${DESIGN_NAME}_$CORNER $views/${DESIGN_NAME}_$CORNER.lib
 puts "wrote the $CORNER view"
+
+# Note the lane registers' mean clock latency behind the clk pin, which the top balances its own to
+if {[info exists ::env(LATENCY_NOTE)]} {
+  set latency [mean_clock_arrival clk]
+  set latency_file [open $views/${DESIGN_NAME}_${CORNER}_clock.txt w]
+  puts $latency_file [format "clk %.2f" $latency]
+  close $latency_file
+  puts [format "mean clock latency behind clk at %s: %.1f ps" $CORNER $latency]
+}
 
 # Write the abstract once, from the slow corner's session
 if {$CORNER eq "SS"} {
