@@ -4,8 +4,11 @@ source [file dirname [info script]]/common.tcl
 
 open_stage 5_scan_stitch
 
-# Put a buffer on every port but the clocks, so that no port meets logic directly
-buffer_ports -inputs -outputs
+# Put a buffer on every port but the clocks, so that no port meets logic directly. Outputs get a
+# stronger buffer than the default, because a lane's outputs drive the top's long link wires:
+# with the smallest buffer, routed slews at the top reached 0.38 ns against the limit of 0.32 ns.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $OUTPUT_PORT_BUFFER
 
 # Buffer scan_en, the resets and other wide nets into trees
 estimate_parasitics -placement
