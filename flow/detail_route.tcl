@@ -8,7 +8,25 @@ file mkdir $reports
 time_built_tree estimate_parasitics -global_routing
 
 # Route along the global routes; the router cures antennas at its end
-detailed_route -output_drc $reports/detail_route_drc.rpt -verbose 1
+set drc_report $reports/detail_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Count the violations that the router's report lists
+proc router_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# Go on from the wires while violations are left, as the router advises, and stop if any stay
+for {set round 1} {$round <= $ROUTE_ROUNDS && [router_violations $drc_report] > 0} {incr round} {
+  puts "[router_violations $drc_report] router violations left, routing on from the wires"
+  detailed_route -output_drc $drc_report -verbose 1
+}
+if {[router_violations $drc_report] > 0} {
+  error "[router_violations $drc_report] router violations after detailed routing"
+}
 
 # Stop on any antenna violation left
 set antenna_violations [check_antennas -report_file $reports/detail_route_antennas.rpt]
