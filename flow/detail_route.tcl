@@ -19,9 +19,25 @@ proc router_violations {report} {
   return $count
 }
 
-# Go on from the wires while violations are left, as the router advises, and stop if any stay
+# Take the wires of the nets that the report names, so the router routes them anew
+proc clear_violating_nets {report} {
+  set file [open $report]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $file]]]
+  close $file
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "cleared the wires of [$net getName]"
+    }
+  }
+}
+
+# Route the violating nets again from their guides while violations are left, and stop if any stay
 for {set round 1} {$round <= $ROUTE_ROUNDS && [router_violations $drc_report] > 0} {incr round} {
-  puts "[router_violations $drc_report] router violations left, routing on from the wires"
+  puts "[router_violations $drc_report] router violations left, routing their nets again"
+  clear_violating_nets $drc_report
   detailed_route -output_drc $drc_report -verbose 1
 }
 if {[router_violations $drc_report] > 0} {
