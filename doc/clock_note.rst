@@ -24,20 +24,20 @@ net: buffers, inverters and clock gates, on both clocks.
      - LVT
      - SLVT
    * - Logic cells
-     - 185,826
-     - 94.5%
-     - 3.4%
-     - 2.2%
-   * - All cells, with fill, decap and taps
-     - 552,879
-     - 95.1%
-     - 3.0%
+     - 183,639
+     - 95.3%
+     - 2.7%
      - 1.9%
+   * - All cells, with fill, decap and taps
+     - 552,270
+     - 96.2%
+     - 2.3%
+     - 1.6%
    * - Clock-tree cells
-     - 2,536
-     - 1.2%
-     - 13.6%
-     - 85.2%
+     - 2,511
+     - 1.0%
+     - 14.0%
+     - 85.0%
 
 The limit for SLVT is 35% of the instances. The clock tree's SLVT cells are buffers
 (``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``). Its clock gates are LVT and RVT ``ICG``
@@ -63,71 +63,71 @@ routed top with the lanes read as their own netlists and extractions, in the fun
    * - SS
      - top registers
      - 8,044
-     - 391.7
-     - 377.0
-     - 365.0
+     - 377.4
+     - 363.6
+     - 350.7
    * - SS
      - lane registers
      - 44,256
-     - 418.5
-     - 402.3
-     - 386.5
+     - 415.3
+     - 402.2
+     - 390.0
    * - SS
      - lane SRAM pins
      - 32
-     - 429.3
-     - 413.9
-     - 402.5
+     - 421.8
+     - 415.1
+     - 410.4
    * - TT
      - top registers
      - 8,044
-     - 310.7
-     - 298.6
-     - 289.4
+     - 304.3
+     - 292.0
+     - 282.0
    * - TT
      - lane registers
      - 44,256
-     - 330.4
-     - 314.6
-     - 301.7
+     - 325.4
+     - 314.3
+     - 303.6
    * - TT
      - lane SRAM pins
      - 32
-     - 339.1
-     - 324.7
-     - 313.8
+     - 330.2
+     - 324.2
+     - 320.2
    * - FF
      - top registers
      - 8,044
-     - 271.2
-     - 257.2
-     - 245.3
+     - 266.6
+     - 254.5
+     - 243.5
    * - FF
      - lane registers
      - 44,256
-     - 281.7
-     - 266.0
-     - 253.4
+     - 275.9
+     - 265.7
+     - 255.8
    * - FF
      - lane SRAM pins
      - 32
-     - 289.5
-     - 275.4
-     - 264.7
+     - 280.0
+     - 274.1
+     - 270.4
 
-The insertion is 429.3 ps at SS against the cap of 595 ps, at an SRAM clock pin of ``u_lane2``.
-The skew over all sinks is 64.3 ps at SS, 49.7 ps at TT and 44.2 ps at FF, against 100 ps, and
-at most 31.1 ps within one lane, against 80 ps. The lanes of the east half (``u_lane2``,
-``u_lane3``, ``u_lane6`` and ``u_lane7``) are clocked about 10 ps later than those of the west
-half. If you balance the parser and policy blocks on the shared root to Perlis-CT, balance to
+The insertion is 421.8 ps at SS against the cap of 595 ps, at an SRAM clock pin of a lane.
+The skew over all sinks is 71.1 ps at SS, 48.2 ps at TT and 36.5 ps at FF, against 100 ps, and
+at most 25.6 ps within one lane, against 80 ps. The top's own registers lead the lanes'
+registers by about 40 ps at SS on their means, which keeps the links from the lanes free of
+hold buffers. If you balance the parser and policy blocks on the shared root to Perlis-CT, balance to
 the means. Every figure that ends at an SRAM pin or passes through one rests on the SRAM's
 typical-only view and is an estimate.
 
 Runs
 ----
 
-The figures come from the routed top that ``make route-top`` builds with the M8 and M9 straps
-under the bumps, and from the routed lane of the same build. The flavour shares were counted by
+The figures come from the routed top and lane built at commit ``66d8b29``, the layouts of the
+second whole sign-off runs. The flavour shares were counted by
 ``scripts/vt_share.py`` (``make check-vt``) and ``scripts/clock_cells.py`` on the routed DEFs.
 The insertion, latest pin and skews come from ``scripts/clock_insertion.tcl`` (``make
 check-clock``), and the split by kind of sink from ``scripts/clock_sinks.tcl`` (``make

@@ -75,27 +75,27 @@ are named as ``make bench`` runs them, and the models as ``make model`` runs the
      - Every clock gate's enable includes the synchronized reset; the flow's constraints leave
        ``scan_en`` free.
      - bench ``core_reset``; shift-mode slack at sign-off
-     - bench passes; shift slack open until sign-off
+     - passes: bench, and shift-mode hold at sign-off of both levels
    * - DR-9
      - ``install_ready`` returned from the addressed lane could not meet its budget.
      - high
      - Two-entry skid at the install head; installs forwarded by credits.
      - sign-off timing of ``install_*`` and ``miss_*``
-     - open until sign-off
+     - passes at the top's sign-off
    * - DR-10
      - The channels were planned over their track capacity.
      - high
      - Stream 1 copied along the north and south channels, verdicts along their row's outer
        channel, install bus and one miss chain in the centre channel, scan on M7.
      - channel use at global route of the top
-     - see the run records
+     - passes: centre 57.7%, north 62.5%, south 53.4% of the tracks, no overflow
    * - DR-11
      - The IR split was off, and back-to-back SRAM stacks made a hot spot.
      - medium
      - 0.3% in a lane and 1.7% at the top; one stack per lane on the same side; straps over
        the stacks.
      - sign-off ``ir`` at both levels
-     - passed: 0.228% in the lane, 0.479% at the top fed at the bumps
+     - passed: 0.196% in the lane, 0.479% at the top fed at the bumps
    * - DR-12
      - The canonical compare and the hash did not fit one cycle in the dispatcher.
      - medium
@@ -108,7 +108,7 @@ are named as ``make bench`` runs them, and the models as ``make model`` runs the
      - medium
      - About 540 ps nominal: 230 ps of trunk, 290 ps in a lane.
      - insertion and skew on the flat routed top
-     - open until routing
+     - passes: 421.8 ps at SS, skew 71.1 ps overall and 25.6 ps in a lane
    * - DR-14
      - Releasing the two oldest valid entries let tag 12 leave before tag 10.
      - low

@@ -150,20 +150,20 @@ check-clock``) in the functional mode.
      - Skew overall (ps)
      - Worst skew in a lane (ps)
    * - SS
-     - 429.3
-     - ``u_lane2/u_cache.u_sram_d.u_macro/clk``
-     - 64.3
-     - 31.1
+     - 421.8
+     - an SRAM clock pin of a lane (``u_cache.u_sram_d``)
+     - 71.1
+     - 25.6
    * - TT
-     - 339.1
-     - ``u_lane2/u_cache.u_sram_d.u_macro/clk``
-     - 49.7
-     - 26.5
+     - 330.2
+     - an SRAM clock pin of a lane (``u_cache.u_sram_d``)
+     - 48.2
+     - 21.1
    * - FF
-     - 289.5
-     - ``u_lane2/u_cache.u_sram_d.u_macro/clk``
-     - 44.2
-     - 25.8
+     - 280.0
+     - an SRAM clock pin of a lane (``u_cache.u_sram_d``)
+     - 36.5
+     - 19.1
 
 The limits are 595 ps of insertion at SS, 100 ps of skew overall and 80 ps within a lane. If you
 balance other blocks on the same clock root to Perlis-CT, use the mean arrivals in the clock
@@ -227,21 +227,21 @@ The static drop limit of 2% for each rail is shared between the levels, 0.3% ins
      - Run
    * - ``ct_lane``
      - worst of ``VDD`` and ``VSS``
-     - 0.228% (1.60 mV)
+     - 0.196%
      - 0.3%
-     - the lane's sign-off run, fed at its M6 supply pins
+     - the lane's whole sign-off run at commit ``66d8b29``, fed at its M6 supply pins
    * - ``perlis_ct``
      - ``VDD``
      - 0.479% (3.35 mV)
      - 1.7%
-     - ``signoff run signoff/perlis_ct.toml --only power,ir``, fed at the bumps
+     - the top's whole sign-off run at commit ``66d8b29``, fed at the bumps
    * - ``perlis_ct``
      - ``VSS``
-     - 0.475% (3.33 mV)
+     - 0.469% (3.28 mV)
      - 1.7%
      - the same run
 
-The levels together drop at most 0.71% on each rail. The top's worst points lie in the narrow
+The levels together drop at most 0.68% on each rail (``make check-ir``). The top's worst points lie in the narrow
 west region beside ``u_lane0`` and ``u_lane4``, at 3.3 mV, which the local M5 to M7 mesh sets
 rather than the bumps. The top's analysis feeds each rail at the crossings of its M8 and M9
 straps under each of its pads, 324 points a rail. ``make bump-sources`` writes them from the

@@ -1301,7 +1301,7 @@ Trial synthesis at the slow corner with the cell list gave these sizes:
 ``LANE_QUEUE_DEPTH`` is therefore 8: a shallower queue takes the lane further from its planned
 size, and the throughput figure holds only at depth 8. Two credits instead of four on each
 lane's miss link then took 1,296 flops from the top. At the final synthesis the lane has
-14,798 cells and the top 24,438, and the routed top holds 185,826 logic cells with every lane
+14,798 cells and the top 24,438, and the routed top holds 183,639 logic cells with every lane
 counted, against the planned 194,000.
 
 The RTL is frozen at commit ``3e18a7e``. A later change to the RTL needs a reason from a

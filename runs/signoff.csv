@@ -2,16 +2,32 @@ name,figure,value
 ct_lane,bench_descriptors_per_cycle,1.8665
 ct_lane,bench_latency_cycles,12
 ct_lane,bench_session_descriptors_per_cycle,0.5
-ct_lane,cell_area_um2,3319.38
+ct_lane,cell_area_um2,3300.71
 ct_lane,core_area_um2,11239
 ct_lane,die_area_um2,11348.1
 ct_lane,excepted_endpoints,2076
 ct_lane,exceptions,10
-ct_lane,hold_slack_ns,0.007577
+ct_lane,hold_slack_ns,0.007967
 ct_lane,max_delays_ns,11.176
 ct_lane,period_ns,1.176
-ct_lane,power_mw,24.6702
-ct_lane,setup_slack_ns,0.106701
+ct_lane,power_mw,24.6689
+ct_lane,setup_slack_ns,0.117932
 ct_lane,synth_cells,14798
 ct_lane,timed_endpoints,23534
-ct_lane,wire_length_um,155166
+ct_lane,wire_length_um,154828
+perlis_ct,bench_descriptors_per_cycle,1.8665
+perlis_ct,bench_latency_cycles,12
+perlis_ct,bench_session_descriptors_per_cycle,0.5
+perlis_ct,cell_area_um2,7059.88
+perlis_ct,core_area_um2,134929
+perlis_ct,die_area_um2,135491
+perlis_ct,excepted_endpoints,1492
+perlis_ct,exceptions,10
+perlis_ct,hold_slack_ns,0.008093
+perlis_ct,max_delays_ns,11.176
+perlis_ct,period_ns,1.176
+perlis_ct,power_mw,210.634
+perlis_ct,setup_slack_ns,0.067142
+perlis_ct,synth_cells,24430
+perlis_ct,timed_endpoints,42640
+perlis_ct,wire_length_um,941159

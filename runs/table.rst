@@ -103,3 +103,48 @@ typical-only view, in the lane and through the lanes' views at the top, are esti
      - 0
      - 7,196.0 um2, 72.8% with the lanes
      - IR drop and bumps of the top
+   * - ``ct_lane``, whole sign-off
+     - sign-off, SIGNOFF PASS
+     - +106.7
+     - 0
+     - +7.6
+     - none
+     - 0 (kit deck: pass)
+     - 3,319.4 um2, 54.9%
+     - First whole sign-off runs
+   * - ``perlis_ct``, whole sign-off, bump-fed grid
+     - sign-off, FAIL (slack, exceptions)
+     - +89.0
+     - 0
+     - -0.5 (shift, FF)
+     - none
+     - 0 (kit deck: pass)
+     - 7,196.0 um2, 72.8% with the lanes
+     - First whole sign-off runs
+   * - ``perlis_ct``, clean clone at ``c7aa497``
+     - sign-off, stopped after mutants; electrical failed (7 slew pins)
+     - 0 or more (slack passed; no report written)
+     - 0
+     - 0 or more (slack passed)
+     - none
+     - 0
+     - not recorded
+     - Second sign-off runs
+   * - ``ct_lane``, BUFx4 on output ports, at ``66d8b29``
+     - sign-off, SIGNOFF PASS
+     - +117.9
+     - 0
+     - +8.0
+     - none
+     - 0 (kit deck: pass)
+     - 3,300.7 um2, 54.7%
+     - Second sign-off runs
+   * - ``perlis_ct``, BUFx4 outputs and routing rounds, at ``66d8b29``
+     - sign-off, FAIL (electrical: 6 slew pins, pending)
+     - +67.1
+     - 0
+     - +8.1
+     - none
+     - 0 (kit deck: pass)
+     - 7,059.9 um2, 72.7% with the lanes
+     - Second sign-off runs
