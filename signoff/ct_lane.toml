@@ -85,3 +85,27 @@ reason = "the node holds the access and the result stable while the synchronized
 what = "unread_input"
 names = ["dsp0_data[168]", "dsp0_data[169]", "dsp0_data[170]", "dsp0_data[171]", "dsp0_data[172]", "dsp0_data[173]", "dsp0_data[174]", "dsp0_data[175]", "dsp0_data[176]", "dsp0_data[177]", "dsp0_data[178]", "dsp0_data[179]", "dsp0_data[180]", "dsp0_data[181]", "dsp0_data[182]", "dsp0_data[183]", "dsp1_data[168]", "dsp1_data[169]", "dsp1_data[170]", "dsp1_data[171]", "dsp1_data[172]", "dsp1_data[173]", "dsp1_data[174]", "dsp1_data[175]", "dsp1_data[176]", "dsp1_data[177]", "dsp1_data[178]", "dsp1_data[179]", "dsp1_data[180]", "dsp1_data[181]", "dsp1_data[182]", "dsp1_data[183]"]
 reason = "the window field of both stream buses is not read by the tracker"
+
+# Lane faults from the design review, each planted in the RTL and caught by a testbench run
+[[fault]]
+name = "inflight_compare"
+patch = "tests/faults/inflight_compare.patch"
+fails = "bench:run/test=session"
+
+[[fault]]
+name = "install_interlock"
+patch = "tests/faults/install_interlock.patch"
+fails = "bench:run/test=install"
+
+[[fault]]
+name = "duplicate_install"
+patch = "tests/faults/duplicate_install.patch"
+fails = "bench:run/test=install"
+
+# An SLVT flop planted in the lane's netlist, caught by the excluded-cell count
+[[fault]]
+name = "excluded_cell"
+build = "python3 tests/faults/plant_excluded_cell.py build/ct_lane/synth.v"
+needs = ["build/ct_lane/synth.v", "build/perlis_ct/synth.v"]
+command = "make check-cells"
+says = "count_excluded: FAIL"

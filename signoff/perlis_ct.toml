@@ -232,3 +232,17 @@ sources.VSS = [
   ["M9", 496.580, 199.040], ["M9", 501.980, 188.240], ["M9", 501.980, 193.640], ["M9", 501.980, 199.040]
 ]
 # End of the bump feed points
+
+# Dispatch order from the design review, planted in the RTL and caught by a testbench run
+[[fault]]
+name = "dispatch_order"
+patch = "tests/faults/dispatch_order.patch"
+fails = "bench:run/test=order"
+
+# An SLVT flop planted in the top's netlist, caught by the excluded-cell count
+[[fault]]
+name = "excluded_cell"
+build = "python3 tests/faults/plant_excluded_cell.py build/perlis_ct/synth.v"
+needs = ["build/ct_lane/synth.v", "build/perlis_ct/synth.v"]
+command = "make check-cells"
+says = "count_excluded: FAIL"
