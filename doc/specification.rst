@@ -760,9 +760,12 @@ lane and the north or south die edge, is at most 12 um wide.
      - ``clk`` (below the middle of the lane array), ``rst_n``, ``ring_*``, ``scan_*``
 
 In its own frame a lane has an inner edge (north), which faces the centre channel, and an
-outer edge (south). The inner edge carries stream 0, the queue credit, the install and miss
-links and the ``clk`` pin in its middle. The outer edge carries stream 1, the verdict link,
-the ring and the scan pins. The four SRAMs of a lane form one stack on the same side of
+outer edge (south). The inner edge carries stream 0, the queue credit, the install link and
+the ``clk`` pin in its middle. The outer edge carries stream 1, the verdict link, the ring and
+the scan pins. The miss link stands on the east edge, over its last 10 um toward the inner
+edge, and faces the gap where the top receives the misses of the column. On the inner edge
+its 83 wires had to turn along the centre channel into the gap, where stream 0 and the
+install beats cross the same cut, and two of them were routed around lane 4 at the top. The four SRAMs of a lane form one stack on the same side of
 every lane, flush with the lane boundary and with their pin edges toward the lookup logic.
 The stacks of neighbouring lanes are therefore never back to back, since 12 mW of macros
 in one column is the hot spot of the IR budget.
@@ -1303,6 +1306,13 @@ size, and the throughput figure holds only at depth 8. Two credits instead of fo
 lane's miss link then took 1,296 flops from the top. At the final synthesis the lane has
 14,798 cells and the top 24,438, and the routed top holds 183,639 logic cells with every lane
 counted, against the planned 194,000.
+
+The lane's utilization is counted on the placed scan netlist: the area of every standard
+cell that synthesis and scan insertion produced, the tap cells and the four SRAMs, over the
+core area, after global placement and before timing repair. This is the figure that the core
+is sized to, and it must lie within one point of 52%. Port buffers and placement repair add
+about one point, and the clock tree and hold repair another, so the routed lane (fill and
+decap left out) stands near 55%.
 
 The RTL is frozen at commit ``3e18a7e``. A later change to the RTL needs a reason from a
 report, a review or a failing test, and its commit names it.

@@ -25,7 +25,9 @@ set CORE_UTILIZATION 52
 set CORE_ASPECT_RATIO 1.10
 set CORE_EDGE_MARGIN 0.54
 set UTILIZATION_RANGE_LOW 51.0
-set UTILIZATION_RANGE_HIGH 56.0
+set UTILIZATION_RANGE_HIGH 53.0
+set ROUTED_UTILIZATION_RANGE_LOW 51.0
+set ROUTED_UTILIZATION_RANGE_HIGH 56.0
 set MACRO_MASTER fakeram_256x64
 set MACRO_ORIENT MY
 set MACRO_STACK_GAP 4.32
@@ -39,9 +41,11 @@ set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAPCELL_DISTANCE 25
 set TAP_ROW_MIN_WIDTH 5.4
 
-# Pin sides: inner edge (north) toward the centre channel, outer edge (south) toward the die edge
+# Pin sides: inner edge (north) toward the centre channel, outer edge (south) toward the die edge,
+# and the miss beats on the east edge at its inner end, facing the column's receivers in the gap
 set PIN_SIDES [dict create \
-  north {clk rst_n lane_id* dsp0_data* dsp_take0 dsp_credit install_* miss_*} \
+  north {clk rst_n lane_id* dsp0_data* dsp_take0 dsp_credit install_*} \
+  east {miss_*} \
   south {dsp1_data* dsp_take1 vrd_* ring_* scan_*}]
 
 # Pins on M5, where the top's channel wires drop onto them

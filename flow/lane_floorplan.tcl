@@ -143,11 +143,12 @@ set inner_first $PIN_EDGE_MARGIN
 set inner_last [expr {$lane_width - $PIN_EDGE_MARGIN}]
 spread_groups top $inner_first [expr {$middle - 1.0}] {dsp0_data* {dsp_take0 dsp_credit}}
 spread_groups top [expr {$middle - 1.0}] [expr {$middle + 1.0}] {{rst_n lane_id*}}
-spread_groups top [expr {$middle + 1.0}] [expr {$inner_last - $MISS_PIN_SPAN}] {install_*}
+spread_groups top [expr {$middle + 1.0}] $inner_last {install_*}
 
-# Put the miss beats at the east end, next to the gap where the top merges the column's misses,
-# so that they take no run along the centre channel
-spread_groups top [expr {$inner_last - $MISS_PIN_SPAN}] $inner_last {miss_*}
+# Put the miss beats on the east edge at its inner end, facing the gap where the top receives the
+# column's misses. On the inner edge their turn into the gap crowded the centre channel's corner.
+set east_last [expr {$lane_height - $PIN_EDGE_MARGIN}]
+spread_groups right [expr {$east_last - $MISS_PIN_SPAN}] $east_last {miss_*}
 
 # Outer edge: ring from the west neighbour, stream 1, test and ring clocks, verdicts, ring to the east
 set outer_first $PIN_EDGE_MARGIN

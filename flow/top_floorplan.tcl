@@ -135,6 +135,21 @@ initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $CORE_EDGE_MARGIN $die_width [expr {$die_height - $CORE_EDGE_MARGIN}]]
 source $PLATFORM_DIR/openRoad/make_tracks.tcl
+
+# Shift the M4 tracks onto the lanes' own. The lanes' miss pins are on M4, and the rows of lanes
+# stand on a grid of two rows, which is no multiple of the M4 pitch. The bottom row's origin and
+# the top row's mirrored edge then both sit half a pitch off the platform's tracks.
+set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternX 0] x_origin x_count x_step
+lassign [$m4_grid getGridPatternY 0] y_origin y_count y_step
+odb::dbTrackGrid_destroy $m4_grid
+set m4_offset [expr {([to_dbu $bottom_y] + $y_origin) % $y_step}]
+if {([to_dbu [expr {$top_y + $lane_height}]] - $y_origin) % $y_step != $m4_offset} {
+  error "the mirrored row's M4 tracks miss the bottom row's"
+}
+make_tracks M4 -x_offset [to_microns $x_origin] -x_pitch [to_microns $x_step] \
+  -y_offset [to_microns $m4_offset] -y_pitch [to_microns $y_step]
+puts [format "M4 tracks from %.3f um every %.3f um" [to_microns $m4_offset] [to_microns $y_step]]
 set_layers
 
 foreach row_lanes $LANE_ROWS y [list $bottom_y $top_y] orient {R0 MX} {
