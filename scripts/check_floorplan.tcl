@@ -145,8 +145,18 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-result [expr {$utilization >= $UTILIZATION_RANGE_LOW && $utilization <= $UTILIZATION_RANGE_HIGH}] "utilization" \
-  [format "%.1f%% of %.1f um2, allowed %.1f to %.1f" $utilization $core_area $UTILIZATION_RANGE_LOW $UTILIZATION_RANGE_HIGH]
+set stage $::env(CHECK_STAGE)
+if {$stage eq "placed"} {
+  set low $UTILIZATION_RANGE_LOW
+  set high $UTILIZATION_RANGE_HIGH
+} elseif {$stage eq "routed"} {
+  set low $ROUTED_UTILIZATION_RANGE_LOW
+  set high $ROUTED_UTILIZATION_RANGE_HIGH
+} else {
+  error "CHECK_STAGE is '$stage', not placed or routed"
+}
+result [expr {$utilization >= $low && $utilization <= $high}] "utilization" \
+  [format "%.1f%% of %.1f um2 %s, allowed %.1f to %.1f" $utilization $core_area $stage $low $high]
 
 # Every instance placed, no cell over a macro or in its halo
 set unplaced 0
