@@ -88,8 +88,9 @@ for {set chain 0} {$chain < 19} {incr chain} {
   }
   budget_ports $core_reference output $scan_budget [get_ports "scan_out\[$chain\]"]
 }
+# The flow times scan_en against clk, and the top's wires to the eight lanes need the link budget
 if {$lane_mode eq "flow"} {
-  budget_ports $core_reference input $scan_budget [get_ports scan_en]
+  budget_ports $core_reference input $link_input_budget [get_ports scan_en]
 }
 
 # Budget the ring hops on ring_clk

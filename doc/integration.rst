@@ -328,7 +328,11 @@ missing, empty or older than its level's routed DEF.
      - ``perlis_ct_func.sdc``, ``perlis_ct_shift.sdc``
 
 The timing views are written one corner a session from constraints without the input drivers,
-so that no arc counts the clock pin's driving cell. The constraints of each mode are written on
+so that no arc counts the clock pin's driving cell. They are written in the flow's constraint
+mode, in which ``scan_en`` and the scan inputs are free, so that they hold the checks of each
+chain's head and the arcs of each chain's tail. A view written in ``func``, where case analysis
+holds the scan inputs, has none, and the level above could not time its scan ports in shift
+mode. The constraints of each mode are written on
 the routed level, so their port budgets name the register whose clock arrival is the mean, and
 they need none of the project's procedures. The kit has no layout of ``fakeram_256x64``, so the
 GDS holds each SRAM as an empty cell of that name, which you must replace with the memory's
