@@ -6,6 +6,7 @@ SHELL := bash
 
 THREADS ?= 4
 BUILD := build
+SIGNOFF_JOBS ?= 8
 CELLS := $(BUILD)/cells
 LANE := $(BUILD)/ct_lane
 TOP := $(BUILD)/perlis_ct
@@ -144,7 +145,7 @@ $(LANE)/final.gds: $(LANE)/final.def scripts/stream_gds.py
 
 # Lane abstract and timing views from the routed lane, one corner a session
 $(foreach corner,SS FF TT,$(eval $(call layout_step,$(LANE),abstract_$(corner),flow/abstract.tcl,\
-  $(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=func CORNER=$(corner) LATENCY_NOTE=1,\
+  $(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=flow CORNER=$(corner) LATENCY_NOTE=1,\
   $(LANE)/views/ct_lane_$(corner).lib)))
 $(LANE)/views/ct_lane.lef: $(LANE)/views/ct_lane_SS.lib
 
@@ -166,10 +167,23 @@ $(eval $(call layout_stage,$(TOP),8_repair_timing,flow/repair_timing.tcl,$(TOP)/
 $(eval $(call layout_stage,$(TOP),9_global_route,flow/global_route.tcl,$(TOP)/8_repair_timing.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
 $(eval $(call layout_stage,$(TOP),10_detail_route,flow/detail_route.tcl,$(TOP)/9_global_route.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
 $(eval $(call layout_stage,$(TOP),11_final,flow/final.tcl,$(TOP)/10_detail_route.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/11_final.odb
+$(TOP)/routed.def $(TOP)/routed.v $(TOP)/routed.spef: $(TOP)/11_final.odb
 
-$(eval $(call layout_step,$(TOP),route_timing,flow/timing_report.tcl,$(TOP)/11_final.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
-  $(TOP_LAYOUT) REPORT_SDC=constraints/perlis_ct.sdc SIGNOFF_MODE=func REPORT_STAGE=11_final REPORT_WIRES=extracted \
+# Electrical ECO: sign-off's electrical check of the routed top names the pins over a limit, and the
+# ECO stage buffers their nets and routes them again. The check exits 1 when it fails, which the
+# ECO stage then reads from its report.
+ECO_SIGNOFF := $(BUILD)/signoff/perlis_ct.eco
+$(TOP)/routed.gds: $(TOP)/routed.def $(LANE)/final.gds scripts/stream_gds.py
+	$(call stream_gds,perlis_ct,$<,$@,$(CELL_LEFS) $(LANE)/views/ct_lane.lef,$(CELL_GDS) $(LANE)/final.gds)
+$(ECO_SIGNOFF)/report.json: $(TOP)/routed.gds
+	status=0; signoff run signoff/perlis_ct.toml --only electrical -D layout=routed -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF) || status=$$?; \
+	  [ $$status -le 1 ] && [ -f $@ ] || { echo "electrical check of the routed top did not run (exit $$status)"; exit 1; }
+$(eval $(call layout_stage,$(TOP),12_eco,flow/eco.tcl,$(TOP)/11_final.odb $(ECO_SIGNOFF)/report.json $(LANE_VIEWS) $(TOP_SETTINGS),\
+  $(TOP_LAYOUT) ECO_SIGNOFF=$(ECO_SIGNOFF)))
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/12_eco.odb
+
+$(eval $(call layout_step,$(TOP),route_timing,flow/timing_report.tcl,$(TOP)/12_eco.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
+  $(TOP_LAYOUT) REPORT_SDC=constraints/perlis_ct.sdc SIGNOFF_MODE=func REPORT_STAGE=12_eco REPORT_WIRES=extracted \
   REPORT_NAME=route,$(TOP)/reports/route_timing_func.rpt))
 
 # Top GDS, merged with the lane's
@@ -181,7 +195,7 @@ $(eval $(call layout_step,$(TOP),channel_congestion,flow/channel_congestion.tcl,
   $(TOP_LAYOUT),$(TOP)/reports/channel_congestion.txt))
 
 .PHONY: floorplan-lane place-lane route-lane gds-lane abstract-lane floorplan-top place-top congestion-top \
-  route-top gds-top
+  route-top eco-top gds-top
 floorplan-lane: $(LANE)/2_pdn.odb
 place-lane: $(LANE)/reports/place_timing_func.rpt
 route-lane: $(LANE)/reports/route_timing_func.rpt
@@ -191,11 +205,12 @@ floorplan-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/reports/place_timing_func.rpt
 congestion-top: $(TOP)/reports/channel_congestion.txt
 route-top: $(TOP)/reports/route_timing_func.rpt
+eco-top: $(TOP)/12_eco.odb
 gds-top: $(TOP)/final.gds
 
 # Top abstract and timing views from the routed top, one corner a session
 $(foreach corner,SS FF TT,$(eval $(call layout_step,$(TOP),abstract_$(corner),flow/abstract.tcl,\
-  $(TOP)/11_final.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=func CORNER=$(corner),$(TOP)/views/perlis_ct_$(corner).lib)))
+  $(TOP)/12_eco.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=flow CORNER=$(corner) FINAL_STAGE=12_eco,$(TOP)/views/perlis_ct_$(corner).lib)))
 $(TOP)/views/perlis_ct.lef: $(TOP)/views/perlis_ct_SS.lib
 TOP_VIEWS := $(TOP)/views/perlis_ct.lef $(foreach corner,SS FF TT,$(TOP)/views/perlis_ct_$(corner).lib)
 
@@ -203,7 +218,7 @@ TOP_VIEWS := $(TOP)/views/perlis_ct.lef $(foreach corner,SS FF TT,$(TOP)/views/p
 $(foreach mode,func shift,$(eval $(call layout_step,$(LANE),sdc_$(mode),flow/mode_sdc.tcl,\
   $(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=$(mode),$(LANE)/views/ct_lane_$(mode).sdc)))
 $(foreach mode,func shift,$(eval $(call layout_step,$(TOP),sdc_$(mode),flow/mode_sdc.tcl,\
-  $(TOP)/11_final.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=$(mode),$(TOP)/views/perlis_ct_$(mode).sdc)))
+  $(TOP)/12_eco.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=$(mode) FINAL_STAGE=12_eco,$(TOP)/views/perlis_ct_$(mode).sdc)))
 MODE_SDC := $(foreach mode,func shift,$(LANE)/views/ct_lane_$(mode).sdc $(TOP)/views/perlis_ct_$(mode).sdc)
 
 .PHONY: abstract-top views bump-sources handoff test-integration
@@ -226,19 +241,19 @@ test-integration:
 OPENROAD := openroad -exit -no_splash
 .PHONY: check-floorplan-lane check-floorplan-top test-floorplan-check picture-lane picture-top
 
-check-floorplan-lane: $(LANE)/6_detail_place.odb
-	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_DEF=$(LANE)/6_detail_place.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
+check-floorplan-lane: $(LANE)/5_scan_stitch.odb
+	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_STAGE=placed CHECK_DEF=$(LANE)/5_scan_stitch.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
 	  CHECK_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(LANE)/reports/check_floorplan.txt | grep -v '^\[INFO'
 
-check-floorplan-top: $(TOP)/6_detail_place.odb
-	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_DEF=$(TOP)/6_detail_place.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
+check-floorplan-top: $(TOP)/5_scan_stitch.odb
+	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_STAGE=placed CHECK_DEF=$(TOP)/5_scan_stitch.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
 	  CHECK_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(TOP)/reports/check_floorplan.txt | grep -v '^\[INFO'
 
 # The check must fail on broken copies of the placed lane
-test-floorplan-check: $(LANE)/6_detail_place.odb
-	bash tests/test_check_floorplan.sh $(LANE)/6_detail_place.def
+test-floorplan-check: $(LANE)/5_scan_stitch.odb
+	bash tests/test_check_floorplan.sh $(LANE)/5_scan_stitch.def
 
 # Pictures of the placed levels for the run records
 picture-lane: $(LANE)/6_detail_place.odb
@@ -357,13 +372,13 @@ check-excluded: $(CELLS)/excluded.txt
 # Run the floorplan check on the routed levels, for the lane's utilization window and the top's channels
 check-final-lane:
 	@mkdir -p $(CHECKS)
-	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_DEF=$(LANE)/final.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
+	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_STAGE=routed CHECK_DEF=$(LANE)/final.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
 	  CHECK_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(CHECKS)/final_floorplan_lane.txt | grep -v -E '^\[INFO|^PASS scan chain'
 
 check-final-top:
 	@mkdir -p $(CHECKS)
-	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_DEF=$(TOP)/final.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
+	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_STAGE=routed CHECK_DEF=$(TOP)/final.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
 	  CHECK_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(CHECKS)/final_floorplan_top.txt | grep -v -E '^\[INFO|^PASS scan chain'
 

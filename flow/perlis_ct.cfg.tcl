@@ -62,6 +62,8 @@ set REGION_NET_PINS 16
 # The top has no utilization target; the check only asks for a placed design
 set UTILIZATION_RANGE_LOW 0.0
 set UTILIZATION_RANGE_HIGH 100.0
+set ROUTED_UTILIZATION_RANGE_LOW 0.0
+set ROUTED_UTILIZATION_RANGE_HIGH 100.0
 
 # Pins
 set PIN_SIDES [dict create \
@@ -145,3 +147,7 @@ foreach flavor {R L SL} {
     lappend FILL_CELLS ${cell}_ASAP7_75t_$flavor
   }
 }
+
+# The routed top is written as routed.*, and the electrical ECO on it writes final.*
+set ROUTED_NAME routed
+set ECO_BUFFER BUFx12f_ASAP7_75t_R

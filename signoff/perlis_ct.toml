@@ -2,10 +2,14 @@
 include = "signoff/perlis_ct.limits.toml"
 design = "designs/perlis_ct.json"
 
+# The layout to judge: final, or routed for the electrical ECO's reading of the top before it
+[vars]
+layout = "final"
+
 [files]
 synth = "build/perlis_ct/synth.v"
-def = "build/perlis_ct/final.def"
-gds = "build/perlis_ct/final.gds"
+def = "build/perlis_ct/$layout.def"
+gds = "build/perlis_ct/$layout.gds"
 
 # Functional operation at 850 MHz, scan_en held low
 [[mode]]
