@@ -239,26 +239,32 @@ test-integration:
 
 # Floorplan and scan check of each placed level
 OPENROAD := openroad -exit -no_splash
-.PHONY: check-floorplan-lane check-floorplan-top test-floorplan-check picture-lane picture-top
+.PHONY: check-floorplan-lane check-floorplan-top test-floorplan-check picture-lane picture-top picture-corner
 
-check-floorplan-lane: $(LANE)/5_scan_stitch.odb
-	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_STAGE=placed CHECK_DEF=$(LANE)/5_scan_stitch.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
+check-floorplan-lane: $(LANE)/6_detail_place.odb
+	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_STAGE=placed CHECK_UTILIZATION_DEF=$(LANE)/5_scan_stitch.def CHECK_DEF=$(LANE)/6_detail_place.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
 	  CHECK_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(LANE)/reports/check_floorplan.txt | grep -v '^\[INFO'
 
-check-floorplan-top: $(TOP)/5_scan_stitch.odb
-	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_STAGE=placed CHECK_DEF=$(TOP)/5_scan_stitch.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
+check-floorplan-top: $(TOP)/6_detail_place.odb
+	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_STAGE=placed CHECK_UTILIZATION_DEF=$(TOP)/5_scan_stitch.def CHECK_DEF=$(TOP)/6_detail_place.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
 	  CHECK_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(TOP)/reports/check_floorplan.txt | grep -v '^\[INFO'
 
 # The check must fail on broken copies of the placed lane
-test-floorplan-check: $(LANE)/5_scan_stitch.odb
-	bash tests/test_check_floorplan.sh $(LANE)/5_scan_stitch.def
+test-floorplan-check: $(LANE)/6_detail_place.odb
+	bash tests/test_check_floorplan.sh $(LANE)/6_detail_place.def
 
 # Pictures of the placed levels for the run records
 picture-lane: $(LANE)/6_detail_place.odb
 	PICTURE_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" PICTURE_DEF=$(LANE)/6_detail_place.def \
 	  PICTURE_PNG=$(CURDIR)/runs/ct_lane_place.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_picture.tcl | grep -v '^\[INFO'
+
+# The routed corner of column 0, where the miss links of lanes 0 and 4 meet the centre channel
+picture-corner: $(TOP)/final.def
+	PICTURE_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" PICTURE_DEF=$(TOP)/final.def PICTURE_AREA="95 100 160 165" \
+	  PICTURE_PNG=$(CURDIR)/runs/perlis_ct_column0.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_picture.tcl | grep -v '^\[INFO'
 
 picture-top: $(TOP)/6_detail_place.odb
@@ -372,13 +378,13 @@ check-excluded: $(CELLS)/excluded.txt
 # Run the floorplan check on the routed levels, for the lane's utilization window and the top's channels
 check-final-lane:
 	@mkdir -p $(CHECKS)
-	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_STAGE=routed CHECK_DEF=$(LANE)/final.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
+	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_STAGE=routed CHECK_UTILIZATION_DEF=$(LANE)/final.def CHECK_DEF=$(LANE)/final.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
 	  CHECK_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(CHECKS)/final_floorplan_lane.txt | grep -v -E '^\[INFO|^PASS scan chain'
 
 check-final-top:
 	@mkdir -p $(CHECKS)
-	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_STAGE=routed CHECK_DEF=$(TOP)/final.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
+	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_STAGE=routed CHECK_UTILIZATION_DEF=$(TOP)/final.def CHECK_DEF=$(TOP)/final.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
 	  CHECK_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(CHECKS)/final_floorplan_top.txt | grep -v -E '^\[INFO|^PASS scan chain'
 

@@ -130,21 +130,30 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $wrong] == 0}] "supply pins" "[llength $wrong] supply pin shapes off $PDN_PIN_LAYER"
 
 # Utilization: cells, taps and macros over the core, without the fill and decap of a routed layout
+proc cell_area {master_name} {
+  if {[regexp {^(FILLER|DECAP)} $master_name]} {
+    return 0.0
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no LEF holds $master_name"
+  }
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
+  set used [expr {$used + [cell_area [[$inst getMaster] getName]]}]
+  if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
-set utilization [expr {100.0 * $used / $core_area}]
+puts [format "note utilization of %s: %.1f%%" [file tail $::env(CHECK_DEF)] [expr {100.0 * $used / $core_area}]]
+
+# Judge the utilization on the layout of the stage that the target names: the placed scan
+# netlist before timing repair, or the routed level
 set stage $::env(CHECK_STAGE)
 if {$stage eq "placed"} {
   set low $UTILIZATION_RANGE_LOW
@@ -155,8 +164,28 @@ if {$stage eq "placed"} {
 } else {
   error "CHECK_STAGE is '$stage', not placed or routed"
 }
+set counted_def $::env(CHECK_UTILIZATION_DEF)
+set def_file [open $counted_def r]
+set in_components 0
+set counted 0.0
+set components 0
+foreach line [split [read $def_file] "\n"] {
+  if {[regexp {^COMPONENTS (\d+)} $line -> declared]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    set in_components 0
+  } elseif {$in_components && [regexp {^\s*- (\S+) (\S+)} $line -> name master_name]} {
+    set counted [expr {$counted + [cell_area $master_name]}]
+    incr components
+  }
+}
+close $def_file
+if {![info exists declared] || $components != $declared} {
+  error "$counted_def declares [expr {[info exists declared] ? $declared : {no}}] components, $components read"
+}
+set utilization [expr {100.0 * $counted / $core_area}]
 result [expr {$utilization >= $low && $utilization <= $high}] "utilization" \
-  [format "%.1f%% of %.1f um2 %s, allowed %.1f to %.1f" $utilization $core_area $stage $low $high]
+  [format "%.1f%% of %.1f um2 in %s (%s), allowed %.1f to %.1f" $utilization $core_area [file tail $counted_def] $stage $low $high]
 
 # Every instance placed, no cell over a macro or in its halo
 set unplaced 0

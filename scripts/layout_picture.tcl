@@ -19,5 +19,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Show one corner of the layout where an area is given, in microns
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image {*}$area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 puts "wrote $::env(PICTURE_PNG)"

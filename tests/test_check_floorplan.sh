@@ -2,14 +2,16 @@
 # Floorplan check on the placed lane and on broken copies of it
 set -euo pipefail
 
-def=${1:-build/ct_lane/5_scan_stitch.def}
-routed=${2:-build/ct_lane/final.def}
+def=${1:-build/ct_lane/6_detail_place.def}
+placed=${2:-build/ct_lane/5_scan_stitch.def}
+routed=${3:-build/ct_lane/final.def}
 work=build/tests/check_floorplan
 mkdir -p "$work"
 platform="$FLOW_HOME/platforms/asap7/lef"
 export FLOW_CONFIG=flow/ct_lane.cfg.tcl
 export CHECK_LIMITS=signoff/ct_lane.limits.toml
 export CHECK_STAGE=placed
+export CHECK_UTILIZATION_DEF=$placed
 export CHECK_LEFS="$platform/asap7_tech_1x_201209.lef $platform/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/asap7sc7p5t_28_L_1x_220121a.lef $platform/asap7sc7p5t_28_SL_1x_220121a.lef $platform/fakeram_256x64.lef"
 failed=0
@@ -51,6 +53,10 @@ done
 
 # The routed lane, with its repair, clock and hold buffers, is over the placement target
 [[ -f $routed ]] || { echo "no routed lane at $routed"; exit 1; }
-expect lane_routed_as_placed "$routed" fail "FAIL utilization"
+CHECK_UTILIZATION_DEF=$routed expect lane_routed_as_placed "$def" fail "FAIL utilization"
+
+# A layout whose component count is cut short can't be counted
+sed '/^COMPONENTS/s/[0-9][0-9]*/1/' "$placed" > "$work/lane_components_short.def"
+CHECK_UTILIZATION_DEF=$work/lane_components_short.def expect lane_components_short "$def" fail "declares 1 components"
 
 exit $failed
