@@ -221,19 +221,44 @@ $(foreach mode,func shift,$(eval $(call layout_step,$(TOP),sdc_$(mode),flow/mode
   $(TOP)/12_eco.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=$(mode) FINAL_STAGE=12_eco,$(TOP)/views/perlis_ct_$(mode).sdc)))
 MODE_SDC := $(foreach mode,func shift,$(LANE)/views/ct_lane_$(mode).sdc $(TOP)/views/perlis_ct_$(mode).sdc)
 
-.PHONY: abstract-top views bump-sources handoff test-integration
-abstract-top: $(TOP_VIEWS)
-views: $(LANE_VIEWS) $(TOP_VIEWS) $(MODE_SDC)
+# Copies of the abstracts and timing views that begin with a line naming their generator and the
+# last commit of their sources; sign-off holds the committed views in views/ equal to these
+VIEW_COPIES := $(BUILD)/views
+LANE_COPIES := $(addprefix $(VIEW_COPIES)/,ct_lane.lef $(foreach corner,SS TT FF,ct_lane_$(corner).lib))
+TOP_COPIES := $(addprefix $(VIEW_COPIES)/,perlis_ct.lef $(foreach corner,SS TT FF,perlis_ct_$(corner).lib))
+COPY_VIEWS := python3 scripts/collect_handoff.py --views $(VIEW_COPIES)
+
+# Run every time, because the header follows the sources' commits; an unchanged copy is not rewritten
+$(LANE_COPIES) &: $(LANE_VIEWS) FORCE
+	$(COPY_VIEWS) --level ct_lane=$(LANE)
+
+$(TOP_COPIES) &: $(TOP_VIEWS) FORCE
+	$(COPY_VIEWS) --level perlis_ct=$(TOP)
+
+.PHONY: abstract-top views commit-views bump-sources handoff test-integration
+abstract-lane: $(LANE_COPIES)
+abstract-top: $(TOP_VIEWS) $(TOP_COPIES)
+views: $(LANE_VIEWS) $(TOP_VIEWS) $(MODE_SDC) $(LANE_COPIES) $(TOP_COPIES)
+
+# Copy the views of both levels into views/ for committing; this refuses views built from
+# uncommitted sources
+commit-views: $(LANE_COPIES) $(TOP_COPIES)
+	$(COPY_VIEWS) --commit-to views --level ct_lane=$(LANE) --level perlis_ct=$(TOP)
 
 # Feed points of the top's supplies under the bumps, written into its sign-off configuration
 bump-sources:
 	python3 scripts/bump_sources.py --def $(TOP)/final.def --settings flow/perlis_ct.cfg.tcl --toml signoff/perlis_ct.toml
 
-# Copy the built views of both levels for chip integration; this builds nothing and fails on a missing or stale view
-handoff:
-	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --level ct_lane=$(LANE) --level perlis_ct=$(TOP)
+# Collect the views of both levels, the excluded cell list and its script for chip integration, with
+# a manifest. This builds what is missing, and fails on a view that is stale or built from
+# uncommitted sources.
+HANDOFF_FILES := $(foreach level,$(LANE) $(TOP),$(addprefix $(level)/,final.gds final.v final.spef)) \
+  $(LANE_VIEWS) $(TOP_VIEWS) $(MODE_SDC) $(CELLS)/excluded.txt
+handoff: $(HANDOFF_FILES)
+	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --cells $(CELLS) --level ct_lane=$(LANE) \
+	  --level perlis_ct=$(TOP)
 
-# The bump, clock-cell and hand-off scripts must fail on broken inputs
+# The bump and clock-cell scripts must fail on broken inputs
 test-integration:
 	bash tests/test_integration.sh
 

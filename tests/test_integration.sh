@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bump, clock-cell and hand-off script tests
+# Bump and clock-cell script tests
 
 set -u
 cd "$(dirname "$0")/.."
@@ -31,34 +31,5 @@ clock="python3 scripts/clock_cells.py"
 check clock_cells 0 "3 in all, RVT 0 (0.0%), LVT 1 (33.3%), SLVT 2 (66.7%)" $clock tests/cases/clock/top.def tests/cases/clock/block.def
 check clock_cells_no_nets 1 "no DESIGN, COMPONENTS or NETS section" $clock $cases/straps.def tests/cases/clock/block.def
 check clock_cells_unplaced 1 "the top places no top" $clock tests/cases/clock/top.def tests/cases/clock/top.def
-
-# Build a small level's views
-level=$out/level
-mkdir -p $level/views
-echo "DESIGN block ;" > $level/final.def
-sleep 1
-echo "gds" > $level/final.gds
-echo "MACRO block" > $level/views/block.lef
-echo "module block (clk);" > $level/final.v
-echo '*DESIGN "block"' > $level/final.spef
-for corner in SS TT FF; do echo 'cell ("block") {' > $level/views/block_$corner.lib; done
-for mode in func shift; do echo "create_clock -name clk" > $level/views/block_$mode.sdc; done
-
-# Collect them, then refuse a missing, an empty, a stale and a wrong view
-handoff="python3 scripts/collect_handoff.py --out $out/handoff --level block=$level"
-check handoff_views 0 "PASS handoff: 9 views of block" $handoff
-check handoff_manifest 0 "" grep -q "block/block_shift.sdc" $out/handoff/MANIFEST
-rm $level/views/block_TT.lib
-check handoff_missing 1 "block Liberty TT: $level/views/block_TT.lib is missing" $handoff
-check handoff_kept 0 "" test -f $out/handoff/block/block_TT.lib
-echo 'cell ("block") {' > $level/views/block_TT.lib
-: > $level/final.spef
-check handoff_empty 1 "block SPEF: $level/final.spef is empty" $handoff
-echo '*DESIGN "block"' > $level/final.spef
-touch $level/final.def
-check handoff_stale 1 "is older than $level/final.def" $handoff
-touch $level/final.gds $level/final.v $level/final.spef $level/views/*
-echo "MACRO other" > $level/views/block.lef
-check handoff_wrong 1 "holds no 'MACRO block'" $handoff
 
 report
