@@ -109,3 +109,12 @@ build = "python3 tests/faults/plant_excluded_cell.py build/ct_lane/synth.v"
 needs = ["build/ct_lane/synth.v", "build/perlis_ct/synth.v"]
 command = "make check-cells"
 says = "count_excluded: FAIL"
+
+# Committed abstract and timing views, equal to those that make commit-views writes from the routed lane
+[[rebuilt]]
+committed = "views/ct_lane.lef"
+built = "build/views/ct_lane.lef"
+
+[[rebuilt]]
+committed = "views/ct_lane_*.lib"
+built = "build/views/ct_lane_*.lib"

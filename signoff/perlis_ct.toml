@@ -250,3 +250,12 @@ build = "python3 tests/faults/plant_excluded_cell.py build/perlis_ct/synth.v"
 needs = ["build/ct_lane/synth.v", "build/perlis_ct/synth.v"]
 command = "make check-cells"
 says = "count_excluded: FAIL"
+
+# Committed abstract and timing views, equal to those that make commit-views writes from the routed top
+[[rebuilt]]
+committed = "views/perlis_ct.lef"
+built = "build/views/perlis_ct.lef"
+
+[[rebuilt]]
+committed = "views/perlis_ct_*.lib"
+built = "build/views/perlis_ct_*.lib"
