@@ -469,6 +469,30 @@ signoff:
 test-checks: $(CHECK_LIBERTY)/copied
 	bash tests/test_checks.sh
 
+# Hold the top's abstract to the routed top's pins, and its timing views to the flat routed top at
+# the slow and fast corners, in the flow's mode that the views are written in
+TOP_VIEW_CORNERS ?= SS FF
+TOP_VIEW_LEF ?= $(VIEW_COPIES)/perlis_ct.lef
+TOP_VIEW_LIBERTY ?= $(VIEW_COPIES)
+.PHONY: check-top-views test-views
+check-top-views: $(CHECK_LIBERTY)/copied
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/top_views
+	@failed=0; \
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  echo "top views, flat port timing at $$corner"; \
+	  rm -f $(CHECKS)/top_views/flat_$$corner.txt; \
+	  $(FLAT_CHECK) SIGNOFF_MODE=flow CHECK_CORNER=$$corner CHECK_REPORT=$(CHECKS)/top_views/flat_$$corner.txt \
+	    $(call run_check,scripts/check_top_views.tcl,$(CHECKS)/logs/top_views_$$corner.log) || failed=1; \
+	done; \
+	python3 scripts/check_top_views.py --design perlis_ct --lef $(TOP_VIEW_LEF) --def $(TOP)/final.def \
+	  $(foreach corner,$(TOP_VIEW_CORNERS),--corner $(corner)=$(TOP_VIEW_LIBERTY)/perlis_ct_$(corner).lib,$(CHECKS)/top_views/flat_$(corner).txt) \
+	  || failed=1; \
+	exit $$failed
+
+# The hand-off collector and the top view check must fail on broken inputs
+test-views: $(CHECK_LIBERTY)/copied
+	bash tests/test_views.sh
+
 # Figures of the clock owner's note: the core clock's arrival by level and kind of sink at every
 # corner on the flat routed top, and the flavours of the clock-tree cells
 .PHONY: clock-note

@@ -32,6 +32,7 @@ step floorplan-top "make check-final-top"
 step scan-lane "make check-scan-lane"
 step scan-top "make check-scan-top"
 step ir "make check-ir"
+step top-views "make check-top-views"
 
 # Keep the verdicts and figures of one step
 figures=()
@@ -39,7 +40,7 @@ keep_figures() {
   local name=$1 line
   while IFS= read -r line; do
     figures+=("$name: $line")
-  done < <(grep -E '^SIGNOFF [A-Z]+|^(PASS|FAIL) (flat timing|clock insertion|vt share|scan shift|ir sum|utilization|channel)|^count_excluded: .*(excluded$|PASS|FAIL)|checks failed$' "$logs/$name.log")
+  done < <(grep -E '^SIGNOFF [A-Z]+|^(PASS|FAIL) (flat timing|clock insertion|vt share|scan shift|ir sum|utilization|channel|top views)|^count_excluded: .*(excluded$|PASS|FAIL)|checks failed$' "$logs/$name.log")
 }
 
 # Run every step, even after a failure, and keep each one's output
