@@ -311,7 +311,7 @@ def liberty_groups(text, path):
                 raise ViewError(f"{path}: unreadable Liberty at '{' '.join(tokens[position:position + 4])}'")
         raise ViewError(f"{path}: a Liberty group is not closed")
 
-    if len(tokens) < 4 or tokens[0] != "library" or tokens[1] != "(" or tokens[3] != ")" or tokens[4] != "{":
+    if len(tokens) < 5 or tokens[0] != "library" or tokens[1] != "(" or tokens[3] != ")" or tokens[4] != "{":
         raise ViewError(f"{path} does not begin with a library group")
     position = 5
     library = group("library", tokens[2])
