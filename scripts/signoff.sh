@@ -17,7 +17,7 @@ source scripts/steps.sh
 # Build the lane to GDS and its views, then the top, and sign off each level alone
 if [[ ${1:-} != --checks ]]; then
   step build-lane "make gds-lane abstract-lane"
-  step build-top "make gds-top"
+  step build-top "make gds-top views"
   step signoff-lane "signoff run signoff/ct_lane.toml -j $jobs $record"
   step signoff-top "signoff run signoff/perlis_ct.toml -j $jobs $record"
 fi
@@ -33,6 +33,7 @@ step scan-lane "make check-scan-lane"
 step scan-top "make check-scan-top"
 step ir "make check-ir"
 step top-views "make check-top-views"
+step reset-x "make bench-reset-x"
 
 # Keep the verdicts and figures of one step
 figures=()
@@ -40,7 +41,7 @@ keep_figures() {
   local name=$1 line
   while IFS= read -r line; do
     figures+=("$name: $line")
-  done < <(grep -E '^SIGNOFF [A-Z]+|^(PASS|FAIL) (flat timing|clock insertion|vt share|scan shift|ir sum|utilization|channel|top views)|^count_excluded: .*(excluded$|PASS|FAIL)|checks failed$' "$logs/$name.log")
+  done < <(grep -E '^SIGNOFF [A-Z]+|^(PASS|FAIL) (flat timing|clock insertion|vt share|scan shift|ir sum|utilization|channel|top views|reset_applied|core_reset_left_out|ring_reset_left_out)|^count_excluded: .*(excluded$|PASS|FAIL)|checks failed$' "$logs/$name.log")
 }
 
 # Run every step, even after a failure, and keep each one's output
