@@ -264,7 +264,7 @@ test-integration:
 
 # Floorplan and scan check of each placed level
 OPENROAD := openroad -exit -no_splash
-.PHONY: check-floorplan-lane check-floorplan-top test-floorplan-check picture-lane picture-top picture-corner
+.PHONY: check-floorplan-lane check-floorplan-top test-floorplan-check picture-lane picture-top picture-corner picture-routed
 
 check-floorplan-lane: $(LANE)/6_detail_place.odb
 	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_STAGE=placed CHECK_UTILIZATION_DEF=$(LANE)/5_scan_stitch.def CHECK_DEF=$(LANE)/6_detail_place.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
@@ -284,6 +284,15 @@ test-floorplan-check: $(LANE)/6_detail_place.odb
 picture-lane: $(LANE)/6_detail_place.odb
 	PICTURE_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" PICTURE_DEF=$(LANE)/6_detail_place.def \
 	  PICTURE_PNG=$(CURDIR)/runs/ct_lane_place.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_picture.tcl | grep -v '^\[INFO'
+
+# Pictures of the routed levels
+picture-routed: $(LANE)/final.def $(TOP)/final.def
+	PICTURE_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" PICTURE_DEF=$(LANE)/final.def \
+	  PICTURE_PNG=$(CURDIR)/runs/ct_lane_route.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_picture.tcl | grep -v '^\[INFO'
+	PICTURE_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" PICTURE_DEF=$(TOP)/final.def \
+	  PICTURE_PNG=$(CURDIR)/runs/perlis_ct_route.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_picture.tcl | grep -v '^\[INFO'
 
 # The routed corner of column 0, where the miss links of lanes 0 and 4 meet the centre channel
