@@ -8,12 +8,16 @@ block's centre clocks the top's own registers slightly ahead of the lanes' regis
 has its own tree, which hangs its four SRAM clock pins on the register tree. The ring clock
 ``ring_clk`` reaches only the register ring and is asynchronous to ``clk``.
 
+Every figure below was measured on the layouts built from the sources of commit ``14a5554``.
+
 Threshold flavours
 ------------------
 
-The shares are taken over the routed top with each lane counted eight times. Logic cells are
-every standard cell but fill, decap and taps. Clock-tree cells are the cells that drive a clock
-net: buffers, inverters and clock gates, on both clocks.
+The shares are taken over the routed top with each lane counted eight times, by ``make
+check-vt`` (``scripts/vt_share.py``) and, for the clock tree, by ``scripts/clock_cells.py`` in
+``make clock-note``. Logic cells are every standard cell but fill, decap and taps. Clock-tree
+cells are the cells that drive a clock net: buffers, inverters and clock gates, on both clocks.
+The 32 SRAMs are left out.
 
 .. list-table::
    :header-rows: 1
@@ -24,111 +28,155 @@ net: buffers, inverters and clock gates, on both clocks.
      - LVT
      - SLVT
    * - Logic cells
-     - 183,639
-     - 95.3%
-     - 2.7%
-     - 1.9%
+     - 183,741
+     - 93.7%
+     - 3.7%
+     - 2.6%
    * - All cells, with fill, decap and taps
-     - 552,270
-     - 96.2%
-     - 2.3%
-     - 1.6%
+     - 555,219
+     - 94.6%
+     - 3.1%
+     - 2.2%
    * - Clock-tree cells
-     - 2,511
-     - 1.0%
-     - 14.0%
-     - 85.0%
+     - 2,497
+     - 2.7%
+     - 12.4%
+     - 84.9%
 
-The limit for SLVT is 35% of the instances. The clock tree's SLVT cells are buffers
-(``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``). Its clock gates are LVT and RVT ``ICG``
-cells, because the cell list excludes SLVT flops, latches and clock gates. The 32 SRAMs are left
-out of the counts.
+SLVT is 2.6% of the logic cells, against the limit of 35% of the instances. The clock tree's
+SLVT cells are buffers (``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``). Its clock gates are
+LVT and RVT ``ICG`` cells, because the cell list excludes SLVT flops, latches and clock gates.
 
-Insertion delay
----------------
+Insertion delay and skew
+------------------------
 
-The arrivals below run from the ``clk`` pin, driven by ``BUFx4_ASAP7_75t_R``, to the clock pins
-of the registers and SRAMs. They are late arrivals with the 5% late derate, measured on the flat
-routed top with the lanes read as their own netlists and extractions, in the functional mode.
+The arrivals run from the ``clk`` pin, driven by ``BUFx4_ASAP7_75t_R``, to the clock pins of
+the registers and SRAMs. They are late arrivals with the 5% late derate, measured by ``make
+check-clock`` on the flat routed top with the lanes read as their own netlists and
+extractions, in the functional mode. The insertion of a level is its latest pin, and its skew
+the spread of its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Pins
+     - Insertion SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Skew SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - top's own registers
+     - 8,044
+     - 382.0
+     - 310.0
+     - 272.4
+     - 29.9
+     - 28.0
+     - 33.1
+   * - ``u_lane0``
+     - 5,536
+     - 415.6
+     - 325.8
+     - 276.6
+     - 33.1
+     - 28.4
+     - 26.4
+   * - ``u_lane1``
+     - 5,536
+     - 414.8
+     - 325.1
+     - 276.0
+     - 33.1
+     - 28.4
+     - 26.4
+   * - ``u_lane2``
+     - 5,536
+     - 416.8
+     - 327.0
+     - 278.0
+     - 33.1
+     - 28.4
+     - 26.4
+   * - ``u_lane3``
+     - 5,536
+     - 415.8
+     - 326.2
+     - 277.2
+     - 33.1
+     - 28.4
+     - 26.4
+   * - ``u_lane4``
+     - 5,536
+     - 415.7
+     - 325.8
+     - 276.7
+     - 33.1
+     - 28.4
+     - 26.4
+   * - ``u_lane5``
+     - 5,536
+     - 414.9
+     - 325.1
+     - 276.0
+     - 33.1
+     - 28.4
+     - 26.4
+   * - ``u_lane6``
+     - 5,536
+     - 416.7
+     - 327.0
+     - 277.9
+     - 33.1
+     - 28.4
+     - 26.4
+   * - ``u_lane7``
+     - 5,536
+     - 415.9
+     - 326.3
+     - 277.3
+     - 33.1
+     - 28.4
+     - 26.4
+   * - all sinks
+     - 52,332
+     - 416.8
+     - 327.0
+     - 278.0
+     - 64.7
+     - 45.1
+     - 38.6
+
+The insertion is 416.8 ps at SS against the cap of 595 ps, at the SRAM clock pin of
+``u_lane2``'s ``u_cache.u_sram_d``, which is also the latest pin at TT and FF. The skew over
+all sinks is at most 64.7 ps, against 100 ps, and within one lane at most 33.1 ps, against
+80 ps.
+
+If you balance the parser and policy blocks on the shared root to Perlis-CT, balance to the
+mean arrivals below, which ``make clock-note`` (``scripts/clock_sinks.tcl``) gives by kind of
+sink on the same flat top.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Sinks
-     - Pins
-     - Latest (ps)
-     - Mean (ps)
-     - Earliest (ps)
+     - Top's registers, mean (ps)
+     - Lanes' registers, mean (ps)
+     - Lanes' SRAM pins, mean (ps)
    * - SS
-     - top registers
-     - 8,044
-     - 377.4
-     - 363.6
-     - 350.7
-   * - SS
-     - lane registers
-     - 44,256
-     - 415.3
-     - 402.2
-     - 390.0
-   * - SS
-     - lane SRAM pins
-     - 32
-     - 421.8
-     - 415.1
-     - 410.4
+     - 364.1
+     - 394.8
+     - 408.2
    * - TT
-     - top registers
-     - 8,044
-     - 304.3
-     - 292.0
-     - 282.0
-   * - TT
-     - lane registers
-     - 44,256
-     - 325.4
-     - 314.3
-     - 303.6
-   * - TT
-     - lane SRAM pins
-     - 32
-     - 330.2
-     - 324.2
-     - 320.2
+     - 291.2
+     - 307.9
+     - 318.6
    * - FF
-     - top registers
-     - 8,044
-     - 266.6
-     - 254.5
-     - 243.5
-   * - FF
-     - lane registers
-     - 44,256
-     - 275.9
-     - 265.7
-     - 255.8
-   * - FF
-     - lane SRAM pins
-     - 32
-     - 280.0
-     - 274.1
-     - 270.4
+     - 252.9
+     - 259.7
+     - 269.1
 
-The insertion is 421.8 ps at SS against the cap of 595 ps, at an SRAM clock pin of a lane.
-The skew over all sinks is 71.1 ps at SS, 48.2 ps at TT and 36.5 ps at FF, against 100 ps, and
-at most 25.6 ps within one lane, against 80 ps. The top's own registers lead the lanes'
-registers by about 40 ps at SS on their means, which keeps the links from the lanes free of
-hold buffers. If you balance the parser and policy blocks on the shared root to Perlis-CT, balance to
-the means. Every figure that ends at an SRAM pin or passes through one rests on the SRAM's
-typical-only view and is an estimate.
-
-Runs
-----
-
-The figures come from the routed top and lane built at commit ``66d8b29``, the layouts of the
-second whole sign-off runs. The flavour shares were counted by
-``scripts/vt_share.py`` (``make check-vt``) and ``scripts/clock_cells.py`` on the routed DEFs.
-The insertion, latest pin and skews come from ``scripts/clock_insertion.tcl`` (``make
-check-clock``), and the split by kind of sink from ``scripts/clock_sinks.tcl`` (``make
-clock-note``), both on the flat routed top at each corner.
+On their means the top's own registers lead the lanes' registers by 30.7 ps at SS, 16.7 ps at
+TT and 6.8 ps at FF. Every figure that ends at an SRAM pin rests on the SRAM's typical-only
+view and is an estimate.

@@ -8,8 +8,11 @@ its supplies from the bumps above it. This document gives what you need for that
 and registers are listed in the Perlis-CT interface document, and the rules behind them in the
 Perlis-CT specification.
 
-Every figure below names the run that made it. Figures that rest on the SRAM's timing view are
-estimates, because ``fakeram_256x64`` has a typical view only (see `Estimates`_).
+Every figure below comes from the layouts built from the sources of commit ``14a5554`` and
+names the run that made it. The lane's whole sign-off run is ``signoff run
+signoff/ct_lane.toml``, and the top's is ``signoff run signoff/perlis_ct.toml --seed 2
+--record``, the top's second whole run of these layouts. Figures that rest on the SRAM's timing
+view are estimates, because ``fakeram_256x64`` has a typical view only (see `Estimates`_).
 
 Outline and pins
 ----------------
@@ -25,27 +28,35 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
    * - Edge
      - Ports
      - Layer
-     - Span along the edge (um)
+     - Position along the edge (um)
    * - west
-     - ``desc1_*``
+     - ``desc1_valid``, ``desc1_ready``, ``desc1_data``
      - M4
-     - y 70.0 to 91.6
+     - y 68.4 to 90.0
    * - west
-     - ``desc0_*``
+     - ``desc0_valid``, ``desc0_ready``, ``desc0_data``
      - M4
      - y 131.2 to 152.8
    * - east
-     - ``verdict_*``
+     - ``verdict_ready``, ``verdict_data``, ``verdict_valid``
      - M4
-     - y 115.1 to 119.9
+     - y 115.2 to 120.0
    * - north
-     - ``install_*``
+     - ``install_ready``, ``install_valid``, ``install_data``
      - M5
-     - x 462.2 to 477.6
+     - x 462.3 to 477.8
    * - north
-     - ``miss_*``
+     - ``miss_ready``, ``miss_valid``, ``miss_data``
      - M5
      - x 489.6 to 505.1
+   * - south
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_ready``, ``ring_in_valid``, ``ring_in_data``
+     - M5
+     - x 15.9 to 20.7
+   * - south
+     - ``scan_en``
+     - M7
+     - x 19.6
    * - south
      - ``clk``
      - M5
@@ -55,17 +66,20 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
      - M5
      - x 246.8
    * - south
-     - ``ring_*``
+     - ``ring_out_valid``, ``ring_out_data``
      - M5
-     - x 16.0 to 467.2
+     - x 462.6 to 467.1
    * - south
-     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_in``, ``scan_out``
      - M5 and M7
-     - x 2.0 to 518.5
+     - x 2.0 to 518.5, in groups (see `Scan`_)
 
-The spans are those of the routed top that ``make route-top`` builds. Keep the blocks that
-drive the descriptors to the west, the verdict receiver to the east and the flow-setup engine
-to the north, because the port budgets below leave little time for wire outside the block.
+The positions are pin centres in the top's abstract. ``make check-top-views`` on the layouts of
+``14a5554`` found the abstract's 1,315 pins (452 west, 51 east, 486 south, 324 north and the two
+supplies) equal to those of the routed top in name, direction, layer, shape and edge. Keep the
+blocks that drive the descriptors to the west, the verdict receiver to the east and the
+flow-setup engine to the north, because the port budgets below leave little time for wire
+outside the block.
 
 Ports and budgets
 -----------------
@@ -131,15 +145,15 @@ In ``func`` the scan inputs reach only the scan multiplexers that ``scan_en`` ho
 is timed. The raw resets enter two-flop reset synchronizers, so each is bounded by one core
 period and has no hold check.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk`` runs at 1.176 ns (850 MHz) in ``func`` and at 10 ns in ``shift``. It enters at the
 south edge below the middle of the lane array, and a trunk inside the block brings it to the
 eight lanes with equal branches. The insertion below runs from the ``clk`` pin, driven as above,
-to every flop and SRAM clock pin, with the 5% late derate. It was measured on the flat routed
-top, each lane by its own netlist and extraction, by ``scripts/clock_insertion.tcl`` (``make
-check-clock``) in the functional mode.
+to every flop and SRAM clock pin, with the 5% late derate. It was measured by ``make
+check-clock`` (``scripts/clock_insertion.tcl``) on the layouts of ``14a5554``, on the flat
+routed top with each lane read as its own netlist and extraction, in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -150,36 +164,54 @@ check-clock``) in the functional mode.
      - Skew overall (ps)
      - Worst skew in a lane (ps)
    * - SS
-     - 421.8
-     - an SRAM clock pin of a lane (``u_cache.u_sram_d``)
-     - 71.1
-     - 25.6
+     - 416.8
+     - an SRAM clock pin of ``u_lane2`` (``u_cache.u_sram_d``)
+     - 64.7
+     - 33.1
    * - TT
-     - 330.2
-     - an SRAM clock pin of a lane (``u_cache.u_sram_d``)
-     - 48.2
-     - 21.1
+     - 327.0
+     - the same pin
+     - 45.1
+     - 28.4
    * - FF
-     - 280.0
-     - an SRAM clock pin of a lane (``u_cache.u_sram_d``)
-     - 36.5
-     - 19.1
+     - 278.0
+     - the same pin
+     - 38.6
+     - 26.4
 
 The limits are 595 ps of insertion at SS, 100 ps of skew overall and 80 ps within a lane. If you
-balance other blocks on the same clock root to Perlis-CT, use the mean arrivals in the clock
-owner's note.
+balance other blocks on the same clock root to Perlis-CT, use the mean arrivals in the
+Perlis-CT note for the clock owner.
 
 ``ring_clk`` runs at 10 ns (100 MHz) in both modes and is asynchronous to ``clk``. It reaches
-only the ring nodes, the top's near the south edge and each lane's at its outer edge, and has
-no insertion limit. Every path between the two clocks passes a two-flop synchronizer or is held
-stable by the ring handshake.
+only the register ring, the top's node near the south edge and each lane's at its outer edge,
+and has no insertion limit. Every path between the two clocks passes a two-flop
+synchronizer or is held stable by the ring handshake.
+
+Resets
+------
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous. Hold ``rst_n`` low for at least 4
 ``clk`` cycles and ``ring_rst_n`` for at least 3 ``ring_clk`` cycles. Each level synchronizes
 each reset for each clock that uses it, so a lane can leave reset one cycle before or after the
-top. After a core reset each lane clears its session cache for 256 cycles, and the first verdict
-comes about 270 cycles after the reset ends. The specification states what each reset does
-alone.
+top. You can assert either reset alone, in the middle of traffic.
+
+A core reset alone (``rst_n``) returns all core-domain state to its reset value, configuration
+registers and counters included. Every descriptor, verdict, miss and install inside the block
+when ``rst_n`` falls is lost, and you must treat them as lost. While the top is in reset,
+``desc0_ready``, ``desc1_ready`` and ``install_ready`` are low, and ``verdict_valid`` and
+``miss_valid`` are low. After the reset each lane clears its session cache for 256 cycles and
+returns no credits until it has done so. The top accepts descriptors into its skid buffers as
+soon as it leaves reset, and the first verdict comes about 270 cycles after the reset ends. A
+ring access that reaches a node whose core domain is in reset is answered at once with the
+error flag and changes nothing.
+
+A ring reset alone (``ring_rst_n``) clears the ring nodes and their handshake state.
+Configuration registers and counters keep their values, and descriptor traffic goes on.
+``ring_out_valid`` and ``ring_in_ready`` are low during the reset, and ``ring_in_ready`` rises
+four ``ring_clk`` cycles after the top's ring node leaves reset. An access that was in progress
+when the reset came is lost. The Perlis-CT specification gives both cases in full (sections
+*Core reset alone* and *Ring reset alone*).
 
 Bumps and power
 ---------------
@@ -206,13 +238,13 @@ Place the block so that the bump plan below falls on the chip's bump grid.
      - three M9 straps (1.6 um wide, vertical) and three M8 straps (1.6 um wide, horizontal)
        of the pad's own net
 
-The pitch follows from the block's current. The sign-off workload gives 211.3 mW at the typical
-corner, each lane with the 24.67 mW of its own run, so each rail carries 302 mA, or 8.4 mA a pad.
-That leaves room for twice the measured power within 17 mA a pad, which you must hold against
-your package's bump current rule. A pitch of 43.2 um is eight M8 and M9 strap pairs of 5.4 um,
-so every pad sits on the same pattern. Its centre lies between a ``VSS`` and a ``VDD`` strap,
-and it covers three straps of each net on both layers. The pad's openings must land only on the
-straps of its own net.
+The pitch follows from the block's current. The top's whole sign-off run gives 210.5 mW on the
+sign-off workload at the typical corner, each lane counted with the 24.68 mW of the lane's own
+run, so each rail carries about 301 mA, or 8.4 mA a pad. That leaves room for twice the measured
+power within 17 mA a pad, which you must hold against your package's bump current rule. A
+pitch of 43.2 um is eight M8 and M9 strap pairs of 5.4 um, so every pad sits on the same pattern.
+Its centre lies between a ``VSS`` and a ``VDD`` strap, and it covers three straps of each net on
+both layers. The pad's openings must land only on the straps of its own net.
 
 The static drop limit of 2% for each rail is shared between the levels, 0.3% inside a lane and
 1.7% at the top, because their drops add.
@@ -226,28 +258,35 @@ The static drop limit of 2% for each rail is shared between the levels, 0.3% ins
      - Limit
      - Run
    * - ``ct_lane``
-     - worst of ``VDD`` and ``VSS``
-     - 0.196%
+     - ``VDD``
+     - 0.103% (0.721 mV)
      - 0.3%
-     - the lane's whole sign-off run at commit ``66d8b29``, fed at its M6 supply pins
+     - the lane's whole sign-off of the layouts of ``14a5554``, fed at its 78 M6 pin shapes a
+       rail
+   * - ``ct_lane``
+     - ``VSS``
+     - 0.104% (0.731 mV)
+     - 0.3%
+     - the same run
    * - ``perlis_ct``
      - ``VDD``
-     - 0.479% (3.35 mV)
+     - 0.421% (2.95 mV)
      - 1.7%
-     - the top's whole sign-off run at commit ``66d8b29``, fed at the bumps
+     - the top's whole sign-off of the layouts of ``14a5554``, fed at the bumps
    * - ``perlis_ct``
      - ``VSS``
-     - 0.469% (3.28 mV)
+     - 0.480% (3.36 mV)
      - 1.7%
      - the same run
 
-The levels together drop at most 0.68% on each rail (``make check-ir``). The top's worst points lie in the narrow
-west region beside ``u_lane0`` and ``u_lane4``, at 3.3 mV, which the local M5 to M7 mesh sets
-rather than the bumps. The top's analysis feeds each rail at the crossings of its M8 and M9
-straps under each of its pads, 324 points a rail. ``make bump-sources`` writes them from the
-routed top into the ``[power]`` table of the top's sign-off configuration. Run it again whenever
-the top is routed again. The run record *IR drop and bumps of the top* compares this grid with the
-first one.
+``make check-ir`` (``scripts/ir_sum.py``) adds the worst rail of each level from these two
+reports to 0.584%, against 2%. The top's worst points lie in the narrow west region beside
+``u_lane4`` (``VDD``, at x 22.0 um, y 145.5 um) and ``u_lane0`` (``VSS``, at x 19.5 um,
+y 26.5 um). The top's analysis feeds each rail at the crossings of its M8 and M9 straps under
+each of its pads, 324 points a rail. ``make bump-sources`` writes them from the routed top into
+the ``[power]`` table of the top's sign-off configuration. Run it again whenever the top is
+routed again. The run record *IR drop and bumps of the top* compares this grid with the first
+one.
 
 Scan
 ----
@@ -291,16 +330,47 @@ it is high. Shift with both clocks at 10 ns.
 The lengths are those of the routed levels, from their chain lists (``scan_chains.txt`` in each
 level's build folder). Each flop's QN output feeds the next flop's scan input, so every flop
 inverts the shifted data, and a bit comes out of a chain of odd length inverted. The top holds
-8,173 flops and each lane 5,642.
+8,173 flops and each lane 5,642. ``make check-scan-top`` on the layouts of ``14a5554`` shifted a
+pattern through all 192 chains of the final netlists and saw each at ``scan_out`` after exactly
+its chain's length.
+
+The scan pins lie on the south edge in groups, on M5 and M7 in turn. A lane's chains have their
+pins below the lane's column, and the top's own chains at the two ends of the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - ``scan_in`` (x, um)
+     - ``scan_out`` (x, um)
+   * - top, 0 to 15
+     - 2.0 to 2.8
+     - 20.1 to 21.3
+   * - top, 16 to 31
+     - 464.8 to 465.2 (16 to 19), 517.3 to 518.5 (20 to 31)
+     - 462.7 to 464.7
+   * - ``u_lane0`` and ``u_lane4``
+     - 92.5 to 94.6
+     - 97.7 to 99.9
+   * - ``u_lane1`` and ``u_lane5``
+     - 205.3 to 207.4
+     - 210.4 to 212.6
+   * - ``u_lane2`` and ``u_lane6``
+     - 318.0 to 320.1
+     - 323.2 to 325.4
+   * - ``u_lane3`` and ``u_lane7``
+     - 430.7 to 432.9
+     - 435.9 to 438.1
 
 Hand-off views
 --------------
 
-``make views`` builds the views that the routed levels do not already hold: the top's abstract
-and its timing views at SS, TT and FF, and the constraints of each mode at both levels. ``make
-handoff`` then collects them with the layouts into ``build/handoff/``, one folder a level, with
-a ``MANIFEST`` of checksums. It builds nothing itself and fails, copying nothing, when a view is
-missing, empty or older than its level's routed DEF.
+``make handoff`` collects the views of both levels into ``build/handoff/``, one folder a level,
+with the excluded cell list and a ``MANIFEST``. Make first builds any view that is missing, and
+then ``scripts/collect_handoff.py`` checks and copies them. The top's layout is
+the output of its electrical ECO stage (``make eco-top``), which buffers the nets of every pin
+that sign-off's electrical check of the routed top finds over a limit. On the layouts of
+``14a5554`` that check found no such pin, and the stage buffered no net.
 
 .. list-table::
    :header-rows: 1
@@ -327,22 +397,177 @@ missing, empty or older than its level's routed DEF.
      - ``ct_lane_func.sdc``, ``ct_lane_shift.sdc``
      - ``perlis_ct_func.sdc``, ``perlis_ct_shift.sdc``
 
+``build/handoff/cells/`` holds ``excluded.txt`` and ``cell_list.py`` (see `Excluded cell
+list`_). The ``MANIFEST`` gives each file's level, size, SHA-256, kind and build file, and the
+commit of its sources. That commit is the last one that changed any source file the view was
+built from, which the collector finds by tracing the view through the input records that make
+writes before every step. The collector fails, and writes nothing, when a view is missing or
+empty, when an input has changed since its step recorded it, when a view is older than its
+record, or when any source has uncommitted changes. It also fails when a timing view does not
+state its corner's voltage and temperature or was not written in a session of that corner alone
+from constraints without input drivers, when an SDC belongs to another mode, and when the lane's
+layout in the top's GDS is not the lane's own GDS. Run with the arguments that ``make handoff``
+gives it on the layouts of ``14a5554``, it traced every view of both levels to commit
+``14a5554`` and passed.
+
+The abstracts and timing views begin with a line that names their generator and the commit of
+their sources. ``make commit-views`` copies them into ``views/`` for committing and refuses
+views built from uncommitted sources. Each level's sign-off configuration lists the committed
+views as rebuilt views, so that a whole sign-off run shows them equal to those that make builds.
+The top's whole sign-off run found its four committed views equal to the rebuilt ones. The
+lane's whole sign-off run was made with a configuration that listed no rebuilt views, so no run
+has yet compared the lane's committed views.
+
+``make check-top-views`` holds the top's abstract to the routed top's pins and size, and its SS
+and FF timing views to the flat routed top, allowing the larger of 5 ps and 1% on each arc. On
+the layouts of ``14a5554`` the pins and the FF view agreed (5,246 arcs). The SS view failed on
+one arc: it gives the rising hold check of ``desc1_data[33]`` as 167.8 ps, where the flat top
+needs 175.8 ps (8.0 ps short, against 5 ps allowed). The view's writer takes a rising check
+only from paths on which the data also rises at the register, and the worst path to that pin
+inverts the edge. Hold that pin to the flat figure.
+
 The timing views are written one corner a session from constraints without the input drivers,
 so that no arc counts the clock pin's driving cell. They are written in the flow's constraint
 mode, in which ``scan_en`` and the scan inputs are free, so that they hold the checks of each
 chain's head and the arcs of each chain's tail. A view written in ``func``, where case analysis
 holds the scan inputs, has none, and the level above could not time its scan ports in shift
-mode. The constraints of each mode are written on
-the routed level, so their port budgets name the register whose clock arrival is the mean, and
-they need none of the project's procedures. The kit has no layout of ``fakeram_256x64``, so the
-GDS holds each SRAM as an empty cell of that name, which you must replace with the memory's
-layout. For timing across the levels, read the top's netlist and SPEF with the lane's netlist and
-its SPEF on each ``u_lane`` instance.
+mode. The constraints of each mode are written on the routed level, so their port budgets name
+the register whose clock arrival is the mean, and they need none of the project's procedures.
+The kit has no layout of ``fakeram_256x64``, so the GDS holds each SRAM as an empty cell of that
+name, which you must replace with the memory's layout. For timing across the levels, read the
+top's netlist and SPEF with the lane's netlist and its SPEF on each ``u_lane`` instance.
+
+The lane's abstract is 101.034 um wide and 112.32 um high, with its supplies on M6 and its
+signals on M4 and M5. In its own frame the inner edge is the north edge, which faces the
+centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lane7`` MX).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge (lane frame)
+     - Ports
+     - Layer
+     - Position along the edge (um)
+   * - north (inner)
+     - ``dsp0_data``, ``dsp_take0``, ``dsp_credit``, ``clk``, ``rst_n``, ``lane_id``
+     - M5
+     - x 26.7 to 51.5 (``clk`` at 50.5)
+   * - north (inner)
+     - ``install_*``
+     - M5
+     - x 57.3 to 65.2
+   * - east
+     - ``miss_*``
+     - M4
+     - y 100.3 to 108.2
+   * - south (outer)
+     - ``ring_in_*``
+     - M5
+     - x 9.0 to 13.5
+   * - south (outer)
+     - ``dsp1_data``, ``dsp_take1``
+     - M5
+     - x 33.5 to 55.5 (``dsp_take1`` at 67.5)
+   * - south (outer)
+     - ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - x 68.2 to 76.3
+   * - south (outer)
+     - ``vrd_*``
+     - M5
+     - x 79.6 to 82.6
+   * - south (outer)
+     - ``ring_out_*``
+     - M5
+     - x 87.5 to 92.0
+
+The miss pins sit on the east edge, 4.1 to 12.0 um from the inner edge, where they face the
+miss receivers of the lane's column.
+
+Excluded cell list
+------------------
+
+The block is built on a reduced ASAP7 library. ``scripts/cell_list.py`` derives the excluded
+cells from the installed Liberty files, and the list binds synthesis and every repair and ECO
+step. You receive the script and its list, so that you can hold anything you add around the
+block to the same exclusion. ``make cells`` runs it as ``python3 scripts/cell_list.py --out-dir
+build/cells``, and make runs it again whenever the script or a Liberty file changes. By default
+it reads every RVT, LVT and SLVT Liberty file of the platform (``--lib-dir`` and ``--flavours``
+change that), which gave 73 files and 633 cells. A cell counts as sequential when its Liberty
+group holds a flop, a latch or an integrated clock gate. The script only removes cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Cells
+     - Cells removed (each in RVT, LVT and SLVT unless noted)
+   * - Fractional drive, fillers and decaps kept
+     - 207
+     - every cell whose drive has a fractional part (xp2, xp25, xp33, xp5, xp67, xp75, x1p5,
+       x2p67, x5p33, x6p67, x9p33), 69 names, among them the HB hold buffers (``HB1xp67`` to
+       ``HB4xp67``), ``CKINVDCx5p33``, ``CKINVDCx6p67``, ``CKINVDCx9p33``, ``ICGx2p67DC``,
+       ``ICGx5p33DC``, ``ICGx6p67DC``, ``INVxp33``, ``INVxp67``, ``NAND2x1p5``, ``NOR2x1p5``,
+       and the fractional gates of the AOI, OAI, NAND, NOR, XOR, XNOR, MAJI, HA, A2O1A1 and
+       O2A1O1 families
+   * - Three legs of three inputs
+     - 18
+     - ``AO333x1``, ``AO333x2``, ``OA333x1``, ``OA333x2``, ``AOI333xp33``, ``OAI333xp33``
+   * - SLVT flops, latches and clock gates
+     - 42
+     - SLVT cells only: every flop, latch and clock gate, which are the ``DFF``, ``SDFH``,
+       ``SDFL``, ``DHL``, ``DLL`` and ``ICG`` cells
+   * - No scan twin
+     - 3
+     - ``DFFHQx4``, in ``dont_use.txt`` only
+
+A cell counts under every rule that holds for it. The first three rules are the yield review's,
+and together they remove the 258 cells of ``excluded.txt``, which the checks count against.
+``excluded.tsv`` lists each removed cell with its rules (260 cells), and ``dont_use.txt`` holds
+the same 260 for synthesis, repair and the ECO. The fourth rule keeps ``DFFHQx4`` out of the
+netlists because the scan swap has no scan twin for it. The script fails, and writes nothing,
+when a Liberty folder or a flavour's files are missing, when a file is cut or holds no cell,
+when a cell name follows no known form or belongs to another flavour, and when a cell is
+sequential in one corner's file and not in another's.
+
+``make check-excluded`` (``scripts/count_excluded.py``) counts the cells of ``excluded.txt`` in
+every netlist and routed layout of the build. It fails on any excluded cell and on any file
+that it can't count. On the layouts of ``14a5554`` it found none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Instances
+     - Excluded
+   * - ``build/ct_lane/synth.v``
+     - 14,802
+     - 0
+   * - ``build/ct_lane/final.v``
+     - 45,594
+     - 0
+   * - ``build/ct_lane/final.def``
+     - 45,594
+     - 0
+   * - ``build/perlis_ct/synth.v``
+     - 24,438
+     - 0
+   * - ``build/perlis_ct/final.v``
+     - 190,507
+     - 0
+   * - ``build/perlis_ct/final.def``
+     - 190,507
+     - 0
+
+The count of the release build is recorded with the release run.
 
 Estimates
 ---------
 
 ``fakeram_256x64`` has a typical timing view only. Sign-off derates it by 10% at every corner,
-and every timing figure that passes through an SRAM, the lanes' timing views included, is an
-estimate. The insertion figures above end at the SRAM clock pins, which are the latest pins in
-each lane. The IR analysis adds 3 mW to each SRAM.
+and every timing figure that passes through an SRAM is an estimate, the slacks of both levels
+and the lanes' and the top's timing views included. The insertion figures above end at the
+SRAM clock pins, which are the latest pins in each lane, and the load of those pins comes from
+the same view. The power of each lane includes its SRAMs as their view and the sign-off
+configuration state them, and the IR analysis adds 3 mW for each SRAM, so the power and the
+static drops of both levels are estimates too.
