@@ -3,12 +3,16 @@ Runs
 
 Each row is one layout run that decided something, with the record that describes it. Slack
 is the worst of the functional mode, setup at SS and hold at FF, in picoseconds. Placed rows use
-ideal clocks and placement wires, and routed rows the final stage's extraction. Sign-off
-figures come from ``signoff run`` with the groups ``slack`` and ``electrical`` only, which
-passed on both final levels. Overflow is that of global routing. DRC counts the router's own
-checker, since the kit's DRC deck has not been run. Area is the cell area without fill, decap
-and taps, with the core's use by cells, taps and macros. Figures that rest on the SRAM's
-typical-only view, in the lane and through the lanes' views at the top, are estimates.
+ideal clocks and placement wires, and routed rows the final stage's extraction. A sign-off
+figure in a layout row comes from ``signoff run`` with the groups ``slack`` and ``electrical``
+only; the rows of whole sign-off runs give that run's figures. Overflow is that of global
+routing against the raw tracks; where a row gives gcell edges over the adjusted capacity, the
+router kept a quarter of each layer back and every such edge still had free tracks. DRC gives
+the router's own count of violations after detailed routing. For a whole sign-off run it also
+gives the result of the flow's KLayout DRC deck for the kit, which sign-off runs on sampled
+windows of 10 um (36 of the lane's 110, a fifth of the top's), drawn anew with each seed. Area is the cell area without fill, decap and taps, with the core's use by
+cells, taps and macros. Figures that rest on the SRAM's typical-only view, in the lane and
+through the lanes' views at the top, are estimates.
 
 .. list-table::
    :header-rows: 1

@@ -10,55 +10,59 @@ install heads and the register ring.
 
 ![Routed top level](runs/perlis_ct_route.png)
 
-The specification, the interface, the review table, the integration notes and the clock
-owner's note are in [doc/](doc/). The run records and the run table are in [runs/](runs/).
+The specification, the interface, the review table, the integration notes, the clock owner's
+note and the release note are in [doc/](doc/). The run records and the run table are in
+[runs/](runs/).
 
 ## Targets and results
 
-Layout and sign-off figures come from the layouts built at commit `66d8b29` and their
-whole sign-off runs (`signoff run`, records in `runs/signoff/` and `runs/signoff.csv`); the
-testbench figures from the same runs. Figures that rest on the SRAM's typical-only view are
-estimates.
+Layout figures come from the layouts built from the sources of commit `14a5554`; sign-off
+figures from their whole sign-off runs (`signoff run`, the lane with seed 1, the top with seed
+2; excerpts in `runs/signoff/`, figures in `runs/signoff.csv`); the project's own figures from
+`make signoff`'s own checks on the same layouts (run record "Closure of both levels").
+Figures that rest on the SRAM's typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, uniform sessions | at least 1.8 a cycle | 1.8665 | bench `workload` |
 | One session | at least 0.5 a cycle | 0.5 | bench `session` |
 | Uncontended latency | at most 13 cycles | 12 | bench `session` |
-| Setup, all modes and corners, lane | 0 or more | +117.9 ps | lane sign-off |
-| Hold, all modes and corners, lane | 0 or more | +8.0 ps | lane sign-off |
-| Setup, all modes and corners, top | 0 or more | +67.1 ps | top sign-off |
-| Hold, all modes and corners, top | 0 or more | +8.1 ps | top sign-off |
-| Clock insertion, every flop and macro pin | at most 595 ps | 421.8 ps at SS (330.2 TT, 280.0 FF) | `make check-clock` |
-| Clock skew, overall and within a lane | 100 ps, 80 ps | 71.1 ps overall, 25.6 ps worst in a lane | `make check-clock` |
-| SLVT share at the routed top | at most 35% | 1.9% of logic cells | `make check-vt` |
+| Setup, all modes and corners, lane | 0 or more | +122.2 ps | lane sign-off |
+| Hold, all modes and corners, lane | 0 or more | +8.4 ps | lane sign-off |
+| Setup, all modes and corners, top | 0 or more | +114.7 ps | top sign-off |
+| Hold, all modes and corners, top | 0 or more | +6.2 ps | top sign-off |
+| Setup and hold read flat, both modes at SS and FF | 0 or more | setup +86.7 ps, hold +6.0 ps | `make check-flat-timing` |
+| Slew and capacitance, every corner | Liberty's limits | met at both levels | sign-off `electrical` |
+| Clock insertion, every flop and macro pin | at most 595 ps | 416.8 ps at SS (327.0 TT, 278.0 FF) | `make check-clock` |
+| Clock skew, overall and within a lane | 100 ps, 80 ps | 64.7 ps overall, 33.1 ps worst in a lane (SS) | `make check-clock` |
+| SLVT share at the routed top | at most 35% | 2.6% of 183,741 logic cells | `make check-vt` |
 | Excluded cells, every netlist and layout | 0 | 0 in both levels' synthesized and final netlists and final DEFs | `make check-excluded` |
-| Static IR drop, lane and top | 0.3% and 1.7%, 2% together | 0.196% and 0.479%; 0.675% together | sign-off `ir`, `make check-ir` |
-| Lane utilization | 52% | 54.7% | lane sign-off |
+| Static IR drop, lane and top | 0.3% and 1.7%, 2% together | 0.104% and 0.480%; 0.584% together | sign-off `ir`, `make check-ir` |
+| Lane utilization, at placement | 52%, within a point | 52.3%: met (53.5% after placement repair, 54.8% routed) | `make check-floorplan-lane`, `make check-final-lane` |
+| Die area, lane and top | at most 11,550 and 137,900 um2 | 11,348 and 135,491 um2 | sign-off `goals` |
 | Channel width | at most 12 um | 11.88 um | `make check-final-top` |
-| Cells as placed, all levels | about 194,000 | 183,639 logic cells | `make check-vt` |
+| Cells as placed, all levels | about 194,000 | 183,741 logic cells | `make check-vt` |
 | Macros | 32 | 32 | |
-| Sign-off | SIGNOFF PASS at every level | lane PASS; top SIGNOFF FAIL on 6 slew pins, listed as pending (28 other checks pass) | `make signoff` |
+| Sign-off | SIGNOFF PASS at every level | lane PASS (seeds 1 and 2); top: every check passes, mutants fail with seed 2 (25 of 30, 85% needed) | `signoff run` |
 
 ## Status
 
 Closed: the specification, the interface and the review table; four protocol models; the
 lane and top RTL at full size, frozen at commit `3e18a7e`; the self-checking testbench with
 its reference model, coverage and mutants; constraints of both modes; the cell list;
-synthesis, floorplans, power grids, scan insertion, clock trees, routing and GDS of both
-levels; the lane's views; the bump plan; the project's own checks; and CI.
+synthesis, floorplans, power grids, scan insertion, clock trees, routing, the electrical ECO
+stage and GDS of both levels; the views of both levels, committed in `views/` and held equal
+to the rebuilt ones; the bump plan; the project's own checks; and CI.
 
-Open, each in [signoff/pending](signoff/pending) with its figure:
+Open:
 
-- the top's slew limit at SS: 6 pins over, worst 0.371 ns against 0.32 ns, on two nets from
-  lane 4's miss link that the router detours over lane 4 (run record "Second sign-off runs");
-- flat timing in shift mode at FF: hold -3.2 ps at the head of lane 3's ring chain, seen only
-  when both levels are read flat.
+- the top's mutants with seed 2: 25 of 30 caught, 85% needed (run record "Closure of both
+  levels");
+- the top's own Liberty view gives one hold arc 8.0 ps optimistic at SS against flat timing,
+  because the view writer leaves an inverting path out (`signoff/pending`, `make
+  check-top-views`).
 
-Mutant survivors that no test reaches are listed in the run record of the second sign-off
-runs.
-
-The design is not signed off: the lane gives SIGNOFF PASS, the top does not yet.
+The design is not signed off while the top's seed-2 run fails.
 
 ## Building and testing
 
@@ -71,13 +75,14 @@ coverage and mutants at both levels, the lane's flow through scan stitching with
 check, the lane's equivalence proof, the early sign-off of both levels and the floorplan
 check, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off of
-the lane and then of the top, and runs the project's own checks (flat timing, clock insertion
-and skew, SLVT share, excluded cells, utilization and channels, scan shift simulation through
-every chain, and the sum of both levels' static drops). It takes about an hour and a half and
-runs outside CI. `make bench` runs the twelve testbench runs, `make model` the protocol
-models, and `make handoff` collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
-each mode's SDC) into `build/handoff/`.
+`make signoff` rebuilds every level from a clean checkout to GDS and views, runs the whole
+sign-off of the lane and then of the top, and runs the project's own checks (flat timing,
+clock insertion and skew, SLVT share, excluded cells, utilization and channels, scan shift
+simulation through every chain, the sum of both levels' static drops, the top's views against
+the routed top, and the four-state reset check). `make bench` runs the testbench runs,
+`make model` the protocol models, and `make handoff` builds and collects the hand-off views
+(GDS, LEF, Liberty, netlist, SPEF, each mode's SDC and the excluded-cell list) with a manifest
+into `build/handoff/`.
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout, Python 3,
 rumur for the models, and the synthesis, layout, simulation and equivalence tools that
