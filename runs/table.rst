@@ -152,3 +152,39 @@ through the lanes' views at the top, are estimates.
      - 0 (kit deck: pass)
      - 7,059.9 um2, 72.7% with the lanes
      - Second sign-off runs
+   * - ``perlis_ct``, lane miss pins on the east edge, first route
+     - detailed routing stopped: 664 lane pins without access (M4 off the top's tracks)
+     - n/a
+     - n/a
+     - n/a
+     - 2,926 gcell edges over the adjusted capacity
+     - n/a
+     - n/a
+     - Closure of both levels
+   * - ``perlis_ct``, M4 tracks on the lanes', views in the flow mode
+     - global route: setup -132.5 ps before repair, on ``scan_en`` into the lanes
+     - -17.0 after repair
+     - n/a
+     - n/a
+     - 2,944 gcell edges over the adjusted capacity
+     - n/a
+     - n/a
+     - Closure of both levels
+   * - ``ct_lane``, closure layout of ``14a5554``
+     - final, GDS, views; whole sign-off with seeds 1 and 2
+     - 0 (+117.2; sign-off +122.2)
+     - 0
+     - +8.5 (sign-off +8.4)
+     - none
+     - 0 (kit deck: pass, both seeds)
+     - 3,314.4 um2, 54.8% (52.3% at placement)
+     - Closure of both levels
+   * - ``perlis_ct``, closure layout of ``14a5554``
+     - final, GDS, views; whole sign-off with seeds 1 and 2
+     - 0 (+112.0; sign-off +114.7)
+     - 0
+     - +6.0 (sign-off +6.2)
+     - none against the raw tracks; 2,786 gcell edges over the adjusted capacity
+     - 0 (kit deck: pass, both seeds)
+     - 6,761.0 um2, 72.5% with the lanes
+     - Closure of both levels
