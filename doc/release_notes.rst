@@ -7,7 +7,7 @@ as laid out from the sources of commit ``14a5554``. The Perlis-CT integration no
 how to place and connect the block, and the Perlis-CT note for the clock owner gives its
 threshold flavours and clock insertion.
 
-Release commit: see the README.
+The release commit is ``c755633``.
 
 Delivered
 ---------
@@ -41,11 +41,10 @@ memory's layout.
 Main figures
 ------------
 
-Every figure comes from the layouts of ``14a5554``. The lane's whole sign-off run is ``signoff
-run signoff/ct_lane.toml``. The top had two whole runs, ``signoff run signoff/perlis_ct.toml``
-(the first) and ``signoff run signoff/perlis_ct.toml --seed 2 --record`` (the second), and its
-figures come from the second. The other figures come from the project's own checks, each run by
-the ``make`` target named.
+Every figure comes from the release build: ``make signoff`` from a clean clone at the release
+commit, which rebuilt both levels from their sources (unchanged since ``14a5554``) and ran the
+whole sign-off of the lane and then of the top (seed 1) and the project's own checks. The run
+record *Release sign-off and hand-off* gives its report lines.
 
 .. list-table::
    :header-rows: 1
@@ -56,35 +55,32 @@ the ``make`` target named.
      - Run
    * - Sign-off, lane
      - ``SIGNOFF PASS``
-     - ``SIGNOFF PASS``, 30 checks passed and 4 not applicable
+     - ``SIGNOFF PASS``, 31 checks passed, 3 not applicable
      - lane's run
    * - Sign-off, top
      - ``SIGNOFF PASS``
-     - ``SIGNOFF FAIL`` in both runs. The first failed ``levels``, because it ran beside the
-       lane's run and found no passing report of it, and ``record``, because its figures
-       differed from those recorded for earlier layouts. The second failed ``mutants`` alone
-       (see `Known limits`_).
-     - top's first and second runs
+     - ``SIGNOFF PASS``, 32 checks passed, 2 not applicable
+     - top's run
    * - Throughput, uniform sessions
      - at least 1.8 a cycle
      - 1.8665
-     - testbench ``workload``, in the lane's and the top's second run
+     - testbench ``workload``
    * - One session
      - at least 0.5 a cycle
      - 0.5
-     - testbench ``session``, the same runs
+     - testbench ``session``
    * - Uncontended latency
      - at most 13 cycles
      - 12
-     - testbench ``session``, the same runs
+     - testbench ``session``
    * - Setup, every mode and corner
      - 0 or more
      - lane +122.2 ps, top +114.7 ps (lanes by their timing views)
-     - lane's run, top's second run
+     - lane's and top's runs
    * - Hold, every mode and corner
      - 0 or more
      - lane +8.4 ps, top +6.2 ps
-     - lane's run, top's second run
+     - lane's and top's runs
    * - Flat timing, top with its lanes
      - 0 or more
      - setup +86.7 ps (``func``, SS), hold +6.0 ps (both modes, FF)
@@ -108,11 +104,11 @@ the ``make`` target named.
    * - Static IR drop
      - lane 0.3%, top 1.7%, together 2%
      - lane 0.104%, top 0.480%, together 0.584%
-     - lane's run, top's second run, ``make check-ir``
-   * - Lane utilization
-     - 52%
-     - 54.8%
-     - lane's run
+     - lane's and top's runs, ``make check-ir``
+   * - Lane utilization at placement
+     - 52%, within a point
+     - 52.3% (53.5% after placement repair, 54.8% routed)
+     - ``make check-floorplan-lane``, lane's run
    * - Channel width
      - at most 12 um
      - 11.88 um (north, centre and south), 11.72 um between lanes
@@ -120,15 +116,15 @@ the ``make`` target named.
    * - Die area
      - lane at most 11,550 um2, top at most 137,900 um2
      - lane 11,348 um2, top 135,491 um2
-     - lane's run, top's second run
+     - lane's and top's runs
    * - Power, workload at TT
      -
      - 210.5 mW, each lane 24.68 mW
-     - top's second run, lane's run
+     - top's and lane's runs
    * - DRC
      - 0
      - 0 in the windows judged
-     - lane's run, both top runs
+     - lane's and top's runs
    * - Scan shift through every chain
      - every chain
      - 192 chains of the top with its lanes, 20 of the lane
@@ -145,38 +141,21 @@ Known limits
 * ``fakeram_256x64`` has a typical timing view only. Sign-off derates it by 10% at every
   corner, so every timing figure through an SRAM, the clock insertion at the SRAM pins, the
   power and the static drops are estimates.
-* The DRC deck runs on sampled windows of each die: 36 of the lane's 132 windows, and 287 of
-  the top's 1,431 (a fifth) in each top run, the second drawn with ``--seed 2``. ``signoff run
-  --seed`` draws other windows. Markers in the rules that the kit's stock blocks break too are
-  counted but not judged (28,309 in 12 rules in the lane's run and 430,781 in 14 rules in the
-  top's second).
-* Mutants that survive. The lane's run caught 29 of 30 and 19 of 20 control mutants:
-
-  * the clock of lane queue entry 6's clock gate inverted. The entry is written half a cycle
-    early with the same data and is never read in that cycle, so no output changes (run record
-    *Second sign-off runs*, section Mutants).
-  * bit 8 of the upper half of a lane event counter, bit 24 of the counter, stuck at 0 in its
-    increment. It takes 2\ :sup:`24` events to reach, and a counter can only be cleared.
-
-  The top's first run caught 29 of 30 and all 20 control mutants. Its survivor is the starting
-  preference of the miss merge stage of column 2 inverted after reset. The order of misses
-  between lanes is free by the Perlis-CT specification (section *Miss and install messages*), so
-  no test can tell. The top's second run drew other mutants and caught 25 of 30, below the bar of 85%,
-  and 19 of 20 control mutants. No cause is recorded yet for its survivors:
-
-  * ``u_lane6.u_window.below[1]`` stuck at 0 (``rtl/ct_window_check.sv``, line 111)
-  * ``u_lane2``'s synchronized core reset inverted in the carry logic of its event counters
-    (``rtl/ct_ring_regs.sv``, line 33)
-  * bit 11 of ``u_lane3``'s age prescaler stuck at 0 in its epoch tick
-    (``rtl/ct_lane_registers.sv``, line 72)
-  * ``u_verdict_arb.favour_odd[0]`` stuck at 0 in the grant of write port 0
-    (``rtl/ct_verdict_arb.sv``, line 55)
-  * the value that a clearing write gives the carry of a top event counter, stuck at 0
-    (``rtl/ct_ring_regs.sv``, line 37)
-  * the reset term of reorder-buffer entry 49's clock gate enable stuck at 0, a control mutant
-    (``rtl/ct_rob.sv``, line 75)
+* The DRC deck runs on sampled windows of each die: 36 of the lane's 132 windows and 287 of
+  the top's 1,431 (a fifth). ``signoff run --seed`` draws other windows; runs with seeds 1 and 2
+  were clean at both levels. Markers in the rules that the kit's stock blocks break too are
+  counted but not judged (28,309 in 12 rules in the lane, about 431,000 in 14 rules in the top).
+* The top's Liberty views leave out an inverting path in one hold arc: the rising hold check
+  of ``desc1_data[33]`` is 8.0 ps optimistic at SS and 3.3 ps at FF. Hold that pin to 175.8 ps
+  at SS and to the FF view plus 3.3 ps.
+* Mutants that survive, each traced in the run record *Closure of both levels*: a lane event
+  counter's upper half, which needs 65,536 or 2\ :sup:`24` events of one counter, longer than
+  the testbench's budget allows; the clock of lane queue entry 6's gate inverted, which writes
+  the same data half a cycle early where nobody reads it; a lane's ``miss_data`` changing while
+  its valid is low, which nothing reads; and the first preference of a miss merge stage after
+  reset, which changes an order between lanes that the specification leaves free.
 
 Open items
 ----------
 
-Open items are listed at the end of the release run record.
+* The top view check fails on the one arc above (``signoff/pending``).

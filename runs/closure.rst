@@ -131,7 +131,8 @@ Whole sign-off runs
 -------------------
 
 Both levels were signed off with ``signoff run`` on the layouts of ``14a5554`` (excerpts in
-``runs/signoff/ct_lane.txt`` and ``runs/signoff/perlis_ct.txt``).
+``runs/signoff/``: ``ct_lane_seed1.txt``, ``ct_lane_seed2.txt``, ``perlis_ct_seed1.txt`` and
+``perlis_ct_seed2.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +164,74 @@ Both levels were signed off with ``signoff run`` on the layouts of ``14a5554`` (
 The top's seed-2 draw left five mutants of 30 uncaught, against four allowed: the window
 check's ``below[1]`` stuck at 0, the inverted reset of a ring counter's carry, bit 11 of the
 epoch prescaler stuck at 0, the verdict arbiter's preference for odd lanes stuck at 0, and the
-clear of a counter's carry stuck at 0. Each needs a sharper testbench run (a window boundary
-at every scale, a counter driven past 2\ :sup:`16` events, a long ``AGE_SHIFT``); the design
-and the draw stay as they are.
+clear of a counter's carry stuck at 0. The design and the draw stay as they are; the testbench
+got sharper runs instead.
+
+Sharper testbench runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor of both draws was traced to what the specification lets a test see, and the
+runs were extended where one can:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+     - Run and check
+   * - top, seed 2, 0: the window check's ``below[1]`` stuck at 0
+     - caught
+     - ``rules``: a sweep of the window's edges (W, W + 2\ :sup:`k` for each bit below the
+       window field, -W, -W - 1) at every scale, both directions, every lane
+   * - top, seed 2, 4: bit 11 of the epoch prescaler stuck at 0
+     - caught
+     - ``ring``: ``AGE_SHIFT`` 15 in every lane, and each lane's ``EPOCH`` counted over a
+       72,000-cycle hold
+   * - top, seed 2, 18: the arbiter's turn stuck on the even lane
+     - caught
+     - ``rob``: bursts of four hits on both lanes of each arbiter port on the same edges; hit i
+       may take at most 13 + i cycles
+   * - top, seed 2, 27: the upper half of ``VERDICT_BACKPRESSURE`` never carries
+     - caught
+     - ``ring``: both output ports held for 72,000 cycles and the counter read exactly
+   * - top, seed 2, 107: a reorder-buffer entry's clock gate loses its reset
+     - caught
+     - ``core_reset``: the reset taken with every entry holding the lap that the head expects
+   * - lane, seed 2, 100: the repeat flag ignores the set
+     - caught
+     - ``session``: a second session of equal signature in another set, right behind the
+       first; both take the same latency and ``STALLS`` stays 0
+   * - lane, seed 2, 103: an install in its write stage stops holding lookups
+     - caught
+     - ``install``: a hit at every offset from -4 to 16 cycles after a write and after a
+       delete of an absent session
+   * - lane, seed 2, 97: a way with a double error stays usable
+     - caught
+     - ``ecc``: a double error in a data bit and a check bit; the way must miss and be the
+       install's first victim
+   * - top, seed 2, 2, and lane, seed 2, 0: a counter's upper half never carries
+     - not caught
+     - needs 65,536 events of one lane's counter, about 131,000 or 87,000 cycles, which would
+       nearly double the bench against its 40 s budget
+   * - lane, seed 1, 100: bit 24 of a counter stuck at 0
+     - not caught
+     - needs 2\ :sup:`24` events, and a counter can only be cleared
+   * - lane, seed 2, 92: a lane's ``miss_data`` changes while it sends nothing
+     - equivalent
+     - nothing reads the link's data without its valid, so no port or register differs
+   * - lane, seed 1, 20: queue entry 6's gate clock inverted
+     - equivalent
+     - the entry is written half a cycle early with the same data and is never read then
+   * - top, seed 1, 12: a miss merge stage's first preference inverted
+     - free by the specification
+     - it changes which lane's miss leaves first at the first contention after reset, an
+       order that the specification leaves free
+
+With these runs sign-off's mutants check caught 29 of 30 of every draw and level, and 19 or 20
+of 20 of the control draws (``--only mutants`` with seeds 1 and 2). The bench and coverage
+checks pass at both levels with unchanged figures (1.8665 descriptors a cycle, latency 12), and
+the four-state simulator passes every run. The ring run grew from 17,244 to 90,815 cycles; the
+bench's simulation takes 14.1 s at the top.
 
 The project's own checks on the same layouts (``scripts/signoff.sh --checks``) all passed:
 

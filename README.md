@@ -16,11 +16,11 @@ note and the release note are in [doc/](doc/). The run records and the run table
 
 ## Targets and results
 
-Layout figures come from the layouts built from the sources of commit `14a5554`; sign-off
-figures from their whole sign-off runs (`signoff run`, the lane with seed 1, the top with seed
-2; excerpts in `runs/signoff/`, figures in `runs/signoff.csv`); the project's own figures from
-`make signoff`'s own checks on the same layouts (run record "Closure of both levels").
-Figures that rest on the SRAM's typical-only view are estimates.
+Release 1.0 is commit `c755633`. Its figures come from the release build: `make signoff` from
+a clean clone at that commit, which rebuilt both levels (their layout sources are unchanged
+since `14a5554`), ran the whole sign-off of the lane and then of the top, and ran the project's
+own checks (run record "Release sign-off and hand-off", reports in `runs/signoff/`, figures in
+`runs/signoff.csv`). Figures that rest on the SRAM's typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,26 +43,24 @@ Figures that rest on the SRAM's typical-only view are estimates.
 | Channel width | at most 12 um | 11.88 um | `make check-final-top` |
 | Cells as placed, all levels | about 194,000 | 183,741 logic cells | `make check-vt` |
 | Macros | 32 | 32 | |
-| Sign-off | SIGNOFF PASS at every level | lane PASS (seeds 1 and 2); top: every check passes, mutants fail with seed 2 (25 of 30, 85% needed) | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: lane 31 checks, top 32 | `make signoff` |
+| Duration of `make signoff` from a clean clone | | 61 min 20 s, 15 cores | `make signoff` |
 
 ## Status
+
+Signed off: both levels give SIGNOFF PASS in the release build, and `signoff run --release`
+passes at both levels. Every own check passes but one, listed below.
 
 Closed: the specification, the interface and the review table; four protocol models; the
 lane and top RTL at full size, frozen at commit `3e18a7e`; the self-checking testbench with
 its reference model, coverage and mutants; constraints of both modes; the cell list;
 synthesis, floorplans, power grids, scan insertion, clock trees, routing, the electrical ECO
 stage and GDS of both levels; the views of both levels, committed in `views/` and held equal
-to the rebuilt ones; the bump plan; the project's own checks; and CI.
+to the rebuilt ones; the bump plan; the project's own checks; the hand-off; and CI.
 
-Open:
-
-- the top's mutants with seed 2: 25 of 30 caught, 85% needed (run record "Closure of both
-  levels");
-- the top's own Liberty view gives one hold arc 8.0 ps optimistic at SS against flat timing,
-  because the view writer leaves an inverting path out (`signoff/pending`, `make
-  check-top-views`).
-
-The design is not signed off while the top's seed-2 run fails.
+Open, in [signoff/pending](signoff/pending): the top's own Liberty view gives the rising hold
+check of `desc1_data[33]` 8.0 ps optimistic at SS against flat timing, because the view
+writer leaves an inverting path out, so `make check-top-views` fails on that one arc.
 
 ## Building and testing
 
