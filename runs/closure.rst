@@ -231,7 +231,8 @@ With these runs sign-off's mutants check caught 29 of 30 of every draw and level
 of 20 of the control draws (``--only mutants`` with seeds 1 and 2). The bench and coverage
 checks pass at both levels with unchanged figures (1.8665 descriptors a cycle, latency 12), and
 the four-state simulator passes every run. The ring run grew from 17,244 to 90,815 cycles; the
-bench's simulation takes 14.1 s at the top.
+bench's simulation takes 14.1 s at the top. A whole run of the top with ``--seed 2`` on these
+runs gave ``SIGNOFF PASS`` with 32 checks (``runs/signoff/perlis_ct_seed2_final.txt``).
 
 The project's own checks on the same layouts (``scripts/signoff.sh --checks``) all passed:
 

@@ -55,20 +55,29 @@ the SDC of each mode, for each level, and the excluded-cell list with its script
 Its manifest, which the collector generates, is kept as ``runs/handoff_manifest_c755633.txt``
 with each file's size, SHA-256, level and source commit.
 
+``make handoff`` was also run alone in a second fresh clone of ``c755633``, with an empty
+build folder. It built both levels and their views and passed in 8 min 52 s, with the same 20
+files. Eighteen are identical to the first clone's, byte for byte. The two GDS files have the
+same size and differ in 1,218 and more bytes, all in the date fields that the stream writer puts
+in each cell's header.
+
 Release runs of sign-off
 ------------------------
 
-``signoff run --release`` holds a level to the release bars, with nothing open. On the closure
-layouts, whose files are the release build's, it gave ``SIGNOFF PASS`` at both levels:
-``ct_lane`` with 31 checks passed and ``perlis_ct`` with 32 (``runs/signoff/ct_lane_release_working.txt``
-and ``runs/signoff/perlis_ct_release_working.txt``).
+``signoff run --release`` holds a level to the release bars, with nothing open. In the release
+build, after ``make signoff``, it gave ``SIGNOFF PASS`` at the lane with 31 checks
+(``runs/signoff/ct_lane_release.txt``) and at the top with 32 (``runs/signoff/perlis_ct_release.txt``). Before that, on the working build,
+whose layout files are the release build's, it had passed at both levels, with 31 and 32 checks
+(``runs/signoff/ct_lane_release_working.txt`` and ``runs/signoff/perlis_ct_release_working.txt``).
 
 Other draws
 -----------
 
 The whole runs with ``--seed 2``, which draw other mutants and other DRC windows, are in the run
 record *Closure of both levels*. The lane passed. The top failed its mutants check (25 of 30),
-and the sharper testbench runs that followed caught 29 of 30 of both draws at both levels.
+and the sharper testbench runs that followed caught 29 of 30 of both draws at both levels. A
+whole run of the top with ``--seed 2`` on the release testbench then gave ``SIGNOFF PASS`` with 32
+checks (``runs/signoff/perlis_ct_seed2_final.txt``).
 
 Open
 ----

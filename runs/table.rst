@@ -188,3 +188,21 @@ through the lanes' views at the top, are estimates.
      - 0 (kit deck: pass, both seeds)
      - 6,761.0 um2, 72.5% with the lanes
      - Closure of both levels
+   * - ``ct_lane``, release build, clean clone at ``c755633``
+     - ``make signoff``: SIGNOFF PASS; ``--release``: SIGNOFF PASS
+     - +122.2
+     - 0
+     - +8.4
+     - none
+     - 0 (kit deck: pass)
+     - 3,314.4 um2, 54.8% (52.3% at placement)
+     - Release sign-off and hand-off
+   * - ``perlis_ct``, release build, clean clone at ``c755633``
+     - ``make signoff``: SIGNOFF PASS; ``--release``: SIGNOFF PASS; ``--seed 2``: SIGNOFF PASS
+     - +114.7
+     - 0
+     - +6.2
+     - none against the raw tracks
+     - 0 (kit deck: pass)
+     - 6,761.0 um2, 72.5% with the lanes
+     - Release sign-off and hand-off

@@ -48,8 +48,9 @@ own checks (run record "Release sign-off and hand-off", reports in `runs/signoff
 
 ## Status
 
-Signed off: both levels give SIGNOFF PASS in the release build, and `signoff run --release`
-passes at both levels. Every own check passes but one, listed below.
+Signed off: both levels give SIGNOFF PASS in the release build, `signoff run --release`
+passes at both levels, and whole runs with `--seed 2` pass at both levels. Every own check
+passes but one, listed below.
 
 Closed: the specification, the interface and the review table; four protocol models; the
 lane and top RTL at full size, frozen at commit `3e18a7e`; the self-checking testbench with
