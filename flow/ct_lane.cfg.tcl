@@ -87,6 +87,10 @@ set CTS_BUFFERS {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
 set CTS_MAX_SKEW 40
 set CTS_MACRO_PIN clk
+set SRAM_GATE_MASTER ICG*
+# The macro's clock pin takes 25 fF, which the RTL's ICGx1 drives in about 200 ps at SS
+set SRAM_GATE_CELL ICGx4_ASAP7_75t_L
+set SRAM_GATE_CLOCK_PIN CLK
 
 # Repair after the tree, at the slow and fast corners. The setup margin is what routing took
 # from the placed estimate; the hold margin covers the lane read flat at the top.

@@ -5,14 +5,24 @@ source [file dirname [info script]]/common.tcl
 open_stage 6_detail_place
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the clock net, so the tree builder gives them no early macro tree
-set sram_pins {}
+# Take the SRAM clock gates off the clock net, so the tree builder gives them no early macro tree.
+# Each macro's clock comes from a gate of its own, which passes only the edges that access it.
+set sram_gates {}
 foreach macro [instances_of $MACRO_MASTER] {
-  set pin [$macro findITerm $CTS_MACRO_PIN]
-  dict set sram_pins $pin [[$pin getNet] getName]
+  set gate NULL
+  foreach iterm [[[$macro findITerm $CTS_MACRO_PIN] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL" || ![string match $SRAM_GATE_MASTER [[$gate getMaster] getName]]} {
+    error "the clock pin of [$macro getName] is not driven by a clock gate"
+  }
+  set pin [$gate findITerm $SRAM_GATE_CLOCK_PIN]
+  dict set sram_gates $pin [list [[$pin getNet] getName] [$macro findITerm $CTS_MACRO_PIN]]
   $pin disconnect
 }
-puts "took [dict size $sram_pins] SRAM clock pins off the tree"
+puts "took [dict size $sram_gates] SRAM clock gates off the tree"
 
 # Build the register tree
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_skew $CTS_MAX_SKEW
@@ -33,16 +43,18 @@ proc clock_source_of {net} {
   }
 }
 
-# Give each SRAM clock pin a buffer of its own beside it, on the parent net of the nearest leaf
-# of the register tree it came from, so that it sits at the registers' depth of the tree
+# Hang each SRAM clock gate on the parent net of the nearest leaf of the register tree it came
+# from, so that the gate stands at the registers' depth of the tree, and move it beside its macro's
+# clock pin
 set clock_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $CTS_BUFFERS} {
     lappend clock_buffers $inst
   }
 }
-dict for {pin old_net} $sram_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
+dict for {gate_pin source} $sram_gates {
+  lassign $source old_net macro_pin
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
   set nearest NULL
   set nearest_distance 1e12
   foreach buffer $clock_buffers {
@@ -63,19 +75,16 @@ dict for {pin old_net} $sram_pins {
       set nearest_distance $distance
     }
   }
+  set gate [$gate_pin getInst]
+  set macro_name [[$macro_pin getInst] getName]
   if {$nearest eq "NULL"} {
-    error "no leaf of $old_net near [[$pin getInst] getName]"
+    error "no leaf of $old_net near $macro_name"
   }
-  set macro_name [[$pin getInst] getName]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "${macro_name}_clock_buffer"]
-  set net [odb::dbNet_create $block "${macro_name}_clock"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%s clocked by %s beside its pin, from the parent of %s" $macro_name [$buffer getName] [$nearest getName]]
+  $gate_pin connect [[$nearest findITerm A] getNet]
+  $gate swapMaster [[ord::get_db] findMaster $SRAM_GATE_CELL]
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
+  puts [format "%s clocked by %s beside its pin, from the parent of %s" $macro_name [$gate getName] [$nearest getName]]
 }
 detailed_placement
 check_placement

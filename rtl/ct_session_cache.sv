@@ -39,6 +39,7 @@ module ct_session_cache
   // Keep way 0 in SRAMs A and B, way 1 in C and D
   ct_sram_256x64 u_sram_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable[0]),
     .write      (write),
     .address    (address),
@@ -48,6 +49,7 @@ module ct_session_cache
 
   ct_sram_256x64 u_sram_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable[0]),
     .write      (write),
     .address    (address),
@@ -57,6 +59,7 @@ module ct_session_cache
 
   ct_sram_256x64 u_sram_c (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable[1]),
     .write      (write),
     .address    (address),
@@ -66,6 +69,7 @@ module ct_session_cache
 
   ct_sram_256x64 u_sram_d (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable[1]),
     .write      (write),
     .address    (address),

@@ -2,6 +2,7 @@
 
 module ct_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -9,8 +10,20 @@ module ct_sram_256x64 (
   output logic [63:0] read_data
 );
 
+  logic macro_clk;
+
+  // Clock the macro only in the cycles that access it. The macro charges its clock energy on
+  // every edge whatever its enable holds, so the gate takes the enable alone: the macro has no
+  // reset, and the sweep after a reset writes through the same enable.
+  ct_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
