@@ -354,7 +354,7 @@ FLAT_CHECK = FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(TOP) LANE_DIR=$(LANE
   CHECK_SDC=$(FLAT_SDC)
 SEQ_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib)
 .PHONY: checks check-flat-timing check-clock check-vt check-excluded check-final-lane check-final-top \
-  check-scan-lane check-scan-top check-ir test-checks signoff
+  check-scan-lane check-scan-top check-ir power-report test-checks signoff
 
 # Copy the sequential cells' views without the condition on the clock gates' clock arc. OpenSTA
 # otherwise passes no clock edge through a gate whose test enable is held high, and leaves its
@@ -465,6 +465,17 @@ check-scan-top:
 # Add the lane's and the top's static drops from their sign-off reports
 check-ir:
 	python3 scripts/ir_sum.py --lane $(BUILD)/signoff/ct_lane/report.json --top $(BUILD)/signoff/perlis_ct/report.json
+
+# Power of each level by class of cell, from its last whole sign-off run and its final netlist.
+# POWER_SIGNOFF and the netlists can name another build's copies.
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_LANE_NETLIST ?= $(LANE)/final.v
+POWER_TOP_NETLIST ?= $(TOP)/final.v
+POWER_SOURCE ?= the sign-off runs
+POWER_REPORT ?= $(CHECKS)/power_report.txt
+power-report:
+	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --lane-netlist $(POWER_LANE_NETLIST) \
+	  --top-netlist $(POWER_TOP_NETLIST) --source "$(POWER_SOURCE)" --out $(POWER_REPORT)
 
 # Every check above, then their summary
 checks:
