@@ -73,9 +73,10 @@ synth-top: $(TOP)/synth.v
 check-cells: $(CELLS)/excluded.txt
 	python3 scripts/count_excluded.py --excluded $(CELLS)/excluded.txt $(wildcard $(LANE)/synth.v $(TOP)/synth.v)
 
-# Tests of the cell list scripts
+# Tests of the cell list and power report scripts
 test-scripts:
 	bash tests/test_scripts.sh
+	bash tests/test_power_report.sh
 
 FORCE:
 
