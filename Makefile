@@ -140,6 +140,17 @@ $(eval $(call layout_step,$(LANE),route_timing,flow/timing_report.tcl,$(LANE)/11
   $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=11_final REPORT_WIRES=extracted \
   REPORT_NAME=route,$(LANE)/reports/route_timing_func.rpt))
 
+# SRAM clock gates of the lane at placement and on the routed lane: enable checks, clock arrivals and
+# the two-cycle loop
+$(eval $(call layout_step,$(LANE),sram_gates_place,flow/sram_gate_report.tcl,$(LANE)/6_detail_place.odb $(LANE_SETTINGS),\
+  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=6_detail_place \
+  REPORT_FILE=$(LANE)/reports/sram_gates_place.rpt,$(LANE)/reports/sram_gates_place.rpt))
+$(eval $(call layout_step,$(LANE),sram_gates_route,flow/sram_gate_report.tcl,$(LANE)/11_final.odb $(LANE_SETTINGS),\
+  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=11_final \
+  REPORT_FILE=$(LANE)/reports/sram_gates_route.rpt,$(LANE)/reports/sram_gates_route.rpt))
+.PHONY: sram-gates-lane
+sram-gates-lane: $(LANE)/reports/sram_gates_place.rpt $(LANE)/reports/sram_gates_route.rpt
+
 # Lane GDS: the routed DEF with the cells' layouts; the SRAM, which the kit ships without one, stays a black box
 $(LANE)/final.gds: $(LANE)/final.def scripts/stream_gds.py
 	$(call stream_gds,ct_lane,$<,$@,$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef,$(CELL_GDS))
