@@ -7,6 +7,11 @@ synth = "build/ct_lane/synth.v"
 def = "build/ct_lane/final.def"
 gds = "build/ct_lane/final.gds"
 
+# Power of release 1.1 with the workload's activity, counted as in 1.0 (1.0: 24.68 mW)
+[[goal]]
+figure = "power_mw"
+max = 19.5
+
 # Functional operation at 850 MHz, scan_en held low
 [[mode]]
 name = "func"

@@ -11,6 +11,11 @@ synth = "build/perlis_ct/synth.v"
 def = "build/perlis_ct/$layout.def"
 gds = "build/perlis_ct/$layout.gds"
 
+# Power of release 1.1 with the workload's activity, counted as in 1.0 (1.0: 210.5 mW)
+[[goal]]
+figure = "power_mw"
+max = 170
+
 # Functional operation at 850 MHz, scan_en held low
 [[mode]]
 name = "func"
