@@ -156,8 +156,9 @@ $(LANE)/final.gds: $(LANE)/final.def scripts/stream_gds.py
 	$(call stream_gds,ct_lane,$<,$@,$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef,$(CELL_GDS))
 
 # Lane abstract and timing views from the routed lane, one corner a session
+VIEW_SCRIPTS := scripts/raise_constraints.py
 $(foreach corner,SS FF TT,$(eval $(call layout_step,$(LANE),abstract_$(corner),flow/abstract.tcl,\
-  $(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=flow CORNER=$(corner) LATENCY_NOTE=1,\
+  $(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS) $(VIEW_SCRIPTS),$(LANE_LAYOUT) SIGNOFF_MODE=flow CORNER=$(corner) LATENCY_NOTE=1,\
   $(LANE)/views/ct_lane_$(corner).lib)))
 $(LANE)/views/ct_lane.lef: $(LANE)/views/ct_lane_SS.lib
 
@@ -222,7 +223,7 @@ gds-top: $(TOP)/final.gds
 
 # Top abstract and timing views from the routed top, one corner a session
 $(foreach corner,SS FF TT,$(eval $(call layout_step,$(TOP),abstract_$(corner),flow/abstract.tcl,\
-  $(TOP)/12_eco.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=flow CORNER=$(corner) FINAL_STAGE=12_eco,$(TOP)/views/perlis_ct_$(corner).lib)))
+  $(TOP)/12_eco.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS) $(VIEW_SCRIPTS),$(TOP_LAYOUT) SIGNOFF_MODE=flow CORNER=$(corner) FINAL_STAGE=12_eco,$(TOP)/views/perlis_ct_$(corner).lib)))
 $(TOP)/views/perlis_ct.lef: $(TOP)/views/perlis_ct_SS.lib
 TOP_VIEWS := $(TOP)/views/perlis_ct.lef $(foreach corner,SS FF TT,$(TOP)/views/perlis_ct_$(corner).lib)
 
