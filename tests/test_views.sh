@@ -217,6 +217,43 @@ check small_flat_line_cut 1 "flat_line_cut.txt line 6 is unreadable: setup a fal
   $small --corner SS=$cases/small_SS.lib,$out/flat_line_cut.txt
 check small_no_corner 1 "FAIL top views: no corner given" $small
 
+# Raise the small view's rising hold table to the session's figure and keep all else, then break each input in turn
+raise="python3 scripts/raise_constraints.py --design small --corner SS"
+check raise_small 0 "raised the hold rise table of a on clk by 8.00 ps: 10.00 ps written, 18.00 ps through u_reg/D" \
+  $raise --liberty $cases/small_SS.lib --checks $cases/small_checks_SS.txt --out $out/raised/small_SS.lib
+check raise_small_count 0 "" grep -q "1 of 4 tables raised, by at most 8.00 ps" $out/raise_small.log
+check raise_small_values 0 "" grep -q 'values("18,13",' $out/raised/small_SS.lib
+check raise_small_rest 0 "" bash -c "diff $cases/small_SS.lib $out/raised/small_SS.lib | grep -c '^[<>]' | grep -qx 4"
+sed -f $cases/checks_met.sed $cases/small_checks_SS.txt > $out/checks_met.txt
+check raise_none 0 "0 of 4 tables raised" $raise --liberty $cases/small_SS.lib --checks $out/checks_met.txt \
+  --out $out/raised/small_met.lib
+check raise_none_unchanged 0 "" cmp $cases/small_SS.lib $out/raised/small_met.lib
+for name in checks_extra_arc checks_arc_dropped checks_line_cut checks_other_corner; do
+  sed -f $cases/$name.sed $cases/small_checks_SS.txt > $out/$name.txt
+done
+check raise_extra_arc 1 "the session times the setup rise of b on clk, which the view lacks" \
+  $raise --liberty $cases/small_SS.lib --checks $out/checks_extra_arc.txt --out $out/raised/extra_arc.lib
+check raise_arc_dropped 1 "the view has a hold fall table of a on clk, which the session did not time" \
+  $raise --liberty $cases/small_SS.lib --checks $out/checks_arc_dropped.txt --out $out/raised/arc_dropped.lib
+check raise_line_cut 1 "checks_line_cut.txt line 6 is unreadable: setup a fall clk" \
+  $raise --liberty $cases/small_SS.lib --checks $out/checks_line_cut.txt --out $out/raised/line_cut.lib
+check raise_other_corner 1 "does not begin with '# port checks of small at SS'" \
+  $raise --liberty $cases/small_SS.lib --checks $out/checks_other_corner.txt --out $out/raised/other_corner.lib
+check raise_checks_missing 1 "FAIL constraints: cannot read the port checks $out/no_such.txt" \
+  $raise --liberty $cases/small_SS.lib --checks $out/no_such.txt --out $out/raised/checks_missing.lib
+for name in liberty_index_grown liberty_variable_changed liberty_falling_check liberty_cut; do
+  sed -f $cases/$name.sed $cases/small_SS.lib > $out/$name.lib
+done
+check raise_index_grown 1 "the values of the setup_rising rise_constraint of a do not fit the indexes of template constraint_2x2" \
+  $raise --liberty $out/liberty_index_grown.lib --checks $cases/small_checks_SS.txt --out $out/raised/index_grown.lib
+check raise_variable_changed 1 "has the variable total_output_net_capacitance, which this step does not fill" \
+  $raise --liberty $out/liberty_variable_changed.lib --checks $cases/small_checks_SS.txt --out $out/raised/variable_changed.lib
+check raise_falling_check 1 "pin a has a hold_falling check, which this step does not raise" \
+  $raise --liberty $out/liberty_falling_check.lib --checks $cases/small_checks_SS.txt --out $out/raised/falling_check.lib
+check raise_liberty_cut 1 "liberty_cut.lib: a Liberty group is not closed" \
+  $raise --liberty $out/liberty_cut.lib --checks $cases/small_checks_SS.txt --out $out/raised/liberty_cut.lib
+check raise_failed_writes_nothing 0 "" bash -c "! ls $out/raised | grep -v -x -e small_SS.lib -e small_met.lib"
+
 # The routed top: a moved pin, a changed arc and a top without its parasitics each fail the check
 lane=build/ct_lane
 top=build/perlis_ct

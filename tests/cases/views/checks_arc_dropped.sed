@@ -1,0 +1,1 @@
+/^hold a fall/d

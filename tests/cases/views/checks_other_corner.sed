@@ -1,0 +1,1 @@
+1s/ at SS$/ at FF/

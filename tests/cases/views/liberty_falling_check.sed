@@ -1,0 +1,1 @@
+s/timing_type : hold_rising;/timing_type : hold_falling;/
