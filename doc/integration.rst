@@ -418,13 +418,25 @@ The top's whole sign-off run found its four committed views equal to the rebuilt
 lane's whole sign-off run was made with a configuration that listed no rebuilt views, so no run
 has yet compared the lane's committed views.
 
+The timing model that the router writes can leave out the worst path of a setup or hold check
+where that path inverts the data's edge on its way to a register. The abstract step therefore
+times every input's setup and hold in the same session, once for each edge at the port and for
+each clock, and ``scripts/raise_constraints.py`` raises each constraint table that falls short
+of that figure by the shortfall. A raised table keeps the writer's shape over the slews. The
+step fails, and writes no view, where the model's tables and the session's figures do not match
+one to one or a table can't be read. Clock-to-output arcs are left as written, because the
+writer takes each from the paths that end on that edge of the output.
+
+On the layouts of ``14a5554`` the step raised one table of the top's 3,426 at each corner, the
+rising hold check of ``desc1_data[33]``, by 8.04 ps at SS, 6.93 ps at TT and 3.28 ps at FF. It
+raised none of the lane's 2,354, so the lane's views are the writer's own.
+
 ``make check-top-views`` holds the top's abstract to the routed top's pins and size, and its SS
 and FF timing views to the flat routed top, allowing the larger of 5 ps and 1% on each arc. On
-the layouts of ``14a5554`` the pins and the FF view agreed (5,246 arcs). The SS view failed on
-one arc: it gives the rising hold check of ``desc1_data[33]`` as 167.8 ps, where the flat top
-needs 175.8 ps (8.0 ps short, against 5 ps allowed). The view's writer takes a rising check
-only from paths on which the data also rises at the register, and the worst path to that pin
-inverts the edge. Hold that pin to the flat figure.
+the layouts of ``14a5554``, with the raised tables, the pins agreed and every arc of both views
+was within that allowance (5,246 arcs at each corner, largest gap +3.7 ps, on the late falling
+arc of ``scan_out[175]`` at SS). The views of release 1.0 were written before the step. If you
+use them, raise that hold check by the amounts above.
 
 The timing views are written one corner a session from constraints without the input drivers,
 so that no arc counts the clock pin's driving cell. They are written in the flow's constraint

@@ -49,8 +49,8 @@ own checks (run record "Release sign-off and hand-off", reports in `runs/signoff
 ## Status
 
 Signed off: both levels give SIGNOFF PASS in the release build, `signoff run --release`
-passes at both levels, and whole runs with `--seed 2` pass at both levels. Every own check
-passes but one, listed below.
+passes at both levels, and whole runs with `--seed 2` pass at both levels. In the release
+build every own check passed but the top view check, which is mended below.
 
 Closed: the specification, the interface and the review table; four protocol models; the
 lane and top RTL at full size, frozen at commit `3e18a7e`; the self-checking testbench with
@@ -59,9 +59,12 @@ synthesis, floorplans, power grids, scan insertion, clock trees, routing, the el
 stage and GDS of both levels; the views of both levels, committed in `views/` and held equal
 to the rebuilt ones; the bump plan; the project's own checks; the hand-off; and CI.
 
-Open, in [signoff/pending](signoff/pending): the top's own Liberty view gives the rising hold
-check of `desc1_data[33]` 8.0 ps optimistic at SS against flat timing, because the view
-writer leaves an inverting path out, so `make check-top-views` fails on that one arc.
+Mended since the release: the top's own Liberty view gave the rising hold check of
+`desc1_data[33]` 8.0 ps optimistic at SS against flat timing, because the view writer left an
+inverting path out. The abstract step now raises each setup and hold table to the worst path of
+its edge, and the views rebuilt so from the release build's layouts pass `make check-top-views`
+(run record "Timing views raised by edge"). The views in `views/` are still those of the release.
+Nothing is listed in [signoff/pending](signoff/pending).
 
 ## Building and testing
 
