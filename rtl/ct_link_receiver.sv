@@ -24,6 +24,7 @@ module ct_link_receiver #(
 
   logic                    arrival_valid;
   logic [WIDTH-1:0]        arrival_data;
+  logic                    arrival_clk;
 
   logic [WIDTH-1:0]        queue_data [QUEUE_ENTRIES];
   logic [WIDTH-1:0]        queue_head;
@@ -48,10 +49,17 @@ module ct_link_receiver #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrival_load) begin
-      arrival_data <= in_data;
-    end
+  // Load the data only with a valid beat. An idle arrival register keeps stale data, which
+  // no consumer reads because head_valid is low while it is shown.
+  ct_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      ((arrival_load & in_valid) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival_data <= in_data;
   end
 
   // Serve the queue first, else the arrival register
