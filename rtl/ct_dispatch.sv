@@ -71,6 +71,12 @@ module ct_dispatch
   logic [LANES-1:0]                      credit_available;
   logic [LANES-1:0]                      lane_sent;
 
+  logic                                  send_top;
+  logic                                  send_bottom;
+  logic                                  stream0_clk;
+  logic                                  stream1_top_clk;
+  logic                                  stream1_bottom_clk;
+
   assign in_valid    = {desc1_valid, desc0_valid};
   assign in_data     = {desc1_data, desc0_data};
   assign desc0_ready = ready[0];
@@ -233,11 +239,42 @@ module ct_dispatch
     end
   end
 
-  // Copy the heads into the broadcast registers every cycle. The two stream 1 registers
-  // are equal on purpose, one for each row's channel, and synthesis must keep both.
-  always_ff @(posedge clk) begin
-    stream0_bus        <= {head_tag[0], head_data[0]};
-    stream1_top_bus    <= {head_tag[1], head_data[1]};
+  // Load a broadcast register only with a descriptor sent on it, so that an idle bus holds
+  // still. A lane samples its buses only with the take signals set on the same edge. Each
+  // stream 1 register serves its own row alone (lanes 0 to 3 bottom, 4 to 7 top).
+  assign send_top    = send[1] & head_lane[1][2];
+  assign send_bottom = send[1] & ~head_lane[1][2];
+
+  ct_clock_gate u_stream0_gate (
+    .clk         (clk),
+    .enable      (send[0] | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stream0_clk)
+  );
+
+  ct_clock_gate u_stream1_top_gate (
+    .clk         (clk),
+    .enable      (send_top | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stream1_top_clk)
+  );
+
+  ct_clock_gate u_stream1_bottom_gate (
+    .clk         (clk),
+    .enable      (send_bottom | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stream1_bottom_clk)
+  );
+
+  always_ff @(posedge stream0_clk) begin
+    stream0_bus <= {head_tag[0], head_data[0]};
+  end
+
+  always_ff @(posedge stream1_top_clk) begin
+    stream1_top_bus <= {head_tag[1], head_data[1]};
+  end
+
+  always_ff @(posedge stream1_bottom_clk) begin
     stream1_bottom_bus <= {head_tag[1], head_data[1]};
   end
 
