@@ -35,6 +35,7 @@ module ct_install_fanout
   logic                          upper_beat;
   logic                          send;
   logic                          finish;
+  logic                          beat_clk;
 
   logic [LANES-1:0]              credit_received;
   logic [LANES-1:0][CREDIT_BITS-1:0] credit_count;
@@ -108,11 +109,16 @@ module ct_install_fanout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      beat_last <= upper_beat;
-      beat_data <= upper_beat ? head_data[MESSAGE_BITS-1:BEAT_BITS] : head_data[BEAT_BITS-1:0];
-    end
+  ct_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (send | reset),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_last <= upper_beat;
+    beat_data <= upper_beat ? head_data[MESSAGE_BITS-1:BEAT_BITS] : head_data[BEAT_BITS-1:0];
   end
 
   // Count install credits of each lane
