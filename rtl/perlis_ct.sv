@@ -81,6 +81,8 @@ module perlis_ct
   logic                                   local_write;
   logic [31:0]                            local_read_data;
   logic [31:0]                            scratch;
+  logic                                   scratch_write;
+  logic                                   scratch_clk;
 
   logic                                   accepted0_event;
   logic                                   accepted1_event;
@@ -484,10 +486,20 @@ module perlis_ct
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the scratch register only on its writes
+  assign scratch_write = local_write && access_address == 6'h01;
+
+  ct_clock_gate u_scratch_gate (
+    .clk         (clk),
+    .enable      (scratch_write | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
     if (core_reset) begin
       scratch <= '0;
-    end else if (local_write && access_address == 6'h01) begin
+    end else begin
       scratch <= access_write_data;
     end
   end
