@@ -117,8 +117,10 @@ module ct_install_fanout
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_last <= upper_beat;
-    beat_data <= upper_beat ? head_data[MESSAGE_BITS-1:BEAT_BITS] : head_data[BEAT_BITS-1:0];
+    if (send) begin
+      beat_last <= upper_beat;
+      beat_data <= upper_beat ? head_data[MESSAGE_BITS-1:BEAT_BITS] : head_data[BEAT_BITS-1:0];
+    end
   end
 
   // Count install credits of each lane
