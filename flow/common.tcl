@@ -182,3 +182,26 @@ proc to_dbu {microns} {
 proc to_microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# Count the violations that the router's report lists
+proc router_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# Take the wires of the nets that the report names, so the router routes them anew
+proc clear_violating_nets {report} {
+  set file [open $report]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $file]]]
+  close $file
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "cleared the wires of [$net getName]"
+    }
+  }
+}

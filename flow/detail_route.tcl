@@ -11,29 +11,6 @@ time_built_tree estimate_parasitics -global_routing
 set drc_report $reports/detail_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
-# Count the violations that the router's report lists
-proc router_violations {report} {
-  set file [open $report]
-  set count [regexp -all -line {^violation type} [read $file]]
-  close $file
-  return $count
-}
-
-# Take the wires of the nets that the report names, so the router routes them anew
-proc clear_violating_nets {report} {
-  set file [open $report]
-  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $file]]]
-  close $file
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "cleared the wires of [$net getName]"
-    }
-  }
-}
-
 # Route the violating nets again from their guides while violations are left, and stop if any stay
 for {set round 1} {$round <= $ROUTE_ROUNDS && [router_violations $drc_report] > 0} {incr round} {
   puts "[router_violations $drc_report] router violations left, routing their nets again"

@@ -116,11 +116,15 @@ if {[llength $changed] > 0} {
   global_route -end_incremental
   set drc_report $reports/eco_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
-  set file [open $drc_report]
-  set violations [regexp -all -line {^violation type} [read $file]]
-  close $file
-  if {$violations > 0} {
-    error "$violations router violations after the ECO route"
+
+  # Route the violating nets again from their guides while violations are left, and stop if any stay
+  for {set round 1} {$round <= $ROUTE_ROUNDS && [router_violations $drc_report] > 0} {incr round} {
+    puts "[router_violations $drc_report] router violations left, routing their nets again"
+    clear_violating_nets $drc_report
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  if {[router_violations $drc_report] > 0} {
+    error "[router_violations $drc_report] router violations after the ECO route"
   }
 
   # Fill the rows again
