@@ -136,6 +136,7 @@ module ct_lane
   logic [31:0]              local_read_data;
   logic [COUNT_EVENTS-1:0][1:0] count_events;
   logic [COUNT_EVENTS-1:0][1:0] count_increments;
+  logic                     count_clk;
 
   // Synchronize the resets
   ct_reset_sync u_core_reset (
@@ -435,7 +436,15 @@ module ct_lane
     count_events[K_STALLS]              = 2'(stall);
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the event register while an event arrives or leaves
+  ct_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((count_events != '0) | (count_increments != '0) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (core_reset) begin
       count_increments <= '0;
     end else begin
@@ -448,6 +457,7 @@ module ct_lane
   ) u_ring_regs (
     .clk               (clk),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),

@@ -5,6 +5,7 @@ module ct_ring_regs #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
   input  logic                     access_valid,
   input  logic                     access_write,
   input  logic [5:0]               access_address,
@@ -29,12 +30,25 @@ module ct_ring_regs #(
   // Count events, clearing a counter on a write to it. The upper half takes the lower
   // half's carry one cycle later, because a 32-bit add does not fit the cycle.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    always_ff @(posedge clk) begin
+    logic clear;
+    logic counter_clk;
+
+    assign clear = counter_write && (access_address == COUNTER_BASE + 6'(i));
+
+    // Clock a counter only on an event, a pending carry, a clear or reset
+    ct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((count_increments[i] != '0) | carries[i] | clear | reset),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (reset) begin
         counts_low[i]  <= '0;
         counts_high[i] <= '0;
         carries[i]     <= 1'b0;
-      end else if (counter_write && (access_address == COUNTER_BASE + 6'(i))) begin
+      end else if (clear) begin
         counts_low[i]  <= '0;
         counts_high[i] <= '0;
         carries[i]     <= 1'b0;
