@@ -397,6 +397,7 @@ module ct_lane
     .clk               (clk),
     .handshake_reset   (handshake_reset),
     .core_reset        (core_reset),
+    .scan_en           (scan_en),
     .node_id           (4'(lane_id) + NODE_LANE),
     .in_valid          (ring_in_valid),
     .in_data           (ring_in_data),

@@ -8,6 +8,7 @@ module ct_ring_node
   input  logic                 clk,
   input  logic                 handshake_reset,
   input  logic                 core_reset,
+  input  logic                 scan_en,
   input  logic [3:0]           node_id,
 
   input  logic                 in_valid,
@@ -36,6 +37,7 @@ module ct_ring_node
   logic        request_core;
   logic        acknowledge_core;
   logic        serve;
+  logic        result_clk;
   logic [31:0] core_result_data;
   logic        core_result_error;
 
@@ -122,7 +124,15 @@ module ct_ring_node
   assign access_address    = held_address;
   assign access_write_data = held_data;
 
-  always_ff @(posedge clk) begin
+  // Keep the result of the last access served
+  ct_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (serve | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (serve) begin
       core_result_error <= core_reset;
       if (!core_reset && !access_write) begin
