@@ -413,6 +413,7 @@ module ct_lane
   ct_lane_registers u_registers (
     .clk               (clk),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .lane_id           (lane_id),
     .access_address    (access_address),
     .access_write_data (access_write_data),

@@ -6,6 +6,7 @@ module ct_lane_registers
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
   input  logic [2:0]               lane_id,
 
   input  logic [5:0]               access_address,
@@ -23,12 +24,25 @@ module ct_lane_registers
   logic        inject_first_armed;
   logic [6:0]  inject_second;
   logic        inject_second_armed;
+  logic [3:0]  prescaler_low;
+  logic [10:0] prescaler_high;
   logic [14:0] prescaler;
   logic [14:0] prescaler_mask;
   logic        epoch_tick;
+  logic        setting_clk;
+  logic        prescaler_clk;
+  logic        epoch_clk;
+
+  // Clock the settings on a ring write, or when a write-back disarms the injection
+  ct_clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (local_write | (write_done & (inject_first_armed | inject_second_armed)) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
 
   // Write the configuration registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (reset) begin
       age_shift <= AGE_SHIFT_RESET;
     end else if (local_write && access_address == A_CONFIG) begin
@@ -37,7 +51,7 @@ module ct_lane_registers
   end
 
   // A ring write in the cycle of a lane write wins, so its arm bits stay set
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (reset) begin
       inject_first        <= '0;
       inject_first_armed  <= 1'b0;
@@ -69,17 +83,46 @@ module ct_lane_registers
     end
   end
 
+  assign prescaler  = {prescaler_high, prescaler_low};
   assign epoch_tick = (prescaler & prescaler_mask) == prescaler_mask;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      prescaler <= '0;
-      epoch     <= '0;
+      prescaler_low <= '0;
     end else begin
-      prescaler <= prescaler + 1'b1;
-      if (epoch_tick) begin
-        epoch <= epoch + 1'b1;
-      end
+      prescaler_low <= prescaler_low + 1'b1;
+    end
+  end
+
+  // Clock the upper prescaler bits on the carry out of the lower four
+  ct_clock_gate u_prescaler_gate (
+    .clk         (clk),
+    .enable      ((prescaler_low == '1) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (prescaler_clk)
+  );
+
+  always_ff @(posedge prescaler_clk) begin
+    if (reset) begin
+      prescaler_high <= '0;
+    end else begin
+      prescaler_high <= prescaler_high + 1'b1;
+    end
+  end
+
+  // Clock the epoch on its tick
+  ct_clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (epoch_tick | reset),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
+    if (reset) begin
+      epoch <= '0;
+    end else begin
+      epoch <= epoch + 1'b1;
     end
   end
 
