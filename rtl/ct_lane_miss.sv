@@ -35,6 +35,7 @@ module ct_lane_miss
   logic                    second_beat;
   logic                    credit_received;
   logic [CREDIT_BITS-1:0]  credits;
+  logic                    link_clk;
 
   // Register the returned credit at the port
   always_ff @(posedge clk) begin
@@ -115,14 +116,25 @@ module ct_lane_miss
   always_ff @(posedge clk) begin
     if (reset) begin
       miss_valid <= 1'b0;
-      miss_last  <= 1'b0;
-      miss_data  <= '0;
     end else begin
       miss_valid <= send;
-      if (send) begin
-        miss_last <= second_beat;
-        miss_data <= second_beat ? message[MESSAGE_BITS-1:BEAT_BITS] : message[BEAT_BITS-1:0];
-      end
+    end
+  end
+
+  ct_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (send | reset),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    if (reset) begin
+      miss_last <= 1'b0;
+      miss_data <= '0;
+    end else begin
+      miss_last <= second_beat;
+      miss_data <= second_beat ? message[MESSAGE_BITS-1:BEAT_BITS] : message[BEAT_BITS-1:0];
     end
   end
 

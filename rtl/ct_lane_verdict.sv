@@ -33,6 +33,7 @@ module ct_lane_verdict
   logic [WIDTH-1:0]        send_data;
   logic                    credit_received;
   logic [CREDIT_BITS-1:0]  credits;
+  logic                    link_clk;
 
   // Register the returned credit at the port
   always_ff @(posedge clk) begin
@@ -98,12 +99,23 @@ module ct_lane_verdict
   always_ff @(posedge clk) begin
     if (reset) begin
       vrd_valid <= 1'b0;
-      vrd_data  <= '0;
     end else begin
       vrd_valid <= sent;
-      if (sent) begin
-        vrd_data <= send_data;
-      end
+    end
+  end
+
+  ct_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (sent | reset),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    if (reset) begin
+      vrd_data <= '0;
+    end else begin
+      vrd_data <= send_data;
     end
   end
 
