@@ -46,6 +46,7 @@ module ct_lane_queue
   logic [SET_BITS-1:0]       previous_set;
   logic [SIGNATURE_BITS-1:0] previous_signature;
   logic                      input_repeat;
+  logic                      previous_clk;
 
   entry_t                    entries [QUEUE_ENTRIES];
   entry_t                    head;
@@ -97,7 +98,15 @@ module ct_lane_queue
                       && (input_direction ? (higher_first_signature == previous_signature)
                                           : (lower_first_signature == previous_signature));
 
-  always_ff @(posedge clk) begin
+  // Keep the key of the last descriptor pushed
+  ct_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (push_idle | reset),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
     if (push_idle) begin
       previous_set       <= input_key.set;
       previous_signature <= input_key.signature;
