@@ -460,6 +460,7 @@ module perlis_ct
     .ring_clk          (ring_clk),
     .ring_reset        (ring_reset),
     .clk               (clk),
+    .scan_en           (scan_en),
     .handshake_reset   (handshake_reset),
     .core_reset        (core_reset),
     .node_id           (NODE_TOP),
@@ -516,6 +517,7 @@ module perlis_ct
     .COUNTERS (6)
   ) u_ring_regs (
     .clk               (clk),
+    .scan_en           (scan_en),
     .reset             (core_reset),
     .access_valid      (access_valid),
     .access_write      (access_write),
