@@ -38,6 +38,11 @@ reset. Each level brings each raw reset through its own two-flop reset synchroni
 clock that uses it, so a lane can leave reset one cycle before or after the top. Every clock
 gate's enable includes its domain's synchronized reset, so gated registers reset too.
 
+The clock gates of the session cache SRAMs are the exception. Their enable is the macro's chip
+enable alone (see `SRAM clock gates`_). A macro holds no state that a reset sets, and the sweep
+after a reset writes it through the same enable, so a reset term would only clock the macros in
+every reset cycle.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -839,14 +844,144 @@ The insertion cap of 595 ps from the ``clk`` port to every flop and macro clock 
 with the 5% late derate and the port's driving cell (about 25 ps). The nominal budget is
 therefore about (595 - 25) / 1.05 = 543 ps, which the plan splits into at most 230 ps of top
 trunk and 290 ps inside a lane, with SLVT clock buffers where they help. The lane tree hangs
-the SRAM clock pins on the register tree. Skew must stay within 100 ps overall and 80 ps
-inside a lane. Insertion and skew are measured on the flat routed top.
+the SRAM clock gates on the register tree (see `SRAM clock gates`_). Skew must stay within
+100 ps overall and 80 ps inside a lane. Insertion and skew are measured on the flat routed top.
 
 ``ring_clk`` reaches only the ring nodes: the top's node near the south edge and each lane's
 node at its outer edge. It has no insertion cap. The two clocks are asynchronous. Every
 path between them passes a two-flop synchronizer or is held stable by the ring handshake. Each
 is bounded by a maximum delay of one period of the receiving clock rather than cut, because
 the core domain uses held ring data about two core cycles after the request is synchronized.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The SRAM's timing view charges the same internal energy on every clock edge, whatever its chip
+enable and write enable hold. Each of a lane's four SRAMs is therefore clocked through a clock
+gate of its own inside the wrapper ``ct_sram_256x64``. The gate's enable is the macro's chip
+enable, and its test enable is ``scan_en``. A macro is clocked only in the cycles in which the
+issue stage grants it a read or a write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - SRAMs clocked
+   * - lookup
+     - all four, for the read
+   * - write-back of a hit
+     - the two SRAMs of the hit way
+   * - install, delete or raw write
+     - all four for the read, then the two SRAMs of the written way when it writes
+   * - initialization sweep
+     - all four, in each of its 256 cycles
+
+The enable is the issue arbiter's combinational grant, which also drives the chip enable. The
+gate's latch checks it about one gate delay earlier than the macro does, so the gate is placed
+beside its macro's clock pin.
+
+The lane's clock tree stage takes the four gates off the clock net before it builds the register
+tree. After the tree is built, each gate is connected to the parent net of the leaf of the
+register tree nearest its macro's clock pin, so that it stands at the registers' depth of the
+tree, and it is placed beside that pin, where release 1.0 placed a clock buffer. The stage also
+replaces the RTL's ICGx1 with an LVT ICGx4, because the macro's clock pin takes 25 fF, which an
+ICGx1 drives in about 200 ps at SS.
+
+``make sram-gates-lane`` reports the gates on the placed and on the routed lane. The routed lane
+of the first gated layout gave these figures (``sram_gates_route.rpt``). Clock arrivals are late
+arrivals with the derates, and every figure that ends at an SRAM rests on the SRAM's typical-only
+view, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Result (ps)
+   * - Clock arrival at the SRAMs, mean, against the registers' mean
+     - SS
+     - 215.5 against 181.8
+   * - Same
+     - FF
+     - 128.4 against 110.7
+   * - Setup slack of the gates' enables
+     - SS
+     - +200.7
+   * - Hold slack of the gates' enables
+     - FF
+     - +126.5
+   * - Setup slack of the two-cycle loop: window check, state update, in-flight compare,
+       write-back into the SRAMs
+     - SS
+     - +184.9, +202.9, +181.9, +172.8
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+A register bank of at least 8 bits that loads in only some cycles is clocked through a clock
+gate. A gate costs about as much clock power as one flop clocked in every cycle, besides its
+enable logic and its area, so a narrower bank that loads often saves little. A gate's enable is
+the bank's load condition OR the synchronized reset of its domain, and its test enable is
+``scan_en``. Registers on ``ring_clk`` and the synchronizers stay ungated.
+
+Release 1.1 added the gates below. In the synthesized netlists 7,445 of the top's 8,173 flops
+are behind a clock gate, against 5,754 in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Register bank
+     - Load condition
+   * - lane, top
+     - ``ct_ring_regs``
+     - each event counter
+     - an event, a pending carry, or a clear by a ring write
+   * - lane, top
+     - ``ct_ring_node``
+     - core-side result register
+     - an access served
+   * - lane
+     - ``ct_lane``
+     - event register
+     - an event in this cycle, or one held
+   * - lane
+     - ``ct_lane_registers``
+     - ``CONFIG`` and ``ECC_INJECT``
+     - a ring write to the lane, or a lane write while an injection bit is armed
+   * - lane
+     - ``ct_lane_registers``
+     - age epoch, and prescaler bits 14:4
+     - the epoch tick, and the carry out of prescaler bits 3:0
+   * - lane
+     - ``ct_lane_verdict``, ``ct_lane_miss``
+     - link data
+     - a beat sent
+   * - lane
+     - ``ct_lane_queue``
+     - key of the last descriptor pushed
+     - a descriptor leaving the input register
+   * - top
+     - ``ct_dispatch``
+     - the three broadcast registers
+     - a descriptor sent on the bus (see `Dispatcher`_)
+   * - top
+     - ``ct_link_receiver``, in the miss and verdict paths
+     - arrival data
+     - a valid beat in a cycle in which the arrival register loads
+   * - top
+     - ``ct_install_fanout``
+     - beat register
+     - a beat sent
+   * - top
+     - ``perlis_ct``
+     - ``SCRATCH``
+     - a ring write to it
+
+The install beat register keeps its send condition behind the gate. Its gate is also open in
+reset, and without the condition the register would load in reset cycles and could bring an
+unknown value to the lanes' install inputs.
 
 Power
 -----
