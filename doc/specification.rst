@@ -206,10 +206,14 @@ a descriptor leaves its queue. A descriptor is sent only when its lane has a cre
 combinational ready crosses the die. Every other link between the top and a lane is also
 registered at both ends and flow-controlled by credits.
 
-Stream 0's broadcast register drives a bus along the centre channel, and stream 1's drives a
-copy along the north channel for the top row and one along the south channel for the bottom
-row. Each bus carries the 224 data bits and the 6 tag bits, with a take signal for each lane.
-A lane keeps at most one descriptor a cycle.
+Stream 0's broadcast register drives a bus along the centre channel. Stream 1 has two
+broadcast registers, one for the top row (lanes 4 to 7), whose bus runs along the north
+channel, and one for the bottom row (lanes 0 to 3) along the south channel. Each bus carries the
+224 data bits and the 6 tag bits, with a take signal for each lane. A broadcast register loads
+only on an edge that sends a descriptor on its bus: stream 0's when stream 0 sends, and a
+stream 1 row register when stream 1 sends to a lane of its row. Between descriptors a bus holds
+the last descriptor sent on it. A lane reads a bus only in a cycle in which its take signal for
+that stream is set, and it keeps at most one descriptor a cycle.
 
 Lane pipeline
 ~~~~~~~~~~~~~
