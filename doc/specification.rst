@@ -999,6 +999,34 @@ integration notes state. M8 and M9 carry power alone, a ``VSS`` and ``VDD`` stra
 5.4 um on each, laid out from the bump plan so that every pad covers three straps of its own
 net on both layers.
 
+Power goals
+~~~~~~~~~~~
+
+Release 1.1 lowers the block's power at the clock, function, outline and targets of release 1.0.
+Power is counted as in release 1.0: the sign-off power figure ``power_mw``, with the activity of
+the testbench's ``workload`` run and 3 mW for each SRAM macro, and at the top with each lane
+counted at the lane's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0
+     - Goal of release 1.1
+   * - ``ct_lane``
+     - 24.68 mW
+     - at most 19.5 mW
+   * - ``perlis_ct``
+     - 210.5 mW
+     - at most 170 mW
+
+The release 1.0 figures come from its sign-off runs, as ``make power-report`` divides them by
+class of cell. Of the lane's 12.68 mW of cells, its four SRAMs drew 9.72 mW, because their
+timing view charges the clock energy on every edge. The SRAM clock gates (see `SRAM clock
+gates`_) therefore give most of the saving, and register clock gating (see `Register clock
+gating`_) adds to it. With the SRAM clock gates alone, the sign-off power check of the first
+gated lane layout gave 17.83 mW.
+
 Cell list
 ---------
 
@@ -1454,4 +1482,6 @@ about one point, and the clock tree and hold repair another, so the routed lane 
 decap left out) stands near 55%.
 
 The RTL is frozen at commit ``3e18a7e``. A later change to the RTL needs a reason from a
-report, a review or a failing test, and its commit names it.
+report, a review or a failing test, and its commit names it. The RTL changes of release 1.1,
+the clock gates and the loading of the broadcast registers, follow from the power report of
+release 1.0 (see `Power goals`_).
