@@ -250,6 +250,19 @@ worth one transfer.
      - 1, 20, 20
      - scan; chains 0 to 18 on ``clk``, chain 19 on ``ring_clk``
 
+The data inputs and outputs of the links change only with a transfer. ``dsp0_data`` holds the
+last descriptor that stream 0 sent, and ``dsp1_data`` holds the last descriptor that stream 1
+sent to a lane of the receiving lane's row, which can be another lane's. A lane reads a stream
+bus only in a cycle in which that stream's take signal is set. ``vrd_data``, ``miss_data`` with
+``miss_last``, and ``install_data`` with ``install_last`` hold their last beat while their valid
+is low, as in release 1.0.
+
+The lane's four SRAMs are clocked only in the cycles in which the issue stage grants them a read
+or a write: a lookup, the read and the write of an install message, a write-back, or the sweep.
+Between accesses each SRAM's read data holds the last word read, as in release 1.0, so no
+register of the lane takes a value that differs from release 1.0. The SRAM clock gates and the
+held stream buses of release 1.1 change nothing at the block's ports.
+
 Registers
 ---------
 
