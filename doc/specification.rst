@@ -892,7 +892,7 @@ replaces the RTL's ICGx1 with an LVT ICGx4, because the macro's clock pin takes 
 ICGx1 drives in about 200 ps at SS.
 
 ``make sram-gates-lane`` reports the gates on the placed and on the routed lane. The routed lane
-of the first gated layout gave these figures (``sram_gates_route.rpt``). Clock arrivals are late
+with the ICGx4 gates gave these figures (``sram_gates_route.rpt``). Clock arrivals are late
 arrivals with the derates, and every figure that ends at an SRAM rests on the SRAM's typical-only
 view, so it is an estimate.
 
@@ -1024,8 +1024,8 @@ The release 1.0 figures come from its sign-off runs, as ``make power-report`` di
 class of cell. Of the lane's 12.68 mW of cells, its four SRAMs drew 9.72 mW, because their
 timing view charges the clock energy on every edge. The SRAM clock gates (see `SRAM clock
 gates`_) therefore give most of the saving, and register clock gating (see `Register clock
-gating`_) adds to it. With the SRAM clock gates alone, the sign-off power check of the first
-gated lane layout gave 17.83 mW.
+gating`_) adds to it. With the SRAM clock gates alone, the sign-off power check gave 17.83 mW
+on the routed lane that ``make sram-gates-lane`` reported.
 
 Cell list
 ---------
