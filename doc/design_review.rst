@@ -7,6 +7,11 @@ requirements added the cases R-1 to R-4. Each row gives the failing case, its se
 fix that the specification now carries, and the test or run that covers it. The testbench runs
 are named as ``make bench`` runs them, and the models as ``make model`` runs them.
 
+The power changes of release 1.1 (the SRAM clock gates, the gating of further register banks and
+the loading of the broadcast registers) change the architecture, so their cases are listed too,
+as P-1 to P-6. A case stays open until the sign-off runs of release 1.1, except where the row
+names a run that has already covered it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 26 18 8
@@ -72,8 +77,8 @@ are named as ``make bench`` runs them, and the models as ``make model`` runs the
    * - DR-8
      - Gated registers kept their values through reset; shift paths went unrepaired.
      - medium
-     - Every clock gate's enable includes the synchronized reset; the flow's constraints leave
-       ``scan_en`` free.
+     - Every clock gate's enable includes the synchronized reset, the SRAM clock gates excepted
+       (see P-3); the flow's constraints leave ``scan_en`` free.
      - bench ``core_reset``; shift-mode slack at sign-off
      - passes: bench, and shift-mode hold at sign-off of both levels
    * - DR-9
@@ -144,3 +149,52 @@ are named as ``make bench`` runs them, and the models as ``make model`` runs the
        it.
      - bench ``ring_reset``
      - passes
+   * - P-1
+     - The RTL's ICGx1 drove the SRAM's 25 fF clock pin in about 200 ps at SS. With it, the
+       first gated lane layout clocked the SRAMs 372 ps after the lane's clock pin, against
+       220 ps in release 1.0, which would have cost read-path slack and insertion.
+     - high
+     - The clock tree stage upsizes each SRAM clock gate to an LVT ICGx4, placed beside its
+       macro at the registers' depth of the tree.
+     - ``make sram-gates-lane``, ``make check-clock``
+     - ``make sram-gates-lane`` on the routed lane: the SRAMs' clock arrives at 215.5 ps mean
+       at SS against the registers' 181.8 ps; ``make check-clock`` open until the 1.1 sign-off
+       runs
+   * - P-2
+     - The gate's enable is the issue arbiter's combinational grant, the same signal as the
+       chip enable, but the gate's latch checks it one gate delay before the macro does.
+     - medium
+     - None beyond placing the gate beside its macro.
+     - gating checks of ``make sram-gates-lane``; gating slack at sign-off
+     - ``make sram-gates-lane`` on the routed lane: +200.7 ps setup at SS, +126.5 ps hold at
+       FF; sign-off open until the 1.1 sign-off runs
+   * - P-3
+     - An SRAM clock gate whose enable included the reset would clock the macros in every
+       reset cycle.
+     - low
+     - The reset is left out of the SRAM gates' enable, because a macro holds no state that a
+       reset sets and the sweep writes through the chip enable.
+     - bench ``core_reset``; equivalence and mutants at sign-off
+     - open until the 1.1 sign-off runs
+   * - P-4
+     - The install beat register behind its new gate loaded during reset without its send
+       condition, and an unknown value could reach the lanes' install inputs.
+     - medium
+     - The send condition stays inside the gated register.
+     - ``make bench-reset-x`` (four-state reset check); bench ``install``
+     - open until the 1.1 sign-off runs
+   * - P-5
+     - A lane that read a stream bus without its take signal would see descriptors for another
+       row once stream 1 has a register for each row.
+     - high
+     - None needed: lanes read the buses only with their take signal.
+     - bench ``order``, ``backpressure``, ``workload``
+     - open until the 1.1 sign-off runs
+   * - P-6
+     - The top's ring node and ring registers gained a ``scan_en`` input with their gates, and
+       the top's instances left it open, which synthesis refused as an open clock gate input.
+     - medium
+     - ``scan_en`` connected to both instances.
+     - synthesis of the top; ``make check-scan-top``
+     - synthesis of the top passes (7,445 of 8,173 flops behind a clock gate);
+       ``make check-scan-top`` open until the 1.1 sign-off runs
