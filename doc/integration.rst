@@ -288,6 +288,60 @@ the ``[power]`` table of the top's sign-off configuration. Run it again whenever
 routed again. The run record *IR drop and bumps of the top* compares this grid with the first
 one.
 
+Power
+-----
+
+``make power-report`` (``scripts/power_report.py``) divides each level's power by class of cell,
+from the level's last whole sign-off run and its final netlist, and checks that the classes add
+up to the figure that sign-off reports. The top's run counts each lane as a cell of no power, so
+the report adds each lane at the lane run's figure, with 3 mW for each SRAM macro as sign-off
+counts it. The release 1.0 sign-off runs (the release build of commit ``c755633``) gave these
+figures, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``ct_lane``
+     - ``perlis_ct``, own cells
+   * - SRAMs
+     - 9.720
+     - 0
+   * - flops
+     - 1.413
+     - 3.584
+   * - clock-tree buffers and inverters
+     - 0.760
+     - 2.394
+   * - clock gates
+     - 0.020
+     - 0.089
+   * - other logic
+     - 0.771
+     - 6.965
+   * - sum of the cells
+     - 12.684
+     - 13.032
+   * - SRAM allowance, 3 mW a macro
+     - 12.000
+     - 0
+   * - lanes, 24.684 mW each
+     -
+     - 197.472
+   * - total, as sign-off reports it
+     - 24.684
+     - 210.504
+
+In release 1.0, 4,833 of the lane's 5,642 flops and 5,754 of the top's 8,173 were behind a clock
+gate. The figures of release 1.1 are given in its release notes and in the README.
+
+From release 1.1 on, each of a lane's four SRAMs is clocked through a clock gate of its own,
+enabled by the macro's chip enable, so that a macro is clocked only in the cycles that read or
+write it. The gates' test enable is ``scan_en``, so in ``shift`` they pass the clock as every
+other clock gate does. The gates stand inside the lane, beside their macros' clock pins, and
+change none of the lane's pins or port budgets, nor the block's. The insertion and skew limits
+apply to the SRAM clock pins behind them as before.
+
 Scan
 ----
 
