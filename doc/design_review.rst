@@ -184,8 +184,9 @@ names a run that has already covered it.
      - ``make bench-reset-x`` (four-state reset check); bench ``install``
      - open until the 1.1 sign-off runs
    * - P-5
-     - A lane that read a stream bus without its take signal would see descriptors for another
-       row once stream 1 has a register for each row.
+     - A lane that read a stream bus without its take signal would take a descriptor sent to
+       another lane, or an old one, because after the row split a stream 1 bus loads only for
+       the lanes of its row and otherwise holds its last descriptor.
      - high
      - None needed: lanes read the buses only with their take signal.
      - bench ``order``, ``backpressure``, ``workload``
