@@ -4,11 +4,14 @@ Perlis-CT note for the clock owner
 Perlis-CT takes the core clock ``clk`` at one pin on its south edge, at x = 243.0 um, below
 the middle of its lane array. Inside the block a trunk of SLVT buffers brings it to the
 ``clk`` pins of the eight lanes in the centre channel with equal branches, and a tree from the
-block's centre clocks the top's own registers slightly ahead of the lanes' registers. Each lane
-has its own tree, which hangs its four SRAM clock pins on the register tree. The ring clock
-``ring_clk`` reaches only the register ring and is asynchronous to ``clk``.
+block's centre clocks the top's own registers within a few picoseconds of the lanes'
+registers. Each lane has its own register tree. A lane's four SRAM clock pins sit behind four
+LVT ``ICGx4`` clock gates, one for each macro, which pass the clock only in the cycles that
+access the macro and take their test enable from ``scan_en``. The gates stand at the registers'
+depth of the lane's tree, each beside its macro's clock pin. The ring clock ``ring_clk`` reaches
+only the register ring and is asynchronous to ``clk``.
 
-Every figure below was measured on the layouts built from the sources of commit ``14a5554``.
+Every figure below was measured on the layouts built from the sources of commit ``e426b5d``.
 
 Threshold flavours
 ------------------
@@ -28,24 +31,25 @@ The 32 SRAMs are left out.
      - LVT
      - SLVT
    * - Logic cells
-     - 183,741
-     - 93.7%
-     - 3.7%
-     - 2.6%
+     - 185,869
+     - 92.8%
+     - 4.9%
+     - 2.3%
    * - All cells, with fill, decap and taps
-     - 555,219
-     - 94.6%
-     - 3.1%
-     - 2.2%
+     - 553,041
+     - 93.6%
+     - 4.5%
+     - 1.9%
    * - Clock-tree cells
-     - 2,497
-     - 2.7%
-     - 12.4%
-     - 84.9%
+     - 2,527
+     - 3.9%
+     - 18.8%
+     - 77.4%
 
-SLVT is 2.6% of the logic cells, against the limit of 35% of the instances. The clock tree's
-SLVT cells are buffers (``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``). Its clock gates are
-LVT and RVT ``ICG`` cells, because the cell list excludes SLVT flops, latches and clock gates.
+SLVT is 2.3% of the logic cells, against the limit of 35% of the instances. The clock tree's
+SLVT cells are buffers (``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``). Its 571 clock gates
+are LVT and RVT ``ICG`` cells, because the cell list excludes SLVT flops, latches and clock
+gates. The 474 LVT gates include the 32 ``ICGx4`` gates of the SRAMs.
 
 Insertion delay and skew
 ------------------------
@@ -69,89 +73,96 @@ the spread of its pins.
      - FF (ps)
    * - top's own registers
      - 8,044
-     - 382.0
-     - 310.0
-     - 272.4
-     - 29.9
-     - 28.0
-     - 33.1
+     - 400.6
+     - 321.0
+     - 279.1
+     - 40.0
+     - 37.0
+     - 35.4
    * - ``u_lane0``
      - 5,536
-     - 415.6
-     - 325.8
-     - 276.6
-     - 33.1
-     - 28.4
-     - 26.4
+     - 434.3
+     - 331.4
+     - 274.9
+     - 67.2
+     - 44.4
+     - 31.6
    * - ``u_lane1``
      - 5,536
-     - 414.8
-     - 325.1
-     - 276.0
-     - 33.1
-     - 28.4
-     - 26.4
+     - 433.8
+     - 331.0
+     - 274.4
+     - 67.2
+     - 44.4
+     - 31.6
    * - ``u_lane2``
      - 5,536
-     - 416.8
-     - 327.0
-     - 278.0
-     - 33.1
-     - 28.4
-     - 26.4
+     - 433.5
+     - 330.5
+     - 273.8
+     - 67.2
+     - 44.4
+     - 31.6
    * - ``u_lane3``
      - 5,536
-     - 415.8
-     - 326.2
-     - 277.2
-     - 33.1
-     - 28.4
-     - 26.4
+     - 434.1
+     - 331.1
+     - 274.4
+     - 67.2
+     - 44.4
+     - 31.6
    * - ``u_lane4``
      - 5,536
-     - 415.7
-     - 325.8
-     - 276.7
-     - 33.1
-     - 28.4
-     - 26.4
+     - 434.3
+     - 331.5
+     - 275.0
+     - 67.2
+     - 44.4
+     - 31.6
    * - ``u_lane5``
      - 5,536
-     - 414.9
-     - 325.1
-     - 276.0
-     - 33.1
-     - 28.4
-     - 26.4
+     - 433.9
+     - 331.1
+     - 274.5
+     - 67.2
+     - 44.4
+     - 31.6
    * - ``u_lane6``
      - 5,536
-     - 416.7
-     - 327.0
-     - 277.9
-     - 33.1
-     - 28.4
-     - 26.4
+     - 433.4
+     - 330.4
+     - 273.7
+     - 67.2
+     - 44.4
+     - 31.6
    * - ``u_lane7``
      - 5,536
-     - 415.9
-     - 326.3
-     - 277.3
-     - 33.1
-     - 28.4
-     - 26.4
+     - 434.2
+     - 331.1
+     - 274.5
+     - 67.2
+     - 44.4
+     - 31.6
    * - all sinks
      - 52,332
-     - 416.8
-     - 327.0
-     - 278.0
-     - 64.7
-     - 45.1
-     - 38.6
+     - 434.3
+     - 331.5
+     - 279.1
+     - 73.7
+     - 47.6
+     - 36.9
 
-The insertion is 416.8 ps at SS against the cap of 595 ps, at the SRAM clock pin of
-``u_lane2``'s ``u_cache.u_sram_d``, which is also the latest pin at TT and FF. The skew over
-all sinks is at most 64.7 ps, against 100 ps, and within one lane at most 33.1 ps, against
-80 ps.
+The insertion is 434.3 ps at SS against the cap of 595 ps, at the SRAM clock pin of
+``u_lane4``'s ``u_cache.u_sram_d``, which is also the latest pin at TT. At FF the latest pin is
+a register of the top (``u_miss_merge.g_link[1].u_receiver.g_entry[0].stored[69]``). On the
+layouts of release 1.0 the same command gave 416.8 ps at SS. The insertion rose because the
+SRAMs are now clocked through their gates.
+
+The skew over all sinks is at most 73.7 ps, against 100 ps, and within one lane at most 67.2 ps,
+against 80 ps. In every lane the latest pin is the clock pin of ``u_cache.u_sram_d`` and the
+earliest is a register of ``u_ring_regs``. The lanes' own skew at SS rose from 33.1 ps on the
+layouts of release 1.0, because the gates delay the SRAM clock pins further behind the lane's
+registers.
 
 If you balance the parser and policy blocks on the shared root to Perlis-CT, balance to the
 mean arrivals below, which ``make clock-note`` (``scripts/clock_sinks.tcl``) gives by kind of
@@ -165,18 +176,19 @@ sink on the same flat top.
      - Lanes' registers, mean (ps)
      - Lanes' SRAM pins, mean (ps)
    * - SS
-     - 364.1
-     - 394.8
-     - 408.2
+     - 381.1
+     - 389.4
+     - 429.5
    * - TT
-     - 291.2
-     - 307.9
-     - 318.6
+     - 299.3
+     - 303.2
+     - 327.9
    * - FF
-     - 252.9
-     - 259.7
-     - 269.1
+     - 256.0
+     - 255.7
+     - 272.0
 
-On their means the top's own registers lead the lanes' registers by 30.7 ps at SS, 16.7 ps at
-TT and 6.8 ps at FF. Every figure that ends at an SRAM pin rests on the SRAM's typical-only
-view and is an estimate.
+On their means the top's own registers lead the lanes' registers by 8.3 ps at SS and 3.9 ps at
+TT, and trail them by 0.3 ps at FF. The lanes' SRAM pins follow the lanes' registers by
+40.1 ps at SS, 24.7 ps at TT and 16.3 ps at FF. Every figure that ends at an SRAM pin rests on
+the SRAM's typical-only view and is an estimate.
