@@ -18,16 +18,16 @@ ct_lane,wire_length_um,155523
 perlis_ct,bench_descriptors_per_cycle,1.8665
 perlis_ct,bench_latency_cycles,12
 perlis_ct,bench_session_descriptors_per_cycle,0.5
-perlis_ct,cell_area_um2,6760.98
+perlis_ct,cell_area_um2,6959.4
 perlis_ct,core_area_um2,134929
 perlis_ct,die_area_um2,135491
-perlis_ct,excepted_endpoints,1492
+perlis_ct,excepted_endpoints,1520
 perlis_ct,exceptions,10
-perlis_ct,hold_slack_ns,0.006195
+perlis_ct,hold_slack_ns,0.00878
 perlis_ct,max_delays_ns,11.176
 perlis_ct,period_ns,1.176
-perlis_ct,power_mw,210.504
-perlis_ct,setup_slack_ns,0.11471
-perlis_ct,synth_cells,24430
-perlis_ct,timed_endpoints,42800
-perlis_ct,wire_length_um,923931
+perlis_ct,power_mw,145.916
+perlis_ct,setup_slack_ns,0.028483
+perlis_ct,synth_cells,23682
+perlis_ct,timed_endpoints,42856
+perlis_ct,wire_length_um,934310
