@@ -206,3 +206,48 @@ through the lanes' views at the top, are estimates.
      - 0 (kit deck: pass)
      - 6,761.0 um2, 72.5% with the lanes
      - Release sign-off and hand-off
+   * - ``ct_lane``, SRAM clock gates as written (``ICGx1``)
+     - final
+     - 0 (+134.4)
+     - 0
+     - +7.1
+     - n/a
+     - 0
+     - 55.4% of the core
+     - Power recovery of release 1.1
+   * - ``ct_lane``, SRAM clock gates upsized to ``ICGx4``
+     - final; sign-off ``power`` only: 17.83 mW
+     - 0 (+168.8)
+     - 0
+     - +7.7
+     - n/a
+     - 0
+     - 3,323.1 um2, 54.9%
+     - Power recovery of release 1.1
+   * - ``perlis_ct``, gated lanes under the 1.0 top
+     - ECO stopped on 15 router violations, 20 after its rounds (11 pins over the slew limit)
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 15, then 20
+     - n/a
+     - Power recovery of release 1.1
+   * - ``ct_lane``, working build of the 1.1 sources
+     - final, GDS, views; whole sign-off: SIGNOFF PASS, 17.07 mW
+     - 0 (+54.2; sign-off +73.7)
+     - 0
+     - +7.9 (sign-off +7.8)
+     - none
+     - 0 (kit deck: pass)
+     - 3,323.9 um2, 54.9% (52.3% at placement)
+     - Power recovery of release 1.1
+   * - ``perlis_ct``, working build of the 1.1 sources
+     - final, GDS, views; whole sign-off: SIGNOFF PASS, 145.92 mW
+     - 0 (+25.2; sign-off +28.5)
+     - 0
+     - +8.9 (sign-off +8.8)
+     - 2,014 report entries over the adjusted capacity, none left by detailed routing
+     - 0 (kit deck: pass)
+     - 6,959.4 um2, 72.7% with the lanes
+     - Power recovery of release 1.1
