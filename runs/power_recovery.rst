@@ -113,6 +113,46 @@ Whole sign-off runs with ``--record`` on the working build of the 1.1 sources (c
 Of the lane's 17.07 mW, 12 mW is the fixed macro allowance. Setup at the top fell to +28.5 ps
 at ``u_rob.head_second``, whose logic is unchanged, after a different placement.
 
+Mutants
+-------
+
+The locked bench met both bars at both levels with seed 1 (whole runs above) and with seed 2
+(``--only mutants``: the lane caught all 49 it ran, the top met the bars with three survivors).
+The survivors, none of which a test was changed for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, seed and mutant
+     - Change
+     - Why it survives
+   * - lane, 1, 97
+     - reset stuck at 1 in the enable of counter 5's new clock gate
+     - holds the gate open in every cycle, which is the 1.0 behaviour, so no output differs; the
+       proof that it is equivalent did not finish in sign-off's time
+   * - lane, 1, 106
+     - ``miss_valid``'s reset branch (``ct_lane_miss``, split by the link gate)
+     - shows only in the first cycle of a core reset taken in mid-traffic, while the top's
+       receiver is in reset too and ignores it; possible in 1.0, drawn now because the always
+       block was split
+   * - lane, 1, 20, 30 and 103; top, 1, 13 and 91
+     - a queue entry's gate clock inverted, a counter's upper bits or carry, a miss-merge
+       stage's first preference after reset
+     - as in 1.0 (release note 1.0, "Known limits"): counters need 65,536 events or more, and
+       the preference only orders the first tie
+   * - top, 2, 2
+     - the reset condition of a lane counter's carry inverted
+     - out of reset the carry is then always cleared, so only the counter's upper half stops,
+       which shows after 65,536 events, as the counter survivors of 1.0
+   * - top, 2, 4
+     - bit 103 of the bottom row's stream 1 bus stuck at 0
+     - bit 103 is the top bit of the protocol field, which is 0 for TCP (protocol 6), the only
+       protocol the runs send
+   * - top, 2, 95
+     - the top's accepted-descriptor event of stream 1 held at 0
+     - no run catches it, so the top's counter of accepted stream 1 descriptors is not read
+       exactly by any run; the bench is locked, so this weakness is listed, not mended
+
 What failed or was left
 -----------------------
 

@@ -16,55 +16,71 @@ note and the release note are in [doc/](doc/). The run records and the run table
 
 ## Targets and results
 
-Release 1.0 is commit `c755633`. Its figures come from the release build: `make signoff` from
-a clean clone at that commit, which rebuilt both levels (their layout sources are unchanged
-since `14a5554`), ran the whole sign-off of the lane and then of the top, and ran the project's
-own checks (run record "Release sign-off and hand-off", reports in `runs/signoff/`, figures in
-`runs/signoff.csv`). Figures that rest on the SRAM's typical-only view are estimates.
+Release 1.1 recovers power at the same clock, function, outline and targets: each SRAM's clock
+is gated by the macro's chip enable, more register banks are clock gated at both levels, and
+the top's stream 1 bus is split by row (run record "Power recovery of release 1.1"). Release 1.0
+is commit `c755633` and stays buildable from it.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained throughput, uniform sessions | at least 1.8 a cycle | 1.8665 | bench `workload` |
-| One session | at least 0.5 a cycle | 0.5 | bench `session` |
-| Uncontended latency | at most 13 cycles | 12 | bench `session` |
-| Setup, all modes and corners, lane | 0 or more | +122.2 ps | lane sign-off |
-| Hold, all modes and corners, lane | 0 or more | +8.4 ps | lane sign-off |
-| Setup, all modes and corners, top | 0 or more | +114.7 ps | top sign-off |
-| Hold, all modes and corners, top | 0 or more | +6.2 ps | top sign-off |
-| Setup and hold read flat, both modes at SS and FF | 0 or more | setup +86.7 ps, hold +6.0 ps | `make check-flat-timing` |
-| Slew and capacitance, every corner | Liberty's limits | met at both levels | sign-off `electrical` |
-| Clock insertion, every flop and macro pin | at most 595 ps | 416.8 ps at SS (327.0 TT, 278.0 FF) | `make check-clock` |
-| Clock skew, overall and within a lane | 100 ps, 80 ps | 64.7 ps overall, 33.1 ps worst in a lane (SS) | `make check-clock` |
-| SLVT share at the routed top | at most 35% | 2.6% of 183,741 logic cells | `make check-vt` |
-| Excluded cells, every netlist and layout | 0 | 0 in both levels' synthesized and final netlists and final DEFs | `make check-excluded` |
-| Static IR drop, lane and top | 0.3% and 1.7%, 2% together | 0.104% and 0.480%; 0.584% together | sign-off `ir`, `make check-ir` |
-| Lane utilization, at placement | 52%, within a point | 52.3%: met (53.5% after placement repair, 54.8% routed) | `make check-floorplan-lane`, `make check-final-lane` |
-| Die area, lane and top | at most 11,550 and 137,900 um2 | 11,348 and 135,491 um2 | sign-off `goals` |
-| Channel width | at most 12 um | 11.88 um | `make check-final-top` |
-| Cells as placed, all levels | about 194,000 | 183,741 logic cells | `make check-vt` |
-| Macros | 32 | 32 | |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: lane 31 checks, top 32 | `make signoff` |
-| Duration of `make signoff` from a clean clone | | 61 min 20 s, 15 cores | `make signoff` |
+The 1.1 figures below come from the working build of the 1.1 sources (commit `e04d267`): whole
+sign-off runs of the lane and then of the top with `--record`, and the project's own checks on
+the same layouts. The 1.0 figures come from the release build of `c755633` (run record
+"Release sign-off and hand-off"). Reports are in `runs/signoff/`, figures in
+`runs/signoff.csv`. Figures that rest on the SRAM's typical-only view are estimates.
+
+| Target | Limit | 1.0 | 1.1 | Run |
+|---|---|---|---|---|
+| Power, lane (`power_mw`, 3 mW a macro) | at most 19.5 mW in 1.1 | 24.68 mW | 17.07 mW | lane sign-off `power`, `make power-report` |
+| Power, top (`power_mw`, lanes included) | at most 170 mW in 1.1 | 210.50 mW | 145.92 mW | top sign-off `power`, `make power-report` |
+| Sustained throughput, uniform sessions | at least 1.8 a cycle | 1.8665 | 1.8665 | bench `workload` |
+| One session | at least 0.5 a cycle | 0.5 | 0.5 | bench `session` |
+| Uncontended latency | at most 13 cycles | 12 | 12 | bench `session` |
+| Setup, all modes and corners, lane | 0 or more | +122.2 ps | +73.7 ps | lane sign-off |
+| Hold, all modes and corners, lane | 0 or more | +8.4 ps | +7.8 ps | lane sign-off |
+| Setup, all modes and corners, top | 0 or more | +114.7 ps | +28.5 ps | top sign-off |
+| Hold, all modes and corners, top | 0 or more | +6.2 ps | +8.8 ps | top sign-off |
+| Setup and hold read flat, both modes at SS and FF | 0 or more | setup +86.7 ps, hold +6.0 ps | setup +16.6 ps, hold +7.6 ps | `make check-flat-timing` |
+| Slew and capacitance, every corner | Liberty's limits | met at both levels | met at both levels | sign-off `electrical` |
+| Clock insertion, every flop and macro pin | at most 595 ps | 416.8 ps at SS | 434.3 ps at SS (331.5 TT, 279.1 FF) | `make check-clock` |
+| Clock skew, overall and within a lane | 100 ps, 80 ps | 64.7 ps, 33.1 ps (SS) | 73.7 ps, 67.2 ps (SS) | `make check-clock` |
+| SLVT share at the routed top | at most 35% | 2.6% of 183,741 logic cells | 2.3% of 185,869 logic cells | `make check-vt` |
+| Excluded cells, every netlist and layout | 0 | 0 | 0 in both levels' synthesized and final netlists and final DEFs | `make check-excluded` |
+| Static IR drop, lane and top | 0.3% and 1.7%, 2% together | 0.104% and 0.480% | 0.107% and 0.366%; 0.473% together | sign-off `ir`, `make check-ir` |
+| Lane utilization, at placement | 52%, within a point | 52.3% | 52.3% (53.5% after placement repair, 54.9% routed) | `make check-floorplan-lane`, `make check-final-lane` |
+| Die area, lane and top | at most 11,550 and 137,900 um2 | 11,348 and 135,491 um2 | 11,354 and 135,491 um2 | sign-off `goals` |
+| Channel width | at most 12 um | 11.88 um | 11.88 um | `make check-final-top` |
+| Cells as placed, all levels | about 194,000 | 183,741 logic cells | 185,869 logic cells | `make check-vt` |
+| Macros | 32 | 32 | 32 | |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | sign-off of each level |
+
+The check counts of a sign-off run depend on where it runs. With the locked files beside the
+project (`../shared/lock`), the lock check applies, and a whole run passes 31 checks at the lane
+and 32 at the top, with frozen, antenna and levels (lane) not applicable; that is the setting
+of the figures above and of the 1.0 release build. In a plain clone without the locked files the
+lock check is not applicable, and the same runs pass 30 and 31 checks with every figure equal.
+A run with `--record` writes `runs/signoff.csv` instead of comparing with it, so its record
+check is not applicable and it counts one check fewer.
 
 ## Status
 
-Signed off: both levels give SIGNOFF PASS in the release build, `signoff run --release`
-passes at both levels, and whole runs with `--seed 2` pass at both levels. In the release
-build every own check passed but the top view check, which is mended below.
+Release 1.0 is signed off. For release 1.1, both levels give SIGNOFF PASS in whole runs on the
+working build of the 1.1 sources, with both power goals met, and every own check passes on
+those layouts. The clean `make signoff`, `make handoff`, `signoff run --release` and the runs
+with `--seed 2` of release 1.1 are not recorded yet.
 
-Closed: the specification, the interface and the review table; four protocol models; the
-lane and top RTL at full size, frozen at commit `3e18a7e`; the self-checking testbench with
-its reference model, coverage and mutants; constraints of both modes; the cell list;
+Closed: the specification, the interface and the review table, with the review of the power
+changes (P-1 to P-6); four protocol models; the lane and top RTL at full size, with the SRAM and
+register clock gates of 1.1; the self-checking testbench with its reference model, coverage and
+mutants, locked since release 1.0 and unchanged; constraints of both modes; the cell list;
 synthesis, floorplans, power grids, scan insertion, clock trees, routing, the electrical ECO
 stage and GDS of both levels; the views of both levels, committed in `views/` and held equal
-to the rebuilt ones; the bump plan; the project's own checks; the hand-off; and CI.
+to the rebuilt ones, with each setup and hold table raised to the worst path of its edge (run
+record "Timing views raised by edge"); the power report; the bump plan; the project's own
+checks; the hand-off; and CI.
 
-Mended since the release: the top's own Liberty view gave the rising hold check of
-`desc1_data[33]` 8.0 ps optimistic at SS against flat timing, because the view writer left an
-inverting path out. The abstract step now raises each setup and hold table to the worst path of
-its edge, and the views rebuilt so from the release build's layouts pass `make check-top-views`
-(run record "Timing views raised by edge"). The views in `views/` are still those of the release.
-Nothing is listed in [signoff/pending](signoff/pending).
+Open: nothing is listed in [signoff/pending](signoff/pending). Mutants that survive in the
+1.1 draws are listed in the run record "Power recovery of release 1.1". The electrical ECO's
+routing rounds did not clear the router violations on an intermediate top (the same record);
+the 1.1 top needs no ECO.
 
 ## Building and testing
 
@@ -80,8 +96,8 @@ check, and ends with a line `N passed, N failed`.
 `make signoff` rebuilds every level from a clean checkout to GDS and views, runs the whole
 sign-off of the lane and then of the top, and runs the project's own checks (flat timing,
 clock insertion and skew, SLVT share, excluded cells, utilization and channels, scan shift
-simulation through every chain, the sum of both levels' static drops, the top's views against
-the routed top, and the four-state reset check). `make bench` runs the testbench runs,
+simulation through every chain, the sum of both levels' static drops, the power report, the top's views against
+the routed top, and the four-state reset check). `make power-report` writes each level's power by class of cell from its last whole sign-off run, and `make sram-gates-lane` times the lane's SRAM clock gates at placement and after routing. `make bench` runs the testbench runs,
 `make model` the protocol models, and `make handoff` builds and collects the hand-off views
 (GDS, LEF, Liberty, netlist, SPEF, each mode's SDC and the excluded-cell list) with a manifest
 into `build/handoff/`.
