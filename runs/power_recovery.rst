@@ -76,8 +76,8 @@ descriptor for a lane of its row, which halves the toggles on the north and sout
 Figures
 -------
 
-Whole sign-off runs with ``--record`` on the working build of the 1.1 sources (commit
-``e04d267``), against the release build of ``c755633``:
+Whole sign-off runs with ``--record`` on the working build of the 1.1 sources (the top's of
+``e426b5d``, the lane's of ``9fcb0d2``), against the release build of ``c755633``:
 
 .. list-table::
    :header-rows: 1
