@@ -9,8 +9,8 @@ are named as ``make bench`` runs them, and the models as ``make model`` runs the
 
 The power changes of release 1.1 (the SRAM clock gates, the gating of further register banks and
 the loading of the broadcast registers) change the architecture, so their cases are listed too,
-as P-1 to P-6. A case stays open until the sign-off runs of release 1.1, except where the row
-names a run that has already covered it.
+as P-1 to P-6. Their states come from the release build of 1.1, ``make signoff`` from a clean
+clone at ``caac3b6``.
 
 .. list-table::
    :header-rows: 1
@@ -157,17 +157,17 @@ names a run that has already covered it.
      - The clock tree stage upsizes each SRAM clock gate to an LVT ICGx4, placed beside its
        macro at the registers' depth of the tree.
      - ``make sram-gates-lane``, ``make check-clock``
-     - ``make sram-gates-lane`` on the routed lane: the SRAMs' clock arrives at 215.5 ps mean
-       at SS against the registers' 181.8 ps; ``make check-clock`` open until the 1.1 sign-off
-       runs
+     - passes: the SRAMs' clock arrives at 222.5 ps mean at SS against the registers' 182.4 ps
+       (``make sram-gates-lane``), insertion 434.3 ps and lane skew 67.2 ps (``make
+       check-clock``)
    * - P-2
      - The gate's enable is the issue arbiter's combinational grant, the same signal as the
        chip enable, but the gate's latch checks it one gate delay before the macro does.
      - medium
      - None beyond placing the gate beside its macro.
      - gating checks of ``make sram-gates-lane``; gating slack at sign-off
-     - ``make sram-gates-lane`` on the routed lane: +200.7 ps setup at SS, +126.5 ps hold at
-       FF; sign-off open until the 1.1 sign-off runs
+     - passes: at least +109.2 ps setup at SS and +133.0 ps hold at FF (``make
+       sram-gates-lane``); sign-off's gating slack is met
    * - P-3
      - An SRAM clock gate whose enable included the reset would clock the macros in every
        reset cycle.
@@ -175,14 +175,14 @@ names a run that has already covered it.
      - The reset is left out of the SRAM gates' enable, because a macro holds no state that a
        reset sets and the sweep writes through the chip enable.
      - bench ``core_reset``; equivalence and mutants at sign-off
-     - open until the 1.1 sign-off runs
+     - passes
    * - P-4
      - The install beat register behind its new gate loaded during reset without its send
        condition, and an unknown value could reach the lanes' install inputs.
      - medium
      - The send condition stays inside the gated register.
      - ``make bench-reset-x`` (four-state reset check); bench ``install``
-     - open until the 1.1 sign-off runs
+     - passes
    * - P-5
      - A lane that read a stream bus without its take signal would take a descriptor sent to
        another lane, or an old one, because after the row split a stream 1 bus loads only for
@@ -190,12 +190,11 @@ names a run that has already covered it.
      - high
      - None needed: lanes read the buses only with their take signal.
      - bench ``order``, ``backpressure``, ``workload``
-     - open until the 1.1 sign-off runs
+     - passes
    * - P-6
      - The top's ring node and ring registers gained a ``scan_en`` input with their gates, and
        the top's instances left it open, which synthesis refused as an open clock gate input.
      - medium
      - ``scan_en`` connected to both instances.
      - synthesis of the top; ``make check-scan-top``
-     - synthesis of the top passes (7,445 of 8,173 flops behind a clock gate);
-       ``make check-scan-top`` open until the 1.1 sign-off runs
+     - passes

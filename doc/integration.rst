@@ -295,45 +295,65 @@ Power
 from the level's last whole sign-off run and its final netlist, and checks that the classes add
 up to the figure that sign-off reports. The top's run counts each lane as a cell of no power, so
 the report adds each lane at the lane run's figure, with 3 mW for each SRAM macro as sign-off
-counts it. The release 1.0 sign-off runs (the release build of commit ``c755633``) gave these
-figures, in mW:
+counts it. The release builds of 1.0 (commit ``c755633``) and of 1.1 gave these figures, in mW
+(``runs/power_1.0.txt`` and ``runs/power_1.1.txt``):
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - ``ct_lane``
-     - ``perlis_ct``, own cells
+     - ``ct_lane`` 1.0
+     - ``ct_lane`` 1.1
+     - ``perlis_ct`` own cells 1.0
+     - ``perlis_ct`` own cells 1.1
    * - SRAMs
      - 9.720
+     - 2.951
+     - 0
      - 0
    * - flops
      - 1.413
+     - 0.896
      - 3.584
+     - 1.840
    * - clock-tree buffers and inverters
      - 0.760
+     - 0.503
      - 2.394
+     - 1.979
    * - clock gates
      - 0.020
+     - 0.053
      - 0.089
+     - 0.152
    * - other logic
      - 0.771
+     - 0.662
      - 6.965
+     - 5.420
    * - sum of the cells
      - 12.684
+     - 5.066
      - 13.032
+     - 9.391
    * - SRAM allowance, 3 mW a macro
      - 12.000
+     - 12.000
      - 0
-   * - lanes, 24.684 mW each
+     - 0
+   * - lanes, at the lane's figure
+     -
      -
      - 197.472
+     - 136.525
    * - total, as sign-off reports it
      - 24.684
+     - 17.066
      - 210.504
+     - 145.916
 
-In release 1.0, 4,833 of the lane's 5,642 flops and 5,754 of the top's 8,173 were behind a clock
-gate. The figures of release 1.1 are given in its release notes and in the README.
+Behind a clock gate were 4,833 of the lane's 5,642 flops and 5,754 of the top's 8,173 in 1.0,
+and 5,373 and 7,676 in 1.1. Of a 1.1 lane's 17.07 mW, 12 mW is the allowance for its SRAMs.
 
 From release 1.1 on, each of a lane's four SRAMs is clocked through a clock gate of its own,
 enabled by the macro's chip enable, so that a macro is clocked only in the cycles that read or

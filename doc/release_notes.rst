@@ -1,16 +1,195 @@
-Perlis-CT 1.0 release notes
-===========================
+Perlis-CT release notes
+=======================
 
 Perlis-CT is the eight-lane TCP connection tracker, built in ASAP7 at 850 MHz on the reduced
-cell list. Release 1.0 hands off the hardened lane ``ct_lane`` and the top level ``perlis_ct``
-as laid out from the sources of commit ``14a5554``. The Perlis-CT integration notes tell you
-how to place and connect the block, and the Perlis-CT note for the clock owner gives its
-threshold flavours and clock insertion.
+cell list. Each release hands off the hardened lane ``ct_lane`` and the top level ``perlis_ct``.
+The Perlis-CT integration notes tell you how to place and connect the block, and the Perlis-CT
+note for the clock owner gives its threshold flavours and clock insertion.
 
-The release commit is ``c755633``.
+Release 1.1
+-----------
+
+Release 1.1 recovers power at the same clock, function, outline, ports and targets as 1.0. Its
+release commit is ``caac3b6``. Both levels are laid out from the sources of commit ``e426b5d``,
+the lane's unchanged since ``9fcb0d2``.
+
+What changed
+~~~~~~~~~~~~
+
+* Each SRAM's clock pin is driven through a clock gate of its own, enabled by the macro's chip
+  enable, so a macro is clocked only in the cycles that read or write it. The SRAM's timing view
+  charges its clock energy on every edge, and the four macros were three quarters of a lane's
+  cell power in 1.0.
+* More register banks are clock gated, with a least bank width of 8 bits: 17 gates more in the
+  lane and 28 at the top. 5,373 of the lane's 5,642 flops and 7,676 of the top's 8,173 now sit
+  behind a clock gate (4,833 and 5,754 in 1.0).
+* The top's stream 1 broadcast register is split into one copy for each row of lanes, each
+  loaded only with a descriptor for its row, so the north and south buses toggle about half as
+  often.
+* The timing views raise each setup and hold table to the worst path of its data edge, so no
+  arc of the top's views is optimistic beyond the check's allowance. The one optimistic arc of
+  1.0 (the rising hold check of ``desc1_data[33]``) is mended.
+* ``make power-report`` gives each level's power by class of cell. ``runs/power_1.0.txt`` and
+  ``runs/power_1.1.txt`` hold its output for both releases.
+
+``make handoff`` delivers the same 20 files as in 1.0 (see *Delivered* under release 1.0), now
+traced to the 1.1 sources, and ``views/`` holds the 1.1 abstracts and timing views.
+
+The testbench is that of 1.0, unchanged, and the block's ports, budgets, pins and outlines are
+unchanged. The specification's power goals of 1.1 are at most 19.5 mW a lane and 170 mW for the
+block.
+
+Main figures
+~~~~~~~~~~~~
+
+Each 1.1 figure comes from the release build of 1.1, ``make signoff`` from a clean clone at the
+release commit, and each 1.0 figure from the release build of 1.0. The run record *Release 1.1
+sign-off and hand-off* gives the report lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.0
+     - 1.1
+     - Run
+   * - Sign-off, lane
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``, 31 checks
+     - ``SIGNOFF PASS``, 31 checks
+     - lane's run
+   * - Sign-off, top
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``, 32 checks
+     - ``SIGNOFF PASS``, 32 checks
+     - top's run
+   * - Power, lane, workload at TT
+     - at most 19.5 mW (1.1)
+     - 24.68 mW
+     - 17.07 mW
+     - lane's run, ``make power-report``
+   * - Power, top with its lanes
+     - at most 170 mW (1.1)
+     - 210.5 mW
+     - 145.92 mW
+     - top's run, ``make power-report``
+   * - Throughput, uniform sessions
+     - at least 1.8 a cycle
+     - 1.8665
+     - 1.8665
+     - testbench ``workload``
+   * - One session
+     - at least 0.5 a cycle
+     - 0.5
+     - 0.5
+     - testbench ``session``
+   * - Uncontended latency
+     - at most 13 cycles
+     - 12
+     - 12
+     - testbench ``session``
+   * - Setup, every mode and corner
+     - 0 or more
+     - lane +122.2 ps, top +114.7 ps
+     - lane +73.7 ps, top +28.5 ps
+     - lane's and top's runs
+   * - Hold, every mode and corner
+     - 0 or more
+     - lane +8.4 ps, top +6.2 ps
+     - lane +7.8 ps, top +8.8 ps
+     - lane's and top's runs
+   * - Flat timing, top with its lanes
+     - 0 or more
+     - setup +86.7 ps, hold +6.0 ps
+     - setup +16.6 ps (``func``, SS), hold +7.6 ps (both modes, FF)
+     - ``make check-flat-timing``
+   * - Clock insertion, every flop and SRAM pin
+     - at most 595 ps
+     - 416.8 ps at SS
+     - 434.3 ps at SS (331.5 ps at TT, 279.1 ps at FF)
+     - ``make check-clock``
+   * - Clock skew, overall and within a lane
+     - 100 ps and 80 ps
+     - 64.7 ps and 33.1 ps at SS
+     - 73.7 ps and 67.2 ps at SS
+     - ``make check-clock``
+   * - SLVT share at the routed top
+     - at most 35%
+     - 2.6% of 183,741 logic cells
+     - 2.3% of 185,869 logic cells
+     - ``make check-vt``
+   * - Excluded cells, every netlist and routed layout
+     - 0
+     - 0
+     - 0 in both levels' synthesized and final netlists and final DEFs
+     - ``make check-excluded``
+   * - Static IR drop
+     - lane 0.3%, top 1.7%, together 2%
+     - lane 0.104%, top 0.480%, together 0.584%
+     - lane 0.107%, top 0.366%, together 0.473%
+     - lane's and top's runs, ``make check-ir``
+   * - Lane utilization at placement
+     - 52%, within a point
+     - 52.3%
+     - 52.3% (53.5% after placement repair, 54.9% routed)
+     - ``make check-floorplan-lane``, ``make check-final-lane``
+   * - Channel width
+     - at most 12 um
+     - 11.88 um, 11.72 um between lanes
+     - 11.88 um (north, centre and south), 11.664 um between lanes
+     - ``make check-final-top``
+   * - Die area
+     - lane at most 11,550 um2, top at most 137,900 um2
+     - lane 11,348 um2, top 135,491 um2
+     - lane 11,354 um2, top 135,491 um2
+     - lane's and top's runs
+   * - DRC
+     - 0
+     - 0 in the windows judged
+     - 0 in the windows judged
+     - lane's and top's runs
+   * - Scan shift through every chain
+     - every chain
+     - 192 chains of the top, 20 of the lane
+     - 192 chains of the top, 20 of the lane
+     - ``make check-scan-top``, ``make check-scan-lane``
+   * - Top's own views against the routed top
+     - the larger of 5 ps and 1% an arc
+     - SS view 8.0 ps optimistic on one arc
+     - every arc within, largest gap +3.9 ps
+     - ``make check-top-views``
+   * - Duration of ``make signoff`` from a clean clone
+     -
+     - 61 min 20 s
+     - 64 min 36 s, beside other runs
+     - ``make signoff``
+
+Known limits
+~~~~~~~~~~~~
+
+* ``fakeram_256x64`` has a typical timing view only, so every figure through an SRAM, the clock
+  insertion at the SRAM pins, the power and the static drops are estimates. In the lane's power,
+  12 mW of 17.07 mW is the specification's 3 mW a macro for IR analysis, which no design change
+  moves.
+* The SRAM clock gates arrive about 40 ps after a lane's registers at SS, which takes a lane's
+  own skew to 67.2 ps against the limit of 80 ps.
+* Setup at the top is +28.5 ps, against +114.7 ps in 1.0, after a different placement of logic
+  that 1.1 did not change.
+* The electrical ECO stage's routing rounds did not clear the router violations on an
+  intermediate top of the power work. The 1.1 top needs no ECO.
+* Mutants that survive are traced in the run record *Power recovery of release 1.1*. One of
+  them shows that no run reads the top's counter of accepted stream 1 descriptors exactly.
+
+Release 1.0
+-----------
+
+Release 1.0 hands off both levels as laid out from the sources of commit ``14a5554``. The
+release commit is ``c755633``. The views in the 1.0 hand-off are those of 1.0, and its notes on
+them below stand for that release.
 
 Delivered
----------
+~~~~~~~~~
 
 ``make handoff`` writes the release into ``build/handoff/``, with a ``MANIFEST`` that gives each
 file's size, SHA-256 and the commit of its sources. ``scripts/collect_handoff.py``, run with the
@@ -39,7 +218,7 @@ Each GDS holds the SRAM ``fakeram_256x64`` as an empty cell, which you replace w
 memory's layout.
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 Every figure comes from the release build: ``make signoff`` from a clean clone at the release
 commit, which rebuilt both levels from their sources (unchanged since ``14a5554``) and ran the
@@ -136,7 +315,7 @@ record *Release sign-off and hand-off* gives its report lines.
      - ``make check-top-views``
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * ``fakeram_256x64`` has a typical timing view only. Sign-off derates it by 10% at every
   corner, so every timing figure through an SRAM, the clock insertion at the SRAM pins, the
@@ -156,6 +335,6 @@ Known limits
   reset, which changes an order between lanes that the specification leaves free.
 
 Open items
-----------
+~~~~~~~~~~
 
 * The top view check fails on the one arc above (``signoff/pending``).

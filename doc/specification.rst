@@ -892,7 +892,7 @@ replaces the RTL's ICGx1 with an LVT ICGx4, because the macro's clock pin takes 
 ICGx1 drives in about 200 ps at SS.
 
 ``make sram-gates-lane`` reports the gates on the placed and on the routed lane. The routed lane
-with the ICGx4 gates gave these figures (``sram_gates_route.rpt``). Clock arrivals are late
+of release 1.1 gave these figures (``sram_gates_route.rpt``). Clock arrivals are late
 arrivals with the derates, and every figure that ends at an SRAM rests on the SRAM's typical-only
 view, so it is an estimate.
 
@@ -904,20 +904,20 @@ view, so it is an estimate.
      - Result (ps)
    * - Clock arrival at the SRAMs, mean, against the registers' mean
      - SS
-     - 215.5 against 181.8
+     - 222.5 against 182.4
    * - Same
      - FF
-     - 128.4 against 110.7
+     - 127.3 against 111.1
    * - Setup slack of the gates' enables
      - SS
-     - +200.7
+     - +109.2 or more
    * - Hold slack of the gates' enables
      - FF
-     - +126.5
+     - +133.0 or more
    * - Setup slack of the two-cycle loop: window check, state update, in-flight compare,
        write-back into the SRAMs
      - SS
-     - +184.9, +202.9, +181.9, +172.8
+     - +146.9, +156.8, +117.5, +54.2
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -928,8 +928,9 @@ enable logic and its area, so a narrower bank that loads often saves little. A g
 the bank's load condition OR the synchronized reset of its domain, and its test enable is
 ``scan_en``. Registers on ``ring_clk`` and the synchronizers stay ungated.
 
-Release 1.1 added the gates below. In the synthesized netlists 7,445 of the top's 8,173 flops
-are behind a clock gate, against 5,754 in release 1.0.
+Release 1.1 added the gates below. In the final netlists 5,373 of a lane's 5,642 flops and
+7,676 of the top's 8,173 are behind a clock gate, against 4,833 and 5,754 in release 1.0
+(``make power-report``).
 
 .. list-table::
    :header-rows: 1
@@ -1024,8 +1025,9 @@ The release 1.0 figures come from its sign-off runs, as ``make power-report`` di
 class of cell. Of the lane's 12.68 mW of cells, its four SRAMs drew 9.72 mW, because their
 timing view charges the clock energy on every edge. The SRAM clock gates (see `SRAM clock
 gates`_) therefore give most of the saving, and register clock gating (see `Register clock
-gating`_) adds to it. With the SRAM clock gates alone, the sign-off power check gave 17.83 mW
-on the routed lane that ``make sram-gates-lane`` reported.
+gating`_) adds to it. With the SRAM clock gates alone, the sign-off power check gave 17.83 mW on the
+first routed lane with ICGx4 gates. The release build of 1.1 gave 17.07 mW a lane and 145.92 mW
+for the block (run record *Release 1.1 sign-off and hand-off*).
 
 Cell list
 ---------

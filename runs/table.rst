@@ -251,3 +251,21 @@ through the lanes' views at the top, are estimates.
      - 0 (kit deck: pass)
      - 6,959.4 um2, 72.7% with the lanes
      - Power recovery of release 1.1
+   * - ``ct_lane``, release build, clean clone at ``caac3b6``
+     - ``make signoff``: SIGNOFF PASS; ``--release``: SIGNOFF PASS; ``--seed 2``: SIGNOFF PASS
+     - +73.7
+     - 0
+     - +7.8
+     - none
+     - 0 (kit deck: pass)
+     - 3,323.9 um2, 54.9% (52.3% at placement)
+     - Release 1.1 sign-off and hand-off
+   * - ``perlis_ct``, release build, clean clone at ``caac3b6``
+     - ``make signoff``: SIGNOFF PASS; ``--release``: SIGNOFF PASS; ``--seed 2``: SIGNOFF PASS
+     - +28.5
+     - 0
+     - +8.8
+     - none left by detailed routing
+     - 0 (kit deck: pass)
+     - 6,959.4 um2, 72.7% with the lanes
+     - Release 1.1 sign-off and hand-off

@@ -16,16 +16,18 @@ note and the release note are in [doc/](doc/). The run records and the run table
 
 ## Targets and results
 
-Release 1.1 recovers power at the same clock, function, outline and targets: each SRAM's clock
-is gated by the macro's chip enable, more register banks are clock gated at both levels, and
-the top's stream 1 bus is split by row (run record "Power recovery of release 1.1"). Release 1.0
-is commit `c755633` and stays buildable from it.
+Release 1.1 is commit `caac3b6`. It recovers power at the same clock, function, outline and
+targets as 1.0: each SRAM's clock is gated by the macro's chip enable, more register banks are
+clock gated at both levels, and the top's stream 1 bus is split by row (run record "Power
+recovery of release 1.1"). Release 1.0 is commit `c755633` and stays buildable from it.
 
-The 1.1 figures below come from the working build of the 1.1 sources (commit `e04d267`): whole
-sign-off runs of the lane and then of the top with `--record`, and the project's own checks on
-the same layouts. The 1.0 figures come from the release build of `c755633` (run record
-"Release sign-off and hand-off"). Reports are in `runs/signoff/`, figures in
-`runs/signoff.csv`. Figures that rest on the SRAM's typical-only view are estimates.
+The 1.1 figures come from the release build: `make signoff` from a clean clone at `caac3b6`,
+which rebuilt both levels (the top's layout sources are those of `e426b5d`, the lane's of
+`9fcb0d2`), ran the whole sign-off of the lane and then of the top, and ran the project's own
+checks (run record "Release 1.1 sign-off and hand-off"). The 1.0 figures come from the release
+build of `c755633` (run record "Release sign-off and hand-off"). Reports are in
+`runs/signoff/`, figures in `runs/signoff.csv`, power by class in `runs/power_1.0.txt` and
+`runs/power_1.1.txt`. Figures that rest on the SRAM's typical-only view are estimates.
 
 | Target | Limit | 1.0 | 1.1 | Run |
 |---|---|---|---|---|
@@ -50,22 +52,22 @@ the same layouts. The 1.0 figures come from the release build of `c755633` (run 
 | Channel width | at most 12 um | 11.88 um | 11.88 um | `make check-final-top` |
 | Cells as placed, all levels | about 194,000 | 183,741 logic cells | 185,869 logic cells | `make check-vt` |
 | Macros | 32 | 32 | 32 | |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | sign-off of each level |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: lane 31 checks, top 32 | SIGNOFF PASS: lane 31 checks, top 32 | `make signoff` |
+| Duration of `make signoff` from a clean clone | | 61 min 20 s, 15 cores | 64 min 36 s, 15 cores shared with other runs | `make signoff` |
 
 The check counts of a sign-off run depend on where it runs. With the locked files beside the
 project (`../shared/lock`), the lock check applies, and a whole run passes 31 checks at the lane
 and 32 at the top, with frozen, antenna and levels (lane) not applicable; that is the setting
-of the figures above and of the 1.0 release build. In a plain clone without the locked files the
+of both release builds above. In a plain clone without the locked files the
 lock check is not applicable, and the same runs pass 30 and 31 checks with every figure equal.
 A run with `--record` writes `runs/signoff.csv` instead of comparing with it, so its record
 check is not applicable and it counts one check fewer.
 
 ## Status
 
-Release 1.0 is signed off. For release 1.1, both levels give SIGNOFF PASS in whole runs on the
-working build of the 1.1 sources, with both power goals met, and every own check passes on
-those layouts. The clean `make signoff`, `make handoff`, `signoff run --release` and the runs
-with `--seed 2` of release 1.1 are not recorded yet.
+Signed off: release 1.1 gives SIGNOFF PASS at both levels in its release build, with both
+power goals met and every own check passing; `signoff run --release` passes at both levels,
+and whole runs with `--seed 2` pass at both levels. Release 1.0 stays signed off at its commit.
 
 Closed: the specification, the interface and the review table, with the review of the power
 changes (P-1 to P-6); four protocol models; the lane and top RTL at full size, with the SRAM and
@@ -77,10 +79,11 @@ to the rebuilt ones, with each setup and hold table raised to the worst path of 
 record "Timing views raised by edge"); the power report; the bump plan; the project's own
 checks; the hand-off; and CI.
 
-Open: nothing is listed in [signoff/pending](signoff/pending). Mutants that survive in the
-1.1 draws are listed in the run record "Power recovery of release 1.1". The electrical ECO's
-routing rounds did not clear the router violations on an intermediate top (the same record);
-the 1.1 top needs no ECO.
+Open: nothing is listed in [signoff/pending](signoff/pending). Weaknesses are listed in the
+run record "Power recovery of release 1.1": mutants that survive in the 1.1 draws, one of which
+shows that no testbench run reads the top's counter of accepted stream 1 descriptors exactly
+(the testbench is locked since 1.0), and the electrical ECO's routing rounds, which did not
+clear the router violations on an intermediate top (the 1.1 top needs no ECO).
 
 ## Building and testing
 
