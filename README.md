@@ -55,11 +55,12 @@ build of `c755633` (run record "Release sign-off and hand-off"). Reports are in
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: lane 31 checks, top 32 | SIGNOFF PASS: lane 31 checks, top 32 | `make signoff` |
 | Duration of `make signoff` from a clean clone | | 61 min 20 s, 15 cores | 64 min 36 s, 15 cores shared with other runs | `make signoff` |
 
-The check counts of a sign-off run depend on where it runs. With the locked files beside the
-project (`../shared/lock`), the lock check applies, and a whole run passes 31 checks at the lane
-and 32 at the top, with frozen, antenna and levels (lane) not applicable; that is the setting
-of both release builds above. In a plain clone without the locked files the
-lock check is not applicable, and the same runs pass 30 and 31 checks with every figure equal.
+The check counts of a sign-off run depend on where it runs. Where the sign-off command finds
+the locked limits and testbench that the project's copies are held to, the lock check applies,
+and a whole run passes 31 checks at the lane and 32 at the top, with frozen, antenna and levels
+(lane) not applicable; that is the setting of both release builds above. In a plain clone
+without them the lock check is not applicable, and the same runs pass 30 and 31 checks with
+every figure equal.
 A run with `--record` writes `runs/signoff.csv` instead of comparing with it, so its record
 check is not applicable and it counts one check fewer.
 
