@@ -519,6 +519,41 @@ as a signed 32-bit number.
 A packet that breaks either rule is dropped with result DROP_WINDOW, and the record keeps
 its state and sequence numbers.
 
+Reset rule
+~~~~~~~~~~
+
+From release 1.2 an RST must also hit the sender's sequence exactly, as RFC 5961 ("Improving
+TCP's Robustness to Blind In-Window Attacks", section 3.2) asks. Release 1.1, whose RTL is
+the one in ``rtl/``, accepted any RST in ``[-W, W]``, so an off-path sender that guessed any
+sequence in the window could close a session. The 1.2 change is applied to a copy of the RTL
+(see `Implementation`_).
+
+- Where the sender's sequence is known, an RST is accepted only when
+  ``seq - next_seq[d] = 0``.
+- In SYN_SENT the responder's sequence is unknown. Its RST is accepted only with ACK set and
+  ``ack - next_seq[1-d] = 0``, which acknowledges the originator's SYN and nothing else. An
+  RST from the responder with ACK clear, or with any other acknowledgment, is dropped.
+- The acknowledgment rule above still applies to an RST with ACK set.
+- The rule holds in every state that takes an RST, CLOSED included. An RST in CLOSED changes
+  nothing in either case, and dropping an inexact one keeps a blind RST from reaching the host.
+- An RST that also carries SYN or FIN is in class RST, so the same rule applies.
+
+An RST that fails the rule is dropped with result DROP_WINDOW and code state equal to the
+record's state. The record keeps its state and sequence numbers, the write-back still
+refreshes the age stamp, and the lane's window-drop counter counts it, as for any window drop.
+
+``next_seq[d]`` is the one that the window check reads, so the forwarded record counts where a
+producer is in flight (see `Forwarding`_). An RST issued two cycles after an accepted segment
+of its session is exact only at that segment's end, which is held in the forwarded record
+alone. An RST that is exact against the stale SRAM record but not against the forwarded one
+is dropped, and one that is exact against the forwarded record only is accepted.
+
+``next_seq[d]`` is the end of the highest segment that the lane accepted from direction
+``d``, not the peer's receive point. If such a segment is lost beyond the lane, the sender
+resets the session at the peer's acknowledgment, which is below ``next_seq[d]``, and the lane
+drops that RST on every retry. The record holds no acknowledgment from the peer, so the lane
+cannot tell this RST from a blind one. The session then ends by its age.
+
 State update
 ~~~~~~~~~~~~
 
@@ -1487,3 +1522,12 @@ The RTL is frozen at commit ``3e18a7e``. A later change to the RTL needs a reaso
 report, a review or a failing test, and its commit names it. The RTL changes of release 1.1,
 the clock gates and the loading of the broadcast registers, follow from the power report of
 release 1.0 (see `Power goals`_).
+
+Release 1.2 change
+~~~~~~~~~~~~~~~~~~
+
+The reset rule of release 1.2 is a change to the signed-off 1.1 layout. ``rtl/`` and
+``tb/`` stay those of release 1.1, so that ``make`` rebuilds the 1.1 databases from them. The
+RTL change is ``eco/rst_exact_rtl.patch`` and the testbench change ``eco/rst_exact_tb.patch``.
+``make`` applies both to a copy under ``build/eco/``, synthesizes the patched lane as the
+reference for equivalence, and edits the routed 1.1 lane by a scripted ECO.
