@@ -538,3 +538,43 @@ clock-note: $(CHECK_LIBERTY)/copied
 	  cat $(CHECKS)/clock/sinks_$$corner.txt; \
 	done
 	python3 scripts/clock_cells.py $(TOP)/final.def $(LANE)/final.def
+
+# Release 1.2: the exact-sequence reset rule, made as an ECO on the routed 1.1 lane. The RTL and
+# testbench changes are patches that are applied to copies under build/eco; rtl/ and tb/ stay
+# those of release 1.1.
+ECO := $(BUILD)/eco
+ECO_PATCHES := eco/rst_exact_rtl.patch eco/rst_exact_tb.patch
+ECO_LANE := $(ECO)/ct_lane
+ECO_TOP := $(ECO)/perlis_ct
+ECO_LANE_FILES := $(call design_files,ct_lane_eco)
+
+# Copy the RTL and the testbench, and apply the patches to the copies
+$(ECO)/sources.sum: FORCE
+	$(call record_inputs,$(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/models/*.sv) $(ECO_PATCHES),copy rtl tb; patch -p1)
+
+$(ECO)/applied: $(ECO)/sources.sum
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	cp -r rtl tb $(ECO)/
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(ECO) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+.PHONY: eco-sources eco-bench
+eco-sources: $(ECO)/applied
+
+# Run the patched bench on the patched RTL
+ECO_BENCH := BENCH_DIR=$(ECO)/bench BENCH_RTL="$(call design_files,perlis_ct_eco)" \
+  BENCH_FILES="$(patsubst tb/%,$(ECO)/tb/%,$(BENCH_FILES))" BENCH_MODELS="$(patsubst tb/%,$(ECO)/tb/%,$(BENCH_MODELS))"
+eco-bench: $(ECO)/applied
+	$(MAKE) --no-print-directory bench $(ECO_BENCH)
+
+# Synthesize the patched lane, the reference that the ECO'd lane is held equal to
+SYNTH_ECO_LANE = $(call synthesize,ct_lane,$(ECO_LANE),constraints/ct_lane.sdc,$(CELLS)/dont_use.txt,$(ECO_LANE_FILES))
+
+$(ECO_LANE)/synth.sum: $(CELLS)/dont_use.txt $(ECO)/applied FORCE
+	$(call record_inputs,$(ECO_LANE_FILES) constraints/ct_lane.sdc $(SYNTH_INPUTS),$(SYNTH_ECO_LANE) $(SYNTH_VERSION))
+
+$(ECO_LANE)/synth.v: $(ECO_LANE)/synth.sum
+	$(SYNTH_ECO_LANE) 2>&1 | tee $(ECO_LANE)/synth.log
+
+.PHONY: synth-eco-lane
+synth-eco-lane: $(ECO_LANE)/synth.v
