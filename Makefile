@@ -578,3 +578,26 @@ $(ECO_LANE)/synth.v: $(ECO_LANE)/synth.sum
 
 .PHONY: synth-eco-lane
 synth-eco-lane: $(ECO_LANE)/synth.v
+
+# ECO of the routed 1.1 lane: the reset rule's gates, placed among the locked 1.1 cells and routed
+# incrementally
+ECO_LANE_LAYOUT := FLOW_CONFIG=flow/lane_eco.cfg.tcl BUILD_DIR=$(ECO_LANE) ECO_START=$(LANE)/11_final.odb \
+  SDC=constraints/ct_lane.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
+ECO_LANE_SETTINGS := flow/lane_eco.cfg.tcl $(LANE_SETTINGS)
+$(eval $(call layout_stage,$(ECO_LANE),12_eco,flow/lane_eco.tcl,$(LANE)/11_final.odb $(ECO_LANE_SETTINGS),$(ECO_LANE_LAYOUT)))
+$(ECO_LANE)/final.def $(ECO_LANE)/final.v $(ECO_LANE)/final.spef: $(ECO_LANE)/12_eco.odb
+
+$(ECO_LANE)/final.gds: $(ECO_LANE)/final.def scripts/stream_gds.py
+	$(call stream_gds,ct_lane,$<,$@,$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef,$(CELL_GDS))
+
+# Abstract and timing views of the ECO'd lane, one corner a session
+ECO_LANE_VIEWS := $(ECO_LANE)/views/ct_lane.lef $(foreach corner,SS FF TT,$(ECO_LANE)/views/ct_lane_$(corner).lib)
+$(foreach corner,SS FF TT,$(eval $(call layout_step,$(ECO_LANE),abstract_$(corner),flow/abstract.tcl,\
+  $(ECO_LANE)/12_eco.odb $(ECO_LANE)/final.spef $(ECO_LANE_SETTINGS) $(VIEW_SCRIPTS),$(ECO_LANE_LAYOUT) CORNER=$(corner) \
+  FINAL_STAGE=12_eco LATENCY_NOTE=1,$(ECO_LANE)/views/ct_lane_$(corner).lib)))
+$(ECO_LANE)/views/ct_lane.lef: $(ECO_LANE)/views/ct_lane_SS.lib
+
+.PHONY: eco-lane gds-eco-lane abstract-eco-lane
+eco-lane: $(ECO_LANE)/12_eco.odb
+gds-eco-lane: $(ECO_LANE)/final.gds
+abstract-eco-lane: $(ECO_LANE_VIEWS)
