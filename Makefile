@@ -476,12 +476,13 @@ check-scan-top:
 	  --threads $(THREADS)
 
 # Add the lane's and the top's static drops from their sign-off reports
+CHECK_SIGNOFF ?= $(BUILD)/signoff
 check-ir:
-	python3 scripts/ir_sum.py --lane $(BUILD)/signoff/ct_lane/report.json --top $(BUILD)/signoff/perlis_ct/report.json
+	python3 scripts/ir_sum.py --lane $(CHECK_SIGNOFF)/ct_lane/report.json --top $(CHECK_SIGNOFF)/perlis_ct/report.json
 
 # Power of each level by class of cell, from its last whole sign-off run and its final netlist.
 # POWER_SIGNOFF and the netlists can name another build's copies.
-POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_SIGNOFF ?= $(CHECK_SIGNOFF)
 POWER_LANE_NETLIST ?= $(LANE)/final.v
 POWER_TOP_NETLIST ?= $(TOP)/final.v
 POWER_SOURCE ?= the sign-off runs
@@ -601,3 +602,71 @@ $(ECO_LANE)/views/ct_lane.lef: $(ECO_LANE)/views/ct_lane_SS.lib
 eco-lane: $(ECO_LANE)/12_eco.odb
 gds-eco-lane: $(ECO_LANE)/final.gds
 abstract-eco-lane: $(ECO_LANE_VIEWS)
+
+# The top keeps its 1.1 layout. Its copy under build/eco takes the ECO'd lane's views and GDS.
+ECO_TOP_COPIES := $(addprefix $(ECO_TOP)/,synth.v 12_eco.odb final.def final.v final.spef scan_chains.txt)
+$(ECO_TOP_COPIES): $(ECO_TOP)/%: $(TOP)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(ECO_LANE)/scan_chains.txt: $(LANE)/scan_chains.txt
+	cp $< $@
+
+TOP_ECO_LAYOUT := FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(ECO_TOP) NETLIST=$(TOP)/synth.v LANE_DIR=$(ECO_LANE) \
+  SDC=constraints/perlis_ct.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) scripts/stream_gds.py
+	$(call stream_gds,perlis_ct,$<,$@,$(CELL_LEFS) $(ECO_LANE)/views/ct_lane.lef,$(CELL_GDS) $(ECO_LANE)/final.gds)
+
+# Views of the top with the ECO'd lanes, one corner a session
+$(foreach corner,SS FF TT,$(eval $(call layout_step,$(ECO_TOP),abstract_$(corner),flow/abstract.tcl,\
+  $(ECO_TOP)/12_eco.odb $(ECO_TOP)/final.spef $(ECO_LANE_VIEWS) $(TOP_SETTINGS) $(VIEW_SCRIPTS),$(TOP_ECO_LAYOUT) CORNER=$(corner) \
+  FINAL_STAGE=12_eco,$(ECO_TOP)/views/perlis_ct_$(corner).lib)))
+$(ECO_TOP)/views/perlis_ct.lef: $(ECO_TOP)/views/perlis_ct_SS.lib
+ECO_TOP_VIEWS := $(ECO_TOP)/views/perlis_ct.lef $(foreach corner,SS FF TT,$(ECO_TOP)/views/perlis_ct_$(corner).lib)
+
+# Constraints of each mode for the hand-off of the ECO'd levels
+$(foreach mode,func shift,$(eval $(call layout_step,$(ECO_LANE),sdc_$(mode),flow/mode_sdc.tcl,\
+  $(ECO_LANE)/12_eco.odb $(ECO_LANE)/final.spef $(ECO_LANE_SETTINGS),$(ECO_LANE_LAYOUT) SIGNOFF_MODE=$(mode) FINAL_STAGE=12_eco,$(ECO_LANE)/views/ct_lane_$(mode).sdc)))
+$(foreach mode,func shift,$(eval $(call layout_step,$(ECO_TOP),sdc_$(mode),flow/mode_sdc.tcl,\
+  $(ECO_TOP)/12_eco.odb $(ECO_TOP)/final.spef $(ECO_LANE_VIEWS) $(TOP_SETTINGS),$(TOP_ECO_LAYOUT) SIGNOFF_MODE=$(mode) FINAL_STAGE=12_eco,$(ECO_TOP)/views/perlis_ct_$(mode).sdc)))
+ECO_MODE_SDC := $(foreach mode,func shift,$(ECO_LANE)/views/ct_lane_$(mode).sdc $(ECO_TOP)/views/perlis_ct_$(mode).sdc)
+
+.PHONY: eco-top gds-eco-top abstract-eco-top eco
+eco-top: $(ECO_TOP_COPIES) $(ECO_LANE)/scan_chains.txt
+gds-eco-top: $(ECO_TOP)/final.gds
+abstract-eco-top: $(ECO_TOP_VIEWS)
+
+# Everything of release 1.2 that sign-off and the hand-off read
+eco: $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) eco-top $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS) $(ECO_MODE_SDC)
+
+# Timing of the loop's second cycle, which the reset rule joins, before and after the ECO
+$(eval $(call layout_step,$(LANE),eco_paths,flow/eco_timing_report.tcl,$(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),\
+  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=11_final \
+  REPORT_FILE=$(ECO)/reports/paths_before.rpt,$(ECO)/reports/paths_before.rpt))
+$(eval $(call layout_step,$(ECO_LANE),eco_paths,flow/eco_timing_report.tcl,$(ECO_LANE)/12_eco.odb $(ECO_LANE)/final.spef $(ECO_LANE_SETTINGS),\
+  $(ECO_LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=12_eco \
+  REPORT_FILE=$(ECO)/reports/paths_after.rpt,$(ECO)/reports/paths_after.rpt))
+.PHONY: eco-paths
+eco-paths: $(ECO)/reports/paths_before.rpt $(ECO)/reports/paths_after.rpt
+
+# The project's checks of the ECO'd levels: the same targets, pointed at the ECO's folders. The
+# sign-off runs of the ECO configurations are linked under the names that the checks read.
+ECO_CHECKS := LANE=$(ECO_LANE) TOP=$(ECO_TOP) CHECKS=$(ECO)/checks VIEW_COPIES=$(ECO)/views CHECK_SIGNOFF=$(ECO)/signoff \
+  RESET_X_DESIGN=designs/perlis_ct_eco.json RESET_X_BENCH=$(ECO)/tb RESET_X_OUT=$(ECO)/bench/reset_x
+$(ECO)/signoff/ct_lane $(ECO)/signoff/perlis_ct: FORCE
+	@mkdir -p $(dir $@)
+	ln -sfn ../../signoff/$(notdir $@)_eco $@
+.PHONY: eco-check-links
+eco-check-links: $(ECO)/signoff/ct_lane $(ECO)/signoff/perlis_ct
+
+# Copies of the ECO'd levels' views with their generator's header
+ECO_LANE_COPIES := $(addprefix $(ECO)/views/,ct_lane.lef $(foreach corner,SS TT FF,ct_lane_$(corner).lib))
+ECO_TOP_COPIES_VIEWS := $(addprefix $(ECO)/views/,perlis_ct.lef $(foreach corner,SS TT FF,perlis_ct_$(corner).lib))
+$(ECO_LANE_COPIES) &: $(ECO_LANE_VIEWS) FORCE
+	python3 scripts/collect_handoff.py --views $(ECO)/views --level ct_lane=$(ECO_LANE)
+
+$(ECO_TOP_COPIES_VIEWS) &: $(ECO_TOP_VIEWS) FORCE
+	python3 scripts/collect_handoff.py --views $(ECO)/views --level perlis_ct=$(ECO_TOP)
+
+.PHONY: eco-views
+eco-views: $(ECO_LANE_COPIES) $(ECO_TOP_COPIES_VIEWS) $(ECO_MODE_SDC)

@@ -144,9 +144,10 @@ proc scan_load {iterm} {
   return 1
 }
 
-# Move the register's functional loads to a gate that mixes in the force term; scan data and
-# the edit's own gates keep reading the register
-proc intercept {register_net type other name} {
+# Move the register's functional loads to a new gate that mixes in the force term; scan data and
+# the edit's own gates keep reading the register. The gate's pins name the register's net as
+# "register".
+proc intercept {register_net type pins name} {
   set moved {}
   foreach iterm [$register_net getITerms] {
     if {![$iterm isInputSignal] || [lsearch -exact $::eco_cells [$iterm getInst]] >= 0} {
@@ -168,7 +169,8 @@ proc intercept {register_net type other name} {
     $iterm disconnect
     $iterm connect $output
   }
-  eco_cell $type eco_${name}_gate [list A $register_net B $other Y eco_$name]
+  set gate_pins [lmap item $pins {expr {$item eq "register" ? $register_net : $item}}]
+  eco_cell $type eco_${name}_gate [concat $gate_pins [list Y eco_$name]]
   puts [format "%-24s %2d loads moved from %s" eco_$name [llength $moved] [$register_net getName]]
 }
 
@@ -205,16 +207,20 @@ eco_cell NOR2x1 eco_force_gate [list A $rst_net B eco_reset_ok Y eco_force]
 eco_cell OR2x2 eco_force_inverse_gate [list A $rst_net B eco_reset_ok Y eco_force_n]
 
 # Make a reset that fails the rule fail the window check instead. With the force term high, the
-# rules see a sequence difference of 0x4000xxxx (outside every window), an acknowledgment
-# difference of 0x0000xxx1 (above 0) and the ACK flag set, so the sequence rule fails wherever
-# the sender's sequence is known and the acknowledgment rule wherever the other side's is. In
-# SYN_SENT one of the two is always known. These registers feed the window rules alone, and an
-# RST ignores the ACK flag in its class, so nothing else changes.
-intercept [lindex $sequence_nets 31] OR2x2 eco_force sequence_sign
-intercept [lindex $sequence_nets 30] AND2x2 eco_force_n sequence_high
-intercept [lindex $acknowledgment_nets 31] OR2x2 eco_force acknowledgment_sign
-intercept [lindex $acknowledgment_nets 0] AND2x2 eco_force_n acknowledgment_low
-intercept $ack_net AND2x2 eco_force_n ack_flag
+# rules see a sequence difference whose bit 30 differs from its sign (outside every window), an
+# acknowledgment difference of 0x0000xxx1 (above 0), and the ACK flag set where the sender is the
+# responder in SYN_SENT. The sequence rule then fails wherever the sender's sequence is known, and
+# the acknowledgment rule where it is not. These registers feed the window rules alone, and an RST
+# ignores the ACK flag in its class, so nothing else changes. The sign bit itself is left alone,
+# because it drives every bit of the magnitude and has the least slack of the difference.
+eco_cell INVx1 eco_sequence_sign_gate [list A [lindex $sequence_nets 31] Y eco_sequence_sign]
+intercept [lindex $sequence_nets 30] AO22x1 {A1 eco_force A2 eco_sequence_sign B1 eco_force_n B2 register} sequence_high
+intercept [lindex $acknowledgment_nets 31] OR2x2 {A register B eco_force} acknowledgment_sign
+intercept [lindex $acknowledgment_nets 0] AND2x2 {A register B eco_force_n} acknowledgment_low
+
+# Set the ACK flag for a responder's RST in SYN_SENT, which the SYN's acknowledgment must pass.
+# A flag that is already set stays so, and every other packet keeps its own.
+intercept $ack_net OA21x2 [list A1 $rst_net A2 eco_own_known B register] ack_flag
 puts "edit: [llength $eco_cells] cells, [dict size $eco_nets] new nets, [dict size $changed_nets] nets changed"
 
 # Place each new cell at the mean of the cells it connects to, inputs first

@@ -3,19 +3,21 @@
 
 set -u
 cd "$(dirname "$0")/.."
-out=build/bench/reset_x
+design=${RESET_X_DESIGN:-designs/perlis_ct.json}
+bench=${RESET_X_BENCH:-tb}
+out=${RESET_X_OUT:-build/bench/reset_x}
 rm -rf "$out"
 mkdir -p "$out"
 passed=0
 failed=0
 
 # List the design's sources and the models of its cells and macros
-python3 -c "import json; print('\n'.join(json.load(open('designs/perlis_ct.json'))['files']))" > "$out/files.f" || {
-  echo "FAIL cannot read the file list of designs/perlis_ct.json"
+python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design" > "$out/files.f" || {
+  echo "FAIL cannot read the file list of $design"
   exit 1
 }
-ls tb/models/*.sv >> "$out/files.f"
-echo tb/perlis_ct_reset_tb.sv >> "$out/files.f"
+ls "$bench"/models/*.sv >> "$out/files.f"
+echo "$bench/perlis_ct_reset_tb.sv" >> "$out/files.f"
 
 # Run one case and hold its verdict to what is expected
 check() {
