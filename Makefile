@@ -358,12 +358,14 @@ ci:
 # Checks of the routed levels that sign-off leaves to the project. They read the current build and
 # rebuild nothing, so that a check never starts a layout. make signoff builds first.
 CHECKS ?= $(BUILD)/checks
+CHECK_LANE ?= $(LANE)
+CHECK_TOP ?= $(TOP)
 CHECK_LIBERTY := $(BUILD)/checks/liberty
 FLAT_SDC ?= constraints/perlis_ct.sdc
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 CLOCK_CORNERS ?= SS TT FF
-FLAT_CHECK = FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(TOP) LANE_DIR=$(LANE) CHECK_LIBERTY=$(CHECK_LIBERTY) \
+FLAT_CHECK = FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(CHECK_TOP) LANE_DIR=$(CHECK_LANE) CHECK_LIBERTY=$(CHECK_LIBERTY) \
   CHECK_SDC=$(FLAT_SDC)
 SEQ_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib)
 .PHONY: checks check-flat-timing check-clock check-vt check-excluded check-final-lane check-final-top \
@@ -445,34 +447,34 @@ check-clock: $(CHECK_LIBERTY)/copied
 
 # Share of SLVT cells at the routed top, each lane copy counted
 check-vt:
-	python3 scripts/vt_share.py $(TOP)/final.def $(LANE)/final.def
+	python3 scripts/vt_share.py $(CHECK_TOP)/final.def $(CHECK_LANE)/final.def
 
 # Count excluded cells in every netlist and routed layout of both levels
 check-excluded: $(CELLS)/excluded.txt
-	python3 scripts/count_excluded.py --excluded $(CELLS)/excluded.txt $(LANE)/synth.v $(LANE)/final.v $(LANE)/final.def \
-	  $(TOP)/synth.v $(TOP)/final.v $(TOP)/final.def
+	python3 scripts/count_excluded.py --excluded $(CELLS)/excluded.txt $(CHECK_LANE)/synth.v $(CHECK_LANE)/final.v $(CHECK_LANE)/final.def \
+	  $(CHECK_TOP)/synth.v $(CHECK_TOP)/final.v $(CHECK_TOP)/final.def
 
 # Run the floorplan check on the routed levels, for the lane's utilization window and the top's channels
 check-final-lane:
 	@mkdir -p $(CHECKS)
-	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_STAGE=routed CHECK_UTILIZATION_DEF=$(LANE)/final.def CHECK_DEF=$(LANE)/final.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
+	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_STAGE=routed CHECK_UTILIZATION_DEF=$(CHECK_LANE)/final.def CHECK_DEF=$(CHECK_LANE)/final.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
 	  CHECK_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(CHECKS)/final_floorplan_lane.txt | grep -v -E '^\[INFO|^PASS scan chain'
 
 check-final-top:
 	@mkdir -p $(CHECKS)
-	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_STAGE=routed CHECK_UTILIZATION_DEF=$(TOP)/final.def CHECK_DEF=$(TOP)/final.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
-	  CHECK_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" $(OPENROAD) scripts/check_floorplan.tcl \
+	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(CHECK_LANE) CHECK_STAGE=routed CHECK_UTILIZATION_DEF=$(CHECK_TOP)/final.def CHECK_DEF=$(CHECK_TOP)/final.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
+	  CHECK_LEFS="$(CELL_LEFS) $(CHECK_LANE)/views/ct_lane.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(CHECKS)/final_floorplan_top.txt | grep -v -E '^\[INFO|^PASS scan chain'
 
 # Shift a pattern through every chain of the final netlists, the lane alone and the top with its lanes
 check-scan-lane:
-	python3 scripts/scan_shift.py --top ct_lane --netlist $(LANE)/final.v --chains $(LANE)/scan_chains.txt \
+	python3 scripts/scan_shift.py --top ct_lane --netlist $(CHECK_LANE)/final.v --chains $(CHECK_LANE)/scan_chains.txt \
 	  --out $(CHECKS)/scan/ct_lane --threads $(THREADS)
 
 check-scan-top:
-	python3 scripts/scan_shift.py --top perlis_ct --netlist $(TOP)/final.v --netlist $(LANE)/final.v \
-	  --chains $(TOP)/scan_chains.txt --block-chains $(LANE)/scan_chains.txt --out $(CHECKS)/scan/perlis_ct \
+	python3 scripts/scan_shift.py --top perlis_ct --netlist $(CHECK_TOP)/final.v --netlist $(CHECK_LANE)/final.v \
+	  --chains $(CHECK_TOP)/scan_chains.txt --block-chains $(CHECK_LANE)/scan_chains.txt --out $(CHECKS)/scan/perlis_ct \
 	  --threads $(THREADS)
 
 # Add the lane's and the top's static drops from their sign-off reports
@@ -483,8 +485,8 @@ check-ir:
 # Power of each level by class of cell, from its last whole sign-off run and its final netlist.
 # POWER_SIGNOFF and the netlists can name another build's copies.
 POWER_SIGNOFF ?= $(CHECK_SIGNOFF)
-POWER_LANE_NETLIST ?= $(LANE)/final.v
-POWER_TOP_NETLIST ?= $(TOP)/final.v
+POWER_LANE_NETLIST ?= $(CHECK_LANE)/final.v
+POWER_TOP_NETLIST ?= $(CHECK_TOP)/final.v
 POWER_SOURCE ?= the sign-off runs
 POWER_REPORT ?= $(CHECKS)/power_report.txt
 power-report:
@@ -518,7 +520,7 @@ check-top-views: $(CHECK_LIBERTY)/copied
 	  $(FLAT_CHECK) SIGNOFF_MODE=flow CHECK_CORNER=$$corner CHECK_REPORT=$(CHECKS)/top_views/flat_$$corner.txt \
 	    $(call run_check,scripts/check_top_views.tcl,$(CHECKS)/logs/top_views_$$corner.log) || failed=1; \
 	done; \
-	python3 scripts/check_top_views.py --design perlis_ct --lef $(TOP_VIEW_LEF) --def $(TOP)/final.def \
+	python3 scripts/check_top_views.py --design perlis_ct --lef $(TOP_VIEW_LEF) --def $(CHECK_TOP)/final.def \
 	  $(foreach corner,$(TOP_VIEW_CORNERS),--corner $(corner)=$(TOP_VIEW_LIBERTY)/perlis_ct_$(corner).lib,$(CHECKS)/top_views/flat_$(corner).txt) \
 	  || failed=1; \
 	exit $$failed
@@ -538,7 +540,7 @@ clock-note: $(CHECK_LIBERTY)/copied
 	    $(call run_check,scripts/clock_sinks.tcl,$(CHECKS)/logs/clock_sinks_$$corner.log); \
 	  cat $(CHECKS)/clock/sinks_$$corner.txt; \
 	done
-	python3 scripts/clock_cells.py $(TOP)/final.def $(LANE)/final.def
+	python3 scripts/clock_cells.py $(CHECK_TOP)/final.def $(CHECK_LANE)/final.def
 
 # Release 1.2: the exact-sequence reset rule, made as an ECO on the routed 1.1 lane. The RTL and
 # testbench changes are patches that are applied to copies under build/eco; rtl/ and tb/ stay
@@ -651,12 +653,14 @@ eco-paths: $(ECO)/reports/paths_before.rpt $(ECO)/reports/paths_after.rpt
 
 # The project's checks of the ECO'd levels: the same targets, pointed at the ECO's folders. The
 # sign-off runs of the ECO configurations are linked under the names that the checks read.
-ECO_CHECKS := LANE=$(ECO_LANE) TOP=$(ECO_TOP) CHECKS=$(ECO)/checks VIEW_COPIES=$(ECO)/views CHECK_SIGNOFF=$(ECO)/signoff \
+ECO_CHECKS := CHECK_LANE=$(ECO_LANE) CHECK_TOP=$(ECO_TOP) CHECKS=$(ECO)/checks TOP_VIEW_LEF=$(ECO)/views/perlis_ct.lef TOP_VIEW_LIBERTY=$(ECO)/views CHECK_SIGNOFF=$(ECO)/signoff \
   RESET_X_DESIGN=designs/perlis_ct_eco.json RESET_X_BENCH=$(ECO)/tb RESET_X_OUT=$(ECO)/bench/reset_x
 $(ECO)/signoff/ct_lane $(ECO)/signoff/perlis_ct: FORCE
 	@mkdir -p $(dir $@)
 	ln -sfn ../../signoff/$(notdir $@)_eco $@
-.PHONY: eco-check-links
+.PHONY: eco-check-links print-eco-checks
+print-eco-checks:
+	@echo '$(ECO_CHECKS)'
 eco-check-links: $(ECO)/signoff/ct_lane $(ECO)/signoff/perlis_ct
 
 # Copies of the ECO'd levels' views with their generator's header
