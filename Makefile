@@ -248,7 +248,7 @@ $(LANE_COPIES) &: $(LANE_VIEWS) FORCE
 $(TOP_COPIES) &: $(TOP_VIEWS) FORCE
 	$(COPY_VIEWS) --level perlis_ct=$(TOP)
 
-.PHONY: abstract-top views commit-views bump-sources handoff test-integration
+.PHONY: abstract-top views commit-views bump-sources handoff handoff-1.1 test-integration
 abstract-lane: $(LANE_COPIES)
 abstract-top: $(TOP_VIEWS) $(TOP_COPIES)
 views: $(LANE_VIEWS) $(TOP_VIEWS) $(MODE_SDC) $(LANE_COPIES) $(TOP_COPIES)
@@ -262,13 +262,13 @@ commit-views: $(LANE_COPIES) $(TOP_COPIES)
 bump-sources:
 	python3 scripts/bump_sources.py --def $(TOP)/final.def --settings flow/perlis_ct.cfg.tcl --toml signoff/perlis_ct.toml
 
-# Collect the views of both levels, the excluded cell list and its script for chip integration, with
-# a manifest. This builds what is missing, and fails on a view that is stale or built from
-# uncommitted sources.
+# Collect the views of both levels of release 1.1, the excluded cell list and its script for chip
+# integration, with a manifest. This builds what is missing, and fails on a view that is stale or
+# built from uncommitted sources. make handoff collects those of release 1.2.
 HANDOFF_FILES := $(foreach level,$(LANE) $(TOP),$(addprefix $(level)/,final.gds final.v final.spef)) \
   $(LANE_VIEWS) $(TOP_VIEWS) $(MODE_SDC) $(CELLS)/excluded.txt
-handoff: $(HANDOFF_FILES)
-	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --cells $(CELLS) --level ct_lane=$(LANE) \
+handoff-1.1: $(HANDOFF_FILES)
+	python3 scripts/collect_handoff.py --out $(BUILD)/handoff-1.1 --cells $(CELLS) --level ct_lane=$(LANE) \
 	  --level perlis_ct=$(TOP)
 
 # The bump and clock-cell scripts must fail on broken inputs
@@ -605,13 +605,14 @@ eco-lane: $(ECO_LANE)/12_eco.odb
 gds-eco-lane: $(ECO_LANE)/final.gds
 abstract-eco-lane: $(ECO_LANE_VIEWS)
 
-# The top keeps its 1.1 layout. Its copy under build/eco takes the ECO'd lane's views and GDS.
-ECO_TOP_COPIES := $(addprefix $(ECO_TOP)/,synth.v 12_eco.odb final.def final.v final.spef scan_chains.txt)
+# The top keeps its 1.1 layout. Its copy under build/eco takes the ECO'd lane's views and GDS; the
+# copies keep their dates, which the hand-off's tracing compares with their records.
+ECO_TOP_COPIES := $(addprefix $(ECO_TOP)/,synth.v 12_eco.sum 12_eco.odb final.def final.v final.spef scan_chains.txt)
 $(ECO_TOP_COPIES): $(ECO_TOP)/%: $(TOP)/%
 	@mkdir -p $(dir $@)
-	cp $< $@
+	cp -p $< $@
 $(ECO_LANE)/scan_chains.txt: $(LANE)/scan_chains.txt
-	cp $< $@
+	cp -p $< $@
 
 TOP_ECO_LAYOUT := FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(ECO_TOP) NETLIST=$(TOP)/synth.v LANE_DIR=$(ECO_LANE) \
   SDC=constraints/perlis_ct.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
@@ -674,3 +675,16 @@ $(ECO_TOP_COPIES_VIEWS) &: $(ECO_TOP_VIEWS) FORCE
 
 .PHONY: eco-views
 eco-views: $(ECO_LANE_COPIES) $(ECO_TOP_COPIES_VIEWS) $(ECO_MODE_SDC)
+
+# Hand off release 1.2: the ECO'd lane and the top with it
+ECO_HANDOFF_FILES := $(foreach level,$(ECO_LANE) $(ECO_TOP),$(addprefix $(level)/,final.gds final.v final.spef)) \
+  $(ECO_LANE_VIEWS) $(ECO_TOP_VIEWS) $(ECO_MODE_SDC) $(CELLS)/excluded.txt
+handoff: $(ECO_HANDOFF_FILES)
+	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --cells $(CELLS) --level ct_lane=$(ECO_LANE) \
+	  --level perlis_ct=$(ECO_TOP)
+
+# Copy the ECO'd levels' views into views/eco for committing
+.PHONY: commit-eco-views
+commit-eco-views: $(ECO_LANE_COPIES) $(ECO_TOP_COPIES_VIEWS)
+	python3 scripts/collect_handoff.py --views $(ECO)/views --commit-to views/eco --level ct_lane=$(ECO_LANE) \
+	  --level perlis_ct=$(ECO_TOP)
