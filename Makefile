@@ -483,15 +483,18 @@ check-ir:
 	python3 scripts/ir_sum.py --lane $(CHECK_SIGNOFF)/ct_lane/report.json --top $(CHECK_SIGNOFF)/perlis_ct/report.json
 
 # Power of each level by class of cell, from its last whole sign-off run and its final netlist.
-# POWER_SIGNOFF and the netlists can name another build's copies.
-POWER_SIGNOFF ?= $(CHECK_SIGNOFF)
-POWER_LANE_NETLIST ?= $(CHECK_LANE)/final.v
-POWER_TOP_NETLIST ?= $(CHECK_TOP)/final.v
+# POWER_PROJECT can name another checkout, such as a release clone, whose build holds the runs.
+# The report names every input by its path in that checkout, and gives the checkout's commit.
+POWER_PROJECT ?= .
+POWER_SIGNOFF ?= $(POWER_PROJECT)/$(CHECK_SIGNOFF)
+POWER_LANE_NETLIST ?= $(POWER_PROJECT)/$(CHECK_LANE)/final.v
+POWER_TOP_NETLIST ?= $(POWER_PROJECT)/$(CHECK_TOP)/final.v
 POWER_SOURCE ?= the sign-off runs
 POWER_REPORT ?= $(CHECKS)/power_report.txt
 power-report:
-	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --lane-netlist $(POWER_LANE_NETLIST) \
-	  --top-netlist $(POWER_TOP_NETLIST) --source "$(POWER_SOURCE)" --out $(POWER_REPORT)
+	python3 scripts/power_report.py --project $(POWER_PROJECT) --signoff $(POWER_SIGNOFF) \
+	  --lane-netlist $(POWER_LANE_NETLIST) --top-netlist $(POWER_TOP_NETLIST) --source "$(POWER_SOURCE)" \
+	  --out $(POWER_REPORT)
 
 # Every check above, then their summary
 checks:

@@ -4,7 +4,9 @@
 import argparse
 import json
 import math
+import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -33,6 +35,28 @@ class ReportError(Exception):
 def plain(name):
     """Name without the backslash of a Verilog escaped identifier."""
     return name[1:] if name.startswith("\\") else name
+
+
+def project_name(path, project):
+    """Path of an input relative to the project's root, as the report names it."""
+    relative = os.path.relpath(os.path.abspath(path), os.path.abspath(project))
+    if relative == ".." or relative.startswith(".." + os.sep):
+        raise ReportError(f"{path} lies outside the project {project}, so the report cannot name it by a project path")
+    return relative
+
+
+def project_commit(project):
+    """Short hash of the project's checked-out commit, marked when tracked files differ from it."""
+    try:
+        commit = subprocess.run(["git", "-C", str(project), "rev-parse", "--short=7", "HEAD"],
+                                capture_output=True, text=True, check=True).stdout.strip()
+        changes = subprocess.run(["git", "-C", str(project), "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except OSError as error:
+        raise ReportError(f"cannot run git in {project}: {error}")
+    except subprocess.CalledProcessError as error:
+        raise ReportError(f"{project} is not a git checkout, so the report cannot name its commit ({error.stderr.strip()})")
+    return f"{commit} with uncommitted changes" if changes else commit
 
 
 def read_text(path, what):
@@ -184,10 +208,11 @@ def report_level(level, folder, netlist, options, lane_power_mw, write):
     """Table of one level by class; returns the level's power_mw as sign-off gives it."""
     power_path = folder / "power" / "instances.tsv"
     report_path = folder / "report.json"
-    print(f"power report: reading {netlist}", flush=True)
+    names = {path: project_name(path, options.project) for path in (power_path, report_path, netlist)}
+    print(f"power report: reading {names[netlist]}", flush=True)
     instances, inputs = read_netlist(netlist, level)
-    clock_buffers, gated, unclocked = trace_clocks(instances, inputs, netlist)
-    print(f"power report: reading {power_path}", flush=True)
+    clock_buffers, gated, unclocked = trace_clocks(instances, inputs, names[netlist])
+    print(f"power report: reading {names[power_path]}", flush=True)
     rows = read_power(power_path)
     power_mw = read_power_mw(report_path)
 
@@ -195,7 +220,8 @@ def report_level(level, folder, netlist, options, lane_power_mw, write):
     differ = [name for name, (cell, _) in rows.items() if instances.get(name, (None,))[0] != cell]
     differ += [name for name in instances if name not in rows]
     if differ:
-        raise ReportError(f"{power_path} and {netlist} disagree on {len(differ)} of their instances, such as {differ[0]}")
+        raise ReportError(f"{names[power_path]} and {names[netlist]} disagree on {len(differ)} of their instances, "
+                          f"such as {differ[0]}")
 
     # Sum each class in mW, the lanes apart
     sums = {label: [0, 0.0, 0.0, 0.0, 0.0] for label in CLASSES}
@@ -226,7 +252,7 @@ def report_level(level, folder, netlist, options, lane_power_mw, write):
         numbers = "".join(f"{number:11.3f}" if number is not None else f"{'':11}" for number in columns)
         write(f"{label:36}{count:>8}{numbers}{value:11.3f}{100.0 * value / total:8.1f}%")
 
-    write(f"{level}: {power_path}, {report_path} and {netlist}")
+    write(f"{level}: {names[power_path]}, {names[report_path]} and {names[netlist]}")
     write(f"{'class':36}{'count':>8}{'internal':>11}{'switching':>11}{'leakage':>11}{'total mW':>11}{'share':>9}")
     for label in CLASSES:
         row = sums[label]
@@ -262,30 +288,38 @@ def report_level(level, folder, netlist, options, lane_power_mw, write):
 
 def main():
     parser = argparse.ArgumentParser(description="Power of the lane and the top by class of cell, from their sign-off runs.")
-    parser.add_argument("--signoff", default="build/signoff", help="folder of the levels' sign-off runs")
-    parser.add_argument("--lane-netlist", default=f"build/{LANE}/final.v", help="the lane's final netlist")
-    parser.add_argument("--top-netlist", default=f"build/{TOP}/final.v", help="the top's final netlist")
+    parser.add_argument("--project", default=".", help="checkout whose build holds the runs, whose commit the report names")
+    parser.add_argument("--signoff", help="folder of the levels' sign-off runs (default: build/signoff of the project)")
+    parser.add_argument("--lane-netlist", help=f"the lane's final netlist (default: build/{LANE}/final.v of the project)")
+    parser.add_argument("--top-netlist", help=f"the top's final netlist (default: build/{TOP}/final.v of the project)")
     parser.add_argument("--out", default="build/checks/power_report.txt", help="the report to write")
     parser.add_argument("--source", default="the sign-off runs", help="what the sign-off runs are, for the first line")
     parser.add_argument("--macro-allowance", type=float, default=3.0, help="power added for each SRAM in mW")
     parser.add_argument("--tolerance", type=float, default=0.01, help="largest difference from power_mw in mW")
     options = parser.parse_args()
 
-    # Name the generator and its inputs first
-    signoff = Path(options.signoff)
-    lines = [f"Power by class of cell, generated by make power-report (scripts/power_report.py) from {options.source} "
-             f"in {signoff}/{LANE} and {signoff}/{TOP}, with the netlists {options.lane_netlist} and "
-             f"{options.top_netlist}. Not edited by hand.", ""]
+    # Take the inputs from the project's build unless they are named
+    project = Path(options.project)
+    signoff = Path(options.signoff or project / "build" / "signoff")
+    lane_netlist = Path(options.lane_netlist or project / "build" / LANE / "final.v")
+    top_netlist = Path(options.top_netlist or project / "build" / TOP / "final.v")
 
     def write(text):
         lines.append(text)
         print(text, flush=True)
 
-    print(lines[0], flush=True)
+    # Name the generator, the commit and the inputs first, by their paths in the project
+    lines = []
     status = 0
     try:
-        lane_power_mw = report_level(LANE, signoff / LANE, options.lane_netlist, options, None, write)
-        report_level(TOP, signoff / TOP, options.top_netlist, options, lane_power_mw, write)
+        commit = project_commit(project)
+        write(f"Power by class of cell, generated by make power-report (scripts/power_report.py) from {options.source} "
+              f"of commit {commit} in {project_name(signoff / LANE, project)} and {project_name(signoff / TOP, project)}, "
+              f"with the netlists {project_name(lane_netlist, project)} and {project_name(top_netlist, project)}. "
+              f"Not edited by hand.")
+        write("")
+        lane_power_mw = report_level(LANE, signoff / LANE, lane_netlist, options, None, write)
+        report_level(TOP, signoff / TOP, top_netlist, options, lane_power_mw, write)
     except ReportError as error:
         write(f"FAIL power report: {error}")
         status = 1

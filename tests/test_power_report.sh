@@ -7,6 +7,8 @@ out=build/checks/power_tests
 cases=tests/cases/power
 rm -rf "$out"
 mkdir -p "$out"
+outside=$(mktemp -d)
+trap 'rm -rf "$outside"' EXIT
 source tests/lib.sh
 
 # Run the report on a sign-off folder with the case's netlists: name, sign-off folder, more options
@@ -37,6 +39,35 @@ check power_clock_buffers 0 "^clock-tree buffers and inverters  *4  .* 0.093 " c
 check power_gated_flops 0 "flops behind a clock gate: 1 of 3 (33.3%), 0.110 mW; ungated 2, 0.099 mW" cat $out/good.txt
 check power_allowance 0 "^macro allowance, 3 mW a macro  *1  .* 3.000 " cat $out/good.txt
 check power_lanes 0 "^lanes, 5.421 mW each  *2  .* 10.842 " cat $out/good.txt
+
+# Name the inputs by their project paths and the commit, however they are given
+head=$(git rev-parse --short=7 HEAD)
+check power_project_paths 0 "from the sign-off runs of commit $head\( with uncommitted changes\)\? in tests/cases/power/signoff/ct_lane and tests/cases/power/signoff/perlis_ct, with the netlists tests/cases/power/ct_lane.v and tests/cases/power/perlis_ct.v\. " \
+  report_on project_paths "$PWD/$cases/signoff" --lane-netlist "$PWD/$cases/ct_lane.v" --top-netlist "$PWD/$cases/perlis_ct.v"
+check power_level_paths 0 "^ct_lane: tests/cases/power/signoff/ct_lane/power/instances.tsv, tests/cases/power/signoff/ct_lane/report.json and tests/cases/power/ct_lane.v$" \
+  cat $out/project_paths.txt
+
+# Report on the build of another checkout through make, and mark its uncommitted changes
+git clone --quiet --depth 1 "file://$PWD" "$outside/clone"
+mkdir -p "$outside/clone/build/ct_lane" "$outside/clone/build/perlis_ct"
+cp -r $cases/signoff "$outside/clone/build/signoff"
+cp $cases/ct_lane.v "$outside/clone/build/ct_lane/final.v"
+cp $cases/perlis_ct.v "$outside/clone/build/perlis_ct/final.v"
+clone_head=$(git -C "$outside/clone" rev-parse --short=7 HEAD)
+check power_clone 0 "from the sign-off runs of commit $clone_head in build/signoff/ct_lane and build/signoff/perlis_ct, with the netlists build/ct_lane/final.v and build/perlis_ct/final.v\. " \
+  make --no-print-directory power-report POWER_PROJECT="$outside/clone" POWER_REPORT=$out/clone.txt
+echo >> "$outside/clone/README.md"
+check power_clone_changed 0 "of commit $clone_head with uncommitted changes in build/signoff/ct_lane" \
+  make --no-print-directory power-report POWER_PROJECT="$outside/clone" POWER_REPORT=$out/clone_changed.txt
+
+# Refuse an input outside the project, and a project that is no checkout
+cp -r $cases/signoff "$outside/signoff"
+check power_outside 1 "FAIL power report: .*/signoff/ct_lane lies outside the project ., so the report cannot name it" \
+  report_on outside "$outside/signoff"
+mkdir -p "$outside/plain/build"
+cp -r $cases/signoff "$outside/plain/build/signoff"
+check power_no_checkout 1 "FAIL power report: .*/plain is not a git checkout" \
+  report_on no_checkout "$outside/plain/build/signoff" --project "$outside/plain"
 
 # Refuse a missing file
 check power_no_netlist 1 "FAIL power report: cannot read the ct_lane netlist" \

@@ -101,7 +101,7 @@ check, and ends with a line `N passed, N failed`.
 sign-off of the lane and then of the top, and runs the project's own checks (flat timing,
 clock insertion and skew, SLVT share, excluded cells, utilization and channels, scan shift
 simulation through every chain, the sum of both levels' static drops, the power report, the top's views against
-the routed top, and the four-state reset check). `make power-report` writes each level's power by class of cell from its last whole sign-off run, and `make sram-gates-lane` times the lane's SRAM clock gates at placement and after routing. `make bench` runs the testbench runs,
+the routed top, and the four-state reset check). `make power-report` writes each level's power by class of cell from its last whole sign-off run (`POWER_PROJECT` names another checkout, such as a release clone, whose build holds the runs), and `make sram-gates-lane` times the lane's SRAM clock gates at placement and after routing. `make bench` runs the testbench runs,
 `make model` the protocol models, and `make handoff` builds and collects the hand-off views
 (GDS, LEF, Liberty, netlist, SPEF, each mode's SDC and the excluded-cell list) with a manifest
 into `build/handoff/`.
