@@ -1,15 +1,16 @@
 Perlis-CT note for the clock owner
 ==================================
 
-Perlis-CT takes the core clock ``clk`` at one pin on its south edge, at x = 243.0 um, below
-the middle of its lane array. Inside the block a trunk of SLVT buffers brings it to the
-``clk`` pins of the eight lanes in the centre channel with equal branches, and a tree from the
-block's centre clocks the top's own registers within a few picoseconds of the lanes'
-registers. Each lane has its own register tree. A lane's four SRAM clock pins sit behind four
-LVT ``ICGx4`` clock gates, one for each macro, which pass the clock only in the cycles that
-access the macro and take their test enable from ``scan_en``. The gates stand at the registers'
-depth of the lane's tree, each beside its macro's clock pin. The ring clock ``ring_clk`` reaches
-only the register ring and is asynchronous to ``clk``.
+Perlis-CT takes the core clock ``clk`` at one pin on its south edge, at x = 243.0 um, below the
+middle of its lane array. Inside the block a trunk of SLVT buffers brings it to the ``clk`` pins
+of the eight lanes in the centre channel with equal branches, and a tree from the block's centre
+clocks the top's own registers within a few picoseconds of the lanes' registers. Each lane has
+its own register tree. A lane's four SRAM clock pins sit behind four LVT ``ICGx4`` clock gates,
+one for each macro, which pass the clock only in the cycles that access the macro and take their
+test enable from ``scan_en``. Each gate hangs on the net that drives a leaf buffer of the lane's
+register tree and stands beside its macro's clock pin. Its output arrives about 40 ps after the
+lane's registers at SS, not at their depth of the tree (see `Insertion delay and skew`_). The
+ring clock ``ring_clk`` reaches only the register ring and is asynchronous to ``clk``.
 
 Every figure below was measured on the layouts built from the sources of commit ``e426b5d``.
 
@@ -160,9 +161,29 @@ SRAMs are now clocked through their gates.
 
 The skew over all sinks is at most 73.7 ps, against 100 ps, and within one lane at most 67.2 ps,
 against 80 ps. In every lane the latest pin is the clock pin of ``u_cache.u_sram_d`` and the
-earliest is a register of ``u_ring_regs``. The lanes' own skew at SS rose from 33.1 ps on the
-layouts of release 1.0, because the gates delay the SRAM clock pins further behind the lane's
-registers.
+earliest is a register of ``u_ring_regs``. The lanes' own skew at SS was 33.1 ps on the layouts
+of release 1.0. It rose because the SRAM clock pins do not arrive at the registers' depth of the
+lane's tree. ``make sram-gates-lane`` on the routed lane gave these late arrivals at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Earliest
+     - Mean
+     - Latest
+   * - the lane's registers (5,532)
+     - 159.7
+     - 182.4
+     - 198.5
+   * - the lane's SRAM clock pins (4)
+     - 220.8
+     - 222.5
+     - 226.9
+
+The SRAM pins' mean follows the registers' mean by 40.1 ps at SS (127.3 against 111.1 ps at FF,
+16.2 ps), and the latest SRAM pin and the earliest register span the lane's 67.2 ps, while the
+registers alone span 38.8 ps.
 
 If you balance the parser and policy blocks on the shared root to Perlis-CT, balance to the
 mean arrivals below, which ``make clock-note`` (``scripts/clock_sinks.tcl``) gives by kind of
@@ -192,3 +213,16 @@ On their means the top's own registers lead the lanes' registers by 8.3 ps at SS
 TT, and trail them by 0.3 ps at FF. The lanes' SRAM pins follow the lanes' registers by
 40.1 ps at SS, 24.7 ps at TT and 16.3 ps at FF. Every figure that ends at an SRAM pin rests on
 the SRAM's typical-only view and is an estimate.
+
+Known limit
+-----------
+
+Releases 1.1 and 1.2 keep the lane's clock tree described above, with the SRAM clock pins 40 ps
+behind the lane's registers at SS and 12.8 ps of the lane's 80 ps skew limit left. The next
+clock tree of the lane is to hang each SRAM clock gate one level higher, on the net that drives
+the buffer above its leaf buffer, so that the gate's output lands at the registers' depth. The
+lane's skew would then fall to about the registers' own spread, and the lanes' SRAM pins' mean
+would move about 40 ps earlier at SS, near the lanes' registers' mean. If you balance to the
+SRAM pins' mean, expect that move with the next tree. The write-back into the SRAMs, which gains
+from the late SRAM clock, would lose about as much of its +54.2 ps setup slack at SS, so that
+path is to be timed on the new tree.

@@ -155,7 +155,7 @@ clone at ``caac3b6``.
        220 ps in release 1.0, which would have cost read-path slack and insertion.
      - high
      - The clock tree stage upsizes each SRAM clock gate to an LVT ICGx4, placed beside its
-       macro at the registers' depth of the tree.
+       macro and hung on the net that drives the nearest leaf buffer of the register tree.
      - ``make sram-gates-lane``, ``make check-clock``
      - passes: the SRAMs' clock arrives at 222.5 ps mean at SS against the registers' 182.4 ps
        (``make sram-gates-lane``), insertion 434.3 ps and lane skew 67.2 ps (``make

@@ -172,8 +172,12 @@ Known limits
   insertion at the SRAM pins, the power and the static drops are estimates. In the lane's power,
   12 mW of 17.07 mW is the specification's 3 mW a macro for IR analysis, which no design change
   moves.
-* The SRAM clock gates arrive about 40 ps after a lane's registers at SS, which takes a lane's
-  own skew to 67.2 ps against the limit of 80 ps.
+* The SRAM clock pins do not arrive at the registers' depth of the lane's clock tree. They arrive
+  40.1 ps after the mean of a lane's registers at SS (``make sram-gates-lane``), which takes a
+  lane's own skew from 33.1 ps in 1.0 to 67.2 ps against the limit of 80 ps. Release 1.2 keeps
+  this tree. The next clock tree of the lane is to hang each SRAM clock gate one level higher,
+  so that its output lands at the registers' depth, and to time the write-back into the SRAMs
+  again, because that path gains about 40 ps from the late SRAM clock now.
 * Setup at the top is +28.5 ps, against +114.7 ps in 1.0, after a different placement of logic
   that 1.1 did not change.
 * The electrical ECO stage's routing rounds did not clear the router violations on an

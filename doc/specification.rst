@@ -920,11 +920,18 @@ gate's latch checks it about one gate delay earlier than the macro does, so the 
 beside its macro's clock pin.
 
 The lane's clock tree stage takes the four gates off the clock net before it builds the register
-tree. After the tree is built, each gate is connected to the parent net of the leaf of the
-register tree nearest its macro's clock pin, so that it stands at the registers' depth of the
-tree, and it is placed beside that pin, where release 1.0 placed a clock buffer. The stage also
-replaces the RTL's ICGx1 with an LVT ICGx4, because the macro's clock pin takes 25 fF, which an
-ICGx1 drives in about 200 ps at SS.
+tree. After the tree is built, each gate is connected to the net that drives the leaf buffer of
+the register tree nearest its macro's clock pin, so that the gate stands beside that buffer in
+the tree, and it is placed beside the macro's clock pin, where release 1.0 placed a clock
+buffer. The stage also replaces the RTL's ICGx1 with an LVT ICGx4, because the macro's clock pin
+takes 25 fF, which an ICGx1 drives in about 200 ps at SS.
+
+The gate, its wire to the macro and the macro's pin load are slower than a leaf buffer and its
+registers, so the SRAM clock pins do not arrive at the registers' depth of the tree. On the
+routed lane of release 1.1 they arrive 40.1 ps after the registers' mean at SS and 16.2 ps after
+it at FF. The latest SRAM pin then sets the lane's own skew, 67.2 ps at SS against the limit of
+80 ps, where the registers alone span 38.8 ps. In release 1.0, with a buffer in place of each
+gate, the lane's skew was 33.1 ps at SS (``make check-clock`` on the flat routed top).
 
 ``make sram-gates-lane`` reports the gates on the placed and on the routed lane. The routed lane
 of release 1.1 gave these figures (``sram_gates_route.rpt``). Clock arrivals are late
@@ -943,6 +950,12 @@ view, so it is an estimate.
    * - Same
      - FF
      - 127.3 against 111.1
+   * - Clock arrival at the SRAMs, earliest and latest
+     - SS
+     - 220.8 and 226.9
+   * - Clock arrival at the registers, earliest and latest
+     - SS
+     - 159.7 and 198.5
    * - Setup slack of the gates' enables
      - SS
      - +109.2 or more
@@ -953,6 +966,12 @@ view, so it is an estimate.
        write-back into the SRAMs
      - SS
      - +146.9, +156.8, +117.5, +54.2
+
+Releases 1.1 and 1.2 keep this tree. The next clock tree of the lane is to hang each gate one
+level higher, on the net that drives the buffer above that leaf buffer, so that the gate's output
+lands at the registers' depth and the lane's skew returns to about the registers' own spread.
+The write-back into the SRAMs, which now gains from the late SRAM clock, then loses about 40 ps
+of its +54.2 ps at SS, so that path must be timed on the new tree.
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
