@@ -647,6 +647,16 @@ that it can't count. On the layouts of ``14a5554`` it found none.
 
 The count of the release build is recorded with the release run.
 
+Changes after tape-out
+----------------------
+
+Release 1.1 holds no spare cells. Its flow places none at either level, and in the final
+netlists of the 1.1 release build every logic cell drives a net. A change to the function after
+tape-out therefore cannot be made in the metal layers alone, because it needs new cells and with
+them new base layers. The release 1.2 change, the exact-sequence RST rule, is made as an ECO
+that adds cells to the routed 1.1 lane, so it is an all-layer change: plan a full mask set for
+it, for the lane and for the block that holds its eight placements.
+
 Estimates
 ---------
 

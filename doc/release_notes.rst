@@ -182,6 +182,9 @@ Known limits
   that 1.1 did not change.
 * The electrical ECO stage's routing rounds did not clear the router violations on an
   intermediate top of the power work. The 1.1 top needs no ECO.
+* Neither level holds spare cells, so a change after tape-out cannot be made in the metal layers
+  alone. The release 1.2 change (the exact-sequence RST rule, an ECO that adds cells to the
+  routed 1.1 lane) is therefore an all-layer change.
 * Mutants that survive are traced in the run record *Power recovery of release 1.1*. One of
   them shows that no run reads the top's counter of accepted stream 1 descriptors exactly.
 
