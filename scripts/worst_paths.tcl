@@ -27,12 +27,12 @@ if {[catch {
   $reader eval {namespace eval ::so {}}
   set handle [open $session_dir/sta.tcl]
   foreach line [split [read $handle] \n] {
-    if {[regexp {^set ::so::(odb|libs|spef|sdc|vars|root|helper|held_back) } $line]} {
+    if {[regexp {^set ::so::(here|odb|libs|spef|sdc|vars|root|helper|held_back) } $line]} {
       $reader eval $line
     }
   }
   close $handle
-  foreach name {odb libs spef sdc vars root helper held_back} {
+  foreach name {here odb libs spef sdc vars root helper held_back} {
     if {![$reader eval [list info exists ::so::$name]]} {
       error "$session_dir/sta.tcl sets no ::so::$name"
     }
@@ -48,6 +48,23 @@ if {[catch {
     }
   }
   puts "session: [llength $session(libs)] libraries, $session(odb), [expr {$session(spef) eq {} ? {no extraction} : $session(spef)}]"
+
+  # Hold the session to the project whose commit the table names
+  if {[info exists ::env(PATHS_PROJECT)] && $::env(PATHS_PROJECT) ne ""
+      && [file normalize $::env(PATHS_PROJECT)] ne [file normalize $session(root)]} {
+    error "the session ran in $session(root), not in the project $::env(PATHS_PROJECT)"
+  }
+
+  # Name a file by its path in the project that the session ran in
+  proc project_path {file root} {
+    set parts [file split $file]
+    set root_parts [file split $root]
+    set depth [llength $root_parts]
+    if {[lrange $parts 0 [expr {$depth - 1}]] eq $root_parts && [llength $parts] > $depth} {
+      return [file join {*}[lrange $parts $depth end]]
+    }
+    return "[file tail $file] (outside the project)"
+  }
 
   # Read sign-off's worst slacks, which its reports give in ns
   proc report_worst {file} {
@@ -328,9 +345,9 @@ if {[catch {
   # Write the table
   set lines [list \
     "worst paths of $level, mode $mode, corner $corner" \
-    "session: $session_dir" \
+    "session: [project_path $session(here) $session(root)]" \
     "sign-off's reports: worst setup $signoff_setup ps, worst hold $signoff_hold ps" \
-    "changed after sign-off's reports: [expr {[llength $changed] ? [join $changed {, }] : {nothing}}]" \
+    "changed after sign-off's reports: [expr {[llength $changed] ? [join [lmap file $changed {project_path $file $session(root)}] {, }] : {nothing}}]" \
     "Times are in ps. A clock arrival is the latency from the clock's edge at its source, and data is" \
     "the data arrival less the launching clock's arrival." \
     "check | slack | startpoint | endpoint | group | launch clock | capture clock | data | largest delay | ports and macros | notes"]
@@ -343,6 +360,49 @@ if {[catch {
     puts "table in $::env(PATHS_REPORT)"
   }
   puts [join $lines \n]
+
+  # Trace the worst setup path to each pin that PATHS_ENDPOINTS names, clock paths expanded, with
+  # where each cell of its data path stands and the span of each net that a cell drives
+  if {[info exists ::env(PATHS_ENDPOINTS)] && $::env(PATHS_ENDPOINTS) ne ""} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set traced {}
+    foreach name [regexp -all -inline {\S+} $::env(PATHS_ENDPOINTS)] {
+      set pins [get_pins -quiet $name]
+      if {[llength $pins] != 1} {
+        error "PATHS_ENDPOINTS names $name, which matches [llength $pins] pins"
+      }
+      sta::redirect_string_begin
+      report_checks -path_delay max -to $pins -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
+      lappend traced [sta::redirect_string_end]
+      set end [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
+      lappend traced "data path of $name: pin, cell, lower left corner (um), half perimeter of the net driven (um)"
+      foreach point [get_property $end points] {
+        set pin [$point pin]
+        if {[$pin is_top_level_port]} {
+          lappend traced "  port [get_full_name $pin]"
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        lassign [$inst getLocation] x y
+        set wire ""
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set box [[$iterm getNet] getTermBBox]
+          set wire [format "%.1f" [expr {double([$box dx] + [$box dy]) / $micron}]]
+        }
+        lappend traced [format "  %-64s %-26s %8.2f %8.2f %8s" [get_full_name $pin] [[$inst getMaster] getName] \
+          [expr {double($x) / $micron}] [expr {double($y) / $micron}] $wire]
+      }
+      lappend traced ""
+    }
+    if {[info exists ::env(PATHS_TRACE)] && $::env(PATHS_TRACE) ne ""} {
+      set report [open $::env(PATHS_TRACE) w]
+      puts $report [join $traced \n]
+      close $report
+      puts "traced paths in $::env(PATHS_TRACE)"
+    }
+    puts [join $traced \n]
+  }
 } message]} {
   puts "FAIL worst paths: $message"
   exit 1
