@@ -178,8 +178,10 @@ Known limits
   this tree. The next clock tree of the lane is to hang each SRAM clock gate one level higher,
   so that its output lands at the registers' depth, and to time the write-back into the SRAMs
   again, because that path gains about 40 ps from the late SRAM clock now.
-* Setup at the top is +28.5 ps, against +114.7 ps in 1.0, after a different placement of logic
-  that 1.1 did not change.
+* Setup at the top is +28.5 ps, against +114.7 ps in 1.0, from ``verdict_ready`` into the
+  reorder buffer's head pointer, whose logic 1.1 did not change. Placement put the reorder buffer
+  about 53 um further from the verdict pins than in 1.0 (run record *Worst paths of the release
+  builds*).
 * The electrical ECO stage's routing rounds did not clear the router violations on an
   intermediate top of the power work. The 1.1 top needs no ECO.
 * Neither level holds spare cells, so a change after tape-out cannot be made in the metal layers
