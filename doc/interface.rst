@@ -454,3 +454,71 @@ Where requests meet
    * - The first ring cycle after a ring reset ends
      - ``ring_in_ready`` is low; it rises four ring cycles after the top's node leaves
        reset.
+
+RST verdicts
+------------
+
+From release 1.2 an RST is accepted only at its sender's exact next expected sequence
+(specification, "Reset rule"). The table gives the verdict code that ``verdict_data[23:16]``
+carries for an RST that hits a record, as state in bits 7:4 and result in bits 3:0, and what
+happens to the record and to ``WINDOW_DROPS``. ``next_seq[d]`` is the sender's next expected
+sequence as the window check reads it, from the forwarded record when a write-back of the
+session is in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RST
+     - Code (1.2)
+     - Record
+     - ``WINDOW_DROPS``
+     - Code (1.1)
+   * - ``seq = next_seq[d]``, in a state from SYN_SENT (1) to TIME_WAIT (7), acknowledgment
+       rule met
+     - 0x81, CLOSED and ACCEPT
+     - state CLOSED
+     - unchanged
+     - 0x81
+   * - ``seq`` in ``[-W, W]`` but not ``next_seq[d]``
+     - state and 0x3, DROP_WINDOW
+     - state and sequences kept, age stamp refreshed
+     - counts one
+     - 0x81
+   * - From the responder in SYN_SENT, ACK clear
+     - 0x13, SYN_SENT and DROP_WINDOW
+     - kept, age refreshed
+     - counts one
+     - 0x81
+   * - From the responder in SYN_SENT, ACK set, ``ack`` not the originator's ``next_seq``
+     - 0x13
+     - kept, age refreshed
+     - counts one
+     - 0x13 when ``ack`` is above it, else 0x81
+   * - From the responder in SYN_SENT, ACK set, ``ack`` equal to the originator's
+       ``next_seq``
+     - 0x81
+     - state CLOSED
+     - unchanged
+     - 0x81
+   * - In CLOSED (8), ``seq = next_seq[d]``
+     - 0x81
+     - kept (CLOSED), age refreshed
+     - unchanged
+     - 0x81
+   * - In CLOSED, ``seq`` not ``next_seq[d]``
+     - 0x83, CLOSED and DROP_WINDOW
+     - kept, age refreshed
+     - counts one
+     - 0x81 when in the window
+   * - With SYN or FIN also set
+     - as the rows above
+     - as the rows above
+     - as the rows above
+     - as the rows above
+   * - In NONE (0) or a state code from 9 to 15
+     - state and 0x4, DROP_STATE
+     - kept, age refreshed
+     - unchanged (``STATE_DROPS`` counts one)
+     - the same
+
+An RST outside ``[-W, W]`` was dropped with DROP_WINDOW in 1.1 and still is.
