@@ -722,3 +722,11 @@ handoff: $(ECO_HANDOFF_FILES)
 commit-eco-views: $(ECO_LANE_COPIES) $(ECO_TOP_COPIES_VIEWS)
 	python3 scripts/collect_handoff.py --views $(ECO)/views --commit-to views/eco --level ct_lane=$(ECO_LANE) \
 	  --level perlis_ct=$(ECO_TOP)
+
+# The SRAM clock gate report and the two-cycle loop's legs on the ECO'd lane
+$(eval $(call layout_step,$(ECO_LANE),sram_gates_route,flow/sram_gate_report.tcl,$(ECO_LANE)/12_eco.odb $(ECO_LANE)/final.spef $(ECO_LANE_SETTINGS),\
+  $(ECO_LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=12_eco \
+  REPORT_FILE=$(ECO_LANE)/reports/sram_gates_route.rpt,$(ECO_LANE)/reports/sram_gates_route.rpt))
+.PHONY: sram-gates-eco-lane
+sram-gates-eco-lane: $(ECO_LANE)/reports/sram_gates_route.rpt
+
