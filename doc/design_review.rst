@@ -12,6 +12,13 @@ the loading of the broadcast registers) change the architecture, so their cases 
 as P-1 to P-6. Their states come from the release build of 1.1, ``make signoff`` from a clean
 clone at ``caac3b6``.
 
+The exact-sequence RST rule of release 1.2 changes the session rules, so its plan was reviewed
+before it was built. E-1 to E-4 are that review's findings, and E-5 to E-12 give the case behind
+each decision of the rule. The bench cases are those of the ``rules`` run of the patched
+testbench, named as its log prints them, and their states come from the sign-off runs of
+``signoff/ct_lane_eco.toml`` and ``signoff/perlis_ct_eco.toml`` on the patched RTL and the ECO'd
+netlists.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 26 18 8
@@ -197,4 +204,95 @@ clone at ``caac3b6``.
      - medium
      - ``scan_en`` connected to both instances.
      - synthesis of the top; ``make check-scan-top``
+     - passes
+   * - E-1
+     - In SYN_SENT the responder's sequence is unknown, so the sequence rule is skipped, and a
+       blind RST from the responder's direction with ACK clear closed a half-open session. An
+       exact-sequence rule alone would leave that hole open.
+     - high
+     - A responder's RST in SYN_SENT is accepted only with ACK set and an acknowledgment equal
+       to the originator's next expected sequence, which acknowledges the SYN.
+     - bench ``rules``: ``syn_sent_rst_without_ack``, ``syn_sent_rst_wrong_ack``,
+       ``syn_sent_rst_acknowledging_syn``
+     - passes
+   * - E-2
+     - Exactness is against the lane's own next expected sequence, the end of the highest
+       segment it accepted. When such a segment is lost beyond the lane, the sender's RST at the
+       peer's acknowledgment is dropped on every retry.
+     - medium
+     - None: the record holds no acknowledgment from the peer, so the lane cannot tell this RST
+       from a blind one. The specification and the release note state it as a known limit, and
+       the session ends by its age.
+     - bench ``rules``: ``rst_after_lost_segment`` (each retry dropped)
+     - known limit
+   * - E-3
+     - The rule works on the registered differences in the loop's second cycle, so it joins the
+       state-update leg (+156.8 ps at SS in 1.1) and the enable of the counter register's clock
+       gate, a clock-gating check that no report of the project showed.
+     - medium
+     - The ECO forces the rule in at the register outputs with the most slack, and ``make
+       eco-paths`` times both paths before and after the ECO.
+     - ``make eco-paths``, ``make sram-gates-eco-lane``; sign-off ``slack``
+     - passes: state-update leg +134.8 ps, counter gate enable +98.0 ps at SS (run record
+       "Exact-sequence RST by ECO on the routed lane")
+   * - E-4
+     - The frozen start must be the database that each level's 1.1 sign-off judges. For the
+       top that is the database after its electrical ECO (``12_eco``), not the routed one
+       (``11_final``), and sign-off reads a DEF.
+     - medium
+     - ``[frozen] start`` is ``build/ct_lane/11_final.def`` for the lane and
+       ``build/perlis_ct/12_eco.def`` for the top, the DEFs written with those databases.
+     - sign-off ``frozen`` of both ECO configurations
+     - passes
+   * - E-5
+     - An RST at the sender's exact next expected sequence must still close the session.
+     - high
+     - Accepted into CLOSED; the acknowledgment rule still applies to one with ACK set.
+     - bench ``rules``: ``rst_exact``, ``rst_exact_ack_beyond``
+     - passes
+   * - E-6
+     - An in-window RST that is not exact must leave the session as it was.
+     - high
+     - Dropped with DROP_WINDOW; state and sequences kept, age stamp refreshed.
+     - bench ``rules``: ``rst_in_window_inexact``, ``rst_in_window_refreshes_age``
+     - passes
+   * - E-7
+     - An RST in CLOSED changes nothing either way, but a blind one would reach the host.
+     - low
+     - The rule applies in CLOSED too: exact is accepted, inexact dropped with DROP_WINDOW.
+     - bench ``rules``: ``closed_rst_exact``, ``closed_rst_inexact``
+     - passes
+   * - E-8
+     - An RST that also carries SYN or FIN could be taken for another class.
+     - low
+     - Classes are unchanged and RST comes first, so the reset rule applies.
+     - bench ``rules``: ``rst_with_syn``, ``rst_with_fin``
+     - passes
+   * - E-9
+     - An RST issued two cycles after an accepted segment of its session is exact only against
+       the segment's end, which only the forwarded record holds.
+     - high
+     - The rule reads the same differences as the window check, from the forwarded record.
+     - bench ``rules``: ``rst_exact_forwarded``
+     - passes
+   * - E-10
+     - An RST exact against the stale SRAM record but not against the forwarded one, and the
+       reverse.
+     - high
+     - The forwarded record decides: the first is dropped, the second accepted.
+     - bench ``rules``: ``rst_exact_stale``, ``rst_exact_forwarded``
+     - passes
+   * - E-11
+     - A dropped RST must be counted, since it is a window drop.
+     - low
+     - ``WINDOW_DROPS`` counts it, as any window drop.
+     - bench ``rules``: ``window_drop_count`` (exact count read over the ring)
+     - passes
+   * - E-12
+     - The change must not reach the signed-off layout of 1.1, which ``make`` must still
+       rebuild unchanged.
+     - medium
+     - The RTL and testbench changes are patches applied to a copy; the layout change is an ECO
+       stage on the routed 1.1 lane, with all 1.1 cells locked.
+     - ``make signoff`` (1.1 and 1.2 side by side); sign-off ``frozen``, ``equiv`` and ``rtl``
      - passes

@@ -27,3 +27,9 @@ max = 100
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The release 1.1 reset rule put back into the patched RTL, caught by the testbench's reset cases
+[[fault]]
+name = "rst_in_window"
+patch = "tests/faults/rst_in_window.patch"
+fails = "bench:run/test=rules"
