@@ -702,10 +702,10 @@ eco-check-links: $(ECO)/signoff/ct_lane $(ECO)/signoff/perlis_ct
 ECO_LANE_COPIES := $(addprefix $(ECO)/views/,ct_lane.lef $(foreach corner,SS TT FF,ct_lane_$(corner).lib))
 ECO_TOP_COPIES_VIEWS := $(addprefix $(ECO)/views/,perlis_ct.lef $(foreach corner,SS TT FF,perlis_ct_$(corner).lib))
 $(ECO_LANE_COPIES) &: $(ECO_LANE_VIEWS) FORCE
-	python3 scripts/collect_handoff.py --views $(ECO)/views --level ct_lane=$(ECO_LANE)
+	python3 scripts/collect_handoff.py --views $(ECO)/views --target commit-eco-views --level ct_lane=$(ECO_LANE)
 
 $(ECO_TOP_COPIES_VIEWS) &: $(ECO_TOP_VIEWS) FORCE
-	python3 scripts/collect_handoff.py --views $(ECO)/views --level perlis_ct=$(ECO_TOP)
+	python3 scripts/collect_handoff.py --views $(ECO)/views --target commit-eco-views --level perlis_ct=$(ECO_TOP)
 
 .PHONY: eco-views
 eco-views: $(ECO_LANE_COPIES) $(ECO_TOP_COPIES_VIEWS) $(ECO_MODE_SDC)
@@ -720,7 +720,8 @@ handoff: $(ECO_HANDOFF_FILES)
 # Copy the ECO'd levels' views into views/eco for committing
 .PHONY: commit-eco-views
 commit-eco-views: $(ECO_LANE_COPIES) $(ECO_TOP_COPIES_VIEWS)
-	python3 scripts/collect_handoff.py --views $(ECO)/views --commit-to views/eco --level ct_lane=$(ECO_LANE) \
+	python3 scripts/collect_handoff.py --views $(ECO)/views --commit-to views/eco --target commit-eco-views \
+	  --level ct_lane=$(ECO_LANE) \
 	  --level perlis_ct=$(ECO_TOP)
 
 # The SRAM clock gate report and the two-cycle loop's legs on the ECO'd lane
