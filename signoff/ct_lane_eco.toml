@@ -33,3 +33,12 @@ max = 0
 name = "rst_in_window"
 patch = "tests/faults/rst_in_window.patch"
 fails = "bench:run/test=rules"
+
+# Committed abstract and timing views of the ECO'd lane, equal to those that make commit-eco-views writes
+[[rebuilt]]
+committed = "views/eco/ct_lane.lef"
+built = "build/eco/views/ct_lane.lef"
+
+[[rebuilt]]
+committed = "views/eco/ct_lane_*.lib"
+built = "build/eco/views/ct_lane_*.lib"

@@ -43,3 +43,13 @@ name = "ct_lane"
 lef = "build/eco/ct_lane/views/ct_lane.lef"
 gds = "build/eco/ct_lane/final.gds"
 lib = { slow = "build/eco/ct_lane/views/ct_lane_SS.lib", typical = "build/eco/ct_lane/views/ct_lane_TT.lib", fast = "build/eco/ct_lane/views/ct_lane_FF.lib" }
+
+# Committed abstract and timing views of the top with the ECO'd lanes, equal to those that make
+# commit-eco-views writes
+[[rebuilt]]
+committed = "views/eco/perlis_ct.lef"
+built = "build/eco/views/perlis_ct.lef"
+
+[[rebuilt]]
+committed = "views/eco/perlis_ct_*.lib"
+built = "build/eco/views/perlis_ct_*.lib"
