@@ -657,6 +657,21 @@ them new base layers. The release 1.2 change, the exact-sequence RST rule, is ma
 that adds cells to the routed 1.1 lane, so it is an all-layer change: plan a full mask set for
 it, for the lane and for the block that holds its eight placements.
 
+Release 1.2
+-----------
+
+Release 1.2 changes only the lane's session rule for an RST, by an ECO on the routed 1.1 lane.
+``make handoff`` collects the 1.2 views from ``build/eco/ct_lane`` and ``build/eco/perlis_ct``,
+and ``make handoff-1.1`` still collects those of 1.1.
+
+* The lane's LEF is the same as in 1.1, and so are its outline, pins, pin order and clock tree.
+  Its GDS and netlist hold 36 more cells.
+* The lane's timing views differ from those of 1.1 by at most 3.1 ps at SS and 1.6 ps at FF in
+  any table value, and its area figure grows by 3.65 um2.
+* The top's netlist, placement, wires, pins and outline are those of 1.1. Its GDS merges the
+  ECO'd lanes, and its timing views, written with the ECO'd lanes' views, differ from those of
+  1.1 by at most 0.11 ps.
+
 Estimates
 ---------
 
