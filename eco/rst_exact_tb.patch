@@ -29,7 +29,7 @@ diff -ru a/tb/perlis_ct_rules.sv b/tb/perlis_ct_rules.sv
  
      function new(input bench_env environment, input int seed);
        super.new(environment, seed);
-@@ -191,6 +193,267 @@
+@@ -191,6 +193,294 @@
        env.note($sformatf("%0d window edge cases", wanted.num()));
      endtask
  
@@ -37,13 +37,17 @@ diff -ru a/tb/perlis_ct_rules.sv b/tb/perlis_ct_rules.sv
 +    localparam int RESET_LANE = 6;
 +
 +    // A session of the reset rule cases in a set of its own, away from the sets of the sweeps before
-+    function tcp_session reset_session(input logic [3:0] state);
++    function tcp_session reset_session(input logic [3:0] state, input int scale = -1);
 +      tcp_session session;
 +      reset_set++;
 +      if (reset_set == 32 || reset_set == 64) begin
 +        reset_set++;
 +      end
 +      session = new_session(RESET_LANE, reset_set);
++      if (scale >= 0) begin
++        session.wscale[0] = 4'(scale);
++        session.wscale[1] = 4'(scale);
++      end
 +      install(session, state);
 +      return session;
 +    endfunction
@@ -174,6 +178,17 @@ diff -ru a/tb/perlis_ct_rules.sv b/tb/perlis_ct_rules.sv
 +      expect_code("rst_in_window_inexact, exact RST after", session, d, FLAG_RST, next[d], 32'd0,
 +                  {CLOSED, ACCEPT});
 +
++      // Case rst_single_bit_offsets, each in-window difference of one bit at the widest window
++      session = reset_session(ESTABLISHED, 14);
++      settle_installs();
++      d = session.orig;
++      for (int position = 0; position < 30; position++) begin
++        expect_code($sformatf("rst_single_bit_offsets, bit %0d", position), session, d, FLAG_RST,
++                    session.next_seq[d] + (32'd1 << position), 32'd0, {ESTABLISHED, DROP_WINDOW});
++      end
++      expect_code("rst_single_bit_offsets, exact RST after", session, d, FLAG_RST, session.next_seq[d], 32'd0,
++                  {CLOSED, ACCEPT});
++
 +      // Case rst_in_window_refreshes_age
 +      // Both sessions are installed together, kept in way 0, and age for two epochs. A dropped RST of kept then
 +      // renews its age, so an install two epochs later evicts other from way 1 rather than kept from way 0.
@@ -203,6 +218,8 @@ diff -ru a/tb/perlis_ct_rules.sv b/tb/perlis_ct_rules.sv
 +      settle_installs();
 +      d = !session.orig;
 +      expect_code("syn_sent_rst_without_ack", session, d, FLAG_RST, random.next(), 32'd0, {SYN_SENT, DROP_WINDOW});
++      expect_code("syn_sent_rst_without_ack, acknowledgment field exact", session, d, FLAG_RST, random.next(),
++                  session.next_seq[!d], {SYN_SENT, DROP_WINDOW});
 +      expect_code("syn_sent_rst_without_ack, SYN-ACK after", session, d, FLAG_SYN | FLAG_ACK, random.next(),
 +                  session.next_seq[!d], {SYN_RECV, ACCEPT});
 +      session = reset_session(SYN_SENT);
@@ -212,6 +229,8 @@ diff -ru a/tb/perlis_ct_rules.sv b/tb/perlis_ct_rules.sv
 +                  session.next_seq[!d] - 32'd1, {SYN_SENT, DROP_WINDOW});
 +      expect_code("syn_sent_rst_wrong_ack, ahead", session, d, FLAG_RST | FLAG_ACK, random.next(),
 +                  session.next_seq[!d] + 32'd1, {SYN_SENT, DROP_WINDOW});
++      expect_code("syn_sent_rst_wrong_ack, half the space away", session, d, FLAG_RST | FLAG_ACK, random.next(),
++                  session.next_seq[!d] + 32'h8000_0000, {SYN_SENT, DROP_WINDOW});
 +      expect_code("syn_sent_rst_wrong_ack, SYN-ACK after", session, d, FLAG_SYN | FLAG_ACK, random.next(),
 +                  session.next_seq[!d], {SYN_RECV, ACCEPT});
 +      session = reset_session(SYN_SENT);
@@ -259,6 +278,14 @@ diff -ru a/tb/perlis_ct_rules.sv b/tb/perlis_ct_rules.sv
 +      expect_code("closed_rst_exact, again", session, d, FLAG_RST | FLAG_ACK, session.next_seq[d],
 +                  session.next_seq[!d], {CLOSED, ACCEPT});
 +
++      // Case closed_rst_with_fin, whose end moves the next sequence on in CLOSED too
++      expect_code("closed_rst_with_fin", session, d, FLAG_RST | FLAG_FIN, session.next_seq[d], 32'd0,
++                  {CLOSED, ACCEPT});
++      expect_code("closed_rst_with_fin, RST at the old next sequence", session, d, FLAG_RST, session.next_seq[d],
++                  32'd0, {CLOSED, DROP_WINDOW});
++      expect_code("closed_rst_with_fin, RST past the flag", session, d, FLAG_RST, session.next_seq[d] + 32'd1, 32'd0,
++                  {CLOSED, ACCEPT});
++
 +      // Cases of an RST with SYN or FIN, which is class RST and whose end counts the flag
 +      for (int variant = 0; variant < 2; variant++) begin
 +        string name;
@@ -297,7 +324,7 @@ diff -ru a/tb/perlis_ct_rules.sv b/tb/perlis_ct_rules.sv
      // Prepare a record by raw write, send the case, then probe the new record from the other side
      task run_rules();
        tcp_session sessions [LANE_COUNT];
-@@ -199,6 +462,7 @@
+@@ -199,6 +489,7 @@
        boot();
        near_endpoints();
        window_edges();
