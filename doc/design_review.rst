@@ -254,13 +254,16 @@ netlists.
      - An in-window RST that is not exact must leave the session as it was.
      - high
      - Dropped with DROP_WINDOW; state and sequences kept, age stamp refreshed.
-     - bench ``rules``: ``rst_in_window_inexact``, ``rst_in_window_refreshes_age``
+     - bench ``rules``: ``rst_in_window_inexact``, ``rst_single_bit_offsets``,
+       ``rst_in_window_refreshes_age``
      - passes
    * - E-7
-     - An RST in CLOSED changes nothing either way, but a blind one would reach the host.
+     - An RST in CLOSED leaves the state CLOSED either way, but a blind one would reach the
+       host. An exact one that carries FIN, SYN or data still moves ``next_seq[d]`` to its end.
      - low
-     - The rule applies in CLOSED too: exact is accepted, inexact dropped with DROP_WINDOW.
-     - bench ``rules``: ``closed_rst_exact``, ``closed_rst_inexact``
+     - The rule applies in CLOSED too: exact is accepted, inexact dropped with DROP_WINDOW. The
+       state update rule is unchanged, so the next exact RST is the one at the new end.
+     - bench ``rules``: ``closed_rst_exact``, ``closed_rst_inexact``, ``closed_rst_with_fin``
      - passes
    * - E-8
      - An RST that also carries SYN or FIN could be taken for another class.

@@ -502,7 +502,7 @@ session is in flight.
      - 0x81
    * - In CLOSED (8), ``seq = next_seq[d]``
      - 0x81
-     - kept (CLOSED), age refreshed
+     - state CLOSED; ``next_seq[d]`` moves to the RST's end when it carries FIN, SYN or data
      - unchanged
      - 0x81
    * - In CLOSED, ``seq`` not ``next_seq[d]``
@@ -512,7 +512,7 @@ session is in flight.
      - 0x81 when in the window
    * - With SYN or FIN also set
      - as the rows above
-     - as the rows above
+     - as the rows above; an accepted one moves ``next_seq[d]`` past the flag
      - as the rows above
      - as the rows above
    * - In NONE (0) or a state code from 9 to 15

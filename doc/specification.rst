@@ -534,8 +534,10 @@ sequence in the window could close a session. The 1.2 change is applied to a cop
   ``ack - next_seq[1-d] = 0``, which acknowledges the originator's SYN and nothing else. An
   RST from the responder with ACK clear, or with any other acknowledgment, is dropped.
 - The acknowledgment rule above still applies to an RST with ACK set.
-- The rule holds in every state that takes an RST, CLOSED included. An RST in CLOSED changes
-  nothing in either case, and dropping an inexact one keeps a blind RST from reaching the host.
+- The rule holds in every state that takes an RST, CLOSED included. An exact RST in CLOSED
+  keeps the state CLOSED, and dropping an inexact one keeps a blind RST from reaching the host.
+  An accepted RST still moves ``next_seq[d]`` to its end by the state update rule, so after an
+  exact RST that carries FIN, SYN or data the next exact RST is the one at that end.
 - An RST that also carries SYN or FIN is in class RST, so the same rule applies.
 
 An RST that fails the rule is dropped with result DROP_WINDOW and code state equal to the

@@ -53,3 +53,9 @@ built = "build/eco/views/perlis_ct.lef"
 [[rebuilt]]
 committed = "views/eco/perlis_ct_*.lib"
 built = "build/eco/views/perlis_ct_*.lib"
+
+# The release 1.1 reset rule put back into the patched RTL, caught by the testbench's reset cases
+[[fault]]
+name = "rst_in_window"
+patch = "tests/faults/rst_in_window.patch"
+fails = "bench:run/test=rules"
