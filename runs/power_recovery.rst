@@ -149,9 +149,13 @@ The survivors, none of which a test was changed for:
      - bit 103 is the top bit of the protocol field, which is 0 for TCP (protocol 6), the only
        protocol the runs send
    * - top, 2, 95
-     - the top's accepted-descriptor event of stream 1 held at 0
-     - no run catches it, so the top's counter of accepted stream 1 descriptors is not read
-       exactly by any run; the bench is locked, so this weakness is listed, not mended
+     - the reset of the top's accepted-descriptor event register of stream 1 lost (the reset
+       synchronizer's output stuck in that register's reset branch)
+     - every run reads the counter of accepted stream 1 descriptors exactly at its end, and the
+       ``ring`` run fails when the event is held at 0 ("ACCEPTED1 reads 0, the model counts
+       146"); the lost reset shows only with a core reset of one cycle, and the specification's
+       shortest core reset is four cycles, so no legal input catches it. An earlier reading of
+       this row, that no run reads the counter exactly, was wrong.
 
 What failed or was left
 -----------------------
