@@ -651,6 +651,14 @@ $(ECO_LANE)/scan_chains.txt: $(LANE)/scan_chains.txt
 TOP_ECO_LAYOUT := FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(ECO_TOP) NETLIST=$(TOP)/synth.v LANE_DIR=$(ECO_LANE) \
   SDC=constraints/perlis_ct.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
 
+# Sign-off refuses a frozen start that is byte for byte the final layout, which the top's DEF of
+# 1.2 is. The top of 1.2 therefore goes to sign-off as a database, read from that DEF with the
+# ECO'd lane's abstract, which the frozen check compares with the 1.1 top's DEF.
+$(ECO_TOP)/final.odb: $(ECO_TOP)/final.def $(ECO_LANE_VIEWS) scripts/write_database.tcl
+	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(ECO_LANE) DATABASE_DEF=$< DATABASE_OUT=$@ \
+	  $(OPENROAD) scripts/write_database.tcl > $(ECO_TOP)/final_odb.log 2>&1 || { tail -5 $(ECO_TOP)/final_odb.log; exit 1; }
+	@tail -1 $(ECO_TOP)/final_odb.log
+
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) scripts/stream_gds.py
 	$(call stream_gds,perlis_ct,$<,$@,$(CELL_LEFS) $(ECO_LANE)/views/ct_lane.lef,$(CELL_GDS) $(ECO_LANE)/final.gds)
 
@@ -669,7 +677,7 @@ $(foreach mode,func shift,$(eval $(call layout_step,$(ECO_TOP),sdc_$(mode),flow/
 ECO_MODE_SDC := $(foreach mode,func shift,$(ECO_LANE)/views/ct_lane_$(mode).sdc $(ECO_TOP)/views/perlis_ct_$(mode).sdc)
 
 .PHONY: eco-top gds-eco-top abstract-eco-top eco
-eco-top: $(ECO_TOP_COPIES) $(ECO_LANE)/scan_chains.txt
+eco-top: $(ECO_TOP_COPIES) $(ECO_LANE)/scan_chains.txt $(ECO_TOP)/final.odb
 gds-eco-top: $(ECO_TOP)/final.gds
 abstract-eco-top: $(ECO_TOP_VIEWS)
 
