@@ -15,6 +15,22 @@ ct_lane,setup_slack_ns,0.073731
 ct_lane,synth_cells,14791
 ct_lane,timed_endpoints,23576
 ct_lane,wire_length_um,155523
+ct_lane_eco,bench_descriptors_per_cycle,1.8665
+ct_lane_eco,bench_latency_cycles,12
+ct_lane_eco,bench_session_descriptors_per_cycle,0.5
+ct_lane_eco,cell_area_um2,3327.56
+ct_lane_eco,core_area_um2,11245
+ct_lane_eco,die_area_um2,11354.2
+ct_lane_eco,excepted_endpoints,2116
+ct_lane_eco,exceptions,10
+ct_lane_eco,hold_slack_ns,0.007758
+ct_lane_eco,max_delays_ns,11.176
+ct_lane_eco,period_ns,1.176
+ct_lane_eco,power_mw,17.0666
+ct_lane_eco,setup_slack_ns,0.073468
+ct_lane_eco,synth_cells,14876
+ct_lane_eco,timed_endpoints,23576
+ct_lane_eco,wire_length_um,155742
 perlis_ct,bench_descriptors_per_cycle,1.8665
 perlis_ct,bench_latency_cycles,12
 perlis_ct,bench_session_descriptors_per_cycle,0.5
