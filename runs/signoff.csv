@@ -47,3 +47,19 @@ perlis_ct,setup_slack_ns,0.028483
 perlis_ct,synth_cells,23682
 perlis_ct,timed_endpoints,42856
 perlis_ct,wire_length_um,934310
+perlis_ct_eco,bench_descriptors_per_cycle,1.8665
+perlis_ct_eco,bench_latency_cycles,12
+perlis_ct_eco,bench_session_descriptors_per_cycle,0.5
+perlis_ct_eco,cell_area_um2,6959.4
+perlis_ct_eco,core_area_um2,134929
+perlis_ct_eco,die_area_um2,135491
+perlis_ct_eco,excepted_endpoints,1520
+perlis_ct_eco,exceptions,10
+perlis_ct_eco,hold_slack_ns,0.00878
+perlis_ct_eco,max_delays_ns,11.176
+perlis_ct_eco,period_ns,1.176
+perlis_ct_eco,power_mw,145.924
+perlis_ct_eco,setup_slack_ns,0.028483
+perlis_ct_eco,synth_cells,23682
+perlis_ct_eco,timed_endpoints,42856
+perlis_ct_eco,wire_length_um,934310
