@@ -719,8 +719,9 @@ $(ECO_TOP_COPIES_VIEWS) &: $(ECO_TOP_VIEWS) FORCE
 eco-views: $(ECO_LANE_COPIES) $(ECO_TOP_COPIES_VIEWS) $(ECO_MODE_SDC)
 
 # Hand off release 1.2: the ECO'd lane and the top with it
+# The top's copies carry the record of its last stage, which the tracing of its views reads.
 ECO_HANDOFF_FILES := $(foreach level,$(ECO_LANE) $(ECO_TOP),$(addprefix $(level)/,final.gds final.v final.spef)) \
-  $(ECO_LANE_VIEWS) $(ECO_TOP_VIEWS) $(ECO_MODE_SDC) $(CELLS)/excluded.txt
+  $(ECO_LANE_VIEWS) $(ECO_TOP_VIEWS) $(ECO_MODE_SDC) $(ECO_TOP_COPIES) $(CELLS)/excluded.txt
 handoff: $(ECO_HANDOFF_FILES)
 	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --cells $(CELLS) --level ct_lane=$(ECO_LANE) \
 	  --level perlis_ct=$(ECO_TOP)
