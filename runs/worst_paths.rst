@@ -12,6 +12,32 @@ with both clock paths expanded and the position of every cell of the data path.
 Each release's table is kept in ``runs/``, and this record gives its summary and the paths that
 limit it.
 
+Release 1.2
+-----------
+
+``runs/worst_paths_1_2.txt`` holds the table of the release 1.2 build, ``make signoff`` from a
+clean clone at ``c54b8a2``, made by ``make worst-paths WORST_PATHS_PROJECT=`` with that clone and
+``WORST_PATHS_SIGNOFF`` at its ``build/eco/signoff``, whose links name the runs of
+``signoff/ct_lane_eco.toml`` and ``signoff/perlis_ct_eco.toml``. All 8 sessions were written, each
+worst slack equals that of sign-off's own report in the same session, and no input of any session
+changed after sign-off wrote its reports.
+
+The ECO leaves every limiting path where it was in 1.1. The lane's five worst setup and hold
+endpoints in each session are those of 1.1, and their slacks moved by 0.3 ps at most (func SS:
+the write of the write-back record into SRAM B at +73.5 ps, against +73.7 ps, its launching clock
+0.2 ps later on the re-extracted wires). At FF the worst hold is still +7.8 ps at
+``u_window.check_record[49]``, from its scan neighbour, and the next endpoint reads +7.9 ps
+against +7.8 ps. The
+top's sessions give the figures of 1.1 but for one path in shift mode at SS (+4,763.7 ps against
++4,763.8 ps): its func SS setup is still +28.5 ps at ``u_rob.head_second[6]``, traced below, and
+the ECO'd lanes do not change that path.
+
+None of the ECO's paths is among the five worst. ``make trace-paths`` on the lane's sign-off
+sessions at SS gives the counter clock gate's enable (``u_count_gate.u_cell/ENA``), the ECO's
+worst endpoint by ``make eco-paths``, +128.2 ps in 1.1 and +116.6 ps in 1.2, both from
+``u_window.check_direction``. The flow's own timing in ``make eco-paths`` reads it about 17 ps
+lower at +110.9 and +98.0 ps, because it uses the flow's extraction and not sign-off's.
+
 Release 1.1
 -----------
 
