@@ -684,6 +684,17 @@ abstract-eco-top: $(ECO_TOP_VIEWS)
 # Everything of release 1.2 that sign-off and the hand-off read
 eco: $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) eco-top $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS) $(ECO_MODE_SDC)
 
+# Pictures of the ECO'd lane's placement, the ECO's new cells in red: the whole lane, and the
+# window check's corner where they stand (microns)
+ECO_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ECO_PICTURE_AREA ?= 52 30 86 60
+ECO_PICTURE = $(ECO_PICTURE_PYTHON) scripts/eco_picture.py --def $(ECO_LANE)/final.def --prefix eco_ \
+  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(KIT_LEF)/fakeram_256x64.lef,--lef $(lef))
+.PHONY: picture-eco
+picture-eco: $(ECO_LANE)/final.def
+	$(ECO_PICTURE) --png runs/ct_lane_eco.png --width 600
+	$(ECO_PICTURE) --png runs/ct_lane_eco_zoom.png --width 600 --area $(ECO_PICTURE_AREA)
+
 # Timing of the loop's second cycle, which the reset rule joins, before and after the ECO
 $(eval $(call layout_step,$(LANE),eco_paths,flow/eco_timing_report.tcl,$(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),\
   $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=11_final \
