@@ -6,6 +6,154 @@ cell list. Each release hands off the hardened lane ``ct_lane`` and the top leve
 The Perlis-CT integration notes tell you how to place and connect the block, and the Perlis-CT
 note for the clock owner gives its threshold flavours and clock insertion.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one session rule and nothing else. An RST closes a session only when its
+sequence equals the sender's next expected sequence exactly, and a responder's RST in SYN_SENT
+only when it acknowledges the SYN exactly (specification, "Reset rule"; RFC 5961, section 3.2).
+An in-window RST that is not exact, which closed the session in 1.1, is now dropped with result
+DROP_WINDOW and counted in ``WINDOW_DROPS``. Its release commit is ``c54b8a2``.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The change is an ECO on the signed-off 1.1 layout. ``rtl/`` and ``tb/`` are those of 1.1, and
+``make`` still rebuilds the 1.1 databases from them unchanged. ``eco/rst_exact_rtl.patch`` and
+``eco/rst_exact_tb.patch`` are applied to a copy under ``build/eco/``. The ECO stage
+(``flow/lane_eco.tcl``) adds 36 cells to the routed 1.1 lane with every 1.1 cell locked and
+routes incrementally (run record *Exact-sequence RST by ECO on the routed lane*). The top's
+netlist, placement and wires are those of 1.1, and its GDS and views take the ECO'd lane.
+
+What changed for you
+~~~~~~~~~~~~~~~~~~~~
+
+* Verdicts of an RST, as the interface's table "RST verdicts" gives them. No port, register,
+  verdict code or timing budget changed.
+* The lane's GDS and netlist (36 cells more) and its timing views (within 3.1 ps of 1.1). Its
+  LEF, pins and outline are those of 1.1, and so is the top's LEF.
+* ``make handoff`` collects the 1.2 views, and ``make handoff-1.1`` those of 1.1. ``views/eco``
+  holds the 1.2 abstracts and timing views beside those of 1.1 in ``views/``.
+
+Main figures
+~~~~~~~~~~~~
+
+Each 1.2 figure comes from the release build of 1.2, ``make signoff`` from a clean clone at the
+release commit, and each 1.1 figure from the release build of 1.1 (run record *Release 1.2
+sign-off and hand-off*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - 1.1
+     - 1.2
+     - Run
+   * - Sign-off
+     - SIGNOFF PASS at every level
+     - ``ct_lane`` 31 checks, ``perlis_ct`` 32
+     - ``ct_lane_eco`` 32 checks, ``perlis_ct_eco`` 33, ``frozen`` passing in both
+     - ``make signoff``
+   * - Power, lane, workload at TT
+     - at most 19.5 mW
+     - 17.07 mW
+     - 17.07 mW
+     - lane's run, ``make power-report``
+   * - Power, top with its lanes
+     - at most 170 mW
+     - 145.92 mW
+     - 145.92 mW
+     - top's run, ``make power-report``
+   * - Throughput, uniform sessions
+     - at least 1.8 a cycle
+     - 1.8665
+     - 1.8665
+     - testbench ``workload``
+   * - One session
+     - at least 0.5 a cycle
+     - 0.5
+     - 0.5
+     - testbench ``session``
+   * - Uncontended latency
+     - at most 13 cycles
+     - 12
+     - 12
+     - testbench ``session``
+   * - Setup, every mode and corner
+     - 0 or more
+     - lane +73.7 ps, top +28.5 ps
+     - lane +73.5 ps, top +28.5 ps
+     - lane's and top's runs
+   * - Hold, every mode and corner
+     - 0 or more
+     - lane +7.8 ps, top +8.8 ps
+     - lane +7.8 ps, top +8.8 ps
+     - lane's and top's runs
+   * - Flat timing, top with its lanes
+     - 0 or more
+     - setup +16.6 ps, hold +7.6 ps
+     - setup +20.2 ps, hold +7.6 ps
+     - ``make check-flat-timing``
+   * - Clock insertion, every flop and SRAM pin
+     - at most 595 ps
+     - 434.3 ps at SS
+     - 434.3 ps at SS
+     - ``make check-clock``
+   * - Clock skew, overall and within a lane
+     - 100 ps and 80 ps
+     - 73.7 ps and 67.2 ps at SS
+     - 73.7 ps and 67.2 ps at SS
+     - ``make check-clock``
+   * - SLVT share at the routed top
+     - at most 35%
+     - 2.3% of 185,869 logic cells
+     - 2.3% of 186,157 logic cells
+     - ``make check-vt``
+   * - Excluded cells
+     - 0
+     - 0
+     - 0
+     - ``make check-excluded``
+   * - Static IR drop, lane and top together
+     - at most 2%
+     - 0.473%
+     - 0.473%
+     - ``make check-ir``
+   * - Die area, lane and top
+     - at most 11,550 and 137,900 um2
+     - 11,354 and 135,491 um2
+     - 11,354 and 135,491 um2
+     - sign-off ``goals``
+   * - Channel width
+     - at most 12 um
+     - 11.88 um
+     - 11.88 um
+     - ``make check-final-top``
+   * - Cells added by the ECO, lane
+     - at most 100
+     - --
+     - 36, none moved, removed or resized
+     - ``ct_lane_eco`` ``frozen``
+   * - Top's own layout
+     - unchanged
+     - --
+     - 0 cells added, removed or moved, 0 nets rerouted
+     - ``perlis_ct_eco`` ``frozen``
+
+Known limits
+~~~~~~~~~~~~
+
+* An RST is exact against the end of the highest segment that the lane accepted from its
+  sender, not against the peer's receive point. If a segment that the lane accepted is lost
+  beyond it, the sender's RST at the peer's acknowledgment is dropped on every retry, and the
+  session ends by its age. The record holds no acknowledgment from the peer, so the lane cannot
+  tell this RST from a blind one.
+* Neither level holds spare cells, so the 1.2 change is an all-layer change of the lane, and
+  with it of the block.
+* The limits of 1.1 below still hold, the SRAM clock gates' depth in the lane's clock tree and
+  the top's setup margin among them.
+
 Release 1.1
 -----------
 
@@ -188,7 +336,10 @@ Known limits
   alone. The release 1.2 change (the exact-sequence RST rule, an ECO that adds cells to the
   routed 1.1 lane) is therefore an all-layer change.
 * Mutants that survive are traced in the run record *Power recovery of release 1.1*. One of
-  them shows that no run reads the top's counter of accepted stream 1 descriptors exactly.
+  them, the lost reset of the top's accepted-descriptor event register of stream 1, was first
+  read as showing that no run reads the top's counter of accepted stream 1 descriptors exactly.
+  That reading was wrong: every run reads that counter exactly, and the mutant shows only with a
+  core reset of one cycle, which is shorter than the specification allows.
 
 Release 1.0
 -----------

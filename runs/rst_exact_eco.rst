@@ -57,11 +57,20 @@ resynthesized and ``rtl`` against the patched RTL both pass.
 
 The edit is 36 cells, all RVT from the generated cell list: 20 AND4, one AND2 and one NAND2 in
 the two zero compares, five gates for the SYN_SENT decode and the sender, four for the rule
-and the force term, and five at the registers (the four gates above and an inverter of the sign). Each is placed at the mean of the cells it
-connects to, and the legalizer moves only the new cells (largest move 1.3 um) with every 1.1
-cell locked. The fill is taken out and put back around them, and every filler outside the new
+and the force term, and five at the registers (the four gates above and an inverter of the
+sign). Each is placed at the mean of the cells it connects to, and the legalizer moves only
+the new cells (largest move 1.3 um) with every 1.1 cell locked. The fill is taken out and put back around them, and every filler outside the new
 cells' gaps comes back under its old name and master, so sign-off's ``frozen`` check counts 36
 cells added, none removed, resized or moved.
+
+``make picture-eco`` (``scripts/eco_picture.py``) draws the ECO'd lane's cells from its final DEF,
+fill, decap and taps left out, with the 36 new cells in red. They stand in two groups east of
+the SRAMs, between x 58.6 and 79.0 um and y 37.8 and 53.5 um, among the window check's registers
+that they join. The pictures below are of the release build's lane.
+
+.. image:: ct_lane_eco.png
+
+.. image:: ct_lane_eco_zoom.png
 
 Routing
 -------
@@ -131,8 +140,8 @@ enable at +98.0 ps. ``make sram-gates-eco-lane`` gives the loop's state-update l
 ps (+156.8 in 1.1), and the window check, in-flight compare and write-back legs within 0.3 ps
 of 1.1.
 
-Sign-off of the ECO'd lane
---------------------------
+Sign-off of the ECO'd levels
+----------------------------
 
 A whole run of ``signoff/ct_lane_eco.toml`` before the testbench change passed every layout,
 timing, logic and deck check, with ``frozen`` passing on all six kept items (ports, clock
@@ -141,3 +150,40 @@ in 1.1), hold +7.8 ps and ``power_mw`` 17.067 mW (17.066 in 1.1). Its bench, gat
 coverage and mutant checks failed, as they must: the 1.1 testbench's random traffic sends
 in-window RSTs that its model accepts and the new RTL drops (``verdict code 33, the model
 allows 81``).
+
+With the patched testbench (``eco/rst_exact_tb.patch``) the whole runs of both ECO
+configurations on the working build passed: ``SIGNOFF PASS ct_lane_eco: 31 passed`` and
+``SIGNOFF PASS perlis_ct_eco: 32 passed`` (the runs with ``--record`` that wrote their rows of
+``runs/signoff.csv``). The fault ``rst_in_window``, which puts the 1.1 rule back into the
+patched RTL, is caught by the ``rules`` run at both levels. No mutant of either draw fell in the
+new logic. Thirteen mutants planted by hand in the rule and the exact compares (copies only)
+were caught by the ``rules`` run but two, which change no output: dropping bit 30 or 31 from the
+exact sequence compare (such a difference is outside every window anyway), and dropping bits 0
+to 30 from the exact acknowledgment compare (a positive difference already fails the
+acknowledgment rule). The survivors of the draws are those of 1.1, traced in the run record
+*Power recovery of release 1.1*.
+
+The first top run failed ``frozen`` with "frozen.start is the final layout itself": the top's
+DEF of 1.2 is byte for byte that of 1.1, and sign-off refuses a start that equals the final
+layout. The 1.2 top now goes to sign-off as a database that OpenROAD reads from that DEF with
+the ECO'd lane's abstract (``make eco-top``), and ``frozen`` compares it with the 1.1 top's DEF:
+25 of 25 items pass, and cells added, removed, resized and moved and nets rerouted are all 0.
+
+Flat timing of the top with the ECO'd lanes' netlists and parasitics (``make check-flat-timing``
+on the ECO's folders) gives setup +20.2 ps at ``u_rob.head_second[6]`` (+16.6 ps in 1.1) and
+hold +7.6 ps. The path is the same and so is its required time. The input budget of
+``verdict_ready`` counts from the register nearest the mean clock arrival, which the ECO'd
+lanes' extraction moved from ``u_lane2/u_install.beat_data[45]`` at 391.4 ps to
+``u_lane5/u_issue.read_packet[17]`` at 387.7 ps, so the data starts 3.6 ps earlier.
+
+The release build, ``make signoff`` from a clean clone at ``c54b8a2``, rebuilt the ECO from the
+1.1 databases it had just built and signed off both ECO configurations with the figures above
+(run record *Release 1.2 sign-off and hand-off*). In that setting the lock check applies too, so
+the runs pass 32 and 33 checks.
+
+What was not checked
+--------------------
+
+No spare cells exist in 1.1, so the edit is an all-layer change, and no metal-only variant was
+tried. The ECO stage's rounds of rerouting violating nets did not run, because the first
+detailed route ended clean.

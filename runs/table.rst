@@ -269,3 +269,48 @@ through the lanes' views at the top, are estimates.
      - 0 (kit deck: pass)
      - 6,959.4 um2, 72.7% with the lanes
      - Release 1.1 sign-off and hand-off
+   * - ``ct_lane``, ECO of 1.2, first edit (sequence sign forced)
+     - ECO stage, routed; ``make eco-paths``
+     - -132.7 (counter gate enable)
+     - not measured
+     - +15.1 (paths of the edit)
+     - none (incremental route)
+     - 0
+     - 36 cells added
+     - Exact-sequence RST by ECO on the routed lane
+   * - ``ct_lane``, ECO of 1.2 (working build)
+     - whole sign-off of ``ct_lane_eco``: SIGNOFF PASS, ``frozen`` passing
+     - +73.5
+     - 0
+     - +7.8
+     - none (incremental route)
+     - 0 (kit deck: pass)
+     - 3,327.6 um2, 54.9%
+     - Exact-sequence RST by ECO on the routed lane
+   * - ``perlis_ct``, 1.2 with the ECO'd lanes (working build)
+     - whole sign-off of ``perlis_ct_eco``: SIGNOFF PASS, ``frozen`` passing
+     - +28.5
+     - 0
+     - +8.8
+     - the 1.1 top's routes, unchanged
+     - 0 (kit deck: pass)
+     - 6,959.4 um2, 72.7% with the lanes
+     - Exact-sequence RST by ECO on the routed lane
+   * - ``ct_lane``, ECO of 1.2, release build, clean clone at ``c54b8a2``
+     - ``make signoff`` of ``ct_lane_eco``: SIGNOFF PASS, ``frozen`` passing; ``--release``: SIGNOFF PASS; ``--seed 2``: SIGNOFF PASS
+     - +73.5
+     - 0
+     - +7.8
+     - none (incremental route)
+     - 0 (kit deck: pass)
+     - 3,327.6 um2, 54.9%
+     - Release 1.2 sign-off and hand-off
+   * - ``perlis_ct``, 1.2 with the ECO'd lanes, release build, clean clone at ``c54b8a2``
+     - ``make signoff`` of ``perlis_ct_eco``: SIGNOFF PASS, ``frozen`` passing; ``--release``: SIGNOFF PASS; ``--seed 2``: SIGNOFF PASS
+     - +28.5
+     - 0
+     - +8.8
+     - the 1.1 top's routes, unchanged
+     - 0 (kit deck: pass)
+     - 6,959.4 um2, 72.7% with the lanes
+     - Release 1.2 sign-off and hand-off

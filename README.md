@@ -16,75 +16,105 @@ note and the release note are in [doc/](doc/). The run records and the run table
 
 ## Targets and results
 
-Release 1.1 is commit `caac3b6`. It recovers power at the same clock, function, outline and
-targets as 1.0: each SRAM's clock is gated by the macro's chip enable, more register banks are
-clock gated at both levels, and the top's stream 1 bus is split by row (run record "Power
-recovery of release 1.1"). Release 1.0 is commit `c755633` and stays buildable from it.
+Release 1.2 is commit `c54b8a2`. It changes one session rule: an RST closes a session
+only at its sender's exact next expected sequence, and a responder's RST in SYN_SENT only when
+it acknowledges the SYN exactly (specification, "Reset rule"). The change is an ECO on the
+signed-off 1.1 layout. `rtl/` and `tb/` stay those of 1.1, the RTL and testbench changes are
+patches in `eco/` that make applies to a copy under `build/eco/`, and the ECO stage adds 36
+cells to the routed 1.1 lane with every 1.1 cell locked (run record "Exact-sequence RST by ECO
+on the routed lane"). The top's own layout is that of 1.1. Release 1.1 is commit `caac3b6`, and
+`make` still rebuilds its databases unchanged.
 
-The 1.1 figures come from the release build: `make signoff` from a clean clone at `caac3b6`,
-which rebuilt both levels (the top's layout sources are those of `e426b5d`, the lane's of
-`9fcb0d2`), ran the whole sign-off of the lane and then of the top, and ran the project's own
-checks (run record "Release 1.1 sign-off and hand-off"). The 1.0 figures come from the release
-build of `c755633` (run record "Release sign-off and hand-off"). Reports are in
-`runs/signoff/`, figures in `runs/signoff.csv`, power by class in `runs/power_1.0.txt` and
-`runs/power_1.1.txt`. Figures that rest on the SRAM's typical-only view are estimates.
+The 1.2 figures come from the release build: `make signoff` from a clean clone at
+`c54b8a2`, which rebuilt the 1.1 levels and the ECO, signed off all four configurations
+and ran the project's own checks on the 1.1 and the ECO'd layouts (run record "Release 1.2
+sign-off and hand-off"). The 1.1 figures come from the release build of `caac3b6` (run record
+"Release 1.1 sign-off and hand-off"). Reports are in `runs/signoff/`, figures in
+`runs/signoff.csv`, power by class in `runs/power_1.1.txt` and `runs/power_1.2.txt`. Figures
+that rest on the SRAM's typical-only view are estimates.
 
-| Target | Limit | 1.0 | 1.1 | Run |
+| Target | Limit | 1.1 | 1.2 | Run |
 |---|---|---|---|---|
-| Power, lane (`power_mw`, 3 mW a macro) | at most 19.5 mW in 1.1 | 24.68 mW | 17.07 mW | lane sign-off `power`, `make power-report` |
-| Power, top (`power_mw`, lanes included) | at most 170 mW in 1.1 | 210.50 mW | 145.92 mW | top sign-off `power`, `make power-report` |
+| Sign-off | SIGNOFF PASS at every level | `ct_lane` 31 checks, `perlis_ct` 32 | `ct_lane_eco` 32 checks, `perlis_ct_eco` 33, `frozen` passing in both | `make signoff` |
+| Power, lane (`power_mw`, 3 mW a macro) | at most 19.5 mW | 17.07 mW | 17.07 mW (17.067) | lane sign-off `power`, `make power-report` |
+| Power, top (`power_mw`, lanes included) | at most 170 mW | 145.92 mW | 145.92 mW (145.924) | top sign-off `power`, `make power-report` |
 | Sustained throughput, uniform sessions | at least 1.8 a cycle | 1.8665 | 1.8665 | bench `workload` |
 | One session | at least 0.5 a cycle | 0.5 | 0.5 | bench `session` |
 | Uncontended latency | at most 13 cycles | 12 | 12 | bench `session` |
-| Setup, all modes and corners, lane | 0 or more | +122.2 ps | +73.7 ps | lane sign-off |
-| Hold, all modes and corners, lane | 0 or more | +8.4 ps | +7.8 ps | lane sign-off |
-| Setup, all modes and corners, top | 0 or more | +114.7 ps | +28.5 ps | top sign-off |
-| Hold, all modes and corners, top | 0 or more | +6.2 ps | +8.8 ps | top sign-off |
-| Setup and hold read flat, both modes at SS and FF | 0 or more | setup +86.7 ps, hold +6.0 ps | setup +16.6 ps, hold +7.6 ps | `make check-flat-timing` |
+| Setup, all modes and corners, lane | 0 or more | +73.7 ps | +73.5 ps | lane sign-off |
+| Hold, all modes and corners, lane | 0 or more | +7.8 ps | +7.8 ps | lane sign-off |
+| Setup, all modes and corners, top | 0 or more | +28.5 ps | +28.5 ps | top sign-off |
+| Hold, all modes and corners, top | 0 or more | +8.8 ps | +8.8 ps | top sign-off |
+| Setup and hold read flat, both modes at SS and FF | 0 or more | setup +16.6 ps, hold +7.6 ps | setup +20.2 ps, hold +7.6 ps | `make check-flat-timing` |
 | Slew and capacitance, every corner | Liberty's limits | met at both levels | met at both levels | sign-off `electrical` |
-| Clock insertion, every flop and macro pin | at most 595 ps | 416.8 ps at SS | 434.3 ps at SS (331.5 TT, 279.1 FF) | `make check-clock` |
-| Clock skew, overall and within a lane | 100 ps, 80 ps | 64.7 ps, 33.1 ps (SS) | 73.7 ps, 67.2 ps (SS) | `make check-clock` |
-| SLVT share at the routed top | at most 35% | 2.6% of 183,741 logic cells | 2.3% of 185,869 logic cells | `make check-vt` |
-| Excluded cells, every netlist and layout | 0 | 0 | 0 in both levels' synthesized and final netlists and final DEFs | `make check-excluded` |
-| Static IR drop, lane and top | 0.3% and 1.7%, 2% together | 0.104% and 0.480% | 0.107% and 0.366%; 0.473% together | sign-off `ir`, `make check-ir` |
-| Lane utilization, at placement | 52%, within a point | 52.3% | 52.3% (53.5% after placement repair, 54.9% routed) | `make check-floorplan-lane`, `make check-final-lane` |
-| Die area, lane and top | at most 11,550 and 137,900 um2 | 11,348 and 135,491 um2 | 11,354 and 135,491 um2 | sign-off `goals` |
+| Clock insertion, every flop and macro pin | at most 595 ps | 434.3 ps at SS (331.5 TT, 279.1 FF) | 434.3 ps at SS (331.5 TT, 279.1 FF) | `make check-clock` |
+| Clock skew, overall and within a lane | 100 ps, 80 ps | 73.7 ps, 67.2 ps (SS) | 73.7 ps, 67.2 ps (SS) | `make check-clock` |
+| SLVT share at the routed top | at most 35% | 2.3% of 185,869 logic cells | 2.3% of 186,157 logic cells | `make check-vt` |
+| Excluded cells, every netlist and layout | 0 | 0 | 0, the ECO'd lane's netlist and DEF and the patched resynthesis included | `make check-excluded` |
+| Static IR drop, lane and top | 0.3% and 1.7%, 2% together | 0.107% and 0.366%; 0.473% together | 0.107% and 0.366%; 0.473% together | sign-off `ir`, `make check-ir` |
+| Lane utilization | 52% at placement, within a point | 52.3% (54.9% routed) | 54.9% routed (the ECO adds 3.7 um2) | `make check-final-lane` |
+| Die area, lane and top | at most 11,550 and 137,900 um2 | 11,354 and 135,491 um2 | 11,354 and 135,491 um2 | sign-off `goals` |
 | Channel width | at most 12 um | 11.88 um | 11.88 um | `make check-final-top` |
-| Cells as placed, all levels | about 194,000 | 183,741 logic cells | 185,869 logic cells | `make check-vt` |
+| Cells as placed, all levels | about 194,000 | 185,869 logic cells | 186,157 logic cells | `make check-vt` |
 | Macros | 32 | 32 | 32 | |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: lane 31 checks, top 32 | SIGNOFF PASS: lane 31 checks, top 32 | `make signoff` |
-| Duration of `make signoff` from a clean clone | | 61 min 20 s, 15 cores | 64 min 36 s, 15 cores shared with other runs | `make signoff` |
+| Duration of `make signoff` from a clean clone | | 64 min 36 s (1.1 alone) | 125 min 23 s (1.1 and 1.2), 15 cores | `make signoff` |
+
+The ECO's own targets, from the frozen check of each ECO configuration against the database
+that the 1.1 sign-off judges:
+
+| ECO target | Goal | 1.2 | Run |
+|---|---|---|---|
+| Lane: cells added, repair buffers included | at most 100 | 36 | `ct_lane_eco` `frozen`, `goals` |
+| Lane: 1.1 cells moved, removed, resized | 0 moved; removed or resized only where listed | 0, 0, 0 (none listed) | `ct_lane_eco` `frozen` |
+| Lane: clock tree, ports, pins, pin order, placement, outline | unchanged | unchanged (6 of 6 kept items) | `ct_lane_eco` `frozen` |
+| Top: cells added, removed, moved; nets rerouted | 0 | 0, 0, 0; 0 (25 of 25 items) | `perlis_ct_eco` `frozen`, `goals` |
+| ECO'd lane against the patched RTL | equal | `equiv` against the resynthesized patched RTL and `rtl` pass | `ct_lane_eco` |
+| Patched bench on the patched RTL and ECO'd netlists | passes, with coverage and mutants | passes at both levels; the fault `rst_in_window` (the 1.1 rule) is caught | `ct_lane_eco`, `perlis_ct_eco` |
+| Changed paths, SS setup (flow timing, before and after) | 0 or more | record update +156.8 to +134.8 ps, counter gate enable +110.9 to +98.0 ps | `make eco-paths` |
 
 The check counts of a sign-off run depend on where it runs. Where the sign-off command finds
 the locked limits and testbench that the project's copies are held to, the lock check applies,
-and a whole run passes 31 checks at the lane and 32 at the top, with frozen, antenna and levels
-(lane) not applicable; that is the setting of both release builds above. In a plain clone
-without them the lock check is not applicable, and the same runs pass 30 and 31 checks with
-every figure equal.
-A run with `--record` writes `runs/signoff.csv` instead of comparing with it, so its record
-check is not applicable and it counts one check fewer.
+and a whole run passes 31 checks at the 1.1 lane and 32 at the 1.1 top, with frozen, antenna and
+levels (lane) not applicable. The ECO configurations add `frozen`, so they pass 32 and 33. That
+is the setting of both release builds above. In a plain clone without the locked files the lock
+check is not applicable, and the same runs pass one check fewer with every figure equal. A run
+with `--record` writes `runs/signoff.csv` instead of comparing with it, so its record check is
+not applicable and it counts one check fewer.
 
 ## Status
 
-Signed off: release 1.1 gives SIGNOFF PASS at both levels in its release build, with both
-power goals met and every own check passing; `signoff run --release` passes at both levels,
-and whole runs with `--seed 2` pass at both levels. Release 1.0 stays signed off at its commit.
+Signed off: release 1.2 gives SIGNOFF PASS for `ct_lane`, `perlis_ct`, `ct_lane_eco` and
+`perlis_ct_eco` in its release build, with `frozen` applicable and passing in both ECO
+configurations, every ECO target met, and every own check passing on the 1.1 and the ECO'd
+layouts (29 of 29 steps). `signoff run --release` and whole runs with `--seed 2` pass for both ECO configurations, and `make handoff` passes in the release clone and alone in a second fresh clone, with the same files but for the dates in the GDS headers. Release 1.1 stays signed off at `caac3b6`, and its
+levels rebuild unchanged from this commit.
 
-Closed: the specification, the interface and the review table, with the review of the power
-changes (P-1 to P-6); four protocol models; the lane and top RTL at full size, with the SRAM and
-register clock gates of 1.1; the self-checking testbench with its reference model, coverage and
-mutants, locked since release 1.0 and unchanged; constraints of both modes; the cell list;
-synthesis, floorplans, power grids, scan insertion, clock trees, routing, the electrical ECO
-stage and GDS of both levels; the views of both levels, committed in `views/` and held equal
-to the rebuilt ones, with each setup and hold table raised to the worst path of its edge (run
-record "Timing views raised by edge"); the power report; the bump plan; the project's own
-checks; the hand-off; and CI.
+Closed: the specification, the interface and the review table, with the reset rule and its
+review (E-1 to E-12); four protocol models; the lane and top RTL at full size, with the 1.2
+change as a patch; the self-checking testbench with its reference model, coverage and mutants,
+locked since release 1.0 and unchanged, and its 1.2 patch with the reset rule's cases;
+constraints of both modes;
+the cell list; synthesis, floorplans, power grids, scan insertion, clock trees, routing, the
+electrical ECO stage and GDS of both levels; the functional ECO stage of 1.2 on the routed
+lane; the views of the 1.1 levels in `views/` and of the ECO'd levels in `views/eco/`, held
+equal to the rebuilt ones; the power report; the bump plan; the project's own checks; the
+hand-off; and CI.
 
-Open: nothing is listed in [signoff/pending](signoff/pending). Weaknesses are listed in the
-run record "Power recovery of release 1.1": mutants that survive in the 1.1 draws, one of which
-shows that no testbench run reads the top's counter of accepted stream 1 descriptors exactly
-(the testbench is locked since 1.0), and the electrical ECO's routing rounds, which did not
-clear the router violations on an intermediate top (the 1.1 top needs no ECO).
+Open: nothing is listed in [signoff/pending](signoff/pending). Known limits and weaknesses:
+an RST at the peer's acknowledgment after a segment that the lane accepted was lost beyond it
+is dropped on every retry (specification, "Reset rule"; review E-2); the top's setup margin is
++28.5 ps at `u_rob.head_second`, whose cause and remedy the run record "Worst paths of the
+release builds" gives; the SRAM clock gates stand about 40 ps after the registers' mean at SS
+in the lane's tree (67.2 ps of the 80 ps lane skew); neither level holds spare cells; the ECO
+stage's rounds of rerouting violating nets have not run, since its first detailed route ended
+clean; and the mutants that survive in the draws are those of 1.1 (run record "Power recovery
+of release 1.1"), with two hand-planted mutants of the exact compares that change no output
+(run record "Exact-sequence RST by ECO on the routed lane"). The 1.1 survivor that was read as
+showing no run reading the top's counter of accepted stream 1 descriptors exactly was misread:
+every run reads that counter exactly, and the mutant (the event register's reset lost) shows
+only with a core reset of one cycle, shorter than the specification allows, so the 1.2 patch
+adds no test for it (run record "Power recovery of release 1.1", survivor 95 of the top's
+seed 2 draw).
 
 ## Building and testing
 
@@ -93,18 +123,25 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the tests of the project's scripts, the sign-off checks of lock, design, bench,
-coverage and mutants at both levels, the lane's flow through scan stitching with its setup
+coverage and mutants at both levels, the lock, design and bench checks of both ECO
+configurations on the patched copy, the lane's flow through scan stitching with its setup
 check, the lane's equivalence proof, the early sign-off of both levels and the floorplan
 check, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and views, runs the whole
-sign-off of the lane and then of the top, and runs the project's own checks (flat timing,
-clock insertion and skew, SLVT share, excluded cells, utilization and channels, scan shift
-simulation through every chain, the sum of both levels' static drops, the power report, the top's views against
-the routed top, and the four-state reset check). `make power-report` writes each level's power by class of cell from its last whole sign-off run (`POWER_PROJECT` names another checkout, such as a release clone, whose build holds the runs), and `make sram-gates-lane` times the lane's SRAM clock gates at placement and after routing. `make bench` runs the testbench runs,
-`make model` the protocol models, and `make handoff` builds and collects the hand-off views
-(GDS, LEF, Liberty, netlist, SPEF, each mode's SDC and the excluded-cell list) with a manifest
-into `build/handoff/`.
+`make signoff` rebuilds the 1.1 levels from a clean checkout to GDS and views, applies the
+patches and runs the ECO (`make eco`), signs off the 1.1 lane and the ECO'd lane side by side
+and then the 1.1 top and the 1.2 top, and runs the project's own checks on the 1.1 layouts and
+again on the ECO'd ones (flat timing, clock insertion and skew, SLVT share, excluded cells,
+utilization and channels, scan shift simulation through every chain, the sum of both levels'
+static drops, the power report, the top's views against the routed top, and the four-state
+reset check). `make eco-paths` times the paths that the ECO changes before and after it, and
+`make sram-gates-lane` and `make sram-gates-eco-lane` time the lane's SRAM clock gates and the
+two-cycle loop, and `make picture-eco` draws the ECO'd lane's placement with the new cells marked. `make power-report` writes each level's power by class of cell from its last
+whole sign-off run (`POWER_PROJECT` names another checkout, such as a release clone, whose
+build holds the runs). `make bench` runs the testbench runs, `make eco-bench` the patched
+testbench on the patched RTL, and `make model` the protocol models. `make handoff` builds and
+collects the 1.2 hand-off views (GDS, LEF, Liberty, netlist, SPEF, each mode's SDC and the
+excluded-cell list) with a manifest into `build/handoff/`, and `make handoff-1.1` those of 1.1.
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout, Python 3,
 rumur for the models, and the synthesis, layout, simulation and equivalence tools that
