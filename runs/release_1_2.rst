@@ -121,4 +121,10 @@ in the logic that the patch changes.
 CI
 --
 
-__CI__
+``.ci/run`` ran in two fresh clones of ``f622d0a`` side by side, each with an empty home
+folder. In one the sign-off command found the locked limits and testbench beside the clone, and
+the lock check passed in all six sign-off runs, those of the two ECO configurations on the
+patched copy included (2 of 2 items each): 12 passed, 0 failed, in 1,067 s. In the other, a
+plain clone without them, the lock check was not applicable: 12 passed, 0 failed, in 1,076 s.
+Both ran beside each other on the 15 cores, under the 20-minute aim. The commits after
+``f622d0a`` change records and documents only, none of which CI reads.

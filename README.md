@@ -70,7 +70,7 @@ that the 1.1 sign-off judges:
 | Top: cells added, removed, moved; nets rerouted | 0 | 0, 0, 0; 0 (25 of 25 items) | `perlis_ct_eco` `frozen`, `goals` |
 | ECO'd lane against the patched RTL | equal | `equiv` against the resynthesized patched RTL and `rtl` pass | `ct_lane_eco` |
 | Patched bench on the patched RTL and ECO'd netlists | passes, with coverage and mutants | passes at both levels; the fault `rst_in_window` (the 1.1 rule) is caught | `ct_lane_eco`, `perlis_ct_eco` |
-| Changed paths, SS setup (flow timing, before and after) | 0 or more | record update +156.8 to +134.8 ps, counter gate enable +110.9 to +98.0 ps | `make eco-paths` |
+| Changed paths, SS setup (flow timing, before and after) | 0 or more | record update +156.8 to +134.8 ps, counter gate enable +110.9 to +98.0 ps; in the sign-off sessions the gate enable reads +128.2 to +116.6 ps | `make eco-paths`, `make trace-paths` |
 
 The check counts of a sign-off run depend on where it runs. Where the sign-off command finds
 the locked limits and testbench that the project's copies are held to, the lock check applies,
