@@ -78,7 +78,7 @@ configurations equal those of the working runs that wrote their rows of ``runs/s
 make handoff
 ------------
 
-``make handoff`` then ran in the same clone passed in 35 s. It collected 20 files, the
+``make handoff`` then ran in the same clone and passed in 35 s. It collected 20 files, the
 ECO'd lane's GDS, LEF, netlist, SPEF, Liberty of each corner and SDC of each mode, the top's
 files with the ECO'd lanes, and the excluded-cell list. Its manifest is kept as
 ``runs/handoff_manifest_c54b8a2.txt``. The lane's views trace to ``8d9ce99`` and the
@@ -86,8 +86,8 @@ top's to ``e426b5d``, the last commits that changed a source each was built from
 
 ``make handoff`` was also run alone in a second fresh clone of ``c54b8a2``, with an empty build
 folder. It built the 1.1 levels, the ECO and the views of both ECO'd levels, and passed in
-652 s (10 min 52 s), beside the first 11 minutes of ``make signoff`` above. Eighteen of the 20 files are identical to the
-first clone's, byte for byte. The two GDS files differ only in the dates of their library and
+652 s (10 min 52 s), beside the first 11 minutes of ``make signoff`` above. Eighteen of the 20
+files are identical to the first clone's, byte for byte. The two GDS files differ only in the dates of their library and
 structure headers: with those records blanked, their SHA-256 are equal.
 
 A first ``make handoff`` in a fresh clone of ``0582ce3`` failed after building everything: the
