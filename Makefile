@@ -248,7 +248,7 @@ $(LANE_COPIES) &: $(LANE_VIEWS) FORCE
 $(TOP_COPIES) &: $(TOP_VIEWS) FORCE
 	$(COPY_VIEWS) --level perlis_ct=$(TOP)
 
-.PHONY: abstract-top views commit-views bump-sources handoff handoff-1.1 test-integration
+.PHONY: abstract-top views commit-views bump-sources handoff test-integration
 abstract-lane: $(LANE_COPIES)
 abstract-top: $(TOP_VIEWS) $(TOP_COPIES)
 views: $(LANE_VIEWS) $(TOP_VIEWS) $(MODE_SDC) $(LANE_COPIES) $(TOP_COPIES)
@@ -262,13 +262,13 @@ commit-views: $(LANE_COPIES) $(TOP_COPIES)
 bump-sources:
 	python3 scripts/bump_sources.py --def $(TOP)/final.def --settings flow/perlis_ct.cfg.tcl --toml signoff/perlis_ct.toml
 
-# Collect the views of both levels of release 1.1, the excluded cell list and its script for chip
-# integration, with a manifest. This builds what is missing, and fails on a view that is stale or
-# built from uncommitted sources. make handoff collects those of release 1.2.
+# Collect the views of both levels, the excluded cell list and its script for chip integration,
+# with a manifest. This builds what is missing, and fails on a view that is stale or built from
+# uncommitted sources.
 HANDOFF_FILES := $(foreach level,$(LANE) $(TOP),$(addprefix $(level)/,final.gds final.v final.spef)) \
   $(LANE_VIEWS) $(TOP_VIEWS) $(MODE_SDC) $(CELLS)/excluded.txt
-handoff-1.1: $(HANDOFF_FILES)
-	python3 scripts/collect_handoff.py --out $(BUILD)/handoff-1.1 --cells $(CELLS) --level ct_lane=$(LANE) \
+handoff: $(HANDOFF_FILES)
+	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --cells $(CELLS) --level ct_lane=$(LANE) \
 	  --level perlis_ct=$(TOP)
 
 # The bump and clock-cell scripts must fail on broken inputs
@@ -575,179 +575,3 @@ clock-note: $(CHECK_LIBERTY)/copied
 	  cat $(CHECKS)/clock/sinks_$$corner.txt; \
 	done
 	python3 scripts/clock_cells.py $(CHECK_TOP)/final.def $(CHECK_LANE)/final.def
-
-# Release 1.2: the exact-sequence reset rule, made as an ECO on the routed 1.1 lane. The RTL and
-# testbench changes are patches that are applied to copies under build/eco; rtl/ and tb/ stay
-# those of release 1.1.
-ECO := $(BUILD)/eco
-ECO_PATCHES := eco/rst_exact_rtl.patch eco/rst_exact_tb.patch
-ECO_LANE := $(ECO)/ct_lane
-ECO_TOP := $(ECO)/perlis_ct
-ECO_LANE_FILES := $(call design_files,ct_lane_eco)
-
-# Copy the RTL and the testbench, and apply the patches to the copies
-$(ECO)/sources.sum: FORCE
-	$(call record_inputs,$(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/models/*.sv) $(ECO_PATCHES),copy rtl tb; patch -p1)
-
-$(ECO)/applied: $(ECO)/sources.sum
-	rm -rf $(ECO)/rtl $(ECO)/tb
-	cp -r rtl tb $(ECO)/
-	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(ECO) --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-.PHONY: eco-sources eco-bench
-eco-sources: $(ECO)/applied
-
-# Run the patched bench on the patched RTL
-ECO_BENCH := BENCH_DIR=$(ECO)/bench BENCH_RTL="$(call design_files,perlis_ct_eco)" \
-  BENCH_FILES="$(patsubst tb/%,$(ECO)/tb/%,$(BENCH_FILES))" BENCH_MODELS="$(patsubst tb/%,$(ECO)/tb/%,$(BENCH_MODELS))"
-eco-bench: $(ECO)/applied
-	$(MAKE) --no-print-directory bench $(ECO_BENCH)
-
-# Synthesize the patched lane, the reference that the ECO'd lane is held equal to
-SYNTH_ECO_LANE = $(call synthesize,ct_lane,$(ECO_LANE),constraints/ct_lane.sdc,$(CELLS)/dont_use.txt,$(ECO_LANE_FILES))
-
-$(ECO_LANE)/synth.sum: $(CELLS)/dont_use.txt $(ECO)/applied FORCE
-	$(call record_inputs,$(ECO_LANE_FILES) constraints/ct_lane.sdc $(SYNTH_INPUTS),$(SYNTH_ECO_LANE) $(SYNTH_VERSION))
-
-$(ECO_LANE)/synth.v: $(ECO_LANE)/synth.sum
-	$(SYNTH_ECO_LANE) 2>&1 | tee $(ECO_LANE)/synth.log
-
-.PHONY: synth-eco-lane
-synth-eco-lane: $(ECO_LANE)/synth.v
-
-# ECO of the routed 1.1 lane: the reset rule's gates, placed among the locked 1.1 cells and routed
-# incrementally
-ECO_LANE_LAYOUT := FLOW_CONFIG=flow/lane_eco.cfg.tcl BUILD_DIR=$(ECO_LANE) ECO_START=$(LANE)/11_final.odb \
-  SDC=constraints/ct_lane.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
-ECO_LANE_SETTINGS := flow/lane_eco.cfg.tcl $(LANE_SETTINGS)
-$(eval $(call layout_stage,$(ECO_LANE),12_eco,flow/lane_eco.tcl,$(LANE)/11_final.odb $(ECO_LANE_SETTINGS),$(ECO_LANE_LAYOUT)))
-$(ECO_LANE)/final.def $(ECO_LANE)/final.v $(ECO_LANE)/final.spef: $(ECO_LANE)/12_eco.odb
-
-$(ECO_LANE)/final.gds: $(ECO_LANE)/final.def scripts/stream_gds.py
-	$(call stream_gds,ct_lane,$<,$@,$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef,$(CELL_GDS))
-
-# Abstract and timing views of the ECO'd lane, one corner a session
-ECO_LANE_VIEWS := $(ECO_LANE)/views/ct_lane.lef $(foreach corner,SS FF TT,$(ECO_LANE)/views/ct_lane_$(corner).lib)
-$(foreach corner,SS FF TT,$(eval $(call layout_step,$(ECO_LANE),abstract_$(corner),flow/abstract.tcl,\
-  $(ECO_LANE)/12_eco.odb $(ECO_LANE)/final.spef $(ECO_LANE_SETTINGS) $(VIEW_SCRIPTS),$(ECO_LANE_LAYOUT) CORNER=$(corner) \
-  FINAL_STAGE=12_eco LATENCY_NOTE=1,$(ECO_LANE)/views/ct_lane_$(corner).lib)))
-$(ECO_LANE)/views/ct_lane.lef: $(ECO_LANE)/views/ct_lane_SS.lib
-
-.PHONY: eco-lane gds-eco-lane abstract-eco-lane
-eco-lane: $(ECO_LANE)/12_eco.odb
-gds-eco-lane: $(ECO_LANE)/final.gds
-abstract-eco-lane: $(ECO_LANE_VIEWS)
-
-# The top keeps its 1.1 layout. Its copy under build/eco takes the ECO'd lane's views and GDS; the
-# copies keep their dates, which the hand-off's tracing compares with their records.
-ECO_TOP_COPIES := $(addprefix $(ECO_TOP)/,synth.v 12_eco.sum 12_eco.odb final.def final.v final.spef scan_chains.txt)
-$(ECO_TOP_COPIES): $(ECO_TOP)/%: $(TOP)/%
-	@mkdir -p $(dir $@)
-	cp -p $< $@
-$(ECO_LANE)/scan_chains.txt: $(LANE)/scan_chains.txt
-	cp -p $< $@
-
-TOP_ECO_LAYOUT := FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(ECO_TOP) NETLIST=$(TOP)/synth.v LANE_DIR=$(ECO_LANE) \
-  SDC=constraints/perlis_ct.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
-
-# Sign-off refuses a frozen start that is byte for byte the final layout, which the top's DEF of
-# 1.2 is. The top of 1.2 therefore goes to sign-off as a database, read from that DEF with the
-# ECO'd lane's abstract, which the frozen check compares with the 1.1 top's DEF.
-$(ECO_TOP)/final.odb: $(ECO_TOP)/final.def $(ECO_LANE_VIEWS) scripts/write_database.tcl
-	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(ECO_LANE) DATABASE_DEF=$< DATABASE_OUT=$@ \
-	  $(OPENROAD) scripts/write_database.tcl > $(ECO_TOP)/final_odb.log 2>&1 || { tail -5 $(ECO_TOP)/final_odb.log; exit 1; }
-	@tail -1 $(ECO_TOP)/final_odb.log
-
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) scripts/stream_gds.py
-	$(call stream_gds,perlis_ct,$<,$@,$(CELL_LEFS) $(ECO_LANE)/views/ct_lane.lef,$(CELL_GDS) $(ECO_LANE)/final.gds)
-
-# Views of the top with the ECO'd lanes, one corner a session
-$(foreach corner,SS FF TT,$(eval $(call layout_step,$(ECO_TOP),abstract_$(corner),flow/abstract.tcl,\
-  $(ECO_TOP)/12_eco.odb $(ECO_TOP)/final.spef $(ECO_LANE_VIEWS) $(TOP_SETTINGS) $(VIEW_SCRIPTS),$(TOP_ECO_LAYOUT) CORNER=$(corner) \
-  FINAL_STAGE=12_eco,$(ECO_TOP)/views/perlis_ct_$(corner).lib)))
-$(ECO_TOP)/views/perlis_ct.lef: $(ECO_TOP)/views/perlis_ct_SS.lib
-ECO_TOP_VIEWS := $(ECO_TOP)/views/perlis_ct.lef $(foreach corner,SS FF TT,$(ECO_TOP)/views/perlis_ct_$(corner).lib)
-
-# Constraints of each mode for the hand-off of the ECO'd levels
-$(foreach mode,func shift,$(eval $(call layout_step,$(ECO_LANE),sdc_$(mode),flow/mode_sdc.tcl,\
-  $(ECO_LANE)/12_eco.odb $(ECO_LANE)/final.spef $(ECO_LANE_SETTINGS),$(ECO_LANE_LAYOUT) SIGNOFF_MODE=$(mode) FINAL_STAGE=12_eco,$(ECO_LANE)/views/ct_lane_$(mode).sdc)))
-$(foreach mode,func shift,$(eval $(call layout_step,$(ECO_TOP),sdc_$(mode),flow/mode_sdc.tcl,\
-  $(ECO_TOP)/12_eco.odb $(ECO_TOP)/final.spef $(ECO_LANE_VIEWS) $(TOP_SETTINGS),$(TOP_ECO_LAYOUT) SIGNOFF_MODE=$(mode) FINAL_STAGE=12_eco,$(ECO_TOP)/views/perlis_ct_$(mode).sdc)))
-ECO_MODE_SDC := $(foreach mode,func shift,$(ECO_LANE)/views/ct_lane_$(mode).sdc $(ECO_TOP)/views/perlis_ct_$(mode).sdc)
-
-.PHONY: eco-top gds-eco-top abstract-eco-top eco
-eco-top: $(ECO_TOP_COPIES) $(ECO_LANE)/scan_chains.txt $(ECO_TOP)/final.odb
-gds-eco-top: $(ECO_TOP)/final.gds
-abstract-eco-top: $(ECO_TOP_VIEWS)
-
-# Everything of release 1.2 that sign-off and the hand-off read
-eco: $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) eco-top $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS) $(ECO_MODE_SDC)
-
-# Pictures of the ECO'd lane's placement, the ECO's new cells in red: the whole lane, and the
-# window check's corner where they stand (microns)
-ECO_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
-ECO_PICTURE_AREA ?= 52 30 86 60
-ECO_PICTURE = $(ECO_PICTURE_PYTHON) scripts/eco_picture.py --def $(ECO_LANE)/final.def --prefix eco_ \
-  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(KIT_LEF)/fakeram_256x64.lef,--lef $(lef))
-.PHONY: picture-eco
-picture-eco: $(ECO_LANE)/final.def
-	$(ECO_PICTURE) --png runs/ct_lane_eco.png --width 600
-	$(ECO_PICTURE) --png runs/ct_lane_eco_zoom.png --width 600 --area $(ECO_PICTURE_AREA)
-
-# Timing of the loop's second cycle, which the reset rule joins, before and after the ECO
-$(eval $(call layout_step,$(LANE),eco_paths,flow/eco_timing_report.tcl,$(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),\
-  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=11_final \
-  REPORT_FILE=$(ECO)/reports/paths_before.rpt,$(ECO)/reports/paths_before.rpt))
-$(eval $(call layout_step,$(ECO_LANE),eco_paths,flow/eco_timing_report.tcl,$(ECO_LANE)/12_eco.odb $(ECO_LANE)/final.spef $(ECO_LANE_SETTINGS),\
-  $(ECO_LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=12_eco \
-  REPORT_FILE=$(ECO)/reports/paths_after.rpt,$(ECO)/reports/paths_after.rpt))
-.PHONY: eco-paths
-eco-paths: $(ECO)/reports/paths_before.rpt $(ECO)/reports/paths_after.rpt
-
-# The project's checks of the ECO'd levels: the same targets, pointed at the ECO's folders. The
-# sign-off runs of the ECO configurations are linked under the names that the checks read.
-ECO_CHECKS := CHECK_LANE=$(ECO_LANE) CHECK_TOP=$(ECO_TOP) CHECKS=$(ECO)/checks TOP_VIEW_LEF=$(ECO)/views/perlis_ct.lef TOP_VIEW_LIBERTY=$(ECO)/views CHECK_SIGNOFF=$(ECO)/signoff \
-  RESET_X_DESIGN=designs/perlis_ct_eco.json RESET_X_BENCH=$(ECO)/tb RESET_X_OUT=$(ECO)/bench/reset_x
-$(ECO)/signoff/ct_lane $(ECO)/signoff/perlis_ct: FORCE
-	@mkdir -p $(dir $@)
-	ln -sfn ../../signoff/$(notdir $@)_eco $@
-.PHONY: eco-check-links print-eco-checks
-print-eco-checks:
-	@echo '$(ECO_CHECKS)'
-eco-check-links: $(ECO)/signoff/ct_lane $(ECO)/signoff/perlis_ct
-
-# Copies of the ECO'd levels' views with their generator's header
-ECO_LANE_COPIES := $(addprefix $(ECO)/views/,ct_lane.lef $(foreach corner,SS TT FF,ct_lane_$(corner).lib))
-ECO_TOP_COPIES_VIEWS := $(addprefix $(ECO)/views/,perlis_ct.lef $(foreach corner,SS TT FF,perlis_ct_$(corner).lib))
-$(ECO_LANE_COPIES) &: $(ECO_LANE_VIEWS) FORCE
-	python3 scripts/collect_handoff.py --views $(ECO)/views --target commit-eco-views --level ct_lane=$(ECO_LANE)
-
-$(ECO_TOP_COPIES_VIEWS) &: $(ECO_TOP_VIEWS) FORCE
-	python3 scripts/collect_handoff.py --views $(ECO)/views --target commit-eco-views --level perlis_ct=$(ECO_TOP)
-
-.PHONY: eco-views
-eco-views: $(ECO_LANE_COPIES) $(ECO_TOP_COPIES_VIEWS) $(ECO_MODE_SDC)
-
-# Hand off release 1.2: the ECO'd lane and the top with it
-# The top's copies carry the record of its last stage, which the tracing of its views reads.
-ECO_HANDOFF_FILES := $(foreach level,$(ECO_LANE) $(ECO_TOP),$(addprefix $(level)/,final.gds final.v final.spef)) \
-  $(ECO_LANE_VIEWS) $(ECO_TOP_VIEWS) $(ECO_MODE_SDC) $(ECO_TOP_COPIES) $(CELLS)/excluded.txt
-handoff: $(ECO_HANDOFF_FILES)
-	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --cells $(CELLS) --level ct_lane=$(ECO_LANE) \
-	  --level perlis_ct=$(ECO_TOP)
-
-# Copy the ECO'd levels' views into views/eco for committing
-.PHONY: commit-eco-views
-commit-eco-views: $(ECO_LANE_COPIES) $(ECO_TOP_COPIES_VIEWS)
-	python3 scripts/collect_handoff.py --views $(ECO)/views --commit-to views/eco --target commit-eco-views \
-	  --level ct_lane=$(ECO_LANE) \
-	  --level perlis_ct=$(ECO_TOP)
-
-# The SRAM clock gate report and the two-cycle loop's legs on the ECO'd lane
-$(eval $(call layout_step,$(ECO_LANE),sram_gates_route,flow/sram_gate_report.tcl,$(ECO_LANE)/12_eco.odb $(ECO_LANE)/final.spef $(ECO_LANE_SETTINGS),\
-  $(ECO_LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=12_eco \
-  REPORT_FILE=$(ECO_LANE)/reports/sram_gates_route.rpt,$(ECO_LANE)/reports/sram_gates_route.rpt))
-.PHONY: sram-gates-eco-lane
-sram-gates-eco-lane: $(ECO_LANE)/reports/sram_gates_route.rpt
-

@@ -100,7 +100,9 @@ package ct_lane_pkg;
   // Results of the window rules for one record
   typedef struct packed {
     logic sequence_ok;
+    logic sequence_exact;
     logic acknowledgment_ok;
+    logic acknowledgment_exact;
     logic end_ahead;
   } window_result_t;
 

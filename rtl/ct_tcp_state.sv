@@ -42,6 +42,7 @@ module ct_tcp_state
   logic [3:0] next_state;
   logic       own_known;
   logic       other_known;
+  logic       reset_ok;
   logic       window_ok;
   logic       accept;
   logic       advance;
@@ -156,8 +157,14 @@ module ct_tcp_state
   assign own_known   = ~((check_record.state == S_SYN_SENT) & ~from_originator);
   assign other_known = ~((check_record.state == S_SYN_SENT) & from_originator);
 
+  // Take a reset only at the sender's next expected sequence. In SYN_SENT the responder's sequence
+  // is unknown, so its reset must acknowledge the SYN exactly instead.
+  assign reset_ok = own_known ? check_result.sequence_exact
+                              : check_control.ack & check_result.acknowledgment_exact;
+
   assign window_ok = (reopen | ~own_known | check_result.sequence_ok)
-                   & (~check_control.ack | ~other_known | check_result.acknowledgment_ok);
+                   & (~check_control.ack | ~other_known | check_result.acknowledgment_ok)
+                   & (~class_rst | reset_ok);
   assign accept    = allowed & window_ok;
   assign advance   = accept & (reopen | ~own_known | check_result.end_ahead);
 

@@ -122,9 +122,11 @@ module ct_window_check
   assign check_result.sequence_ok       = ((magnitude & above) == '0)
                                        && (((magnitude | ~field) != '1)
                                            || (!check_differences.sequence_difference[31] && ((magnitude & below) == '0)));
-  assign check_result.acknowledgment_ok = check_differences.acknowledgment_difference[31]
-                                       || (check_differences.acknowledgment_difference == '0);
-  assign check_result.end_ahead         = !check_differences.end_difference[31]
-                                       && (check_differences.end_difference != '0);
+  assign check_result.sequence_exact       = check_differences.sequence_difference == '0;
+  assign check_result.acknowledgment_ok    = check_differences.acknowledgment_difference[31]
+                                          || (check_differences.acknowledgment_difference == '0);
+  assign check_result.acknowledgment_exact = check_differences.acknowledgment_difference == '0;
+  assign check_result.end_ahead            = !check_differences.end_difference[31]
+                                          && (check_differences.end_difference != '0);
 
 endmodule

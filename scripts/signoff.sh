@@ -14,38 +14,26 @@ mkdir -p "$logs"
 
 source scripts/steps.sh
 
-# Build the 1.1 levels to GDS and their views, then the ECO of release 1.2 on the routed 1.1 lane,
-# and sign off each level alone, the 1.1 and the ECO'd level side by side
+# Build both levels to GDS and their views, and sign off the lane and the top side by side
 if [[ ${1:-} != --checks ]]; then
   step build-lane "make gds-lane abstract-lane"
   step build-top "make gds-top views"
-  step build-eco "make eco eco-views eco-check-links eco-paths"
-  step signoff-lanes "bash scripts/side_by_side.sh 'signoff run signoff/ct_lane.toml -j $jobs $record' 'signoff run signoff/ct_lane_eco.toml -j $jobs $record'"
-  step signoff-tops "bash scripts/side_by_side.sh 'signoff run signoff/perlis_ct.toml -j $jobs $record' 'signoff run signoff/perlis_ct_eco.toml -j $jobs $record'"
+  step signoff "bash scripts/side_by_side.sh 'signoff run signoff/ct_lane.toml -j $jobs $record' 'signoff run signoff/perlis_ct.toml -j $jobs $record'"
 fi
 
-# Run the project's own checks of the routed levels, on the 1.1 layouts and on the ECO'd ones
-eco_checks=$(make --no-print-directory -s print-eco-checks)
-for release in 1.1 1.2; do
-  prefix=""
-  variables=""
-  if [[ $release == 1.2 ]]; then
-    prefix="eco-"
-    variables=$eco_checks
-  fi
-  step ${prefix}flat-timing "make $variables check-flat-timing"
-  step ${prefix}clock "make $variables check-clock"
-  step ${prefix}vt "make $variables check-vt"
-  step ${prefix}excluded "make $variables check-excluded"
-  step ${prefix}floorplan-lane "make $variables check-final-lane"
-  step ${prefix}floorplan-top "make $variables check-final-top"
-  step ${prefix}scan-lane "make $variables check-scan-lane"
-  step ${prefix}scan-top "make $variables check-scan-top"
-  step ${prefix}ir "make $variables check-ir"
-  step ${prefix}power "make $variables power-report"
-  step ${prefix}top-views "make $variables check-top-views"
-  step ${prefix}reset-x "make $variables bench-reset-x"
-done
+# Run the project's own checks of the routed levels
+step flat-timing "make check-flat-timing"
+step clock "make check-clock"
+step vt "make check-vt"
+step excluded "make check-excluded"
+step floorplan-lane "make check-final-lane"
+step floorplan-top "make check-final-top"
+step scan-lane "make check-scan-lane"
+step scan-top "make check-scan-top"
+step ir "make check-ir"
+step power "make power-report"
+step top-views "make check-top-views"
+step reset-x "make bench-reset-x"
 
 # Keep the verdicts and figures of one step
 figures=()

@@ -7,7 +7,7 @@ synth = "build/ct_lane/synth.v"
 def = "build/ct_lane/final.def"
 gds = "build/ct_lane/final.gds"
 
-# Power of release 1.1 with the workload's activity, counted as in 1.0 (1.0: 24.68 mW)
+# Power with the workload's activity, counted as in 1.0 (1.0: 24.68 mW, 1.2: 17.07 mW)
 [[goal]]
 figure = "power_mw"
 max = 19.5
@@ -27,6 +27,12 @@ fails = "bench:run/test=install"
 name = "duplicate_install"
 patch = "tests/faults/duplicate_install.patch"
 fails = "bench:run/test=install"
+
+# The reset rule of release 1.1 put back, caught by the testbench's reset cases
+[[fault]]
+name = "rst_in_window"
+patch = "tests/faults/rst_in_window.patch"
+fails = "bench:run/test=rules"
 
 # An SLVT flop planted in the lane's netlist, caught by the excluded-cell count
 [[fault]]

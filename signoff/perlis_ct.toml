@@ -11,7 +11,7 @@ synth = "build/perlis_ct/synth.v"
 def = "build/perlis_ct/$layout.def"
 gds = "build/perlis_ct/$layout.gds"
 
-# Power of release 1.1 with the workload's activity, counted as in 1.0 (1.0: 210.5 mW)
+# Power with the workload's activity, counted as in 1.0 (1.0: 210.5 mW, 1.2: 145.92 mW)
 [[goal]]
 figure = "power_mw"
 max = 170
@@ -28,6 +28,12 @@ lib = { slow = "build/ct_lane/views/ct_lane_SS.lib", typical = "build/ct_lane/vi
 name = "dispatch_order"
 patch = "tests/faults/dispatch_order.patch"
 fails = "bench:run/test=order"
+
+# The reset rule of release 1.1 put back, caught by the testbench's reset cases
+[[fault]]
+name = "rst_in_window"
+patch = "tests/faults/rst_in_window.patch"
+fails = "bench:run/test=rules"
 
 # An SLVT flop planted in the top's netlist, caught by the excluded-cell count
 [[fault]]

@@ -16,14 +16,20 @@ note and the release note are in [doc/](doc/). The run records and the run table
 
 ## Targets and results
 
-Release 1.2 is commit `c54b8a2`. It changes one session rule: an RST closes a session
-only at its sender's exact next expected sequence, and a responder's RST in SYN_SENT only when
-it acknowledges the SYN exactly (specification, "Reset rule"). The change is an ECO on the
-signed-off 1.1 layout. `rtl/` and `tb/` stay those of 1.1, the RTL and testbench changes are
-patches in `eco/` that make applies to a copy under `build/eco/`, and the ECO stage adds 36
+The main tree is on its way to release 2.0, the next base layout of both levels, and is not
+signed off. The signed-off releases are 1.2 (commit `c54b8a2`) and 1.1 (commit `caac3b6`), and
+every figure below comes from their release builds. Release 2.0 takes the 1.2 reset rule into
+`rtl/` and `tb/`, adds spare cells to both levels, and lays out the lane's clock tree and the
+top's reorder buffer anew.
+
+Release 1.2 changes one session rule: an RST closes a session only at its sender's exact next
+expected sequence, and a responder's RST in SYN_SENT only when it acknowledges the SYN exactly
+(specification, "Reset rule"). It was made as an ECO on the signed-off 1.1 layout, with the RTL
+and testbench changes as patches that its build applied to copies, and the ECO stage added 36
 cells to the routed 1.1 lane with every 1.1 cell locked (run record "Exact-sequence RST by ECO
-on the routed lane"). The top's own layout is that of 1.1. Release 1.1 is commit `caac3b6`, and
-`make` still rebuilds its databases unchanged.
+on the routed lane"). Those patches are now folded into `rtl/` and `tb/`, and the folded files
+equal, byte for byte, the copies that the 1.2 release build patched (`runs/fold_2_0.txt`).
+`tb/` equals the locked testbench, which is the 1.2 bench.
 
 The 1.2 figures come from the release build: `make signoff` from a clean clone at
 `c54b8a2`, which rebuilt the 1.1 levels and the ECO, signed off all four configurations
@@ -83,38 +89,40 @@ not applicable and it counts one check fewer.
 
 ## Status
 
-Signed off: release 1.2 gives SIGNOFF PASS for `ct_lane`, `perlis_ct`, `ct_lane_eco` and
-`perlis_ct_eco` in its release build, with `frozen` applicable and passing in both ECO
-configurations, every ECO target met, and every own check passing on the 1.1 and the ECO'd
-layouts (29 of 29 steps). `signoff run --release` and whole runs with `--seed 2` pass for both ECO configurations, and `make handoff` passes in the release clone and alone in a second fresh clone, with the same files but for the dates in the GDS headers. Release 1.1 stays signed off at `caac3b6`, and its
-levels rebuild unchanged from this commit.
+Signed off: release 1.2 at `c54b8a2` gives SIGNOFF PASS for `ct_lane`, `perlis_ct`,
+`ct_lane_eco` and `perlis_ct_eco` in its release build, with `frozen` applicable and passing in
+both ECO configurations, every ECO target met, and every own check passing on the 1.1 and the
+ECO'd layouts (29 of 29 steps). `signoff run --release` and whole runs with `--seed 2` pass for
+both ECO configurations, and `make handoff` passes in the release clone and alone in a second
+fresh clone. Release 1.1 stays signed off at `caac3b6`.
+
+Not signed off: the main tree. It builds and signs off release 2.0 alone, under the
+configurations `signoff/ct_lane.toml` and `signoff/perlis_ct.toml`, and its layouts have not yet
+been through sign-off.
+
+Releases 1.1 and 1.2 build from their release commits: clone `caac3b6` or `c54b8a2` and run
+`make signoff` (1.2 builds 1.1 and its ECO). Beside the current locked limits and testbench, a
+clone of either commit fails the lock check only, because its `tb/` is the 1.1 bench (`signoff
+lock` in a clone of `c54b8a2`: 2 of 15 locked files changed). Their run records stay in `runs/`.
 
 Closed: the specification, the interface and the review table, with the reset rule and its
 review (E-1 to E-12); four protocol models; the lane and top RTL at full size, with the 1.2
-change as a patch; the self-checking testbench with its reference model, coverage and mutants,
-locked since release 1.0 and unchanged, and its 1.2 patch with the reset rule's cases;
-constraints of both modes;
-the cell list; synthesis, floorplans, power grids, scan insertion, clock trees, routing, the
-electrical ECO stage and GDS of both levels; the functional ECO stage of 1.2 on the routed
-lane; the views of the 1.1 levels in `views/` and of the ECO'd levels in `views/eco/`, held
-equal to the rebuilt ones; the power report; the bump plan; the project's own checks; the
-hand-off; and CI.
+reset rule; the self-checking testbench with its reference model, coverage and mutants, equal to
+the locked 1.2 bench; constraints of both modes; the cell list; synthesis, floorplans, power
+grids, scan insertion, clock trees, routing, the electrical ECO stage and GDS of both levels;
+the power report; the bump plan; the project's own checks; the hand-off; and CI.
 
-Open: nothing is listed in [signoff/pending](signoff/pending). Known limits and weaknesses:
-an RST at the peer's acknowledgment after a segment that the lane accepted was lost beyond it
-is dropped on every retry (specification, "Reset rule"; review E-2); the top's setup margin is
-+28.5 ps at `u_rob.head_second`, whose cause and remedy the run record "Worst paths of the
-release builds" gives; the SRAM clock gates stand about 40 ps after the registers' mean at SS
-in the lane's tree (67.2 ps of the 80 ps lane skew); neither level holds spare cells; the ECO
-stage's rounds of rerouting violating nets have not run, since its first detailed route ended
-clean; and the mutants that survive in the draws are those of 1.1 (run record "Power recovery
-of release 1.1"), with two hand-planted mutants of the exact compares that change no output
-(run record "Exact-sequence RST by ECO on the routed lane"). The 1.1 survivor that was read as
-showing no run reading the top's counter of accepted stream 1 descriptors exactly was misread:
-every run reads that counter exactly, and the mutant (the event register's reset lost) shows
-only with a core reset of one cycle, shorter than the specification allows, so the 1.2 patch
-adds no test for it (run record "Power recovery of release 1.1", survivor 95 of the top's
-seed 2 draw).
+Open: release 2.0 (spare cells at both levels, the lane's SRAM clock pins, the reorder buffer's
+region, the 2.0 layouts and their sign-off). The views in `views/` are those of release 1.1 until
+2.0 is built, so the `rebuilt` check of the main tree fails until they are replaced. Known limits
+and weaknesses of 1.2: an RST at the peer's acknowledgment after a segment that the lane accepted
+was lost beyond it is dropped on every retry (specification, "Reset rule"; review E-2); the top's
+setup margin is +28.5 ps at `u_rob.head_second`, whose cause and remedy the run record "Worst
+paths of the release builds" gives; the SRAM clock gates stand about 40 ps after the registers'
+mean at SS in the lane's tree (67.2 ps of the 80 ps lane skew); neither level holds spare cells;
+and the mutants that survive in the draws are those of 1.1 (run record "Power recovery of
+release 1.1"), with two hand-planted mutants of the exact compares that change no output (run
+record "Exact-sequence RST by ECO on the routed lane").
 
 ## Building and testing
 
@@ -123,25 +131,21 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the tests of the project's scripts, the sign-off checks of lock, design, bench,
-coverage and mutants at both levels, the lock, design and bench checks of both ECO
-configurations on the patched copy, the lane's flow through scan stitching with its setup
-check, the lane's equivalence proof, the early sign-off of both levels and the floorplan
-check, and ends with a line `N passed, N failed`.
+coverage and mutants at both levels, the lane's flow through scan stitching with its setup
+check, the lane's equivalence proof, the early sign-off of both levels and the floorplan check,
+and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds the 1.1 levels from a clean checkout to GDS and views, applies the
-patches and runs the ECO (`make eco`), signs off the 1.1 lane and the ECO'd lane side by side
-and then the 1.1 top and the 1.2 top, and runs the project's own checks on the 1.1 layouts and
-again on the ECO'd ones (flat timing, clock insertion and skew, SLVT share, excluded cells,
-utilization and channels, scan shift simulation through every chain, the sum of both levels'
-static drops, the power report, the top's views against the routed top, and the four-state
-reset check). `make eco-paths` times the paths that the ECO changes before and after it, and
-`make sram-gates-lane` and `make sram-gates-eco-lane` time the lane's SRAM clock gates and the
-two-cycle loop, and `make picture-eco` draws the ECO'd lane's placement with the new cells marked. `make power-report` writes each level's power by class of cell from its last
-whole sign-off run (`POWER_PROJECT` names another checkout, such as a release clone, whose
-build holds the runs). `make bench` runs the testbench runs, `make eco-bench` the patched
-testbench on the patched RTL, and `make model` the protocol models. `make handoff` builds and
-collects the 1.2 hand-off views (GDS, LEF, Liberty, netlist, SPEF, each mode's SDC and the
-excluded-cell list) with a manifest into `build/handoff/`, and `make handoff-1.1` those of 1.1.
+`make signoff` rebuilds both levels from a clean checkout to GDS and views, signs off the lane
+and the top side by side, and runs the project's own checks on the routed levels (flat timing,
+clock insertion and skew, SLVT share, excluded cells, utilization and channels, scan shift
+simulation through every chain, the sum of both levels' static drops, the power report, the
+top's views against the routed top, and the four-state reset check). `make sram-gates-lane`
+times the lane's SRAM clock gates and the two-cycle loop. `make power-report` writes each
+level's power by class of cell from its last whole sign-off run (`POWER_PROJECT` names another
+checkout, such as a release clone, whose build holds the runs). `make bench` runs the testbench
+runs and `make model` the protocol models. `make handoff` builds and collects the hand-off views
+(GDS, LEF, Liberty, netlist, SPEF, each mode's SDC and the excluded-cell list) with a manifest
+into `build/handoff/`.
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout, Python 3,
 rumur for the models, and the synthesis, layout, simulation and equivalence tools that
