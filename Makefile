@@ -120,33 +120,34 @@ $(eval $(call layout_stage,$(LANE),2_pdn,flow/lane_pdn.tcl,$(LANE)/1_floorplan.o
 $(eval $(call layout_stage,$(LANE),3_scan_swap,flow/scan_swap.tcl,$(LANE)/2_pdn.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
 $(eval $(call layout_stage,$(LANE),4_global_place,flow/global_place.tcl,$(LANE)/3_scan_swap.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
 $(eval $(call layout_stage,$(LANE),5_scan_stitch,flow/scan_stitch.tcl,$(LANE)/4_global_place.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
-$(eval $(call layout_stage,$(LANE),6_detail_place,flow/detail_place.tcl,$(LANE)/5_scan_stitch.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),6_spare_cells,flow/spare_cells.tcl,$(LANE)/5_scan_stitch.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),7_detail_place,flow/detail_place.tcl,$(LANE)/6_spare_cells.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
 
 # Placed timing of the lane in the functional mode
-$(eval $(call layout_step,$(LANE),place_timing,flow/timing_report.tcl,$(LANE)/6_detail_place.odb $(LANE_SETTINGS),\
-  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=6_detail_place REPORT_WIRES=placement \
+$(eval $(call layout_step,$(LANE),place_timing,flow/timing_report.tcl,$(LANE)/7_detail_place.odb $(LANE_SETTINGS),\
+  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=7_detail_place REPORT_WIRES=placement \
   REPORT_NAME=place,$(LANE)/reports/place_timing_func.rpt))
 
 # Lane clock tree, repair, routing and fill
-$(eval $(call layout_stage,$(LANE),7_clock_tree,flow/lane_clock_tree.tcl,$(LANE)/6_detail_place.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
-$(eval $(call layout_stage,$(LANE),8_repair_timing,flow/repair_timing.tcl,$(LANE)/7_clock_tree.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
-$(eval $(call layout_stage,$(LANE),9_global_route,flow/global_route.tcl,$(LANE)/8_repair_timing.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
-$(eval $(call layout_stage,$(LANE),10_detail_route,flow/detail_route.tcl,$(LANE)/9_global_route.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
-$(eval $(call layout_stage,$(LANE),11_final,flow/final.tcl,$(LANE)/10_detail_route.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
-$(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef: $(LANE)/11_final.odb
+$(eval $(call layout_stage,$(LANE),8_clock_tree,flow/lane_clock_tree.tcl,$(LANE)/7_detail_place.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),9_repair_timing,flow/repair_timing.tcl,$(LANE)/8_clock_tree.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),10_global_route,flow/global_route.tcl,$(LANE)/9_repair_timing.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),11_detail_route,flow/detail_route.tcl,$(LANE)/10_global_route.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(eval $(call layout_stage,$(LANE),12_final,flow/final.tcl,$(LANE)/11_detail_route.odb $(LANE_SETTINGS),$(LANE_LAYOUT)))
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef: $(LANE)/12_final.odb
 
 # Timing of the lane's stages in the functional mode
-$(eval $(call layout_step,$(LANE),route_timing,flow/timing_report.tcl,$(LANE)/11_final.odb $(LANE_SETTINGS),\
-  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=11_final REPORT_WIRES=extracted \
+$(eval $(call layout_step,$(LANE),route_timing,flow/timing_report.tcl,$(LANE)/12_final.odb $(LANE_SETTINGS),\
+  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=12_final REPORT_WIRES=extracted \
   REPORT_NAME=route,$(LANE)/reports/route_timing_func.rpt))
 
 # SRAM clock gates of the lane at placement and on the routed lane: enable checks, clock arrivals and
 # the two-cycle loop
-$(eval $(call layout_step,$(LANE),sram_gates_place,flow/sram_gate_report.tcl,$(LANE)/6_detail_place.odb $(LANE_SETTINGS),\
-  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=6_detail_place \
+$(eval $(call layout_step,$(LANE),sram_gates_place,flow/sram_gate_report.tcl,$(LANE)/7_detail_place.odb $(LANE_SETTINGS),\
+  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=7_detail_place \
   REPORT_FILE=$(LANE)/reports/sram_gates_place.rpt,$(LANE)/reports/sram_gates_place.rpt))
-$(eval $(call layout_step,$(LANE),sram_gates_route,flow/sram_gate_report.tcl,$(LANE)/11_final.odb $(LANE_SETTINGS),\
-  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=11_final \
+$(eval $(call layout_step,$(LANE),sram_gates_route,flow/sram_gate_report.tcl,$(LANE)/12_final.odb $(LANE_SETTINGS),\
+  $(LANE_LAYOUT) REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func REPORT_STAGE=12_final \
   REPORT_FILE=$(LANE)/reports/sram_gates_route.rpt,$(LANE)/reports/sram_gates_route.rpt))
 .PHONY: sram-gates-lane
 sram-gates-lane: $(LANE)/reports/sram_gates_place.rpt $(LANE)/reports/sram_gates_route.rpt
@@ -158,7 +159,7 @@ $(LANE)/final.gds: $(LANE)/final.def scripts/stream_gds.py
 # Lane abstract and timing views from the routed lane, one corner a session
 VIEW_SCRIPTS := scripts/raise_constraints.py
 $(foreach corner,SS FF TT,$(eval $(call layout_step,$(LANE),abstract_$(corner),flow/abstract.tcl,\
-  $(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS) $(VIEW_SCRIPTS),$(LANE_LAYOUT) SIGNOFF_MODE=flow CORNER=$(corner) LATENCY_NOTE=1,\
+  $(LANE)/12_final.odb $(LANE)/final.spef $(LANE_SETTINGS) $(VIEW_SCRIPTS),$(LANE_LAYOUT) SIGNOFF_MODE=flow CORNER=$(corner) LATENCY_NOTE=1,\
   $(LANE)/views/ct_lane_$(corner).lib)))
 $(LANE)/views/ct_lane.lef: $(LANE)/views/ct_lane_SS.lib
 
@@ -168,19 +169,20 @@ $(eval $(call layout_stage,$(TOP),2_pdn,flow/top_pdn.tcl,$(TOP)/1_floorplan.odb 
 $(eval $(call layout_stage,$(TOP),3_scan_swap,flow/scan_swap.tcl,$(TOP)/2_pdn.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
 $(eval $(call layout_stage,$(TOP),4_global_place,flow/global_place.tcl,$(TOP)/3_scan_swap.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
 $(eval $(call layout_stage,$(TOP),5_scan_stitch,flow/scan_stitch.tcl,$(TOP)/4_global_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
-$(eval $(call layout_stage,$(TOP),6_detail_place,flow/detail_place.tcl,$(TOP)/5_scan_stitch.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),6_spare_cells,flow/spare_cells.tcl,$(TOP)/5_scan_stitch.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),7_detail_place,flow/detail_place.tcl,$(TOP)/6_spare_cells.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
 
-$(eval $(call layout_step,$(TOP),place_timing,flow/timing_report.tcl,$(TOP)/6_detail_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
-  $(TOP_LAYOUT) REPORT_SDC=constraints/perlis_ct.sdc SIGNOFF_MODE=func REPORT_STAGE=6_detail_place REPORT_WIRES=placement \
+$(eval $(call layout_step,$(TOP),place_timing,flow/timing_report.tcl,$(TOP)/7_detail_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
+  $(TOP_LAYOUT) REPORT_SDC=constraints/perlis_ct.sdc SIGNOFF_MODE=func REPORT_STAGE=7_detail_place REPORT_WIRES=placement \
   REPORT_NAME=place,$(TOP)/reports/place_timing_func.rpt))
 
 # Top clock tree, repair, routing and fill
-$(eval $(call layout_stage,$(TOP),7_clock_tree,flow/top_clock_tree.tcl,$(TOP)/6_detail_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
-$(eval $(call layout_stage,$(TOP),8_repair_timing,flow/repair_timing.tcl,$(TOP)/7_clock_tree.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
-$(eval $(call layout_stage,$(TOP),9_global_route,flow/global_route.tcl,$(TOP)/8_repair_timing.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
-$(eval $(call layout_stage,$(TOP),10_detail_route,flow/detail_route.tcl,$(TOP)/9_global_route.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
-$(eval $(call layout_stage,$(TOP),11_final,flow/final.tcl,$(TOP)/10_detail_route.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
-$(TOP)/routed.def $(TOP)/routed.v $(TOP)/routed.spef: $(TOP)/11_final.odb
+$(eval $(call layout_stage,$(TOP),8_clock_tree,flow/top_clock_tree.tcl,$(TOP)/7_detail_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),9_repair_timing,flow/repair_timing.tcl,$(TOP)/8_clock_tree.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),10_global_route,flow/global_route.tcl,$(TOP)/9_repair_timing.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),11_detail_route,flow/detail_route.tcl,$(TOP)/10_global_route.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(eval $(call layout_stage,$(TOP),12_final,flow/final.tcl,$(TOP)/11_detail_route.odb $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT)))
+$(TOP)/routed.def $(TOP)/routed.v $(TOP)/routed.spef: $(TOP)/12_final.odb
 
 # Electrical ECO: sign-off's electrical check of the routed top names the pins over a limit, and the
 # ECO stage buffers their nets and routes them again. The check exits 1 when it fails, which the
@@ -191,12 +193,12 @@ $(TOP)/routed.gds: $(TOP)/routed.def $(LANE)/final.gds scripts/stream_gds.py
 $(ECO_SIGNOFF)/report.json: $(TOP)/routed.gds
 	status=0; signoff run signoff/perlis_ct.toml --only electrical -D layout=routed -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF) || status=$$?; \
 	  [ $$status -le 1 ] && [ -f $@ ] || { echo "electrical check of the routed top did not run (exit $$status)"; exit 1; }
-$(eval $(call layout_stage,$(TOP),12_eco,flow/eco.tcl,$(TOP)/11_final.odb $(ECO_SIGNOFF)/report.json $(LANE_VIEWS) $(TOP_SETTINGS),\
+$(eval $(call layout_stage,$(TOP),13_eco,flow/eco.tcl,$(TOP)/12_final.odb $(ECO_SIGNOFF)/report.json $(LANE_VIEWS) $(TOP_SETTINGS),\
   $(TOP_LAYOUT) ECO_SIGNOFF=$(ECO_SIGNOFF)))
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/12_eco.odb
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/13_eco.odb
 
-$(eval $(call layout_step,$(TOP),route_timing,flow/timing_report.tcl,$(TOP)/12_eco.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
-  $(TOP_LAYOUT) REPORT_SDC=constraints/perlis_ct.sdc SIGNOFF_MODE=func REPORT_STAGE=12_eco REPORT_WIRES=extracted \
+$(eval $(call layout_step,$(TOP),route_timing,flow/timing_report.tcl,$(TOP)/13_eco.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
+  $(TOP_LAYOUT) REPORT_SDC=constraints/perlis_ct.sdc SIGNOFF_MODE=func REPORT_STAGE=13_eco REPORT_WIRES=extracted \
   REPORT_NAME=route,$(TOP)/reports/route_timing_func.rpt))
 
 # Top GDS, merged with the lane's
@@ -204,7 +206,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds scripts/stream_gds.py
 	$(call stream_gds,perlis_ct,$<,$@,$(CELL_LEFS) $(LANE)/views/ct_lane.lef,$(CELL_GDS) $(LANE)/final.gds)
 
 # Use of each channel after global routing of the placed top
-$(eval $(call layout_step,$(TOP),channel_congestion,flow/channel_congestion.tcl,$(TOP)/6_detail_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
+$(eval $(call layout_step,$(TOP),channel_congestion,flow/channel_congestion.tcl,$(TOP)/7_detail_place.odb $(LANE_VIEWS) $(TOP_SETTINGS),\
   $(TOP_LAYOUT),$(TOP)/reports/channel_congestion.txt))
 
 .PHONY: floorplan-lane place-lane route-lane gds-lane abstract-lane floorplan-top place-top congestion-top \
@@ -218,20 +220,20 @@ floorplan-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/reports/place_timing_func.rpt
 congestion-top: $(TOP)/reports/channel_congestion.txt
 route-top: $(TOP)/reports/route_timing_func.rpt
-eco-top: $(TOP)/12_eco.odb
+eco-top: $(TOP)/13_eco.odb
 gds-top: $(TOP)/final.gds
 
 # Top abstract and timing views from the routed top, one corner a session
 $(foreach corner,SS FF TT,$(eval $(call layout_step,$(TOP),abstract_$(corner),flow/abstract.tcl,\
-  $(TOP)/12_eco.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS) $(VIEW_SCRIPTS),$(TOP_LAYOUT) SIGNOFF_MODE=flow CORNER=$(corner) FINAL_STAGE=12_eco,$(TOP)/views/perlis_ct_$(corner).lib)))
+  $(TOP)/13_eco.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS) $(VIEW_SCRIPTS),$(TOP_LAYOUT) SIGNOFF_MODE=flow CORNER=$(corner) FINAL_STAGE=13_eco,$(TOP)/views/perlis_ct_$(corner).lib)))
 $(TOP)/views/perlis_ct.lef: $(TOP)/views/perlis_ct_SS.lib
 TOP_VIEWS := $(TOP)/views/perlis_ct.lef $(foreach corner,SS FF TT,$(TOP)/views/perlis_ct_$(corner).lib)
 
 # Constraints of each mode for the hand-off, resolved on each routed level
 $(foreach mode,func shift,$(eval $(call layout_step,$(LANE),sdc_$(mode),flow/mode_sdc.tcl,\
-  $(LANE)/11_final.odb $(LANE)/final.spef $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=$(mode),$(LANE)/views/ct_lane_$(mode).sdc)))
+  $(LANE)/12_final.odb $(LANE)/final.spef $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=$(mode),$(LANE)/views/ct_lane_$(mode).sdc)))
 $(foreach mode,func shift,$(eval $(call layout_step,$(TOP),sdc_$(mode),flow/mode_sdc.tcl,\
-  $(TOP)/12_eco.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=$(mode) FINAL_STAGE=12_eco,$(TOP)/views/perlis_ct_$(mode).sdc)))
+  $(TOP)/13_eco.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=$(mode) FINAL_STAGE=13_eco,$(TOP)/views/perlis_ct_$(mode).sdc)))
 MODE_SDC := $(foreach mode,func shift,$(LANE)/views/ct_lane_$(mode).sdc $(TOP)/views/perlis_ct_$(mode).sdc)
 
 # Copies of the abstracts and timing views that begin with a line naming their generator and the
@@ -279,23 +281,23 @@ test-integration:
 OPENROAD := openroad -exit -no_splash
 .PHONY: check-floorplan-lane check-floorplan-top test-floorplan-check picture-lane picture-top picture-corner picture-routed
 
-check-floorplan-lane: $(LANE)/6_detail_place.odb
-	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_STAGE=placed CHECK_UTILIZATION_DEF=$(LANE)/5_scan_stitch.def CHECK_DEF=$(LANE)/6_detail_place.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
+check-floorplan-lane: $(LANE)/7_detail_place.odb
+	FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_STAGE=placed CHECK_UTILIZATION_DEF=$(LANE)/6_spare_cells.def CHECK_DEF=$(LANE)/7_detail_place.def CHECK_LIMITS=signoff/ct_lane.limits.toml \
 	  CHECK_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(LANE)/reports/check_floorplan.txt | grep -v '^\[INFO'
 
-check-floorplan-top: $(TOP)/6_detail_place.odb
-	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_STAGE=placed CHECK_UTILIZATION_DEF=$(TOP)/5_scan_stitch.def CHECK_DEF=$(TOP)/6_detail_place.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
+check-floorplan-top: $(TOP)/7_detail_place.odb
+	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(LANE) CHECK_STAGE=placed CHECK_UTILIZATION_DEF=$(TOP)/6_spare_cells.def CHECK_DEF=$(TOP)/7_detail_place.def CHECK_LIMITS=signoff/perlis_ct.limits.toml \
 	  CHECK_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(TOP)/reports/check_floorplan.txt | grep -v '^\[INFO'
 
 # The check must fail on broken copies of the placed lane
-test-floorplan-check: $(LANE)/6_detail_place.odb
-	bash tests/test_check_floorplan.sh $(LANE)/6_detail_place.def
+test-floorplan-check: $(LANE)/7_detail_place.odb
+	bash tests/test_check_floorplan.sh $(LANE)/7_detail_place.def
 
 # Pictures of the placed levels for the run records
-picture-lane: $(LANE)/6_detail_place.odb
-	PICTURE_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" PICTURE_DEF=$(LANE)/6_detail_place.def \
+picture-lane: $(LANE)/7_detail_place.odb
+	PICTURE_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef" PICTURE_DEF=$(LANE)/7_detail_place.def \
 	  PICTURE_PNG=$(CURDIR)/runs/ct_lane_place.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_picture.tcl | grep -v '^\[INFO'
 
@@ -314,8 +316,8 @@ picture-corner: $(TOP)/final.def
 	  PICTURE_PNG=$(CURDIR)/runs/perlis_ct_column0.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_picture.tcl | grep -v '^\[INFO'
 
-picture-top: $(TOP)/6_detail_place.odb
-	PICTURE_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" PICTURE_DEF=$(TOP)/6_detail_place.def \
+picture-top: $(TOP)/7_detail_place.odb
+	PICTURE_LEFS="$(CELL_LEFS) $(LANE)/views/ct_lane.lef" PICTURE_DEF=$(TOP)/7_detail_place.def \
 	  PICTURE_PNG=$(CURDIR)/runs/perlis_ct_place.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_picture.tcl | grep -v '^\[INFO'
 
@@ -507,6 +509,26 @@ check-scan-top:
 	python3 scripts/scan_shift.py --top perlis_ct --netlist $(CHECK_TOP)/final.v --netlist $(CHECK_LANE)/final.v \
 	  --chains $(CHECK_TOP)/scan_chains.txt --block-chains $(CHECK_LANE)/scan_chains.txt --out $(CHECKS)/scan/perlis_ct \
 	  --threads $(THREADS)
+
+# Check the spare cells of both routed levels against the plan that the spare stage wrote: types
+# by cluster, tie cells, the flops' clock, scan enable and chain, open outputs, the coverage rule
+# and the cell list
+spare_check = FLOW_CONFIG=$(1) LANE_DIR=$(CHECK_LANE) SPARE_LEVEL=$(2) SPARE_DEF=$(3) SPARE_PLAN=$(4) \
+  SPARE_LEFS="$(5)" DONT_USE=$(CELLS)/dont_use.txt SPARE_REPORT=$(CHECKS)/spares/$(2).txt \
+  $(OPENROAD) scripts/check_spares.tcl
+.PHONY: check-spares test-spares
+check-spares: $(CELLS)/dont_use.txt
+	@mkdir -p $(CHECKS)/spares
+	@failed=0; \
+	$(call spare_check,flow/ct_lane.cfg.tcl,ct_lane,$(CHECK_LANE)/final.def,$(CHECK_LANE)/spare_cells.txt,\
+	  $(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef) || failed=1; \
+	$(call spare_check,flow/perlis_ct.cfg.tcl,perlis_ct,$(CHECK_TOP)/final.def,$(CHECK_TOP)/spare_cells.txt,\
+	  $(CELL_LEFS) $(CHECK_LANE)/views/ct_lane.lef) || failed=1; \
+	exit $$failed
+
+# The spare check must fail on a lane with one cluster removed and on one with a spare input left open
+test-spares: $(CELLS)/dont_use.txt
+	bash tests/test_spares.sh
 
 # Add the lane's and the top's static drops from their sign-off reports
 CHECK_SIGNOFF ?= $(BUILD)/signoff

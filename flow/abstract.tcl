@@ -18,7 +18,7 @@ set ::env(SDC) $view_sdc
 
 # Time the routed level with its tree and its extracted wires, the lanes of the top by their views
 # Open the last stage, after the ECO where the level has one
-set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "11_final"}]
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "12_final"}]
 open_stage $final_stage
 time_built_tree read_spef $BUILD_DIR/final.spef
 set views $BUILD_DIR/views

@@ -2,13 +2,13 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_stage 6_detail_place
+open_stage 7_detail_place
 set block [ord::get_db_block]
 set reports $BUILD_DIR/reports
 file mkdir $reports
 
 # Route globally and keep the guides
-set guides $BUILD_DIR/6_detail_place.guide
+set guides $BUILD_DIR/7_detail_place.guide
 global_route -guide_file $guides -congestion_report_file $reports/congestion.rpt -allow_congestion
 
 # Find the channels from the lane positions

@@ -30,8 +30,8 @@ proc read_timing {corner {session_corner ""}} {
   }
 }
 
-# Bar the excluded cells and set the wire values
-proc set_layout_rules {} {
+# Read the patterns of the generated cell list
+proc excluded_patterns {} {
   set patterns {}
   set list_file [open $::env(DONT_USE) r]
   foreach line [split [read $list_file] "\n"] {
@@ -44,6 +44,21 @@ proc set_layout_rules {} {
   if {[llength $patterns] == 0} {
     error "no excluded cells read from $::env(DONT_USE)"
   }
+  return $patterns
+}
+
+# Stop on a cell that the cell list excludes
+proc check_not_excluded {cell} {
+  foreach pattern [excluded_patterns] {
+    if {[string match $pattern $cell]} {
+      error "$cell is excluded by the cell list ($pattern)"
+    }
+  }
+}
+
+# Bar the excluded cells and set the wire values
+proc set_layout_rules {} {
+  set patterns [excluded_patterns]
   set_dont_use $patterns
   source $::PLATFORM_DIR/setRC.tcl
 
@@ -204,4 +219,71 @@ proc clear_violating_nets {report} {
       puts "cleared the wires of [$net getName]"
     }
   }
+}
+
+# Route in detail, then route the violating nets again from their guides while violations are
+# left, and stop if any stay
+proc route_in_detail {drc_report} {
+  detailed_route -output_drc $drc_report -verbose 1
+  for {set round 1} {$round <= $::ROUTE_ROUNDS && [router_violations $drc_report] > 0} {incr round} {
+    puts "[router_violations $drc_report] router violations left, routing their nets again"
+    clear_violating_nets $drc_report
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  if {[router_violations $drc_report] > 0} {
+    error "[router_violations $drc_report] router violations after detailed routing"
+  }
+}
+
+# Fix the spare cells where the legalizer put them, so that no later placement moves them
+proc hold_spare_cells {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "held $held spare cells in place"
+}
+
+# Follow a clock net back through gates and buffers to its port
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK" || $pin eq "A"} {
+        set input $iterm
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Read the clock arrival at a pin, midway between early and late, at the session's corner
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late]} {
+    error "no rising clk arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
 }

@@ -74,6 +74,22 @@ set SYNC_FIRST_STAGE {*first_stage*}
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# Spare cells: clusters on a lattice over the core, each logic cell within 18 um (x plus y) of
+# one, 2 um inside the 20 um rule for the legalizer's moves
+set SPARE_AREAS core
+set SPARE_REACH 18.0
+set SPARE_KEEP_REACH 17.0
+set SPARE_FLAVOR R
+set SPARE_FULL_GATES {INVx1 1 INVx4 1 BUFx2 1 BUFx4 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 XOR2x1 1 XNOR2x1 1
+  AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1}
+set SPARE_REDUCED_GATES {INVx1 1 BUFx2 1 NAND2x1 1 NOR2x1 1}
+set SPARE_FLOP SDFHx1
+set SPARE_FLOPS 1
+set SPARE_TIE TIELOx1
+set SPARE_TIE_LOADS 16
+set SPARE_CLUSTER_WIDTH 4.32
+set SPARE_CLOCK clk
+
 # Placement and repair
 set OUTPUT_PORT_BUFFER BUFx4_ASAP7_75t_R
 set ROUTE_ROUNDS 3
@@ -88,13 +104,18 @@ set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
 set CTS_MAX_SKEW 40
 set CTS_MACRO_PIN clk
 set SRAM_GATE_MASTER ICG*
-# The macro's clock pin takes 25 fF, which the RTL's ICGx1 drives in about 200 ps at SS
-set SRAM_GATE_CELL ICGx4_ASAP7_75t_L
+# The macro's clock pin takes 25 fF, which the RTL's ICGx1 drives in about 200 ps at SS, so each
+# gate gets one of these drives, and hangs on one of the two levels above its leaf
+set SRAM_GATE_CELLS {ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set SRAM_GATE_LEVELS 2
 set SRAM_GATE_CLOCK_PIN CLK
+# SRAM clock pins after the registers' mean, at SS with placement wires (specification, "SRAM clock pins")
+set SRAM_CLOCK_OFFSET 8
 
 # Repair after the tree, at the slow and fast corners. The setup margin is what routing took
 # from the placed estimate; the hold margin covers the lane read flat at the top.
 set REPAIR_CORNERS {SS FF}
+set HOLD_BRANCHES {}
 set REPAIR_SETUP_MARGIN 20
 set HOLD_SLACK_MARGIN 8
 

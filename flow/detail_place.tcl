@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_stage 5_scan_stitch
+open_stage 6_spare_cells
 
 # Put a buffer on every port but the clocks, so that no port meets logic directly. Outputs get a
 # stronger buffer than the default, because a lane's outputs drive the top's long link wires:
@@ -16,6 +16,7 @@ set_max_fanout $MAX_FANOUT [current_design]
 repair_design
 join_fences
 detailed_placement
+hold_spare_cells
 
 # Repair setup on legal places: repair_design may leave buffers over blocks, and moving
 # them after this repair would undo it
@@ -29,4 +30,4 @@ improve_placement
 check_placement
 
 report_design_area
-save_stage 6_detail_place
+save_stage 7_detail_place

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_stage 11_final
+open_stage 12_final
 set block [ord::get_db_block]
 set reports $BUILD_DIR/reports
 file mkdir $reports
@@ -50,14 +50,7 @@ foreach name $pins {
 set nets [lsort -unique $nets]
 
 # Check the buffer against the generated cell list
-set list_file [open $::env(DONT_USE) r]
-foreach line [split [read $list_file] "\n"] {
-  set pattern [string trim $line]
-  if {$pattern ne "" && ![string match "#*" $pattern] && [string match $pattern $ECO_BUFFER]} {
-    error "$ECO_BUFFER is excluded by the cell list ($pattern)"
-  }
-}
-close $list_file
+check_not_excluded $ECO_BUFFER
 
 # Drive each net's loads from a strong buffer beside its driver, so that the long wire gets a
 # strong source, and let the router take both new nets afresh
@@ -114,18 +107,7 @@ if {[llength $changed] > 0} {
     }
   }
   global_route -end_incremental
-  set drc_report $reports/eco_drc.rpt
-  detailed_route -output_drc $drc_report -verbose 1
-
-  # Route the violating nets again from their guides while violations are left, and stop if any stay
-  for {set round 1} {$round <= $ROUTE_ROUNDS && [router_violations $drc_report] > 0} {incr round} {
-    puts "[router_violations $drc_report] router violations left, routing their nets again"
-    clear_violating_nets $drc_report
-    detailed_route -output_drc $drc_report -verbose 1
-  }
-  if {[router_violations $drc_report] > 0} {
-    error "[router_violations $drc_report] router violations after the ECO route"
-  }
+  route_in_detail $reports/eco_drc.rpt
 
   # Fill the rows again
   filler_placement $FILL_CELLS
@@ -135,7 +117,7 @@ if {[llength $changed] > 0} {
 puts "ECO: [expr {[llength $changed] / 2}] nets buffered"
 
 # Write the final views
-save_stage 12_eco
+save_stage 13_eco
 write_def $BUILD_DIR/final.def
 write_verilog $BUILD_DIR/final.v
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_stage 10_detail_route
+open_stage 11_detail_route
 
 # Name the routed views final unless an ECO stage follows
 if {![info exists ROUTED_NAME]} {
@@ -15,7 +15,7 @@ global_connect
 check_placement
 
 # Write the database, its DEF and the netlist before extraction, which drops the router's patches
-save_stage 11_final
+save_stage 12_final
 write_def $BUILD_DIR/$ROUTED_NAME.def
 write_verilog $BUILD_DIR/$ROUTED_NAME.v
 puts "wrote $ROUTED_NAME.def and $ROUTED_NAME.v"

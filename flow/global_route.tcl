@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_stage 8_repair_timing $REPAIR_CORNERS
+open_stage 9_repair_timing $REPAIR_CORNERS
 set reports $BUILD_DIR/reports
 file mkdir $reports
 
@@ -31,4 +31,4 @@ foreach corner $REPAIR_CORNERS {
 set antenna_violations [check_antennas -report_file $reports/global_route_antennas.rpt]
 puts "antenna violations on global routes: $antenna_violations"
 
-save_stage 9_global_route
+save_stage 10_global_route

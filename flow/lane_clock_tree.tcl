@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_stage 6_detail_place
+open_stage 7_detail_place
 set block [ord::get_db_block]
 
 # Take the SRAM clock gates off the clock net, so the tree builder gives them no early macro tree.
@@ -43,15 +43,15 @@ proc clock_source_of {net} {
   }
 }
 
-# Hang each SRAM clock gate on the parent net of the nearest leaf of the register tree it came
-# from, so that the gate stands at the registers' depth of the tree, and move it beside its macro's
-# clock pin
+# Move each SRAM clock gate beside its macro's clock pin, and list the nets above the nearest leaf
+# of the register tree it came from, from the leaf's parent up to the root
 set clock_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $CTS_BUFFERS} {
     lappend clock_buffers $inst
   }
 }
+set ancestors [dict create]
 dict for {gate_pin source} $sram_gates {
   lassign $source old_net macro_pin
   lassign [$macro_pin getAvgXY] found pin_x pin_y
@@ -76,23 +76,71 @@ dict for {gate_pin source} $sram_gates {
     }
   }
   set gate [$gate_pin getInst]
-  set macro_name [[$macro_pin getInst] getName]
   if {$nearest eq "NULL"} {
-    error "no leaf of $old_net near $macro_name"
+    error "no leaf of $old_net near [[$macro_pin getInst] getName]"
   }
-  $gate_pin connect [[$nearest findITerm A] getNet]
-  $gate swapMaster [[ord::get_db] findMaster $SRAM_GATE_CELL]
+  set nets {}
+  set net [[$nearest findITerm A] getNet]
+  while 1 {
+    lappend nets $net
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ni $CTS_BUFFERS} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  dict set ancestors $gate_pin [list $nearest $nets]
+  $gate_pin connect [lindex $nets 0]
+  $gate swapMaster [[ord::get_db] findMaster [lindex $SRAM_GATE_CELLS end]]
   $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $gate setPlacementStatus PLACED
-  puts [format "%s clocked by %s beside its pin, from the parent of %s" $macro_name [$gate getName] [$nearest getName]]
 }
 detailed_placement
 check_placement
 
-# Report the tree
+# Hang each gate on the level above its leaf, and give it the drive, that put the macro's clock
+# pin nearest SRAM_CLOCK_OFFSET after the registers' mean, at the slow corner with placement wires.
+# A level of the tree moves the pin by about 30 ps, and a step of the gate's drive by about 10.
 time_built_tree estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk]
+dict for {gate_pin entry} $ancestors {
+  lassign $entry leaf nets
+  lassign [dict get $sram_gates $gate_pin] old_net macro_pin
+  set gate [$gate_pin getInst]
+  set macro_name [[$macro_pin getInst] getName]
+  set macro_clock "$macro_name/[[$macro_pin getMTerm] getName]"
+  set best {}
+  foreach net [lrange $nets 0 [expr {$SRAM_GATE_LEVELS - 1}]] level [lrange {1 2 3 4 5 6} 0 [expr {$SRAM_GATE_LEVELS - 1}]] {
+    $gate_pin disconnect
+    $gate_pin connect $net
+    foreach cell $SRAM_GATE_CELLS {
+      $gate swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set offset [expr {[clock_arrival $macro_clock] - $register_mean}]
+      puts [format "%s with %s on level %d above %s: %.1f ps after the registers' mean" $macro_name $cell $level \
+        [$leaf getName] $offset]
+      if {$best eq "" || abs($offset - $SRAM_CLOCK_OFFSET) < abs([lindex $best 1] - $SRAM_CLOCK_OFFSET)} {
+        set best [list $net $offset $level $cell]
+      }
+    }
+  }
+  lassign $best net offset level cell
+  $gate_pin disconnect
+  $gate_pin connect $net
+  $gate swapMaster [[ord::get_db] findMaster $cell]
+  puts [format "%s clocked by %s, a %s beside its pin, %d levels above %s, %.1f ps after the registers' mean" \
+    $macro_name [$gate getName] $cell $level [$leaf getName] $offset]
+}
+
+# Report the tree
+estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 report_clock_skew -hold
 
-save_stage 7_clock_tree
+save_stage 8_clock_tree

@@ -5,7 +5,7 @@ source [file dirname [info script]]/common.tcl
 # Read the mode's constraints on the routed level, so that every clock reference and port budget
 # is resolved against its built tree
 # Open the last stage, after the ECO where the level has one
-set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "11_final"}]
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "12_final"}]
 open_stage $final_stage
 time_built_tree read_spef $BUILD_DIR/final.spef
 set views $BUILD_DIR/views

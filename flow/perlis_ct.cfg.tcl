@@ -52,7 +52,12 @@ set MISS_STAGE_MODULES {
   {u_miss_merge.g_column[1] u_miss_merge.g_chain[1]}
   {u_miss_merge.g_column[2] u_miss_merge.g_chain[2]}}
 set WEST_MODULES {u_dispatch u_ring_node u_ring_regs scratch ring_in_ready ring_ready_count}
-set EAST_MODULES {u_verdict_arb u_rob u_miss_merge.g_link[3] u_miss_merge.g_link[7] u_miss_merge.g_column[3]}
+set EAST_MODULES {u_verdict_arb u_miss_merge.g_link[3] u_miss_merge.g_link[7] u_miss_merge.g_column[3]}
+
+# The reorder buffer has a region of its own at the east edge, centred on the verdict pins at the
+# height of the centre channel, so that its head pointers and verdict output registers stand
+# beside verdict_ready; the east region takes the rest of the edge above and below it
+set ROB_MODULES {u_rob}
 set NORTH_EAST_MODULES {u_miss_merge u_install_fanout}
 set REGION_UTILIZATION 55
 set MISS_STAGE_UTILIZATION 50
@@ -108,6 +113,25 @@ set SYNC_FIRST_STAGE {*first_stage*}
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# Spare cells: full clusters on a lattice over each region and fence, each logic cell within 18 um
+# (x plus y) of one, 2 um inside the 20 um rule for the legalizer's moves, and reduced clusters on
+# a line along each channel. The fences are sparse, and repair puts buffers on the long wires
+# across them after the spare stage, so lattice points are dropped only where other points reach
+# their cells within 14 um.
+set SPARE_AREAS regions
+set SPARE_REACH 18.0
+set SPARE_KEEP_REACH 14.0
+set SPARE_FLAVOR R
+set SPARE_FULL_GATES {INVx1 1 INVx4 1 BUFx2 1 BUFx4 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 XOR2x1 1 XNOR2x1 1
+  AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1}
+set SPARE_REDUCED_GATES {INVx1 1 BUFx2 1 NAND2x1 1 NOR2x1 1}
+set SPARE_FLOP SDFHx1
+set SPARE_FLOPS 1
+set SPARE_TIE TIELOx1
+set SPARE_TIE_LOADS 16
+set SPARE_CLUSTER_WIDTH 4.32
+set SPARE_CLOCK clk
+
 # Placement and repair
 set OUTPUT_PORT_BUFFER BUFx4_ASAP7_75t_R
 set ROUTE_ROUNDS 3
@@ -134,6 +158,12 @@ set BALANCE_LIMIT 16
 
 # Repair after the tree, at the slow and fast corners
 set REPAIR_CORNERS {SS FF}
+
+# verdict_ready needs hold delay only toward the verdict output registers. Their loads get a
+# branch of their own before hold repair, and the rest of the net is held as it is, so that the
+# head pointers' setup path from the pin carries no hold buffer.
+set HOLD_BRANCHES {verdict_ready {u_rob.verdict_data*}}
+set HOLD_BRANCH_BUFFER BUFx2_ASAP7_75t_R
 set REPAIR_SETUP_MARGIN 20
 set HOLD_SLACK_MARGIN 8
 

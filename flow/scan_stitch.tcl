@@ -6,38 +6,6 @@ open_stage 4_global_place
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Follow a clock net back through gates and buffers to its port
-proc clock_source {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set input NULL
-    foreach iterm [$driver getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "CLK" || $pin eq "A"} {
-        set input $iterm
-      }
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 # Sort the scan flops of each clock by their port
 set domains [dict create]
 foreach inst [$block getInsts] {

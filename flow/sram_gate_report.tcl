@@ -6,7 +6,7 @@ source [file dirname [info script]]/common.tcl
 # built, with wires estimated from the placement or read from the final stage's extraction
 set ::env(SDC) $::env(REPORT_SDC)
 set stage $::env(REPORT_STAGE)
-set placed [expr {$stage eq "6_detail_place"}]
+set placed [expr {$stage eq "7_detail_place"}]
 open_stage $stage $REPAIR_CORNERS
 if {$placed} {
   estimate_parasitics -placement

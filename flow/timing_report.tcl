@@ -8,7 +8,7 @@ source [file dirname [info script]]/common.tcl
 set ::env(SDC) $::env(REPORT_SDC)
 set stage $::env(REPORT_STAGE)
 set wires $::env(REPORT_WIRES)
-set corners [expr {$stage eq "6_detail_place" ? "" : $REPAIR_CORNERS}]
+set corners [expr {$stage eq "7_detail_place" ? "" : $REPAIR_CORNERS}]
 open_stage $stage $corners
 set parasitics [dict get [list \
   placement {estimate_parasitics -placement} \

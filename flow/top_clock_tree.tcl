@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-open_stage 6_detail_place
+open_stage 7_detail_place
 set block [ord::get_db_block]
 
 # Take the lanes' clk pins off the clock net, so that the tree builder leaves them to the trunk
@@ -82,15 +82,6 @@ puts [format "trunk: port %.1f, root %.1f, branches %.1f and %.1f, columns %s, a
   $port_x $root_x $west_x $east_x [join [lmap x $column_x {format %.1f $x}] " "] $centre_y]
 detailed_placement
 
-# Read the clock arrival at a pin, midway between early and late, at the session's corner
-proc clock_arrival {pin} {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late]} {
-    error "no rising clk arrival at $pin"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
 # Compare the top's registers with the lanes': the trunk to each clk pin and the lane's own tree
 proc latencies {} {
   set trunk {}
@@ -156,4 +147,4 @@ puts [format "top registers %.1f ps, lane registers %.1f ps, trunk %.1f ps to th
 report_clock_latency
 report_clock_skew
 
-save_stage 7_clock_tree
+save_stage 8_clock_tree

@@ -31,7 +31,7 @@ set region_modules {}
 foreach links $MISS_LINK_MODULES stages $MISS_STAGE_MODULES column {0 1 2} {
   lappend region_modules miss_links_$column $links miss_stages_$column $stages
 }
-lappend region_modules west $WEST_MODULES east $EAST_MODULES north_east $NORTH_EAST_MODULES
+lappend region_modules west $WEST_MODULES rob $ROB_MODULES east $EAST_MODULES north_east $NORTH_EAST_MODULES
 proc region_by_name {name} {
   set plain [string map {\\ ""} $name]
   foreach {region modules} $::region_modules {
@@ -50,33 +50,44 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Spread the regions over the unnamed logic, through nets of a few pins only
-for {set pass 0} {$pass < $REGION_PASSES} {incr pass} {
-  set assigned 0
-  dict for {inst region} $region_of {
-    if {$region ne "free"} {
-      continue
-    }
-    set votes [dict create]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $REGION_NET_PINS} {
+# Spread the regions over the unnamed logic, through nets of a few pins only. A cell first takes
+# the region of most of the cells that it drives, so that logic stands with the registers that
+# it feeds and a path between regions crosses once; in a second round, a cell whose loads have no
+# region takes that of most of its neighbours.
+foreach {round side} {1 loads 2 neighbours} {
+  for {set pass 0} {$pass < $REGION_PASSES} {incr pass} {
+    set assigned 0
+    dict for {inst region} $region_of {
+      if {$region ne "free"} {
         continue
       }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {[dict exists $region_of $neighbour] && [dict get $region_of $neighbour] ne "free"} {
-          dict incr votes [dict get $region_of $neighbour]
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $REGION_NET_PINS} {
+          continue
+        }
+        if {$side eq "loads" && ![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$side eq "loads" && ![$other isInputSignal]} {
+            continue
+          }
+          if {[dict exists $region_of $neighbour] && [dict get $region_of $neighbour] ne "free"} {
+            dict incr votes [dict get $region_of $neighbour]
+          }
         }
       }
+      if {[dict size $votes] > 0} {
+        set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        dict set region_of $inst $best
+        incr assigned
+      }
     }
-    if {[dict size $votes] > 0} {
-      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-      dict set region_of $inst $best
-      incr assigned
-    }
+    puts "region round $round, pass $pass: $assigned cells joined the region of their $side"
   }
-  puts "region pass $pass: $assigned cells joined a region"
 }
 
 # Sum the area of each region's cells, flops counted as their scan twins
@@ -113,7 +124,8 @@ set die_width [snap_down [expr {$DIE_ASPECT * $die_height}] $LANE_X_GRID]
 set row_width [expr {4 * $lane_width + 3 * $CHANNEL_WIDTH}]
 set spare [expr {$die_width - $row_width}]
 set west_need [expr {[dict get $areas west] / ($REGION_UTILIZATION / 100.0) / $die_height}]
-set east_need [expr {([dict get $areas east] + [dict get $areas north_east]) / ($REGION_UTILIZATION / 100.0) / $die_height}]
+set east_need [expr {([dict get $areas east] + [dict get $areas rob] + [dict get $areas north_east]) / \
+  ($REGION_UTILIZATION / 100.0) / $die_height}]
 if {$west_need + $east_need > $spare} {
   error [format "the regions need %.1f um of width beside the lanes, and the 2:1 die leaves %.1f" \
     [expr {$west_need + $east_need}] $spare]
@@ -168,13 +180,20 @@ tapcell -distance $TAPCELL_DISTANCE \
   -halo_width_x $MACRO_ROWS_HALO_X \
   -halo_width_y $MACRO_ROWS_HALO_Y
 
-# Fence the top's units into their regions, the install and miss heads at the north end of the east
+# Fence the top's units into their regions, the install and miss heads at the north end of the
+# east, and the reorder buffer across the east region at the height of the centre channel, where
+# the verdict pins are
 set heads_height [snap_up [expr {$die_height * [dict get $areas north_east] / \
-  ([dict get $areas east] + [dict get $areas north_east])}] $LANE_Y_GRID]
+  ([dict get $areas east] + [dict get $areas rob] + [dict get $areas north_east])}] $LANE_Y_GRID]
+set centre [expr {$top_y - $CHANNEL_WIDTH / 2}]
+set rob_height [snap_up [expr {[dict get $areas rob] / ($REGION_UTILIZATION / 100.0) / $east_width}] $LANE_Y_GRID]
+set rob_low [snap_down [expr {$centre - $rob_height / 2}] $LANE_Y_GRID]
+set rob_high [expr {$rob_low + $rob_height}]
 set regions [dict create \
-  west [list 0 0 $west_width $die_height] \
-  east [list $east_left 0 $die_width [expr {$die_height - $heads_height}]] \
-  north_east [list $east_left [expr {$die_height - $heads_height}] $die_width $die_height]]
+  west [list [list 0 0 $west_width $die_height]] \
+  rob [list [list $east_left $rob_low $die_width $rob_high]] \
+  east [list [list $east_left 0 $die_width $rob_low] [list $east_left $rob_high $die_width [expr {$die_height - $heads_height}]]] \
+  north_east [list [list $east_left [expr {$die_height - $heads_height}] $die_width $die_height]]]
 
 # Fence each column's miss receivers in the gap east of it, from the centre channel up and down
 # the vertical channels between the lanes, and its merge stages at the head of that gap, each as
@@ -184,15 +203,17 @@ foreach column {0 1 2} {
   set west [expr {[lindex $lane_x $column] + $lane_width + $MACRO_ROWS_HALO_X}]
   set east [expr {[lindex $lane_x [expr {$column + 1}]] - $MACRO_ROWS_HALO_X}]
   set height [snap_up [expr {[dict get $areas miss_links_$column] / ($MISS_STAGE_UTILIZATION / 100.0) / ($east - $west)}] $LANE_Y_GRID]
-  dict set regions miss_links_$column [list $west [expr {$gap_middle - $height / 2}] $east [expr {$gap_middle + $height / 2}]]
+  dict set regions miss_links_$column [list [list $west [expr {$gap_middle - $height / 2}] $east [expr {$gap_middle + $height / 2}]]]
   set height [snap_up [expr {[dict get $areas miss_stages_$column] / ($MISS_STAGE_UTILIZATION / 100.0) / ($east - $west)}] $LANE_Y_GRID]
-  dict set regions miss_stages_$column [list $west [expr {$top_y + $lane_height - $height}] $east [expr {$top_y + $lane_height}]]
+  dict set regions miss_stages_$column [list [list $west [expr {$top_y + $lane_height - $height}] $east [expr {$top_y + $lane_height}]]]
 }
 
-dict for {region box} $regions {
+dict for {region boxes} $regions {
   set fence [odb::dbRegion_create $block $region]
   $fence setRegionType INCLUSIVE
-  odb::dbBox_create $fence {*}[lmap value $box {to_dbu $value}]
+  foreach box $boxes {
+    odb::dbBox_create $fence {*}[lmap value $box {to_dbu $value}]
+  }
   set group [odb::dbGroup_create $fence $region]
   set members 0
   dict for {inst cell_region} $region_of {
@@ -201,7 +222,7 @@ dict for {region box} $regions {
       incr members
     }
   }
-  puts [format "region %s %s: %d cells, %.1f um2" $region $box $members [dict get $areas $region]]
+  puts [format "region %s %s: %d cells, %.1f um2" $region $boxes $members [dict get $areas $region]]
 }
 
 # Put the clock below the middle of the lane array, in the channel between lanes 1 and 2
@@ -217,7 +238,6 @@ proc pin_region {edge first last pattern} {
 }
 
 # Descriptors on the west edge, stream 0 above stream 1 around the centre channel
-set centre [expr {$top_y - $CHANNEL_WIDTH / 2}]
 pin_region left [expr {$centre + 1}] [expr {$die_height - $PIN_EDGE_MARGIN}] desc0_*
 pin_region left $PIN_EDGE_MARGIN [expr {$centre - 1}] desc1_*
 

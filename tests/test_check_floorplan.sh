@@ -2,8 +2,8 @@
 # Floorplan check on the placed lane and on broken copies of it
 set -euo pipefail
 
-def=${1:-build/ct_lane/6_detail_place.def}
-placed=${2:-build/ct_lane/5_scan_stitch.def}
+def=${1:-build/ct_lane/7_detail_place.def}
+placed=${2:-build/ct_lane/6_spare_cells.def}
 routed=${3:-build/ct_lane/final.def}
 work=build/tests/check_floorplan
 mkdir -p "$work"

@@ -1,0 +1,2 @@
+# Open spare gate input
+/^NETS /,/^END NETS/s/ ( spare_003_nand2x1_1 A )//
