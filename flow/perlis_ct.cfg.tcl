@@ -131,6 +131,10 @@ set SPARE_TIE TIELOx1
 set SPARE_TIE_LOADS 16
 set SPARE_CLUSTER_WIDTH 4.32
 set SPARE_CLOCK clk
+# The mouths of the channels, where the top row's verdict links, the ring and the miss chain turn
+# into the east region, took two full clusters in the first layout and left the router 28
+# violations after 20 minutes there; they hold none
+set SPARE_CHANNEL_MOUTH 12.0
 
 # Placement and repair
 set OUTPUT_PORT_BUFFER BUFx4_ASAP7_75t_R

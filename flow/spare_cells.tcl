@@ -52,7 +52,26 @@ foreach bterm [$block getBTerms] {
     incr port_count
   }
 }
-puts "[llength $logic_places] logic cells and ports to cover, $port_count of them ports"
+
+# Add the SRAMs' signal pins in a partition, beside which repair puts the hold buffers of their
+# inputs; at a level of blocks the channels' clusters take the pins' buffers
+set macro_pin_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || $SPARE_AREAS ne "core"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend logic_places [list [to_microns $x] [to_microns $y]]
+      incr macro_pin_count
+    }
+  }
+}
+puts "[llength $logic_places] logic cells and pins to cover, $port_count ports and $macro_pin_count macro pins"
 
 # Areas of the clusters: the whole core in a partition; the regions and fences, and the channels
 # between the hardened blocks, at a level that holds them
@@ -92,6 +111,17 @@ if {$SPARE_AREAS eq "core"} {
     set low [lindex $columns $index 1]
     set high [lindex $columns [expr {$index + 1}] 0]
     lappend areas channel_v$index reduced [list $low [lindex $rows 0 0] $high [lindex $rows end 1]]
+  }
+
+  # Keep clusters out of the mouths of the channels, where the buses turn into the regions
+  foreach {name kind box} $areas {
+    if {[string match channel_h* $name]} {
+      lassign $box x0 y0 x1 y1
+      set low [expr {$y0 - $SPARE_CHANNEL_MOUTH / 2.0}]
+      set high [expr {$y1 + $SPARE_CHANNEL_MOUTH / 2.0}]
+      lappend blockages [list [expr {$x0 - $SPARE_CHANNEL_MOUTH}] $low $x0 $high] \
+        [list $x1 $low [expr {$x1 + $SPARE_CHANNEL_MOUTH}] $high]
+    }
   }
 }
 
@@ -145,8 +175,8 @@ proc area_points {box reach shift} {
   return $points
 }
 
-# Move a point out of every macro and its halo, to the nearest place beside one that is clear of
-# all of them and inside the core. A cluster needs half its width beside its point, so a gap
+# Move a point out of every macro with its halo and every channel mouth, to the nearest place
+# beside one that is clear of all of them and inside the point's own area. A cluster needs half its width beside its point, so a gap
 # between macros narrower than a cluster counts as blocked.
 proc blocked {x y} {
   set clearance_x [expr {$::SPARE_CLUSTER_WIDTH / 2.0}]
@@ -160,12 +190,12 @@ proc blocked {x y} {
   return 0
 }
 
-proc clear_of_blockages {point} {
+proc clear_of_blockages {point area} {
   lassign $point x y
   if {![blocked $x $y]} {
     return $point
   }
-  lassign $::core_box c0 c1 c2 c3
+  lassign $area c0 c1 c2 c3
   set best ""
   foreach box $::blockages {
     lassign $box x0 y0 x1 y1
@@ -243,7 +273,7 @@ foreach {name kind box} $areas {
   foreach shift {{0 0} {0.5 0} {0 0.5} {0.5 0.5}} {
     set candidates {}
     foreach point [area_points $box $SPARE_REACH $shift] {
-      set point [clear_of_blockages $point]
+      set point [clear_of_blockages $point $box]
       if {$point ne ""} {
         lappend candidates [list $kind $point [cells_reached $point $SPARE_KEEP_REACH]]
       }

@@ -2,12 +2,14 @@
 
 source [file dirname [info script]]/common.tcl
 
-# Time the stage under the functional constraints, at the slow and fast corners once the tree is
-# built, with wires estimated from the placement or read from the final stage's extraction
+# Time the stage under the functional constraints, at the slow, fast and typical corners once
+# the tree is built, with wires estimated from the placement or read from the final stage's
+# extraction
 set ::env(SDC) $::env(REPORT_SDC)
 set stage $::env(REPORT_STAGE)
 set placed [expr {$stage eq "7_detail_place"}]
-open_stage $stage $REPAIR_CORNERS
+set corners [concat $REPAIR_CORNERS TT]
+open_stage $stage $corners
 if {$placed} {
   estimate_parasitics -placement
 } else {
@@ -72,7 +74,7 @@ if {!$placed} {
       lappend register_pins $pin
     }
   }
-  foreach corner $REPAIR_CORNERS {
+  foreach corner $corners {
     lassign [arrival_range $register_pins $corner] least mean most count
     puts $report [format "%-3s registers (%d) %7.1f %7.1f %7.1f" $corner $count $least $mean $most]
     lassign [arrival_range $macro_pins $corner] least mean most count

@@ -217,6 +217,16 @@ if {[catch {open $::env(SPARE_PLAN) r} plan_file]} {
 result [expr {[llength $unread] == 0 && [dict size $plan] > 0}] plan \
   "[dict size $plan] clusters planned, [llength $unread] lines unread[listed $unread 2]"
 
+# Middle of a cluster's cells in um
+proc cluster_middle {cells} {
+  set boxes [lmap inst $cells {$inst getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [list [expr {($x0 + $x1) / 2.0 / $::units}] [expr {($y0 + $y1) / 2.0 / $::units}]]
+}
+
 # Distance in um (x plus y) from a planned point to the middle of the cluster's cells
 proc cluster_offset {cells x y} {
   set boxes [lmap inst $cells {$inst getBBox}]
@@ -231,6 +241,7 @@ proc cluster_offset {cells x y} {
 # stands from its planned point
 puts "comparing [dict size $plan] planned clusters with the layout"
 set offsets [dict create]
+set middles [dict create]
 set largest_offset 0.0
 set farthest none
 set faults {}
@@ -260,6 +271,7 @@ dict for {cluster entry} $plan {
   set found [dict get $cluster_types $cluster]
   set offset [cluster_offset [dict get $cluster_cells $cluster] $x $y]
   dict set offsets $cluster $offset
+  dict set middles $cluster [cluster_middle [dict get $cluster_cells $cluster]]
   if {$offset > $largest_offset} {
     set largest_offset $offset
     set farthest $cluster
@@ -354,6 +366,30 @@ proc trace_forward {net} {
     }
   }
   return $ends
+}
+
+# Scan output ports that a net reaches through buffers and inverters, as the port buffer that
+# replaced a chain's own output buffer leaves it
+proc scan_ports_reached {net} {
+  set ports {}
+  set nets [list $net]
+  set seen 0
+  while {[llength $nets] > 0 && $seen < 256} {
+    set nets [lassign $nets net]
+    incr seen
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [repeater [$inst getMaster]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $ports
 }
 
 # Name a pin as instance and pin
@@ -501,6 +537,11 @@ dict for {cluster cells} $cluster_cells {
         set target [$iterm getInst]
         if {($pin eq "SI" && [scan_flop $target]) || ($pin eq "A" && [string match scan_out_buffer_* [$target getName]])} {
           lappend next [pin_name $iterm]
+        }
+      }
+      foreach port [scan_ports_reached [$output getNet]] {
+        if {[llength $next] == 0} {
+          lappend next $port
         }
       }
     }
@@ -660,7 +701,7 @@ foreach name [array names type_of] {
   dict incr totals $type_of($name)
 }
 set share [expr {$logic_count > 0 ? 100.0 * $spare_count / $logic_count : 0.0}]
-set header [format "%-10s %-8s" cluster kind]
+set header [format "%-10s %-8s %8s %8s" cluster kind x y]
 foreach type $types {
   append header [format " %8s" $type]
 }
@@ -669,11 +710,14 @@ if {[catch {
   file mkdir [file dirname $::env(SPARE_REPORT)]
   set report [open $::env(SPARE_REPORT) w]
   puts $report "Spare cells of $level in $::env(SPARE_DEF)"
+  puts $report "Written by make check-spares (scripts/check_spares.tcl). x and y give the middle of each"
+  puts $report "cluster's cells and offset its distance from the planned point, in um (x plus y)."
   puts $report ""
   puts $report $header
   foreach cluster [lsort [dict keys $cluster_types]] {
     set counts [dict get $cluster_types $cluster]
-    set line [format "%-10s %-8s" $cluster [dict get $cluster_kind $cluster]]
+    set middle [expr {[dict exists $middles $cluster] ? [lmap value [dict get $middles $cluster] {format %.2f $value}] : {- -}}]
+    set line [format "%-10s %-8s %8s %8s" $cluster [dict get $cluster_kind $cluster] {*}$middle]
     set sum 0
     foreach type $types {
       set count [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
@@ -683,7 +727,7 @@ if {[catch {
     set offset [expr {[dict exists $offsets $cluster] ? [format %.1f [dict get $offsets $cluster]] : "-"}]
     puts $report [format "%s %6d %7s" $line $sum $offset]
   }
-  set line [format "%-10s %-8s" total ""]
+  set line [format "%-10s %-8s %8s %8s" total "" "" ""]
   foreach type $types {
     append line [format " %8d" [expr {[dict exists $totals $type] ? [dict get $totals $type] : 0}]]
   }

@@ -21,6 +21,7 @@ step equiv-test "make test-equiv-lane"
 step early-lane "test -f build/ct_lane/5_scan_stitch.def && signoff run signoff/ct_lane.toml --early build/ct_lane/5_scan_stitch.def -j $cores --out $out/ct_lane.early"
 step early-top "make abstract-lane synth-top && signoff run signoff/perlis_ct.toml --early build/perlis_ct/synth.v -j $cores --out $out/perlis_ct.early"
 step floorplan-lane "make check-floorplan-lane"
+step spares-test "make test-spares"
 
 # Run every step, even after a failure
 run_steps "$logs"

@@ -34,6 +34,7 @@ step ir "make check-ir"
 step power "make power-report"
 step top-views "make check-top-views"
 step reset-x "make bench-reset-x"
+step spares "make check-spares"
 
 # Keep the verdicts and figures of one step
 figures=()
@@ -41,7 +42,7 @@ keep_figures() {
   local name=$1 line
   while IFS= read -r line; do
     figures+=("$name: $line")
-  done < <(grep -E '^SIGNOFF [A-Z]+|^(PASS|FAIL) (flat timing|clock insertion|vt share|scan shift|ir sum|power report|utilization|channel|top views|reset_applied|core_reset_left_out|ring_reset_left_out)|^count_excluded: .*(excluded$|PASS|FAIL)|checks failed$' "$logs/$name.log")
+  done < <(grep -E '^SIGNOFF [A-Z]+|^(PASS|FAIL) (flat timing|clock insertion|vt share|scan shift|ir sum|power report|utilization|channel|top views|reset_applied|core_reset_left_out|ring_reset_left_out|spares coverage|spares counts)|^spares [a-z_]+: [0-9]+ spare cells|^count_excluded: .*(excluded$|PASS|FAIL)|checks failed$' "$logs/$name.log")
 }
 
 # Run every step, even after a failure, and keep each one's output
