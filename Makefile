@@ -321,6 +321,15 @@ picture-top: $(TOP)/7_detail_place.odb
 	  PICTURE_PNG=$(CURDIR)/runs/perlis_ct_place.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_picture.tcl | grep -v '^\[INFO'
 
+# Pictures of the routed levels with their spare cells in red
+MARKED_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MARKED_PICTURE = $(MARKED_PICTURE_PYTHON) scripts/marked_picture.py --prefix spare_ \
+  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(CELL_LEFS)),--lef $(lef))
+.PHONY: picture-spares
+picture-spares: $(LANE)/final.def $(TOP)/final.def
+	$(MARKED_PICTURE) --def $(LANE)/final.def --lef $(KIT_LEF)/fakeram_256x64.lef --png runs/ct_lane_spares.png --width 600
+	$(MARKED_PICTURE) --def $(TOP)/final.def --lef $(LANE)/views/ct_lane.lef --png runs/perlis_ct_spares.png --width 900
+
 # Stitched lane: its netlist, and its setup in the flow's mode and the functional mode
 .PHONY: stitch-lane check-setup-lane test-setup-check
 stitch-lane: $(LANE)/5_scan_stitch.odb

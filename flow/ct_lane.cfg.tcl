@@ -89,6 +89,7 @@ set SPARE_TIE TIELOx1
 set SPARE_TIE_LOADS 16
 set SPARE_CLUSTER_WIDTH 4.32
 set SPARE_CLOCK clk
+set SPARE_PORT_KEEPOUT 0
 
 # Placement and repair
 set OUTPUT_PORT_BUFFER BUFx4_ASAP7_75t_R
@@ -116,6 +117,7 @@ set SRAM_CLOCK_OFFSET 8
 # from the placed estimate; the hold margin covers the lane read flat at the top.
 set REPAIR_CORNERS {SS FF}
 set HOLD_BRANCHES {}
+set HOLD_SETUP_MARGIN 0
 set REPAIR_SETUP_MARGIN 20
 set HOLD_SLACK_MARGIN 8
 

@@ -115,12 +115,12 @@ set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Spare cells: full clusters on a lattice over each region and fence, each logic cell within 18 um
 # (x plus y) of one, 2 um inside the 20 um rule for the legalizer's moves, and reduced clusters on
-# a line along each channel. The fences are sparse, and repair puts buffers on the long wires
-# across them after the spare stage, so lattice points are dropped only where other points reach
-# their cells within 14 um.
+# a line along each channel. The regions fill with repeaters and hold buffers after the spare
+# stage (167 of them stood beyond 20 um of a cluster when points were dropped where other points
+# reached the placed cells), so every point of a region is kept.
 set SPARE_AREAS regions
 set SPARE_REACH 18.0
-set SPARE_KEEP_REACH 14.0
+set SPARE_KEEP_REACH 0
 set SPARE_FLAVOR R
 set SPARE_FULL_GATES {INVx1 1 INVx4 1 BUFx2 1 BUFx4 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 XOR2x1 1 XNOR2x1 1
   AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1}
@@ -133,8 +133,11 @@ set SPARE_CLUSTER_WIDTH 4.32
 set SPARE_CLOCK clk
 # The mouths of the channels, where the top row's verdict links, the ring and the miss chain turn
 # into the east region, took two full clusters in the first layout and left the router 28
-# violations after 20 minutes there; they hold none
-set SPARE_CHANNEL_MOUTH 12.0
+# violations after 20 minutes there; clusters keep this far from a channel's end and sides
+set SPARE_CHANNEL_MOUTH 6.0
+# Clusters keep this far from every port, so that the port buffers and the logic that must stand
+# at the pins, such as the reorder buffer's head pointers beside verdict_ready, keep their places
+set SPARE_PORT_KEEPOUT 8.0
 
 # Placement and repair
 set OUTPUT_PORT_BUFFER BUFx4_ASAP7_75t_R
@@ -167,8 +170,13 @@ set REPAIR_CORNERS {SS FF}
 # branch of their own before hold repair, and the rest of the net is held as it is, so that the
 # head pointers' setup path from the pin carries no hold buffer.
 set HOLD_BRANCHES {verdict_ready {u_rob.verdict_data*}}
+
+# Hold repair keeps this much setup slack on the paths that it delays. Without it, a hold buffer
+# of 68 ps went onto the release logic's input after the branch, where verdict_ready also reaches
+# the verdict output registers, and the flat top met setup by +47.8 ps at u_rob.head_second[6].
+set HOLD_SETUP_MARGIN 80
 set HOLD_BRANCH_BUFFER BUFx2_ASAP7_75t_R
-set REPAIR_SETUP_MARGIN 20
+set REPAIR_SETUP_MARGIN 110
 set HOLD_SLACK_MARGIN 8
 
 # Routing: the platform's share of each layer kept for detailed routing

@@ -89,7 +89,8 @@ foreach {port endpoints} $HOLD_BRANCHES {
 foreach net $held_nets {
   $net setDoNotTouch 1
 }
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+set hold_options [expr {$HOLD_SETUP_MARGIN > 0 ? [list -setup_margin $HOLD_SETUP_MARGIN] : {}}]
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN {*}$hold_options
 foreach net $held_nets {
   $net setDoNotTouch 0
 }

@@ -117,38 +117,56 @@ if {$SPARE_AREAS eq "core"} {
   foreach {name kind box} $areas {
     if {[string match channel_h* $name]} {
       lassign $box x0 y0 x1 y1
-      set low [expr {$y0 - $SPARE_CHANNEL_MOUTH / 2.0}]
-      set high [expr {$y1 + $SPARE_CHANNEL_MOUTH / 2.0}]
+      set low [expr {$y0 - $SPARE_CHANNEL_MOUTH}]
+      set high [expr {$y1 + $SPARE_CHANNEL_MOUTH}]
       lappend blockages [list [expr {$x0 - $SPARE_CHANNEL_MOUTH}] $low $x0 $high] \
         [list $x1 $low [expr {$x1 + $SPARE_CHANNEL_MOUTH}] $high]
     }
   }
 }
 
+# Keep clusters off the ports, where the port buffers and the logic at the pins stand
+foreach bterm [$block getBTerms] {
+  if {$SPARE_PORT_KEEPOUT <= 0 || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    set x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend blockages [list [expr {$x - $SPARE_PORT_KEEPOUT}] [expr {$y - $SPARE_PORT_KEEPOUT}] \
+      [expr {$x + $SPARE_PORT_KEEPOUT}] [expr {$y + $SPARE_PORT_KEEPOUT}]]
+  }
+}
+
 # Points of one area, each within the reach of every place in it (x plus y). A strip narrower
-# than the reach takes a line along its middle; a wider area takes a lattice whose rows stand a
-# reach apart, with points two reaches apart and every other row shifted by one reach. Points
-# off the area are pulled onto its edge, which brings them no further from any place inside it.
+# than two reaches can take a line along its middle; a wider area takes a lattice whose rows
+# stand a reach apart, with points two reaches apart and every other row shifted by one reach,
+# and a strip takes whichever of the two needs fewer points. Lattice points off the area are
+# pulled onto its edge, which brings them no further from any place inside it.
 proc area_points {box reach shift} {
   lassign $box x0 y0 x1 y1
   set width [expr {$x1 - $x0}]
   set height [expr {$y1 - $y0}]
-  set points {}
-  if {min($width, $height) <= $reach} {
-    set across [expr {min($width, $height)}]
-    set along [expr {max($width, $height)}]
+  set line {}
+  set across [expr {min($width, $height)}]
+  set along [expr {max($width, $height)}]
+  if {$across < 2.0 * $reach - 1.0} {
     set pitch [expr {2.0 * ($reach - $across / 2.0)}]
     set count [expr {max(1, int(ceil($along / $pitch - 1e-6)))}]
     for {set index 0} {$index < $count} {incr index} {
       set offset [expr {($index + 0.5) * $along / $count}]
       if {$width >= $height} {
-        lappend points [list [expr {$x0 + $offset}] [expr {$y0 + $height / 2.0}]]
+        lappend line [list [expr {$x0 + $offset}] [expr {$y0 + $height / 2.0}]]
       } else {
-        lappend points [list [expr {$x0 + $width / 2.0}] [expr {$y0 + $offset}]]
+        lappend line [list [expr {$x0 + $width / 2.0}] [expr {$y0 + $offset}]]
       }
     }
-    return $points
+    if {$across <= $reach} {
+      return $line
+    }
   }
+  set points {}
 
   # Keep each lattice point half a cluster inside the area, so that the legalizer need not move it
   set x0 [expr {$x0 + $::SPARE_CLUSTER_WIDTH / 2.0}]
@@ -172,11 +190,11 @@ proc area_points {box reach shift} {
       }
     }
   }
-  return $points
+  return [expr {[llength $line] > 0 && [llength $line] <= [llength $points] ? $line : $points}]
 }
 
-# Move a point out of every macro with its halo and every channel mouth, to the nearest place
-# beside one that is clear of all of them and inside the point's own area. A cluster needs half its width beside its point, so a gap
+# Move a point out of every macro with its halo, channel mouth and port keep-out, to the nearest
+# place beside one that is clear of all of them and inside the point's own area. A cluster needs half its width beside its point, so a gap
 # between macros narrower than a cluster counts as blocked.
 proc blocked {x y} {
   set clearance_x [expr {$::SPARE_CLUSTER_WIDTH / 2.0}]
@@ -278,19 +296,21 @@ foreach {name kind box} $areas {
         lappend candidates [list $kind $point [cells_reached $point $SPARE_KEEP_REACH]]
       }
     }
-    set kept [expr {$kind eq "full" ? [needed_points $candidates] : $candidates}]
+    set kept [expr {$kind eq "full" && $SPARE_KEEP_REACH > 0 ? [needed_points $candidates] : $candidates}]
     if {$best eq "" || [llength $kept] < [llength [lindex $best 1]]} {
       set best [list $shift $kept [llength $candidates]]
     }
   }
   lassign $best shift kept count
 
-  # Take no point where an area before it already has a cluster, as on a shared edge
+  # Take no point within a cluster's width of one that an area before this one took, as on a
+  # shared edge
   set taken 0
+  set earlier $clusters
   foreach candidate $kept {
     lassign [lindex $candidate 1] x y
     set near 0
-    foreach {other_kind other} $clusters {
+    foreach {other_kind other} $earlier {
       if {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y) < $SPARE_CLUSTER_WIDTH} {
         set near 1
       }

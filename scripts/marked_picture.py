@@ -1,7 +1,7 @@
-"""Picture of an ECO's placement: every cell of a DEF as its outline, the ECO's new cells in red.
+"""Picture of a placement: every cell of a DEF as its outline, the cells of one name prefix in red.
 
 Run with a Python that has the klayout module:
-  eco_picture.py --def FINAL.def --lef A.lef [--lef B.lef ...] --prefix eco_ --png OUT.png
+  marked_picture.py --def FINAL.def --lef A.lef [--lef B.lef ...] --prefix spare_ --png OUT.png
                  [--area X0 Y0 X1 Y1] [--width PIXELS]
 The area is in microns; without it the whole die is drawn.
 """
@@ -33,7 +33,7 @@ def read_components(path):
     units = None
     die = None
     cells = []
-    placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -47,7 +47,7 @@ def read_components(path):
                     cells.append((match.group(1), match.group(2), int(match.group(3)),
                                   int(match.group(4)), match.group(5)))
     if units is None or die is None:
-        sys.exit("eco_picture: %s has no units or die area" % path)
+        sys.exit("marked_picture: %s has no units or die area" % path)
     return cells, units, die
 
 
@@ -66,8 +66,8 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("picture")
-    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(("cell", "macro", "eco"), 1)}
-    counts = {"cell": 0, "macro": 0, "eco": 0}
+    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(("cell", "macro", "marked"), 1)}
+    counts = {"cell": 0, "macro": 0, "marked": 0}
     missing = set()
     for name, master, x, y, orient in cells:
         if master not in sizes:
@@ -76,15 +76,15 @@ def main():
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        kind = "eco" if name.startswith(args.prefix) else ("macro" if width > 10 and height > 10 else "cell")
+        kind = "marked" if name.startswith(args.prefix) else ("macro" if width > 10 and height > 10 else "cell")
         if kind == "cell" and master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
         top.shapes(layers[kind]).insert(db.Box(x, y, x + round(width * units), y + round(height * units)))
         counts[kind] += 1
     if missing:
-        sys.exit("eco_picture: no LEF size for %s" % ", ".join(sorted(missing)))
-    if counts["eco"] == 0:
-        sys.exit("eco_picture: no cell named %s* in %s" % (args.prefix, args.def_file))
+        sys.exit("marked_picture: no LEF size for %s" % ", ".join(sorted(missing)))
+    if counts["marked"] == 0:
+        sys.exit("marked_picture: no cell named %s* in %s" % (args.prefix, args.def_file))
     top.shapes(layout.layer(4, 0)).insert(db.Box(*die))
 
     view = lay.LayoutView()
@@ -108,8 +108,8 @@ def main():
     box = view.box()
     height = max(1, round(args.width * box.height() / box.width()))
     view.save_image(args.png, args.width, height)
-    print("eco_picture: %d cells, %d macros and %d ECO cells in %s" % (counts["cell"], counts["macro"],
-                                                                       counts["eco"], args.png))
+    print("marked_picture: %d cells, %d macros and %d cells named %s* in %s" % (
+        counts["cell"], counts["macro"], counts["marked"], args.prefix, args.png))
 
 
 if __name__ == "__main__":
