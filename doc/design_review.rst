@@ -19,6 +19,14 @@ testbench, named as its log prints them, and their states come from the sign-off
 ``signoff/ct_lane_eco.toml`` and ``signoff/perlis_ct_eco.toml`` on the patched RTL and the ECO'd
 netlists.
 
+Release 2.0 lays both levels out anew, with the 1.2 rule folded into the sources, spare cells,
+the lane's SRAM clock pins moved into the registers' spread and a region for the reorder buffer.
+Its plan was reviewed before the work began, and BL-1 to BL-5 are that review's findings. The
+rows E-1 to E-12 keep the states of the 1.2 build. From 2.0 the cases E-5 to E-11 run in the
+``rules`` run of the bench on ``rtl/`` at both levels, and the fault ``rst_in_window`` moved into
+``signoff/ct_lane.toml`` and ``signoff/perlis_ct.toml``. The states of BL-1 to BL-5 come from the
+release build of 2.0.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 26 18 8
@@ -298,4 +306,58 @@ netlists.
      - The RTL and testbench changes are patches applied to a copy; the layout change is an ECO
        stage on the routed 1.1 lane, with all 1.1 cells locked.
      - ``make signoff`` (1.1 and 1.2 side by side); sign-off ``frozen``, ``equiv`` and ``rtl``
+     - passes
+   * - BL-1
+     - CI copies ``rtl/`` and ``tb/`` and applies the 1.2 patches. On folded sources the patch
+       finds them applied and exits 1, and the 1.x configurations' ``rebuilt`` checks compare
+       the 1.1 views with a lane rebuilt from the 1.2 RTL, so every landing between the fold and
+       the removal of the ECO machinery fails.
+     - high
+     - The fold, the removal of the ECO steps from CI, ``make signoff`` and the Makefile, and
+       the move of the fault ``rst_in_window`` land as one commit (``80063b3``).
+     - CI of ``80063b3`` (``runs/fold_2_0.txt``)
+     - passes
+   * - BL-2
+     - The stitcher chains every instance with a scan input and then places incrementally.
+       Spare flops placed before it are chained with SE on a tie cell, which loads D in shift
+       mode and breaks the chain, and are moved off their grid.
+     - high
+     - The spare stage runs after scan stitching and before detailed placement. It puts each
+       spare flop's SE on ``scan_en``, ties D, stitches the flop into the nearest chain of its
+       clock and writes the chain list again.
+     - ``make check-scan-lane``, ``make check-scan-top`` (shift through every chain),
+       ``make check-spares``
+     - passes
+   * - BL-3
+     - The lane's worst setup in 1.2 is the write of the write-back record into SRAMs B and D
+       (+73.5 ps), captured at SRAM clock pins 40 ps after the registers' mean. With the gates at
+       the registers' depth it falls to about +33 ps and the gate enables lose as much, and a
+       lane skew of 50 ps and a write setup of +50 ps leave a window of about 7 ps.
+     - high
+     - The specification derives the SRAM pins' offset from the write, read and enable slack
+       ("SRAM clock pins"): 8 ps after the registers' mean at SS, inside the registers' spread.
+       The tree lands it by the level and drive of each gate. The 2.0 synthesis gives the write
+       +143.8 ps at the 1.2 offset, so the encoder is not changed.
+     - ``make sram-gates-lane``; lane sign-off ``slack``; ``make check-clock``
+     - passes
+   * - BL-4
+     - A goal of +80 ps on the top's setup that is missed gives FAIL, or OPEN if listed, and
+       ``--release`` allows nothing open, while the plan lets the release go on past a missed
+       aim.
+     - medium
+     - The aims (lane skew at most 50 ps with lane setup not below +50 ps, top setup at least
+       +80 ps) are the project's, measured by its own checks and the worst-path record and given
+       in the README. No sign-off configuration holds them as goals.
+     - the README's aims, from the release build
+     - passes
+   * - BL-5
+     - The top's logic lies along about 1,300 um of 12 um channels and in the gap fences. At a
+       20 um rule a cluster in a channel covers about 26 um of it, so about 110 clusters of at
+       least 14 cells would be needed, 3.5 to 4.5% of the top's own cells; in the lane 3% lifts
+       the utilization at placement to the edge of its band.
+     - medium
+     - Each level's rule is derived in the specification ("Spare cells"): in the lane 20 um with
+       17-cell clusters, at the top full clusters in the regions and fences and reduced 5-cell
+       clusters along the channels at 2 (18 - w / 2) um, the share following from the count.
+     - ``make check-spares`` (coverage and counts of each level)
      - passes

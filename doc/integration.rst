@@ -379,11 +379,11 @@ it is high. Shift with both clocks at 10 ns.
    * - top, 0 to 29
      - 0 to 29
      - ``clk``
-     - 260
+     - 260 to 277
    * - top, 30
      - 30
      - ``clk``
-     - 244
+     - 247
    * - top, 31
      - 31
      - ``ring_clk``
@@ -391,22 +391,24 @@ it is high. Shift with both clocks at 10 ns.
    * - lane i, 0 to 17
      - 32 + 20i to 49 + 20i
      - ``clk``
-     - 292
+     - 292 to 296
    * - lane i, 18
      - 50 + 20i
      - ``clk``
-     - 276
+     - 278
    * - lane i, 19
      - 51 + 20i
      - ``ring_clk``
      - 110
 
-The lengths are those of the routed levels, from their chain lists (``scan_chains.txt`` in each
-level's build folder). Each flop's QN output feeds the next flop's scan input, so every flop
+The lengths are those of the routed levels of release 2.0, from their chain lists
+(``scan_chains.txt`` in each level's build folder). The spare stage stitches each spare flop
+into the chain of its clock that holds the nearest flop, so the chains of ``clk`` differ in
+length by a few flops. Each flop's QN output feeds the next flop's scan input, so every flop
 inverts the shifted data, and a bit comes out of a chain of odd length inverted. The top holds
-8,173 flops and each lane 5,642. ``make check-scan-top`` on the layouts of ``14a5554`` shifted a
-pattern through all 192 chains of the final netlists and saw each at ``scan_out`` after exactly
-its chain's length.
+8,260 flops, 87 of them spares, and each lane 5,662, 20 of them spares. ``make check-scan-top``
+and ``make check-scan-lane`` in the release build of 2.0 shifted a pattern through all 192 chains of the final
+netlists and saw each at ``scan_out`` after exactly its chain's length.
 
 The scan pins lie on the south edge in groups, on M5 and M7 in turn. A lane's chains have their
 pins below the lane's column, and the top's own chains at the two ends of the edge.
@@ -650,27 +652,62 @@ The count of the release build is recorded with the release run.
 Changes after tape-out
 ----------------------
 
-Release 1.1 holds no spare cells. Its flow places none at either level, and in the final
-netlists of the 1.1 release build every logic cell drives a net. A change to the function after
-tape-out therefore cannot be made in the metal layers alone, because it needs new cells and with
-them new base layers. The release 1.2 change, the exact-sequence RST rule, is made as an ECO
-that adds cells to the routed 1.1 lane, so it is an all-layer change: plan a full mask set for
-it, for the lane and for the block that holds its eight placements.
+From release 2.0 both levels carry spare clusters, so that a later change to the function can be
+made in the metal layers alone. Releases 1.1 and 1.2 hold none, and the 1.2 change was an ECO
+that added cells to the routed 1.1 lane, a change of every layer.
 
-Release 1.2
------------
+A full cluster holds 17 RVT cells: ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``, ``NAND2x1``,
+``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``XNOR2x1``, ``AOI21x1``, ``OAI21x1``,
+``AOI22x1``, ``OAI22x1``, one ``SDFHx1`` and two ``TIELOx1``. A reduced cluster, in the top's
+channels, holds ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` and one ``TIELOx1``. The
+specification ("Spare cells") gives the reasons for the mix and the placement rule: every logic
+cell of a level stands within 20 um (x plus y) of a cluster.
 
-Release 1.2 changes only the lane's session rule for an RST, by an ECO on the routed 1.1 lane.
-``make handoff`` collects the 1.2 views from ``build/eco/ct_lane`` and ``build/eco/perlis_ct``,
-and ``make handoff-1.1`` still collects those of 1.1.
+.. list-table::
+   :header-rows: 1
 
-* The lane's LEF is the same as in 1.1, and so are its outline, pins, pin order and clock tree.
-  Its GDS and netlist hold 36 more cells.
-* The lane's timing views differ from those of 1.1 by at most 3.1 ps at SS and 1.6 ps at FF in
-  any table value, and its area figure grows by 3.65 um2.
-* The top's netlist, placement, wires, pins and outline are those of 1.1. Its GDS merges the
-  ECO'd lanes, and its timing views, written with the ECO'd lanes' views, differ from those of
-  1.1 by at most 0.11 ps.
+   * - Level
+     - Full clusters
+     - Reduced clusters
+     - Spare cells
+     - Share of the level's logic cells
+   * - ``ct_lane`` (each placement)
+     - 20
+     - 0
+     - 340
+     - 2.0% of 17,435
+   * - ``perlis_ct`` (own logic)
+     - 87
+     - 80
+     - 1,879
+     - 4.2% of 45,189
+
+Every spare cell is named ``spare_NNN_<cell>_<k>`` after its cluster ``spare_NNN``, for example
+``spare_007_nand2x1_1``, ``spare_007_flop_1`` and ``spare_007_tie_1``. A cluster's gate inputs
+and its flop's D are tied to the cluster's own tie cells, on nets named ``spare_NNN_tie_<k>_low``,
+at most 16 pins to a tie cell, and every gate output is open. The spare flop's clock is a leaf of
+the clock tree with no clock gate, its SE is on ``scan_en``, and it stands in a scan chain of its
+clock, right after the flop nearest to it: its SI comes from that flop's QN, and its QN (net
+``spare_NNN_flop_1_qn``) feeds the next element of the chain. The chain lists of the hand-off
+count the spare flops.
+
+``make check-spares`` writes the list of each level's clusters, with the middle of each
+cluster's cells and its cells by type, to ``build/checks/spares/ct_lane.txt`` and
+``build/checks/spares/perlis_ct.txt``. The lists of the release build are in
+``runs/spares_ct_lane_2.0.txt`` and ``runs/spares_perlis_ct_2.0.txt``.
+
+A metal-only change uses the spares in place:
+
+1. Choose the cells of the clusters nearest to the logic that changes.
+2. Cut each used input from its tie net beside the cluster, and wire it to its new driver. Wire
+   the used outputs to their loads. A used flop keeps its clock, scan enable and chain, and only
+   its D moves from the tie net to the new logic.
+3. Change only wires and vias: M1 to M6 and V1 to V5 in the lane, M1 to M7 and V1 to V6 at the
+   top. No cell is added, removed, moved or resized, and fill stays where it is.
+4. Judge the changed level with a sign-off configuration that includes the locked limits and
+   holds a ``[frozen]`` table whose start is the release's routed DEF and whose ``keep`` includes
+   ``base_layers`` (the same cells in the same places, fill too), ``ports``, ``pins`` and
+   ``outline``. The used spares keep their names, so ``except`` needs no entry for them.
 
 Estimates
 ---------

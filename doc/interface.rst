@@ -2,7 +2,10 @@ Perlis-CT interface
 ===================
 
 This document lists what you see at the ports and registers of ``perlis_ct`` and of its lane
-partition ``ct_lane``. The rules behind them are in the Perlis-CT specification.
+partition ``ct_lane``. The rules behind them are in the Perlis-CT specification. Release 2.0
+is a new layout of release 1.2's function, and nothing at the ports or in the registers differs
+from 1.2 in functional operation. The spare cells of 2.0 are tied off, and only their flops show,
+in scan shift, as extra bits of some chains (integration notes, "Scan").
 
 Every valid and ready pair transfers on a rising edge of its clock at which both are high.
 Once valid is high it stays high, with its data unchanged, until the transfer. Ready may

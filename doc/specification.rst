@@ -823,6 +823,113 @@ outer column faces a 4.32 um gap behind the inner one, which holds no rows: the 
 column's pins route through the gap and over the inner column on M5 and M6. A keep-out east
 of the stack leaves room for the hold buffers of the SRAM inputs.
 
+Reorder buffer region
+~~~~~~~~~~~~~~~~~~~~~
+
+The reorder buffer has a region of its own across the east region, centred on the height of the
+centre channel, where the verdict pins stand (30 um of the east edge around the channel's
+middle). Its height follows from its logic at the regions' utilization of 55%, and the east
+region keeps the rest of the east edge above and below it. The head pointers, the load gate and
+the verdict output registers therefore stand beside ``verdict_ready`` and the verdict pins, as
+in release 1.0. In releases 1.1 and 1.2 the reorder buffer shared the east region's fence with
+the verdict arbiter, and the placer put it 52.6 um south of the pins, which took the top's setup
+margin from +114.7 to +28.5 ps (run record "Worst paths of the release builds").
+
+``verdict_ready`` needs hold delay only toward the verdict output registers, whose enable it is.
+Before hold is repaired, the loads of its input buffer whose fanout ends only at
+``u_rob.verdict_data`` get a buffer of their own, and the input buffer's net and the port's net
+are held while hold is repaired. The path from the pin to the head pointers then carries no hold
+buffer.
+
+The cells that synthesis leaves without a unit's name take a region in two rounds: first that
+of most of the cells that they drive, then, for a cell whose loads have none, that of most of its
+neighbours. The first round keeps the logic of a path with the registers that it feeds, so that
+a path between regions crosses once. With the reorder buffer's region and the earlier rule,
+which took the region of all neighbours alike, a counter gate's enable and the install head's
+second valid bit were each split between the west and the east, and the placed top missed setup
+by 290.5 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare clusters, so that a later change can be made in the metal layers alone.
+The changes that a block of this kind usually needs after tape-out are a gate added to a
+condition or a decode (a missed case in a state rule, an enable), a polarity or a select fixed,
+a bit added to a compare, a signal retimed or held by one register, and a net rebuffered or
+delayed. A full cluster holds one of each of these cells, RVT, 17 cells in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Serves
+   * - ``INVx1``, ``INVx4``
+     - 1 each
+     - polarity, a weak and a strong inverter
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a repeater or a hold delay, a strong buffer for a long net
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - a term added to a condition or an enable
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a bit of a compare or a parity, a selectable polarity
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - an AND-OR term, a 2:1 multiplexer (``AOI22`` and an inverter)
+   * - ``SDFHx1``
+     - 1
+     - a register bit, with scan
+   * - ``TIELOx1``
+     - 2
+     - holding the cluster's inputs
+
+A reduced cluster, along the top's channels, holds ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+and one ``TIELOx1``: the repeater, polarity and gating fixes that a bus in a channel needs.
+
+Each cluster's gate inputs and its flop's D are tied to the cluster's own tie cells, at most 16
+pins a tie cell, so that a metal-only change cuts one short wire beside the cluster. Outputs are
+left open. Gates and ties are ``dont_touch``, so that no repair removes, resizes or buffers them.
+The spare flop's clock is the clock root ``clk``, so the tree builder gives it a leaf without a
+clock gate, and a change that uses it needs no new clock wiring. Its SE is on ``scan_en``, and the
+spare stage stitches it into the chain of its clock that holds the nearest flop, right after that
+flop, so that a change that uses it keeps full scan without touching the chain.
+
+Every logic cell stands within 20 um (x plus y) of a cluster. The spare stage places the
+clusters on a lattice whose rows stand a reach apart, with points two reaches apart and every
+other row shifted by one reach, which brings every place within one reach of a point. The reach
+is 18 um, 2 um inside the rule for the moves of legalization and repair. A strip narrower than
+two reaches can take a line of points along its middle instead: a point at the middle of a strip
+of width w reaches along it 18 - w / 2 um, so the points stand 2 (18 - w / 2) um apart, and the
+strip takes the line where it needs fewer points than the lattice.
+
+In the lane, the lattice covers the core, and points over the SRAM stack move beside it. The
+stage tries four offsets of the lattice, and drops every point whose logic cells and ports
+(where the port buffers will stand) other points reach within 17 um. The best offset keeps 20
+clusters: 340 spare cells, 2.0% of the routed lane's 17,435 logic cells, and the lane's
+utilization at placement, spares counted, is 52.7% (52.3% in releases 1.1 and 1.2).
+
+At the top, whose logic lies in the regions, the fences and the 12 um channels, the regions and
+fences take full clusters, and the channels reduced clusters on a line. The regions fill with
+repeaters and hold buffers after the spare stage, so every point is kept: when points were
+dropped where others reached the placed cells, 167 later buffers stood beyond 20 um of a
+cluster. The west region, 23.3 um wide, takes a line with a point every 12.7 um or less, the
+east regions and the reorder buffer's region the lattice, and each miss fence a line. A
+horizontal channel is 10.26 um wide between the lanes' halos and takes a point every 25.7 um or
+less, and a vertical channel, 9.50 um wide, one every 26.5 um or less. The mouths of the horizontal channels,
+where the top row's verdict links, the ring and the miss chain turn into the east region, hold no
+cluster: the first 2.0 layout put two full clusters into the north channel's mouth, and the
+router was left with 28 violations there after 20 minutes, so clusters keep 6 um from a
+channel's mouth, and 8 um from every port, where the port buffers and the logic that must stand
+at the pins are placed. The top holds 87 full and 80 reduced clusters: 1,879 spare cells, 4.2%
+of its 45,189 logic cells.
+
+The spares count in the cells as placed, in utilization, in power and in the excluded-cell
+count, and ``make check-spares`` holds both routed levels to the spare stage's plan. The
+integration notes list the clusters and describe a metal-only change.
+
 Lane size
 ~~~~~~~~~
 
@@ -922,58 +1029,97 @@ gate's latch checks it about one gate delay earlier than the macro does, so the 
 beside its macro's clock pin.
 
 The lane's clock tree stage takes the four gates off the clock net before it builds the register
-tree. After the tree is built, each gate is connected to the net that drives the leaf buffer of
-the register tree nearest its macro's clock pin, so that the gate stands beside that buffer in
-the tree, and it is placed beside the macro's clock pin, where release 1.0 placed a clock
-buffer. The stage also replaces the RTL's ICGx1 with an LVT ICGx4, because the macro's clock pin
-takes 25 fF, which an ICGx1 drives in about 200 ps at SS.
+tree, and places each gate beside its macro's clock pin. The gate's enable is checked about one
+gate delay before the macro's clock edge, so the gate and the macro stay close.
 
-The gate, its wire to the macro and the macro's pin load are slower than a leaf buffer and its
-registers, so the SRAM clock pins do not arrive at the registers' depth of the tree. On the
-routed lane of release 1.1 they arrive 40.1 ps after the registers' mean at SS and 16.2 ps after
-it at FF. The latest SRAM pin then sets the lane's own skew, 67.2 ps at SS against the limit of
-80 ps, where the registers alone span 38.8 ps. In release 1.0, with a buffer in place of each
-gate, the lane's skew was 33.1 ps at SS (``make check-clock`` on the flat routed top).
+SRAM clock pins
+~~~~~~~~~~~~~~~
 
-``make sram-gates-lane`` reports the gates on the placed and on the routed lane. The routed lane
-of release 1.1 gave these figures (``sram_gates_route.rpt``). Clock arrivals are late
-arrivals with the derates, and every figure that ends at an SRAM rests on the SRAM's typical-only
-view, so it is an estimate.
+Where each SRAM clock pin stands against the registers decides three groups of paths. The write
+into the SRAMs (the write-back record through the ECC encoder) gains from a later SRAM clock,
+and the read into the syndrome registers loses as much. The gates' enables are checked at the
+gate's clock pin, one level of the tree or more above the registers. The SRAM pins also count in
+the lane's own skew: a pin later than the latest register widens it by the difference.
+
+In releases 1.1 and 1.2 each gate hung on the net that drives the leaf buffer nearest its macro,
+with an LVT ICGx4. The gate, its wire and the macro's 25 fF pin were slower than a leaf buffer
+and its registers, so the SRAM pins arrived 40.1 ps after the registers' mean at SS. The latest
+SRAM pin then set the lane's skew, 67.2 ps at SS against the limit of 80 ps, where the registers
+alone spanned 38.8 ps.
+
+The sign-off timing of the first 2.0 lane, with the 1.2 tree, gave these slacks at SS, with the
+SRAM pins about 39 ps after the registers' mean (run record "Release 2.0 layout"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup slack at SS (ps)
+   * - write of the write-back record into SRAM B
+     - +143.8
+   * - read of SRAM B into the syndrome registers
+     - +155.5
+   * - gate enables (flow timing)
+     - +185.4 or more
+   * - the lane's worst path (``u_miss.count``)
+     - +137.1
+
+A picosecond taken from the write is given to the read, so these two balance near the 1.2
+offset. The write has about 94 ps above the project's aim of +50 ps for the lane's setup, and
+the enables over 130 ps. The skew has the least room: at the 1.2 offset the SRAM pins stood
+beyond the latest register. The offset is therefore set so that the SRAM pins stand inside the
+registers' spread, on its late side, where they widen no skew and keep some of the write's
+gain: 8 ps after the registers' mean at SS with placement wires, about half of the registers'
+spread above their mean. The write then loses about 30 ps and keeps over +100 ps.
+
+The tree lands the offset by its structure. For each gate the clock tree stage tries the two
+nets above the nearest leaf buffer (the leaf's parent and its grandparent) and three drives of
+the gate (LVT ICGx3, ICGx4 and ICGx5), times the macro's clock pin with placement wires at SS,
+and keeps the net and drive whose arrival comes nearest ``SRAM_CLOCK_OFFSET``. A level of the
+tree moves the pin by about 30 ps and a step of drive by about 10 ps. On the first 2.0 lane all
+four gates hang on the grandparent, with ICGx3, ICGx4, ICGx3 and ICGx5, at 7.8 to 9.0 ps after
+the registers' mean.
+
+``make sram-gates-lane`` reports the gates on the placed and on the routed lane. Clock arrivals
+are late arrivals with the derates, and every figure that ends at an SRAM rests on the SRAM's
+typical-only view, so it is an estimate. The routed lane of release 2.0 gave these figures
+(``sram_gates_route.rpt``):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Corner
-     - Result (ps)
+     - Release 1.1 and 1.2 (ps)
+     - Release 2.0 (ps)
    * - Clock arrival at the SRAMs, mean, against the registers' mean
      - SS
-     - 222.5 against 182.4
+     - 222.5 against 182.4 (+40.1)
+     - 196.4 against 187.9 (+8.5)
+   * - Same
+     - TT
+     - not reported
+     - 142.9 against 140.0 (+2.9)
    * - Same
      - FF
-     - 127.3 against 111.1
+     - 127.3 against 111.1 (+16.2)
+     - 113.8 against 114.1 (-0.3)
    * - Clock arrival at the SRAMs, earliest and latest
      - SS
      - 220.8 and 226.9
+     - 190.0 and 203.5
    * - Clock arrival at the registers, earliest and latest
      - SS
      - 159.7 and 198.5
+     - 180.5 and 199.6
    * - Setup slack of the gates' enables
      - SS
      - +109.2 or more
+     - +149.4 or more
    * - Hold slack of the gates' enables
      - FF
      - +133.0 or more
-   * - Setup slack of the two-cycle loop: window check, state update, in-flight compare,
-       write-back into the SRAMs
-     - SS
-     - +146.9, +156.8, +117.5, +54.2
-
-Releases 1.1 and 1.2 keep this tree. The next clock tree of the lane is to hang each gate one
-level higher, on the net that drives the buffer above that leaf buffer, so that the gate's output
-lands at the registers' depth and the lane's skew returns to about the registers' own spread.
-The write-back into the SRAMs, which now gains from the late SRAM clock, then loses about 40 ps
-of its +54.2 ps at SS, so that path must be timed on the new tree.
+     - +99.5 or more
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1547,8 +1693,18 @@ release 1.0 (see `Power goals`_).
 Release 1.2 change
 ~~~~~~~~~~~~~~~~~~
 
-The reset rule of release 1.2 is a change to the signed-off 1.1 layout. ``rtl/`` and
-``tb/`` stay those of release 1.1, so that ``make`` rebuilds the 1.1 databases from them. The
-RTL change is ``eco/rst_exact_rtl.patch`` and the testbench change ``eco/rst_exact_tb.patch``.
-``make`` applies both to a copy under ``build/eco/``, synthesizes the patched lane as the
-reference for equivalence, and edits the routed 1.1 lane by a scripted ECO.
+The reset rule of release 1.2 was a change to the signed-off 1.1 layout. ``rtl/`` and ``tb/``
+stayed those of release 1.1, the RTL and testbench changes were patches that the build applied
+to a copy, and a scripted ECO edited the routed 1.1 lane. Release 1.2 builds from its release
+commit ``c54b8a2``.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the next base layout of both levels. The two 1.2 patches are folded into ``rtl/``
+and ``tb/``, and the folded files equal, byte for byte, the copies that the 1.2 release build
+patched (``runs/fold_2_0.txt``). ``tb/`` equals the locked testbench, which is the 1.2 bench. The
+RTL is otherwise that of release 1.2. The layout adds the spare clusters (see `Spare cells`_),
+places the lane's SRAM clock pins inside the registers' spread (see `SRAM clock pins`_), and
+gives the reorder buffer a region at the verdict pins (see `Reorder buffer region`_). Levels,
+clocks, modes, ports, partitions, budgets and the outline rule are those of release 1.x.
