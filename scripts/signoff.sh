@@ -14,11 +14,13 @@ mkdir -p "$logs"
 
 source scripts/steps.sh
 
-# Build both levels to GDS and their views, and sign off the lane and the top side by side
+# Build both levels to GDS and their views, and sign off the lane, then the top. The top's
+# levels check reads the lane's run as it stood when the top's run began, so the lane goes first.
 if [[ ${1:-} != --checks ]]; then
   step build-lane "make gds-lane abstract-lane"
   step build-top "make gds-top views"
-  step signoff "bash scripts/side_by_side.sh 'signoff run signoff/ct_lane.toml -j $jobs $record' 'signoff run signoff/perlis_ct.toml -j $jobs $record'"
+  step signoff-lane "signoff run signoff/ct_lane.toml -j $jobs $record"
+  step signoff-top "signoff run signoff/perlis_ct.toml -j $jobs $record"
 fi
 
 # Run the project's own checks of the routed levels
