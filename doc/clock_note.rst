@@ -4,15 +4,20 @@ Perlis-CT note for the clock owner
 Perlis-CT takes the core clock ``clk`` at one pin on its south edge, at x = 243.0 um, below the
 middle of its lane array. Inside the block a trunk of SLVT buffers brings it to the ``clk`` pins
 of the eight lanes in the centre channel with equal branches, and a tree from the block's centre
-clocks the top's own registers within a few picoseconds of the lanes' registers. Each lane has
-its own register tree. A lane's four SRAM clock pins sit behind four LVT ``ICGx4`` clock gates,
-one for each macro, which pass the clock only in the cycles that access the macro and take their
-test enable from ``scan_en``. Each gate hangs on the net that drives a leaf buffer of the lane's
-register tree and stands beside its macro's clock pin. Its output arrives about 40 ps after the
-lane's registers at SS, not at their depth of the tree (see `Insertion delay and skew`_). The
-ring clock ``ring_clk`` reaches only the register ring and is asynchronous to ``clk``.
+clocks the top's own registers a little ahead of the lanes' registers. Each lane has its own
+register tree. A lane's four SRAM clock pins sit behind four LVT clock gates, one for each
+macro, which pass the clock only in the cycles that access the macro and take their test enable
+from ``scan_en``. Each gate stands beside its macro's clock pin and hangs on the grandparent of
+the leaf buffer nearest the macro, the net two levels above that leaf. The lane's clock tree
+stage chooses the gate's drive among ``ICGx3``, ``ICGx4`` and ``ICGx5`` so that the macro's clock
+pin lands nearest 8 ps after the mean of the lane's registers at SS. The Perlis-CT specification
+derives that offset (section "SRAM clock pins"). In every lane the gates of ``u_sram_a`` and
+``u_sram_c`` are ``ICGx3``, that of ``u_sram_b`` is ``ICGx4`` and that of ``u_sram_d`` is
+``ICGx5``. The spare flops, 20 in each lane and 87 at the top, are clocked from the clock root
+without a clock gate and count among the registers below. The ring clock ``ring_clk`` reaches
+only the register ring and is asynchronous to ``clk``.
 
-Every figure below was measured on the layouts built from the sources of commit ``e426b5d``.
+Every figure below was measured on the layouts built from the sources of commit ``33b87fe``.
 
 Threshold flavours
 ------------------
@@ -32,25 +37,26 @@ The 32 SRAMs are left out.
      - LVT
      - SLVT
    * - Logic cells
-     - 185,869
-     - 92.8%
-     - 4.9%
-     - 2.3%
+     - 189,268
+     - 92.5%
+     - 3.5%
+     - 4.0%
    * - All cells, with fill, decap and taps
-     - 553,041
-     - 93.6%
-     - 4.5%
-     - 1.9%
+     - 559,315
+     - 92.1%
+     - 3.3%
+     - 4.6%
    * - Clock-tree cells
-     - 2,527
-     - 3.9%
-     - 18.8%
-     - 77.4%
+     - 2,568
+     - 0.9%
+     - 21.3%
+     - 77.7%
 
-SLVT is 2.3% of the logic cells, against the limit of 35% of the instances. The clock tree's
-SLVT cells are buffers (``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``). Its 571 clock gates
-are LVT and RVT ``ICG`` cells, because the cell list excludes SLVT flops, latches and clock
-gates. The 474 LVT gates include the 32 ``ICGx4`` gates of the SRAMs.
+SLVT is 4.0% of the logic cells, against the limit of 35% of the instances. The clock tree's
+1,996 SLVT cells are buffers (``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``). Its 571 clock
+gates are ICG cells, 548 LVT and 23 RVT, because the cell list excludes SLVT flops, latches and
+clock gates. The LVT gates include the 32 gates of the SRAMs (16 ``ICGx3``, 8 ``ICGx4`` and 8
+``ICGx5``).
 
 Insertion delay and skew
 ------------------------
@@ -59,7 +65,8 @@ The arrivals run from the ``clk`` pin, driven by ``BUFx4_ASAP7_75t_R``, to the c
 the registers and SRAMs. They are late arrivals with the 5% late derate, measured by ``make
 check-clock`` on the flat routed top with the lanes read as their own netlists and
 extractions, in the functional mode. The insertion of a level is its latest pin, and its skew
-the spread of its pins.
+the spread of its pins. The pins of the top include its 87 spare flops, and those of each lane
+its 4 SRAM clock pins and its 20 spare flops.
 
 .. list-table::
    :header-rows: 1
@@ -73,121 +80,147 @@ the spread of its pins.
      - TT (ps)
      - FF (ps)
    * - top's own registers
-     - 8,044
-     - 400.6
-     - 321.0
-     - 279.1
-     - 40.0
-     - 37.0
-     - 35.4
+     - 8,131
+     - 390.5
+     - 312.1
+     - 271.0
+     - 41.6
+     - 33.1
+     - 30.2
    * - ``u_lane0``
-     - 5,536
-     - 434.3
-     - 331.4
-     - 274.9
-     - 67.2
-     - 44.4
-     - 31.6
+     - 5,556
+     - 415.2
+     - 319.9
+     - 269.9
+     - 22.9
+     - 13.8
+     - 11.4
    * - ``u_lane1``
-     - 5,536
-     - 433.8
-     - 331.0
-     - 274.4
-     - 67.2
-     - 44.4
-     - 31.6
+     - 5,556
+     - 415.7
+     - 320.4
+     - 270.4
+     - 22.9
+     - 13.8
+     - 11.4
    * - ``u_lane2``
-     - 5,536
-     - 433.5
-     - 330.5
-     - 273.8
-     - 67.2
-     - 44.4
-     - 31.6
+     - 5,556
+     - 408.3
+     - 313.5
+     - 263.7
+     - 22.9
+     - 13.8
+     - 11.4
    * - ``u_lane3``
-     - 5,536
-     - 434.1
-     - 331.1
-     - 274.4
-     - 67.2
-     - 44.4
-     - 31.6
+     - 5,556
+     - 407.6
+     - 312.9
+     - 263.0
+     - 22.9
+     - 13.8
+     - 11.4
    * - ``u_lane4``
-     - 5,536
-     - 434.3
-     - 331.5
-     - 275.0
-     - 67.2
-     - 44.4
-     - 31.6
+     - 5,556
+     - 415.3
+     - 320.0
+     - 270.0
+     - 22.9
+     - 13.8
+     - 11.4
    * - ``u_lane5``
-     - 5,536
-     - 433.9
-     - 331.1
-     - 274.5
-     - 67.2
-     - 44.4
-     - 31.6
+     - 5,556
+     - 415.8
+     - 320.5
+     - 270.5
+     - 22.9
+     - 13.8
+     - 11.4
    * - ``u_lane6``
-     - 5,536
-     - 433.4
-     - 330.4
-     - 273.7
-     - 67.2
-     - 44.4
-     - 31.6
+     - 5,556
+     - 408.2
+     - 313.4
+     - 263.6
+     - 22.9
+     - 13.8
+     - 11.4
    * - ``u_lane7``
-     - 5,536
-     - 434.2
-     - 331.1
-     - 274.5
-     - 67.2
-     - 44.4
-     - 31.6
+     - 5,556
+     - 407.7
+     - 312.9
+     - 263.1
+     - 22.9
+     - 13.8
+     - 11.4
    * - all sinks
-     - 52,332
-     - 434.3
-     - 331.5
-     - 279.1
-     - 73.7
-     - 47.6
-     - 36.9
+     - 52,579
+     - 415.8
+     - 320.5
+     - 271.0
+     - 66.9
+     - 41.5
+     - 30.2
 
-The insertion is 434.3 ps at SS against the cap of 595 ps, at the SRAM clock pin of
-``u_lane4``'s ``u_cache.u_sram_d``, which is also the latest pin at TT. At FF the latest pin is
-a register of the top (``u_miss_merge.g_link[1].u_receiver.g_entry[0].stored[69]``). On the
-layouts of release 1.0 the same command gave 416.8 ps at SS. The insertion rose because the
-SRAMs are now clocked through their gates.
+The insertion is 415.8 ps at SS against the cap of 595 ps, at the SRAM clock pin of
+``u_lane5``'s ``u_cache.u_sram_a``. At TT the latest pin is a register of ``u_lane5``
+(``u_queue.previous_signature[13]``), and at FF a register of the top
+(``u_miss_merge.g_chain[2].u_stage.out_data[38]``). On the layouts of releases 1.1 and 1.2 the
+same command gave 434.3 ps at SS.
 
-The skew over all sinks is at most 73.7 ps, against 100 ps, and within one lane at most 67.2 ps,
-against 80 ps. In every lane the latest pin is the clock pin of ``u_cache.u_sram_d`` and the
-earliest is a register of ``u_ring_regs``. The lanes' own skew at SS was 33.1 ps on the layouts
-of release 1.0. It rose because the SRAM clock pins do not arrive at the registers' depth of the
-lane's tree. ``make sram-gates-lane`` on the routed lane gave these late arrivals at SS, in ps:
+The skew over all sinks is at most 66.9 ps, against 100 ps, and within one lane at most 22.9 ps,
+against 80 ps. At SS the latest pin of every lane is the clock pin of ``u_cache.u_sram_a`` and
+the earliest a register of ``u_verdict``. At TT and FF the latest pin of every lane is a
+register of ``u_queue``. The earliest pin over all sinks is a spare flop of the top
+(``spare_076_flop_1`` at SS and TT, ``spare_078_flop_1`` at FF).
+
+``make sram-gates-lane`` on the routed lane gave these late arrivals, in ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - Sinks
+   * - Corner
+     - Sinks
      - Earliest
      - Mean
      - Latest
-   * - the lane's registers (5,532)
-     - 159.7
-     - 182.4
-     - 198.5
-   * - the lane's SRAM clock pins (4)
-     - 220.8
-     - 222.5
-     - 226.9
+   * - SS
+     - the lane's registers (5,552, spare flops included)
+     - 180.5
+     - 187.9
+     - 199.6
+   * - SS
+     - the lane's SRAM clock pins (4)
+     - 190.0
+     - 196.4
+     - 203.5
+   * - TT
+     - the lane's registers (5,552)
+     - 133.6
+     - 140.0
+     - 147.4
+   * - TT
+     - the lane's SRAM clock pins (4)
+     - 139.2
+     - 142.9
+     - 147.3
+   * - FF
+     - the lane's registers (5,552)
+     - 108.1
+     - 114.1
+     - 119.5
+   * - FF
+     - the lane's SRAM clock pins (4)
+     - 112.1
+     - 113.8
+     - 116.6
 
-The SRAM pins' mean follows the registers' mean by 40.1 ps at SS (127.3 against 111.1 ps at FF,
-16.2 ps), and the latest SRAM pin and the earliest register span the lane's 67.2 ps, while the
-registers alone span 38.8 ps.
+The SRAM pins' mean follows the registers' mean by 8.5 ps at SS and 2.9 ps at TT, and leads it
+by 0.3 ps at FF. At SS the latest SRAM pin stands 3.9 ps after the latest register, so the SRAM
+pins set the latest pin of each lane at that corner only.
 
 If you balance the parser and policy blocks on the shared root to Perlis-CT, balance to the
 mean arrivals below, which ``make clock-note`` (``scripts/clock_sinks.tcl``) gives by kind of
-sink on the same flat top.
+sink on the same flat top. The registers include the spare flops, 87 of the top's 8,131 and 160
+of the lanes' 44,416.
 
 .. list-table::
    :header-rows: 1
@@ -197,32 +230,28 @@ sink on the same flat top.
      - Lanes' registers, mean (ps)
      - Lanes' SRAM pins, mean (ps)
    * - SS
-     - 381.1
-     - 389.4
-     - 429.5
+     - 371.4
+     - 396.1
+     - 404.7
    * - TT
-     - 299.3
-     - 303.2
-     - 327.9
+     - 294.5
+     - 309.3
+     - 312.2
    * - FF
-     - 256.0
-     - 255.7
-     - 272.0
+     - 253.7
+     - 261.4
+     - 261.0
 
-On their means the top's own registers lead the lanes' registers by 8.3 ps at SS and 3.9 ps at
-TT, and trail them by 0.3 ps at FF. The lanes' SRAM pins follow the lanes' registers by
-40.1 ps at SS, 24.7 ps at TT and 16.3 ps at FF. Every figure that ends at an SRAM pin rests on
-the SRAM's typical-only view and is an estimate.
+On their means the top's own registers lead the lanes' registers by 24.7 ps at SS, 14.8 ps at TT
+and 7.7 ps at FF. The lanes' SRAM pins follow the lanes' registers by 8.6 ps at SS and 2.9 ps at
+TT, and lead them by 0.4 ps at FF. Every figure that ends at an SRAM pin rests on the SRAM's
+typical-only view and is an estimate.
 
-Known limit
------------
+Change from release 1.2
+-----------------------
 
-Releases 1.1 and 1.2 keep the lane's clock tree described above, with the SRAM clock pins 40 ps
-behind the lane's registers at SS and 12.8 ps of the lane's 80 ps skew limit left. The next
-clock tree of the lane is to hang each SRAM clock gate one level higher, on the net that drives
-the buffer above its leaf buffer, so that the gate's output lands at the registers' depth. The
-lane's skew would then fall to about the registers' own spread, and the lanes' SRAM pins' mean
-would move about 40 ps earlier at SS, near the lanes' registers' mean. If you balance to the
-SRAM pins' mean, expect that move with the next tree. The write-back into the SRAMs, which gains
-from the late SRAM clock, would lose about as much of its +54.2 ps setup slack at SS, so that
-path is to be timed on the new tree.
+Release 2.0 moved the lane's SRAM clock pins close to the registers' mean. In releases 1.1 and 1.2
+each gate hung on the net that drives the leaf buffer nearest its macro. The SRAM pins then
+arrived 40.1 ps after the registers' mean at SS, and the lane's skew was 67.2 ps. On the 2.0
+layouts they arrive 8.5 ps after it, and the lane's skew is 22.9 ps. If you balanced to the
+lanes' SRAM pins' mean of 1.x, use the table above instead.

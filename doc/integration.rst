@@ -8,11 +8,12 @@ its supplies from the bumps above it. This document gives what you need for that
 and registers are listed in the Perlis-CT interface document, and the rules behind them in the
 Perlis-CT specification.
 
-Every figure below comes from the layouts built from the sources of commit ``14a5554`` and
-names the run that made it. The lane's whole sign-off run is ``signoff run
-signoff/ct_lane.toml``, and the top's is ``signoff run signoff/perlis_ct.toml --seed 2
---record``, the top's second whole run of these layouts. Figures that rest on the SRAM's timing
-view are estimates, because ``fakeram_256x64`` has a typical view only (see `Estimates`_).
+Every figure below comes from the layouts built from the sources of commit ``33b87fe`` and
+names the run that made it, unless it names other layouts. The lane's whole sign-off run is
+``signoff run signoff/ct_lane.toml --seed 2 --record``, and the top's is ``signoff run
+signoff/perlis_ct.toml --seed 2 --record``. The top's power and static drop come from the layouts
+of ``14a5554`` and name them. Figures that rest on the SRAM's timing view are estimates, because
+``fakeram_256x64`` has a typical view only (see `Estimates`_).
 
 Outline and pins
 ----------------
@@ -32,7 +33,7 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
    * - west
      - ``desc1_valid``, ``desc1_ready``, ``desc1_data``
      - M4
-     - y 68.4 to 90.0
+     - y 71.1 to 92.7
    * - west
      - ``desc0_valid``, ``desc0_ready``, ``desc0_data``
      - M4
@@ -40,23 +41,23 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
    * - east
      - ``verdict_ready``, ``verdict_data``, ``verdict_valid``
      - M4
-     - y 115.2 to 120.0
+     - y 137.6 to 142.4
    * - north
      - ``install_ready``, ``install_valid``, ``install_data``
      - M5
-     - x 462.3 to 477.8
+     - x 461.1 to 476.6
    * - north
      - ``miss_ready``, ``miss_valid``, ``miss_data``
      - M5
-     - x 489.6 to 505.1
+     - x 489.7 to 505.2
    * - south
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_ready``, ``ring_in_valid``, ``ring_in_data``
      - M5
-     - x 15.9 to 20.7
+     - x 16.2 to 21.0
    * - south
      - ``scan_en``
-     - M7
-     - x 19.6
+     - M5
+     - x 10.5
    * - south
      - ``clk``
      - M5
@@ -64,18 +65,18 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
    * - south
      - ``rst_n``
      - M5
-     - x 246.8
+     - x 245.0
    * - south
      - ``ring_out_valid``, ``ring_out_data``
      - M5
-     - x 462.6 to 467.1
+     - x 462.7 to 467.2
    * - south
      - ``scan_in``, ``scan_out``
      - M5 and M7
      - x 2.0 to 518.5, in groups (see `Scan`_)
 
 The positions are pin centres in the top's abstract. ``make check-top-views`` on the layouts of
-``14a5554`` found the abstract's 1,315 pins (452 west, 51 east, 486 south, 324 north and the two
+``33b87fe`` found the abstract's 1,315 pins (452 west, 51 east, 486 south, 324 north and the two
 supplies) equal to those of the routed top in name, direction, layer, shape and edge. Keep the
 blocks that drive the descriptors to the west, the verdict receiver to the east and the
 flow-setup engine to the north, because the port budgets below leave little time for wire
@@ -152,7 +153,7 @@ Clocks
 south edge below the middle of the lane array, and a trunk inside the block brings it to the
 eight lanes with equal branches. The insertion below runs from the ``clk`` pin, driven as above,
 to every flop and SRAM clock pin, with the 5% late derate. It was measured by ``make
-check-clock`` (``scripts/clock_insertion.tcl``) on the layouts of ``14a5554``, on the flat
+check-clock`` (``scripts/clock_insertion.tcl``) on the layouts of ``33b87fe``, on the flat
 routed top with each lane read as its own netlist and extraction, in the functional mode.
 
 .. list-table::
@@ -164,24 +165,25 @@ routed top with each lane read as its own netlist and extraction, in the functio
      - Skew overall (ps)
      - Worst skew in a lane (ps)
    * - SS
-     - 416.8
-     - an SRAM clock pin of ``u_lane2`` (``u_cache.u_sram_d``)
-     - 64.7
-     - 33.1
+     - 415.8
+     - an SRAM clock pin of ``u_lane5`` (``u_cache.u_sram_a``)
+     - 66.9
+     - 22.9
    * - TT
-     - 327.0
-     - the same pin
-     - 45.1
-     - 28.4
+     - 320.5
+     - a register of ``u_lane5`` (``u_queue.previous_signature[13]``)
+     - 41.5
+     - 13.8
    * - FF
-     - 278.0
-     - the same pin
-     - 38.6
-     - 26.4
+     - 271.0
+     - a register of the top (``u_miss_merge.g_chain[2].u_stage.out_data[38]``)
+     - 30.2
+     - 11.4
 
-The limits are 595 ps of insertion at SS, 100 ps of skew overall and 80 ps within a lane. If you
-balance other blocks on the same clock root to Perlis-CT, use the mean arrivals in the
-Perlis-CT note for the clock owner.
+The limits are 595 ps of insertion at SS, 100 ps of skew overall and 80 ps within a lane. The
+earliest pin over all sinks is a spare flop of the top, which is clocked from the clock root
+without a clock gate. If you balance other blocks on the same clock root to Perlis-CT, use the mean
+arrivals in the Perlis-CT note for the clock owner.
 
 ``ring_clk`` runs at 10 ns (100 MHz) in both modes and is asynchronous to ``clk``. It reaches
 only the register ring, the top's node near the south edge and each lane's at its outer edge,
@@ -238,13 +240,13 @@ Place the block so that the bump plan below falls on the chip's bump grid.
      - three M9 straps (1.6 um wide, vertical) and three M8 straps (1.6 um wide, horizontal)
        of the pad's own net
 
-The pitch follows from the block's current. The top's whole sign-off run gives 210.5 mW on the
-sign-off workload at the typical corner, each lane counted with the 24.68 mW of the lane's own
-run, so each rail carries about 301 mA, or 8.4 mA a pad. That leaves room for twice the measured
-power within 17 mA a pad, which you must hold against your package's bump current rule. A
-pitch of 43.2 um is eight M8 and M9 strap pairs of 5.4 um, so every pad sits on the same pattern.
-Its centre lies between a ``VSS`` and a ``VDD`` strap, and it covers three straps of each net on
-both layers. The pad's openings must land only on the straps of its own net.
+The pitch follows from the block's current. The top's whole sign-off run of the layouts of
+``14a5554`` gave 210.5 mW on the sign-off workload at the typical corner, each lane counted with
+the 24.68 mW of that lane's run, so each rail carries about 301 mA, or 8.4 mA a pad. That leaves
+room for twice the measured power within 17 mA a pad, which you must hold against your package's
+bump current rule. A pitch of 43.2 um is eight M8 and M9 strap pairs of 5.4 um, so every pad sits
+on the same pattern. Its centre lies between a ``VSS`` and a ``VDD`` strap, and it covers three
+straps of each net on both layers. The pad's openings must land only on the straps of its own net.
 
 The static drop limit of 2% for each rail is shared between the levels, 0.3% inside a lane and
 1.7% at the top, because their drops add.
@@ -259,13 +261,13 @@ The static drop limit of 2% for each rail is shared between the levels, 0.3% ins
      - Run
    * - ``ct_lane``
      - ``VDD``
-     - 0.103% (0.721 mV)
+     - 0.077% (0.538 mV)
      - 0.3%
-     - the lane's whole sign-off of the layouts of ``14a5554``, fed at its 78 M6 pin shapes a
+     - the lane's whole sign-off of the layouts of ``33b87fe``, fed at its 78 M6 pin shapes a
        rail
    * - ``ct_lane``
      - ``VSS``
-     - 0.104% (0.731 mV)
+     - 0.068% (0.475 mV)
      - 0.3%
      - the same run
    * - ``perlis_ct``
@@ -279,14 +281,14 @@ The static drop limit of 2% for each rail is shared between the levels, 0.3% ins
      - 1.7%
      - the same run
 
-``make check-ir`` (``scripts/ir_sum.py``) adds the worst rail of each level from these two
-reports to 0.584%, against 2%. The top's worst points lie in the narrow west region beside
-``u_lane4`` (``VDD``, at x 22.0 um, y 145.5 um) and ``u_lane0`` (``VSS``, at x 19.5 um,
-y 26.5 um). The top's analysis feeds each rail at the crossings of its M8 and M9 straps under
-each of its pads, 324 points a rail. ``make bump-sources`` writes them from the routed top into
-the ``[power]`` table of the top's sign-off configuration. Run it again whenever the top is
-routed again. The run record *IR drop and bumps of the top* compares this grid with the first
-one.
+``make check-ir`` (``scripts/ir_sum.py``) adds the worst rail of each level from the two levels'
+sign-off reports, against 2%. On the layouts of ``14a5554`` the sum was 0.584%, and the top's
+worst points lay in the narrow west region beside ``u_lane4`` (``VDD``, at x 22.0 um, y 145.5 um)
+and ``u_lane0`` (``VSS``, at x 19.5 um, y 26.5 um). The top's analysis feeds each rail at the
+crossings of its M8 and M9 straps under each of its pads, 324 points a rail. ``make
+bump-sources`` writes them from the routed top into the ``[power]`` table of the top's sign-off
+configuration. Run it again whenever the top is routed again. The run record *IR drop and bumps
+of the top* compares this grid with the first one.
 
 Power
 -----
@@ -355,12 +357,18 @@ counts it. The release builds of 1.0 (commit ``c755633``) and of 1.1 gave these 
 Behind a clock gate were 4,833 of the lane's 5,642 flops and 5,754 of the top's 8,173 in 1.0,
 and 5,373 and 7,676 in 1.1. Of a 1.1 lane's 17.07 mW, 12 mW is the allowance for its SRAMs.
 
+The lane's whole sign-off run of the layouts of ``33b87fe`` gives 17.126 mW, of which 14.951 mW
+is its SRAMs', the 12 mW allowance included. ``make power-report`` was not run on the layouts of
+``33b87fe``, so their power by class is not in the table.
+
 From release 1.1 on, each of a lane's four SRAMs is clocked through a clock gate of its own,
 enabled by the macro's chip enable, so that a macro is clocked only in the cycles that read or
 write it. The gates' test enable is ``scan_en``, so in ``shift`` they pass the clock as every
 other clock gate does. The gates stand inside the lane, beside their macros' clock pins, and
 change none of the lane's pins or port budgets, nor the block's. The insertion and skew limits
-apply to the SRAM clock pins behind them as before.
+apply to the SRAM clock pins behind them as before. From release 2.0 each gate hangs two levels
+above its nearest leaf buffer, so that the SRAM pins' mean arrives 8.5 ps after the lane's
+registers' mean at SS (see the Perlis-CT note for the clock owner).
 
 Scan
 ----
@@ -401,14 +409,15 @@ it is high. Shift with both clocks at 10 ns.
      - ``ring_clk``
      - 110
 
-The lengths are those of the routed levels of release 2.0, from their chain lists
+The lengths are those of the routed levels of ``33b87fe``, from their chain lists
 (``scan_chains.txt`` in each level's build folder). The spare stage stitches each spare flop
 into the chain of its clock that holds the nearest flop, so the chains of ``clk`` differ in
 length by a few flops. Each flop's QN output feeds the next flop's scan input, so every flop
 inverts the shifted data, and a bit comes out of a chain of odd length inverted. The top holds
-8,260 flops, 87 of them spares, and each lane 5,662, 20 of them spares. ``make check-scan-top``
-and ``make check-scan-lane`` in the release build of 2.0 shifted a pattern through all 192 chains of the final
-netlists and saw each at ``scan_out`` after exactly its chain's length.
+8,260 flops, 87 of them spares, and each lane 5,662, 20 of them spares. On the layouts of
+``33b87fe``, ``make check-scan-top`` shifted a pattern through all 192 chains of the final
+netlists and ``make check-scan-lane`` through the lane's 20, and each pattern came out at
+``scan_out`` after exactly its chain's length.
 
 The scan pins lie on the south edge in groups, on M5 and M7 in turn. A lane's chains have their
 pins below the lane's column, and the top's own chains at the two ends of the edge.
@@ -421,21 +430,21 @@ pins below the lane's column, and the top's own chains at the two ends of the ed
      - ``scan_out`` (x, um)
    * - top, 0 to 15
      - 2.0 to 2.8
-     - 20.1 to 21.3
+     - 19.7 to 21.3
    * - top, 16 to 31
-     - 464.8 to 465.2 (16 to 19), 517.3 to 518.5 (20 to 31)
-     - 462.7 to 464.7
+     - 462.7 to 463.9 (16 to 25), 518.3 to 518.5 (26 to 31)
+     - 464.1 to 466.1
    * - ``u_lane0`` and ``u_lane4``
-     - 92.5 to 94.6
+     - 92.6 to 94.7
      - 97.7 to 99.9
    * - ``u_lane1`` and ``u_lane5``
-     - 205.3 to 207.4
+     - 205.3 to 207.5
      - 210.4 to 212.6
    * - ``u_lane2`` and ``u_lane6``
-     - 318.0 to 320.1
+     - 318.1 to 320.3
      - 323.2 to 325.4
    * - ``u_lane3`` and ``u_lane7``
-     - 430.7 to 432.9
+     - 430.9 to 433.0
      - 435.9 to 438.1
 
 Hand-off views
@@ -446,7 +455,7 @@ with the excluded cell list and a ``MANIFEST``. Make first builds any view that 
 then ``scripts/collect_handoff.py`` checks and copies them. The top's layout is
 the output of its electrical ECO stage (``make eco-top``), which buffers the nets of every pin
 that sign-off's electrical check of the routed top finds over a limit. On the layouts of
-``14a5554`` that check found no such pin, and the stage buffered no net.
+``33b87fe`` that check found no such pin, and the stage buffered no net.
 
 .. list-table::
    :header-rows: 1
@@ -490,9 +499,8 @@ The abstracts and timing views begin with a line that names their generator and 
 their sources. ``make commit-views`` copies them into ``views/`` for committing and refuses
 views built from uncommitted sources. Each level's sign-off configuration lists the committed
 views as rebuilt views, so that a whole sign-off run shows them equal to those that make builds.
-The top's whole sign-off run found its four committed views equal to the rebuilt ones. The
-lane's whole sign-off run was made with a configuration that listed no rebuilt views, so no run
-has yet compared the lane's committed views.
+On the layouts of ``33b87fe`` the ``rebuilt`` check of each level's whole sign-off run found its
+four committed views equal to the rebuilt ones.
 
 The timing model that the router writes can leave out the worst path of a setup or hold check
 where that path inverts the data's edge on its way to a register. The abstract step therefore
@@ -503,16 +511,18 @@ step fails, and writes no view, where the model's tables and the session's figur
 one to one or a table can't be read. Clock-to-output arcs are left as written, because the
 writer takes each from the paths that end on that edge of the output.
 
-On the layouts of ``14a5554`` the step raised one table of the top's 3,426 at each corner, the
-rising hold check of ``desc1_data[33]``, by 8.04 ps at SS, 6.93 ps at TT and 3.28 ps at FF. It
-raised none of the lane's 2,354, so the lane's views are the writer's own.
+On the layouts of ``33b87fe`` the step raised three tables of the top's 3,426 at SS, and none at
+TT or FF: the falling hold check of ``desc1_data[70]`` by 2.59 ps, and the rising setup check of
+``ring_in_data[4]`` and the falling one of ``ring_in_valid`` by 0.02 ps each. It raised none of
+the lane's 2,354 at any corner, so the lane's views are the writer's own.
 
 ``make check-top-views`` holds the top's abstract to the routed top's pins and size, and its SS
 and FF timing views to the flat routed top, allowing the larger of 5 ps and 1% on each arc. On
-the layouts of ``14a5554``, with the raised tables, the pins agreed and every arc of both views
-was within that allowance (5,246 arcs at each corner, largest gap +3.7 ps, on the late falling
-arc of ``scan_out[175]`` at SS). The views of release 1.0 were written before the step. If you
-use them, raise that hold check by the amounts above.
+the layouts of ``33b87fe``, with the raised tables, the pins agreed and every arc of both views
+was within that allowance (5,246 arcs at each corner, largest gap +2.4 ps at SS and +2.0 ps at
+FF, both on the late falling arc of ``scan_out[144]``). The views of release 1.0 were written
+before the step. If you use them, raise their rising hold check of ``desc1_data[33]`` by 8.04 ps
+at SS, 6.93 ps at TT and 3.28 ps at FF, as the step did on the layouts of ``14a5554``.
 
 The timing views are written one corner a session from constraints without the input drivers,
 so that no arc counts the clock pin's driving cell. They are written in the flow's constraint
@@ -525,7 +535,7 @@ The kit has no layout of ``fakeram_256x64``, so the GDS holds each SRAM as an em
 name, which you must replace with the memory's layout. For timing across the levels, read the
 top's netlist and SPEF with the lane's netlist and its SPEF on each ``u_lane`` instance.
 
-The lane's abstract is 101.034 um wide and 112.32 um high, with its supplies on M6 and its
+The lane's abstract is 101.088 um wide and 112.32 um high, with its supplies on M6 and its
 signals on M4 and M5. In its own frame the inner edge is the north edge, which faces the
 centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lane7`` MX).
 
@@ -539,11 +549,11 @@ centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lan
    * - north (inner)
      - ``dsp0_data``, ``dsp_take0``, ``dsp_credit``, ``clk``, ``rst_n``, ``lane_id``
      - M5
-     - x 26.7 to 51.5 (``clk`` at 50.5)
+     - x 26.7 to 51.5 (``clk`` at 50.6)
    * - north (inner)
      - ``install_*``
      - M5
-     - x 57.3 to 65.2
+     - x 56.4 to 64.2
    * - east
      - ``miss_*``
      - M4
@@ -555,11 +565,11 @@ centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lan
    * - south (outer)
      - ``dsp1_data``, ``dsp_take1``
      - M5
-     - x 33.5 to 55.5 (``dsp_take1`` at 67.5)
+     - x 34.0 to 56.0 (``dsp_take1`` at 67.5)
    * - south (outer)
      - ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5
-     - x 68.2 to 76.3
+     - x 68.3 to 76.3
    * - south (outer)
      - ``vrd_*``
      - M5
@@ -567,7 +577,7 @@ centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lan
    * - south (outer)
      - ``ring_out_*``
      - M5
-     - x 87.5 to 92.0
+     - x 87.6 to 92.1
 
 The miss pins sit on the east edge, 4.1 to 12.0 um from the inner edge, where they face the
 miss receivers of the lane's column.
@@ -620,7 +630,7 @@ sequential in one corner's file and not in another's.
 
 ``make check-excluded`` (``scripts/count_excluded.py``) counts the cells of ``excluded.txt`` in
 every netlist and routed layout of the build. It fails on any excluded cell and on any file
-that it can't count. On the layouts of ``14a5554`` it found none.
+that it can't count. On the layouts of ``33b87fe`` it found none.
 
 .. list-table::
    :header-rows: 1
@@ -632,19 +642,19 @@ that it can't count. On the layouts of ``14a5554`` it found none.
      - 14,802
      - 0
    * - ``build/ct_lane/final.v``
-     - 45,594
+     - 45,023
      - 0
    * - ``build/ct_lane/final.def``
-     - 45,594
+     - 45,023
      - 0
    * - ``build/perlis_ct/synth.v``
-     - 24,438
+     - 23,690
      - 0
    * - ``build/perlis_ct/final.v``
-     - 190,507
+     - 199,171
      - 0
    * - ``build/perlis_ct/final.def``
-     - 190,507
+     - 199,171
      - 0
 
 The count of the release build is recorded with the release run.
@@ -712,10 +722,10 @@ A metal-only change uses the spares in place:
 Estimates
 ---------
 
-``fakeram_256x64`` has a typical timing view only. Sign-off derates it by 10% at every corner,
-and every timing figure that passes through an SRAM is an estimate, the slacks of both levels
-and the lanes' and the top's timing views included. The insertion figures above end at the
-SRAM clock pins, which are the latest pins in each lane, and the load of those pins comes from
-the same view. The power of each lane includes its SRAMs as their view and the sign-off
-configuration state them, and the IR analysis adds 3 mW for each SRAM, so the power and the
-static drops of both levels are estimates too.
+``fakeram_256x64`` has a typical timing view only. Sign-off derates it by 10% at every corner, and
+every timing figure that passes through an SRAM is an estimate, the slacks of both levels and the
+lanes' and the top's timing views included. The insertion figures at SS end at an SRAM clock pin,
+the latest pin of each lane at that corner, and the load of those pins comes from the same view.
+The power of each lane includes its SRAMs as their view and the sign-off configuration state them,
+and the IR analysis adds 3 mW for each SRAM, so the power and the static drops of both levels are
+estimates too.

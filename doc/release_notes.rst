@@ -6,6 +6,205 @@ cell list. Each release hands off the hardened lane ``ct_lane`` and the top leve
 The Perlis-CT integration notes tell you how to place and connect the block, and the Perlis-CT
 note for the clock owner gives its threshold flavours and clock insertion.
 
+Release 2.0
+-----------
+
+Release 2.0 is the next base layout of both levels. The exact-sequence RST rule of 1.2 is now in
+``rtl/`` and ``tb/``, and the folded files equal, byte for byte, the copies that the 1.2 release
+build patched (``runs/fold_2_0.txt``). Both levels carry spare clusters, so that a later change
+can be made in the metal layers alone. The lane's SRAM clock pins arrive close to its registers'
+mean, and the top's reorder buffer has a region of its own at the verdict pins. The function, the
+ports, the registers and the timing budgets are those of 1.2. Its release commit is
+``RELEASE_COMMIT``.
+
+How it is made
+~~~~~~~~~~~~~~
+
+Both levels are laid out anew, from synthesis on, from the sources of commit ``33b87fe``. No
+patch and no ECO configuration remain, and ``make signoff`` builds and judges the main tree
+alone, under ``signoff/ct_lane.toml`` and ``signoff/perlis_ct.toml``. A spare stage after scan
+stitching places the clusters, ties their inputs and stitches each spare flop into the nearest
+chain of its clock (specification, "Spare cells"). The lane's clock tree stage chooses the level
+and drive of each SRAM clock gate (specification, "SRAM clock pins"), and the top places the
+reorder buffer in its region (specification, "Reorder buffer region"). The top's electrical ECO
+stage buffered no net. ``views/`` holds the abstracts and timing views of both levels written
+from these layouts. The run record *Release 2.0 layout* gives the failures met on the way and
+their fixes.
+
+What changed for you
+~~~~~~~~~~~~~~~~~~~~
+
+* Nothing at the ports or in the function. Verdicts, registers and budgets are those of 1.2.
+* The lane's LEF keeps its outline (101.088 by 112.32 um) and its 807 pins in name, direction and
+  layer. The 230 ``dsp1_data`` pins moved 0.288 um west and the 83 pins of the install link
+  0.576 um east.
+* The top's LEF keeps its outline (520.56 by 260.28 um) and its 1,315 pins in name and direction.
+  The verdict pins moved 22.5 um north, to y 137.6 to 142.4 um, the stream 1 pins 15.9 um north,
+  the install pins 1.4 um west and the ring input pins 0.1 um west. 34 scan pins moved along the
+  south edge, 13 of them from M5 to M7 or back. The integration notes give every position.
+* The scan chains are longer by the spare flops. The top holds 8,260 flops (87 spares) in chains
+  of 129 to 277 flops, and each lane 5,662 (20 spares) in chains of 110 to 296, in the same 192
+  chains and ports.
+* Each lane holds 20 spare clusters (340 cells) and the top 87 full and 80 reduced clusters
+  (1,879 cells). The integration notes describe a metal-only change (section "Changes after
+  tape-out").
+* The lane's power is 17.126 mW, against 17.067 mW in 1.2.
+* The lane's SRAM clock pins arrive 8.5 ps after the mean of its registers at SS, not 40.1 ps,
+  and the lane's skew falls from 67.2 to 22.9 ps. The Perlis-CT note for the clock owner gives
+  the new mean arrivals.
+* ``make handoff`` collects the same files as in 1.2, from the 2.0 layouts. ``views/eco`` and
+  ``make handoff-1.1`` have left the tree.
+
+Main figures
+~~~~~~~~~~~~
+
+Each 1.2 figure comes from the release build of 1.2, ``make signoff`` from a clean clone at
+``c54b8a2``. Each 2.0 figure comes from the layouts built from the sources of commit ``33b87fe``,
+from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --seed 2
+--record`` and the same for ``perlis_ct``) and from the project's checks on those layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - 1.2
+     - 2.0
+     - Run
+   * - Sign-off
+     - SIGNOFF PASS at every level
+     - ``ct_lane_eco`` 32 checks, ``perlis_ct_eco`` 33, ``frozen`` passing in both
+     - ``ct_lane`` SIGNOFF PASS, 30 checks (``record`` not applicable with ``--record``),
+       ``perlis_ct`` pending the top's run
+     - lane's and top's runs
+   * - Power, lane, workload at TT
+     - at most 19.5 mW
+     - 17.067 mW
+     - 17.126 mW
+     - lane's run
+   * - Power, top with its lanes
+     - at most 170 mW
+     - 145.924 mW
+     - pending the top's run
+     - top's run
+   * - Throughput, uniform sessions
+     - at least 1.8 a cycle
+     - 1.8665
+     - 1.8665
+     - testbench ``workload``
+   * - One session
+     - at least 0.5 a cycle
+     - 0.5
+     - 0.5
+     - testbench ``session``
+   * - Uncontended latency
+     - at most 13 cycles
+     - 12
+     - 12
+     - testbench ``session``
+   * - Setup, every mode and corner, lane
+     - 0 or more
+     - +73.5 ps
+     - +88.3 ps, the window check at SS
+     - lane's run
+   * - Hold, every mode and corner, lane
+     - 0 or more
+     - +7.8 ps
+     - +7.4 ps at FF
+     - lane's run
+   * - Setup and hold, every mode and corner, top
+     - 0 or more
+     - setup +28.5 ps, hold +8.8 ps
+     - pending the top's run
+     - top's run
+   * - Flat timing, top with its lanes
+     - 0 or more
+     - setup +20.2 ps, hold +7.6 ps
+     - setup +78.7 ps (``func``, SS), hold +8.0 ps (both modes, FF)
+     - ``make check-flat-timing``
+   * - Clock insertion, every flop and SRAM pin
+     - at most 595 ps
+     - 434.3 ps at SS
+     - 415.8 ps at SS (320.5 ps at TT, 271.0 ps at FF)
+     - ``make check-clock``
+   * - Clock skew, overall and within a lane
+     - 100 ps and 80 ps
+     - 73.7 ps and 67.2 ps at SS
+     - 66.9 ps and 22.9 ps at SS
+     - ``make check-clock``
+   * - SRAM clock pins after the lane's registers, means at SS
+     - 8 ps (specification, "SRAM clock pins")
+     - +40.1 ps
+     - +8.5 ps
+     - ``make sram-gates-lane``
+   * - SLVT share at the routed top
+     - at most 35%
+     - 2.3% of 186,157 logic cells
+     - 4.0% of 189,268 logic cells
+     - ``make check-vt``
+   * - Excluded cells
+     - 0
+     - 0
+     - 0 in the lane's final netlist and DEF and the top's synthesized and final netlists and
+       final DEF
+     - ``make check-excluded``
+   * - Static IR drop, lane and top
+     - 0.3% and 1.7%, 2% together
+     - 0.107% and 0.366%, 0.473% together
+     - lane 0.077%, top pending the top's run
+     - lane's and top's runs, ``make check-ir``
+   * - Lane utilization
+     - 52% at placement, within a point
+     - 54.9% routed
+     - 55.0% routed
+     - lane's run
+   * - Die area, lane and top
+     - at most 11,550 and 137,900 um2
+     - 11,354 and 135,491 um2
+     - lane 11,354 um2, top's outline that of 1.2
+     - lane's run, top's LEF
+   * - Channel width
+     - at most 12 um
+     - 11.88 um
+     - 11.88 um
+     - ``make check-final-top``
+   * - Spare cells, every logic cell within 20 um of a cluster
+     - the specification's rule ("Spare cells")
+     - none
+     - lane 340 (2.0% of its logic cells, farthest cell 18.90 um), top 1,879 (4.2%, farthest
+       18.68 um)
+     - ``make check-spares``
+   * - Scan shift through every chain
+     - every chain
+     - 192 chains of the top, 20 of the lane
+     - 192 chains of the top, 20 of the lane
+     - ``make check-scan-top``, ``make check-scan-lane``
+   * - Cells as placed, all levels
+     - about 194,000
+     - 186,157 logic cells
+     - 189,268 logic cells
+     - ``make check-vt``
+
+Known limits
+~~~~~~~~~~~~
+
+* An RST is exact against the end of the highest segment that the lane accepted from its sender,
+  as in 1.2. If a segment that the lane accepted is lost beyond it, the sender's RST at the
+  peer's acknowledgment is dropped on every retry, and the session ends by its age
+  (specification, "Reset rule", and the Perlis-CT design review, E-2).
+* The top's seed 2 run leaves the same three of its mutants alive as in 1.1 and 1.2 (draws 2, 4
+  and 95), each traced in the run record *Power recovery of release 1.1*. They are a lane
+  counter's carry with its reset inverted, which shows only after 65,536 events, bit 103 of the
+  bottom row's stream 1 bus stuck at 0, the top bit of the protocol field, which is 0 for TCP,
+  the only protocol the runs send, and the lost reset of the top's event
+  register of accepted stream 1 descriptors, which shows only with a core reset shorter than the
+  specification allows. The lane's seed 2 run caught all 30 mutants that it judged.
+* ``make test-spares`` checks the routed lane only where one is built. CI builds through
+  placement only, so CI skips that case, and only a local build to the routed lane runs it.
+* The spare settings (cluster cells, flop, tie cell, tie loads, cluster width and clock) stand
+  in both levels' settings files, ``flow/ct_lane.cfg.tcl`` and ``flow/perlis_ct.cfg.tcl``. A
+  change to one must be made in the other too.
+
 Release 1.2
 -----------
 

@@ -314,3 +314,85 @@ through the lanes' views at the top, are estimates.
      - 0 (kit deck: pass)
      - 6,959.4 um2, 72.7% with the lanes
      - Release 1.2 sign-off and hand-off
+   * - ``perlis_ct``, 2.0, reorder buffer region, regions by all neighbours
+     - detailed placement
+     - -290.5
+     - -463.2
+     - +21.1
+     - not routed
+     - not routed
+     - 5,882.7 um2
+     - Release 2.0 layout
+   * - ``perlis_ct``, 2.0, regions by loads first
+     - detailed placement
+     - +201.7
+     - 0
+     - +21.1
+     - not routed
+     - not routed
+     - not recorded
+     - Release 2.0 layout
+   * - ``perlis_ct``, 2.0, two spare clusters in the north channel's mouth
+     - detailed routing, stopped after 20 minutes with 28 violations
+     - not timed
+     - not timed
+     - not timed
+     - 3,117 gcell edges over the adjusted capacity
+     - 28 (stopped)
+     - not recorded
+     - Release 2.0 layout
+   * - ``ct_lane``, 2.0 with the 1.2 SRAM clock tree
+     - sign-off ``slack`` and ``clocks``
+     - +137.1
+     - 0
+     - +6.8
+     - not recorded
+     - 0
+     - not recorded
+     - Release 2.0 layout
+   * - ``perlis_ct``, 2.0, repair margin 20 ps
+     - routed; flat timing
+     - flat +29.5 (flow +58.4)
+     - 0
+     - flat +5.9
+     - not recorded
+     - 0
+     - 7,205.8 um2 (flow)
+     - Release 2.0 layout
+   * - ``perlis_ct``, 2.0, repair margin 110 ps, regions thinned
+     - routed; flat timing, spare check failed (167 cells beyond 20 um)
+     - flat +78.7 (flow +138.0)
+     - 0
+     - flat +6.3
+     - not recorded
+     - 0
+     - not recorded
+     - Release 2.0 layout
+   * - ``perlis_ct``, 2.0, every region point kept
+     - routed; flat timing
+     - flat +47.8 (flow +53.6)
+     - 0
+     - flat +8.0
+     - not recorded
+     - 0
+     - not recorded
+     - Release 2.0 layout
+   * - ``ct_lane``, 2.0 (working build, sources of ``33b87fe``)
+     - whole sign-off, ``--seed 2 --record``: SIGNOFF PASS
+     - +88.3
+     - 0
+     - +7.4
+     - 5 gcell edges over the adjusted capacity
+     - 0 (kit deck: pass)
+     - 3,334.2 um2, 55.0%
+     - Release 2.0 layout
+   * - ``perlis_ct``, 2.0 (working build, sources of ``33b87fe``)
+     - whole sign-off, ``--seed 2 --record``: 30 checks passed, ``levels`` failed (the lane's run
+       ended after the top's began), power counted the lanes as zero
+     - +116.5
+     - 0
+     - +8.7
+     - 2,437 gcell edges over the adjusted capacity
+     - 0 (kit deck: pass)
+     - 6,882.7 um2, 72.7% with the lanes
+     - Release 2.0 layout
