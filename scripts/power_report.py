@@ -114,6 +114,9 @@ def trace_clocks(instances, inputs, path):
             input_pin, output_pin = "CLK", "GCLK"
         else:
             continue
+        # A spare cell is tied off with its output open, and stands on no clock net
+        if name.startswith("spare_"):
+            continue
         if input_pin not in pins or output_pin not in pins:
             raise ReportError(f"{path}: {cell} {name} has no {input_pin} or {output_pin} connection")
         readers.setdefault(pins[input_pin], []).append(name)
