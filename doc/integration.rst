@@ -11,8 +11,8 @@ Perlis-CT specification.
 Every figure below comes from the layouts built from the sources of commit ``33b87fe`` and
 names the run that made it, unless it names other layouts. The lane's whole sign-off run is
 ``signoff run signoff/ct_lane.toml --seed 2 --record``, and the top's is ``signoff run
-signoff/perlis_ct.toml --seed 2 --record``. The top's power and static drop come from the layouts
-of ``14a5554`` and name them. Figures that rest on the SRAM's timing view are estimates, because
+signoff/perlis_ct.toml --seed 2 --record``. That run of the top began before the lane's had
+ended, so the top's power and static drop come from a run of those two checks after it. Figures that rest on the SRAM's timing view are estimates, because
 ``fakeram_256x64`` has a typical view only (see `Estimates`_).
 
 Outline and pins
@@ -240,10 +240,11 @@ Place the block so that the bump plan below falls on the chip's bump grid.
      - three M9 straps (1.6 um wide, vertical) and three M8 straps (1.6 um wide, horizontal)
        of the pad's own net
 
-The pitch follows from the block's current. The top's whole sign-off run of the layouts of
-``14a5554`` gave 210.5 mW on the sign-off workload at the typical corner, each lane counted with
-the 24.68 mW of that lane's run, so each rail carries about 301 mA, or 8.4 mA a pad. That leaves
-room for twice the measured power within 17 mA a pad, which you must hold against your package's
+The pitch follows from the block's current. The top's sign-off power check of the layouts of
+``33b87fe`` gave 145.68 mW on the sign-off workload at the typical corner, each lane counted with
+the 17.13 mW of that lane's run, so each rail carries about 208 mA, or 5.8 mA a pad. The pitch
+was set when the block drew 210.5 mW (release 1.0), which leaves room for over twice the
+measured power within 17 mA a pad, which you must hold against your package's
 bump current rule. A pitch of 43.2 um is eight M8 and M9 strap pairs of 5.4 um, so every pad sits
 on the same pattern. Its centre lies between a ``VSS`` and a ``VDD`` strap, and it covers three
 straps of each net on both layers. The pad's openings must land only on the straps of its own net.
@@ -272,19 +273,20 @@ The static drop limit of 2% for each rail is shared between the levels, 0.3% ins
      - the same run
    * - ``perlis_ct``
      - ``VDD``
-     - 0.421% (2.95 mV)
+     - 0.346% (2.43 mV)
      - 1.7%
-     - the top's whole sign-off of the layouts of ``14a5554``, fed at the bumps
+     - the top's sign-off ``power`` and ``ir`` checks of the layouts of ``33b87fe``, run after the
+       lane's whole run, fed at the bumps
    * - ``perlis_ct``
      - ``VSS``
-     - 0.480% (3.36 mV)
+     - 0.383% (2.68 mV)
      - 1.7%
      - the same run
 
 ``make check-ir`` (``scripts/ir_sum.py``) adds the worst rail of each level from the two levels'
-sign-off reports, against 2%. On the layouts of ``14a5554`` the sum was 0.584%, and the top's
-worst points lay in the narrow west region beside ``u_lane4`` (``VDD``, at x 22.0 um, y 145.5 um)
-and ``u_lane0`` (``VSS``, at x 19.5 um, y 26.5 um). The top's analysis feeds each rail at the
+sign-off reports, against 2%. On the layouts of ``33b87fe`` the lane's 0.077% and the top's
+0.383% add to 0.460%, and the top's worst points lie in the narrow west region beside ``u_lane4`` (``VDD``, at x 22.0
+um, y 146.6 um) and ``u_lane0`` (``VSS``, at x 21.5 um, y 103.7 um). The top's analysis feeds each rail at the
 crossings of its M8 and M9 straps under each of its pads, 324 points a rail. ``make
 bump-sources`` writes them from the routed top into the ``[power]`` table of the top's sign-off
 configuration. Run it again whenever the top is routed again. The run record *IR drop and bumps

@@ -14,8 +14,9 @@ Release 2.0 is the next base layout of both levels. The exact-sequence RST rule 
 build patched (``runs/fold_2_0.txt``). Both levels carry spare clusters, so that a later change
 can be made in the metal layers alone. The lane's SRAM clock pins arrive close to its registers'
 mean, and the top's reorder buffer has a region of its own at the verdict pins. The function, the
-ports, the registers and the timing budgets are those of 1.2. Its release commit is
-``RELEASE_COMMIT``.
+ports, the registers and the timing budgets are those of 1.2. It is not yet named with a
+release commit: its release build ran from a clean clone of ``966a8c7``, and the runs that the
+README lists as open come before the name.
 
 How it is made
 ~~~~~~~~~~~~~~
@@ -74,8 +75,11 @@ from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --
    * - Sign-off
      - SIGNOFF PASS at every level
      - ``ct_lane_eco`` 32 checks, ``perlis_ct_eco`` 33, ``frozen`` passing in both
-     - ``ct_lane`` SIGNOFF PASS, 30 checks (``record`` not applicable with ``--record``),
-       ``perlis_ct`` pending the top's run
+     - ``ct_lane`` SIGNOFF PASS, 30 checks (``record`` not applicable with ``--record``);
+       ``perlis_ct`` 30 checks passed and ``levels`` failed, because the top's run began before
+       the lane's ended (run record *Release 2.0 build from a clean clone*); in the release build,
+       ``make signoff`` from a clean clone of ``966a8c7``, ``ct_lane`` SIGNOFF PASS with 30
+       checks and ``perlis_ct`` with 31, ``record`` not applicable with ``--record``
      - lane's and top's runs
    * - Power, lane, workload at TT
      - at most 19.5 mW
@@ -85,8 +89,8 @@ from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --
    * - Power, top with its lanes
      - at most 170 mW
      - 145.924 mW
-     - pending the top's run
-     - top's run
+     - 145.681 mW
+     - top's ``power`` check after the lane's run
    * - Throughput, uniform sessions
      - at least 1.8 a cycle
      - 1.8665
@@ -115,7 +119,7 @@ from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --
    * - Setup and hold, every mode and corner, top
      - 0 or more
      - setup +28.5 ps, hold +8.8 ps
-     - pending the top's run
+     - setup +116.5 ps at SS, hold +8.7 ps at FF
      - top's run
    * - Flat timing, top with its lanes
      - 0 or more
@@ -151,7 +155,7 @@ from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --
    * - Static IR drop, lane and top
      - 0.3% and 1.7%, 2% together
      - 0.107% and 0.366%, 0.473% together
-     - lane 0.077%, top pending the top's run
+     - 0.077% and 0.383%, 0.460% together
      - lane's and top's runs, ``make check-ir``
    * - Lane utilization
      - 52% at placement, within a point

@@ -1674,9 +1674,10 @@ Trial synthesis at the slow corner with the cell list gave these sizes:
 
 ``LANE_QUEUE_DEPTH`` is therefore 8: a shallower queue takes the lane further from its planned
 size, and the throughput figure holds only at depth 8. Two credits instead of four on each
-lane's miss link then took 1,296 flops from the top. At the final synthesis the lane has
-14,798 cells and the top 24,438, and the routed top holds 183,639 logic cells with every lane
-counted, against the planned 194,000.
+lane's miss link then took 1,296 flops from the top. In release 2.0 synthesis gives the lane
+14,876 cells and the top 23,682, and the routed top holds 189,268 logic cells with every lane
+counted and the spare cells included, against the planned 194,000 (sign-off ``size`` and ``make
+check-vt`` on the layouts of ``33b87fe``).
 
 The lane's utilization is counted on the placed scan netlist: the area of every standard
 cell that synthesis and scan insertion produced, the tap cells and the four SRAMs, over the

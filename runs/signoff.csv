@@ -2,19 +2,19 @@ name,figure,value
 ct_lane,bench_descriptors_per_cycle,1.8665
 ct_lane,bench_latency_cycles,12
 ct_lane,bench_session_descriptors_per_cycle,0.5
-ct_lane,cell_area_um2,3323.92
+ct_lane,cell_area_um2,3334.17
 ct_lane,core_area_um2,11245
 ct_lane,die_area_um2,11354.2
 ct_lane,excepted_endpoints,2116
 ct_lane,exceptions,10
-ct_lane,hold_slack_ns,0.007758
+ct_lane,hold_slack_ns,0.007373
 ct_lane,max_delays_ns,11.176
 ct_lane,period_ns,1.176
-ct_lane,power_mw,17.0657
-ct_lane,setup_slack_ns,0.073731
-ct_lane,synth_cells,14791
-ct_lane,timed_endpoints,23576
-ct_lane,wire_length_um,155523
+ct_lane,power_mw,17.1259
+ct_lane,setup_slack_ns,0.088341
+ct_lane,synth_cells,14876
+ct_lane,timed_endpoints,23616
+ct_lane,wire_length_um,152447
 ct_lane_eco,bench_descriptors_per_cycle,1.8665
 ct_lane_eco,bench_latency_cycles,12
 ct_lane_eco,bench_session_descriptors_per_cycle,0.5
@@ -34,19 +34,19 @@ ct_lane_eco,wire_length_um,155742
 perlis_ct,bench_descriptors_per_cycle,1.8665
 perlis_ct,bench_latency_cycles,12
 perlis_ct,bench_session_descriptors_per_cycle,0.5
-perlis_ct,cell_area_um2,6959.4
+perlis_ct,cell_area_um2,6882.68
 perlis_ct,core_area_um2,134929
 perlis_ct,die_area_um2,135491
 perlis_ct,excepted_endpoints,1520
 perlis_ct,exceptions,10
-perlis_ct,hold_slack_ns,0.00878
+perlis_ct,hold_slack_ns,0.008653
 perlis_ct,max_delays_ns,11.176
 perlis_ct,period_ns,1.176
-perlis_ct,power_mw,145.916
-perlis_ct,setup_slack_ns,0.028483
+perlis_ct,power_mw,145.681
+perlis_ct,setup_slack_ns,0.116509
 perlis_ct,synth_cells,23682
-perlis_ct,timed_endpoints,42856
-perlis_ct,wire_length_um,934310
+perlis_ct,timed_endpoints,43030
+perlis_ct,wire_length_um,993623
 perlis_ct_eco,bench_descriptors_per_cycle,1.8665
 perlis_ct_eco,bench_latency_cycles,12
 perlis_ct_eco,bench_session_descriptors_per_cycle,0.5
