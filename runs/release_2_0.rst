@@ -107,7 +107,11 @@ spare check at both levels. ``make handoff`` in the release clone then collected
 What was not run
 ----------------
 
-``signoff run --release`` has not run on 2.0, nor a whole run of the top with ``--seed 2`` after
+``signoff run signoff/ct_lane.toml --release`` ran in the release clone after ``make signoff``,
+with the figures that the release build had recorded, and gave SIGNOFF PASS with 31 checks,
+``record`` comparing 18 of 18 figures (``runs/signoff/ct_lane_2.0_release.txt``).
+
+The top's ``--release`` run has not run on 2.0, nor a whole run of the top with ``--seed 2`` after
 the lane's run, nor ``make signoff`` from a clean clone of a commit that holds the recorded
 figures, so that its ``record`` check compares; ``make handoff`` ran in the release clone only.
 These come before 2.0 is named as a release.

@@ -112,7 +112,8 @@ release note for 2.0; the views of 2.0 in `views/`, held by `rebuilt`.
 
 Open for 2.0: the release is not yet named. Still to run: `make signoff` from a clean clone of
 a commit that holds the figures that the release build recorded, so that its `record` check
-compares and its power step runs the mended script; `signoff run --release` at both levels; a
+compares and its power step runs the mended script; `signoff run --release` at the top (the
+lane's, in the release clone, gave SIGNOFF PASS with 31 checks, `record` comparing); a
 whole run of the top with `--seed 2` after the lane's run (the working build's failed `levels`
 only because the lane's run had not ended); `make handoff` alone in a second fresh clone; and
 the CI record of the release commit. One hold buffer (24.8 ps) still stands on `verdict_ready`'s
