@@ -156,6 +156,44 @@ The middle column is the layout with every lattice point of the regions kept; a 
 them, with the regions thinned, met +78.7 ps flat at a lane's path too, and failed the spare
 check.
 
+Hold on verdict_ready's stem
+----------------------------
+
+The top above carried one hold buffer (``hold22376``, 24.8 ps at SS) on ``verdict_ready``'s stem,
+between the input buffer and the load gate, although the timing repair stage had given the verdict
+output registers a branch of their own and held the port's net and the stem while it repaired
+hold. The buffer came from the hold repair after global routing, which held no net. That stage
+now holds the same two nets, found from the branch buffer, around its hold repair
+(``flow/global_route.tcl``, commit ``3916234``), and the top was laid out again from global
+routing; the lane's stage ran again and gave the same layout, byte for byte.
+
+::
+
+    held 2 nets in the hold repair: verdict_ready net856
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (sources of ``33b87fe``)
+     - After (sources of ``3916234``)
+   * - Cells on the stem ``net856``
+     - input buffer, ``hold22376``, load gate, branch buffer
+     - input buffer, load gate ``_30341_``, branch buffer
+   * - Top after global routing and repair, SS / FF (flow)
+     - setup +20.5 ps, hold +28.4 / +8.6 ps
+     - setup +18.6 ps, hold +28.4 / +8.6 ps
+   * - Top's setup, SS (sign-off, ``--only timing``)
+     - +116.5 ps at ``u_rob.head_second[6]``
+     - +117.8 ps at ``u_install_fanout.u_second_gate.u_cell``; ``u_rob.head_second[6]`` +121.4 ps
+   * - Top's hold, FF (sign-off, ``--only timing``)
+     - +8.7 ps
+     - +8.7 ps
+
+The sign-off figures after the change come from ``signoff run signoff/perlis_ct.toml --only
+timing`` on the working build; the release build of ``c8b4681`` gives the whole runs (run record
+*Release 2.0 build from a clean clone*).
+
 What was not run
 ----------------
 

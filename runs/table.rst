@@ -396,3 +396,31 @@ through the lanes' views at the top, are estimates.
      - 0 (kit deck: pass)
      - 6,882.7 um2, 72.7% with the lanes
      - Release 2.0 layout
+   * - ``perlis_ct``, 2.0, ``verdict_ready``'s stem held after global routing (sources of
+       ``3916234``)
+     - routed; sign-off ``--only timing``
+     - +117.8
+     - 0
+     - +8.7
+     - 2,463 gcell edges over the adjusted capacity
+     - 0
+     - not recorded
+     - Release 2.0 layout
+   * - ``ct_lane``, 2.0 release build (clean clone of ``c8b4681``)
+     - whole sign-off from ``make signoff``: SIGNOFF PASS, 31 checks, ``record`` comparing
+     - +88.3
+     - 0
+     - +7.4
+     - 5 gcell edges over the adjusted capacity
+     - 0 (kit deck: pass)
+     - 3,334.2 um2, 55.0%
+     - Release 2.0 build from a clean clone
+   * - ``perlis_ct``, 2.0 release build (clean clone of ``c8b4681``)
+     - whole sign-off from ``make signoff``: SIGNOFF PASS, 32 checks, ``record`` comparing
+     - +117.8
+     - 0
+     - +8.7
+     - 2,463 gcell edges over the adjusted capacity
+     - 0 (kit deck: pass)
+     - 6,882.7 um2, 72.7% with the lanes
+     - Release 2.0 build from a clean clone

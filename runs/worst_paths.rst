@@ -19,53 +19,72 @@ Release 2.0
 -----------
 
 ``runs/worst_paths_2_0.txt`` holds the table of the release build of 2.0, ``make signoff`` from a
-clean clone of ``966a8c7`` (``make worst-paths WORST_PATHS_PROJECT=`` that clone). The lane's
+clean clone of ``c8b4681`` (``make worst-paths WORST_PATHS_PROJECT=`` that clone). The lane's
 worst setup at SS is now the window check, +88.3 ps from ``u_match.match_near`` to
 ``u_window.check_differences[95]``, and the write of the write-back record into SRAMs D and B
 follows at +119.5 and +120.4 ps, with the SRAM clocks inside the registers' spread. The top's
-worst setup at SS is still at ``u_rob.head_second[6]``, now +116.5 ps, and its hold at FF is
-+8.7 ps.
+worst setup at SS is +117.8 ps, from ``install_valid`` into the enable of the install fan-out's
+second clock gate (``u_install_fanout.u_second_gate.u_cell``), followed by ``verdict_ready`` into
+the reorder buffer's head pointers (``u_rob.head[6]`` +120.7 ps, ``u_rob.head_second[6]`` +121.4
+ps). Its hold at FF is +8.7 ps.
 
 ``make trace-paths`` on the release build's ``func`` session at SS traced the path from
-``verdict_ready``:
+``verdict_ready`` to ``u_rob.head_second[6]``. The middle column is the first 2.0 release build,
+from a clean clone of ``966a8c7``, whose layouts were built from the sources of ``33b87fe``:
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the path, SS
      - 1.1 (ps)
-     - 2.0 (ps)
+     - 2.0, ``966a8c7`` (ps)
+     - 2.0, ``c8b4681`` (ps)
    * - Clock at the reference register
      - 385.9
+     - 375.2
      - 375.2
    * - ``verdict_ready`` to the first gate of the release logic
      - 167.2
      - 92.3
+     - 98.6
    * - of which hold buffers
      - 74.2
      - 24.8
+     - 0
+   * - of which the input buffer ``input856``
+     -
+     - 18.0 (``BUFx3`` SLVT, rising)
+     - 43.3 (``BUFx4`` RVT, falling)
    * - Release logic and pointer adder, to the register's input
      - 263.1
      - 260.9
+     - 250.1
    * - Clock at ``u_rob.head_second[6]``
      - 329.3
      - 326.6
+     - 327.0
    * - Setup time of the register
      - 35.6
+     - 32.7
      - 32.7
    * - Slack
      - +28.5
      - +116.5
+     - +121.4
 
-The load gate (``_30341_``, OR2x4) now stands beside the pin, 1 um from the input buffer, and
-drives the release logic 31 um west, where the pointers stand (``u_rob.head_second[6]`` at x 488.4,
-y 139.6 um, 44.4 um from the pin, against 93.7 um in 1.1 and 36.9 um in 1.0). The release logic
-took as long as in 1.1 (260.9 against 263.1 ps), with four of its ten cells SLVT against one in
-1.1. One hold buffer (``hold22376``, 24.8 ps) still
-stands on the stem between the input buffer and the load gate. It came from the hold repair after
-global routing, which runs with the stage's plain settings and holds no net: the branch that the
-timing repair stage gave to the verdict output registers, and the nets that it held, served only
-that stage. Holding the same nets in the repair after global routing is left to the next layout.
+The load gate (``_30341_``, OR2x4) stands beside the pin, 1 um from the input buffer, and drives
+the release logic 31 um west, where the pointers stand (``u_rob.head_second[6]`` at x 488.4, y
+139.6 um, 44.4 um from the pin, against 93.7 um in 1.1 and 36.9 um in 1.0).
+
+In the layouts of ``33b87fe`` one hold buffer (``hold22376``, 24.8 ps) stood on the stem between
+the input buffer and the load gate. It came from the hold repair after global routing, which held
+no net. That repair now holds the port's net and the stem as the timing repair stage does
+(``3916234``), and the stem carries no hold buffer. The same stage's repairs then swapped the input buffer
+from ``BUFx3`` SLVT to ``BUFx4`` RVT, a slower cell and so a repair of hold, which holding a net
+does not prevent, since its driver stays free to be resized: the stem still carries hold delay,
+as a slower driver (43.3 ps falling, against
+18.0 ps rising before; the data edge that limits the path changed too). Holding the driver as
+well is left open; the path stands at +121.4 ps, 41.4 ps above the aim of +80 ps.
 
 ``runs/worst_paths_1_2.txt`` holds the table of the release 1.2 build, ``make signoff`` from a
 clean clone at ``c54b8a2``, made by ``make worst-paths WORST_PATHS_PROJECT=`` with that clone and
