@@ -17,7 +17,9 @@ derives that offset (section "SRAM clock pins"). In every lane the gates of ``u_
 without a clock gate and count among the registers below. The ring clock ``ring_clk`` reaches
 only the register ring and is asynchronous to ``clk``.
 
-Every figure below was measured on the layouts built from the sources of commit ``33b87fe``.
+Every figure below was measured on the layouts of the release commit ``c8b4681``, whose lane equals,
+byte for byte, the lane built from the sources of ``33b87fe``; the top was laid out again from global
+routing (run record *Release 2.0 layout*, section "Hold on verdict_ready's stem").
 
 Threshold flavours
 ------------------
@@ -37,7 +39,7 @@ The 32 SRAMs are left out.
      - LVT
      - SLVT
    * - Logic cells
-     - 189,268
+     - 189,269
      - 92.5%
      - 3.5%
      - 4.0%
@@ -81,29 +83,61 @@ its 4 SRAM clock pins and its 20 spare flops.
      - FF (ps)
    * - top's own registers
      - 8,131
-     - 390.5
-     - 312.1
+     - 391.3
+     - 312.5
      - 271.0
-     - 41.6
-     - 33.1
+     - 41.7
+     - 33.0
      - 30.2
    * - ``u_lane0``
      - 5,556
-     - 415.2
-     - 319.9
-     - 269.9
+     - 414.5
+     - 319.3
+     - 269.4
      - 22.9
      - 13.8
      - 11.4
    * - ``u_lane1``
      - 5,556
-     - 415.7
-     - 320.4
-     - 270.4
+     - 415.1
+     - 319.9
+     - 270.0
      - 22.9
      - 13.8
      - 11.4
    * - ``u_lane2``
+     - 5,556
+     - 408.4
+     - 313.6
+     - 263.8
+     - 22.9
+     - 13.8
+     - 11.4
+   * - ``u_lane3``
+     - 5,556
+     - 407.7
+     - 313.0
+     - 263.2
+     - 22.9
+     - 13.8
+     - 11.4
+   * - ``u_lane4``
+     - 5,556
+     - 414.5
+     - 319.4
+     - 269.5
+     - 22.9
+     - 13.8
+     - 11.4
+   * - ``u_lane5``
+     - 5,556
+     - 415.2
+     - 320.0
+     - 270.1
+     - 22.9
+     - 13.8
+     - 11.4
+   * - ``u_lane6``
      - 5,556
      - 408.3
      - 313.5
@@ -111,62 +145,30 @@ its 4 SRAM clock pins and its 20 spare flops.
      - 22.9
      - 13.8
      - 11.4
-   * - ``u_lane3``
-     - 5,556
-     - 407.6
-     - 312.9
-     - 263.0
-     - 22.9
-     - 13.8
-     - 11.4
-   * - ``u_lane4``
-     - 5,556
-     - 415.3
-     - 320.0
-     - 270.0
-     - 22.9
-     - 13.8
-     - 11.4
-   * - ``u_lane5``
-     - 5,556
-     - 415.8
-     - 320.5
-     - 270.5
-     - 22.9
-     - 13.8
-     - 11.4
-   * - ``u_lane6``
-     - 5,556
-     - 408.2
-     - 313.4
-     - 263.6
-     - 22.9
-     - 13.8
-     - 11.4
    * - ``u_lane7``
      - 5,556
      - 407.7
-     - 312.9
-     - 263.1
+     - 313.0
+     - 263.2
      - 22.9
      - 13.8
      - 11.4
    * - all sinks
      - 52,579
-     - 415.8
-     - 320.5
+     - 415.2
+     - 320.0
      - 271.0
-     - 66.9
-     - 41.5
+     - 65.6
+     - 40.5
      - 30.2
 
-The insertion is 415.8 ps at SS against the cap of 595 ps, at the SRAM clock pin of
+The insertion is 415.2 ps at SS against the cap of 595 ps, at the SRAM clock pin of
 ``u_lane5``'s ``u_cache.u_sram_a``. At TT the latest pin is a register of ``u_lane5``
 (``u_queue.previous_signature[13]``), and at FF a register of the top
 (``u_miss_merge.g_chain[2].u_stage.out_data[38]``). On the layouts of releases 1.1 and 1.2 the
 same command gave 434.3 ps at SS.
 
-The skew over all sinks is at most 66.9 ps, against 100 ps, and within one lane at most 22.9 ps,
+The skew over all sinks is at most 65.6 ps, against 100 ps, and within one lane at most 22.9 ps,
 against 80 ps. At SS the latest pin of every lane is the clock pin of ``u_cache.u_sram_a`` and
 the earliest a register of ``u_verdict``. At TT and FF the latest pin of every lane is a
 register of ``u_queue``. The earliest pin over all sinks is a spare flop of the top
@@ -230,21 +232,21 @@ of the lanes' 44,416.
      - Lanes' registers, mean (ps)
      - Lanes' SRAM pins, mean (ps)
    * - SS
-     - 371.4
-     - 396.1
-     - 404.7
+     - 372.2
+     - 395.8
+     - 404.4
    * - TT
-     - 294.5
-     - 309.3
-     - 312.2
+     - 295.1
+     - 309.1
+     - 312.0
    * - FF
-     - 253.7
-     - 261.4
-     - 261.0
+     - 254.3
+     - 261.2
+     - 260.9
 
-On their means the top's own registers lead the lanes' registers by 24.7 ps at SS, 14.8 ps at TT
-and 7.7 ps at FF. The lanes' SRAM pins follow the lanes' registers by 8.6 ps at SS and 2.9 ps at
-TT, and lead them by 0.4 ps at FF. Every figure that ends at an SRAM pin rests on the SRAM's
+On their means the top's own registers lead the lanes' registers by 23.6 ps at SS, 14.0 ps at TT
+and 6.9 ps at FF. The lanes' SRAM pins follow the lanes' registers by 8.6 ps at SS and 2.9 ps at
+TT, and lead them by 0.3 ps at FF. Every figure that ends at an SRAM pin rests on the SRAM's
 typical-only view and is an estimate.
 
 Change from release 1.2

@@ -25,7 +25,7 @@ Its plan was reviewed before the work began, and BL-1 to BL-5 are that review's 
 rows E-1 to E-12 keep the states of the 1.2 build. From 2.0 the cases E-5 to E-11 run in the
 ``rules`` run of the bench on ``rtl/`` at both levels, and the fault ``rst_in_window`` moved into
 ``signoff/ct_lane.toml`` and ``signoff/perlis_ct.toml``. The states of BL-1 to BL-5 come from the
-release build of 2.0.
+release build of 2.0, ``make signoff`` from a clean clone of ``c8b4681``.
 
 .. list-table::
    :header-rows: 1

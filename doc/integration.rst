@@ -8,11 +8,11 @@ its supplies from the bumps above it. This document gives what you need for that
 and registers are listed in the Perlis-CT interface document, and the rules behind them in the
 Perlis-CT specification.
 
-Every figure below comes from the layouts built from the sources of commit ``33b87fe`` and
-names the run that made it, unless it names other layouts. The lane's whole sign-off run is
-``signoff run signoff/ct_lane.toml --seed 2 --record``, and the top's is ``signoff run
-signoff/perlis_ct.toml --seed 2 --record``. That run of the top began before the lane's had
-ended, so the top's power and static drop come from a run of those two checks after it. Figures that rest on the SRAM's timing view are estimates, because
+Every figure below comes from the layouts of release 2.0, commit ``c8b4681``, and names the run
+that made it, unless it names other layouts. The lane of ``c8b4681`` equals, byte for byte, the
+lane built from the sources of ``33b87fe``; the top was laid out again from global routing. The
+whole sign-off runs are those of the release build, ``make signoff`` from a clean clone of
+``c8b4681``, which signs off the lane and then the top. Figures that rest on the SRAM's timing view are estimates, because
 ``fakeram_256x64`` has a typical view only (see `Estimates`_).
 
 Outline and pins
@@ -76,7 +76,7 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
      - x 2.0 to 518.5, in groups (see `Scan`_)
 
 The positions are pin centres in the top's abstract. ``make check-top-views`` on the layouts of
-``33b87fe`` found the abstract's 1,315 pins (452 west, 51 east, 486 south, 324 north and the two
+``c8b4681`` found the abstract's 1,315 pins (452 west, 51 east, 486 south, 324 north and the two
 supplies) equal to those of the routed top in name, direction, layer, shape and edge. Keep the
 blocks that drive the descriptors to the west, the verdict receiver to the east and the
 flow-setup engine to the north, because the port budgets below leave little time for wire
@@ -153,7 +153,7 @@ Clocks
 south edge below the middle of the lane array, and a trunk inside the block brings it to the
 eight lanes with equal branches. The insertion below runs from the ``clk`` pin, driven as above,
 to every flop and SRAM clock pin, with the 5% late derate. It was measured by ``make
-check-clock`` (``scripts/clock_insertion.tcl``) on the layouts of ``33b87fe``, on the flat
+check-clock`` (``scripts/clock_insertion.tcl``) on the layouts of ``c8b4681``, on the flat
 routed top with each lane read as its own netlist and extraction, in the functional mode.
 
 .. list-table::
@@ -165,14 +165,14 @@ routed top with each lane read as its own netlist and extraction, in the functio
      - Skew overall (ps)
      - Worst skew in a lane (ps)
    * - SS
-     - 415.8
+     - 415.2
      - an SRAM clock pin of ``u_lane5`` (``u_cache.u_sram_a``)
-     - 66.9
+     - 65.6
      - 22.9
    * - TT
-     - 320.5
+     - 320.0
      - a register of ``u_lane5`` (``u_queue.previous_signature[13]``)
-     - 41.5
+     - 40.5
      - 13.8
    * - FF
      - 271.0
@@ -241,7 +241,7 @@ Place the block so that the bump plan below falls on the chip's bump grid.
        of the pad's own net
 
 The pitch follows from the block's current. The top's sign-off power check of the layouts of
-``33b87fe`` gave 145.68 mW on the sign-off workload at the typical corner, each lane counted with
+``c8b4681`` gave 145.68 mW on the sign-off workload at the typical corner, each lane counted with
 the 17.13 mW of that lane's run, so each rail carries about 208 mA, or 5.8 mA a pad. The pitch
 was set when the block drew 210.5 mW (release 1.0), which leaves room for over twice the
 measured power within 17 mA a pad, which you must hold against your package's
@@ -264,7 +264,7 @@ The static drop limit of 2% for each rail is shared between the levels, 0.3% ins
      - ``VDD``
      - 0.077% (0.538 mV)
      - 0.3%
-     - the lane's whole sign-off of the layouts of ``33b87fe``, fed at its 78 M6 pin shapes a
+     - the lane's sign-off run in the release build of ``c8b4681``, fed at its 78 M6 pin shapes a
        rail
    * - ``ct_lane``
      - ``VSS``
@@ -273,19 +273,19 @@ The static drop limit of 2% for each rail is shared between the levels, 0.3% ins
      - the same run
    * - ``perlis_ct``
      - ``VDD``
-     - 0.346% (2.43 mV)
+     - 0.344% (2.41 mV)
      - 1.7%
-     - the top's sign-off ``power`` and ``ir`` checks of the layouts of ``33b87fe``, run after the
-       lane's whole run, fed at the bumps
+     - the top's sign-off run in the release build of ``c8b4681``, after the lane's run, fed at
+       the bumps
    * - ``perlis_ct``
      - ``VSS``
-     - 0.383% (2.68 mV)
+     - 0.384% (2.69 mV)
      - 1.7%
      - the same run
 
 ``make check-ir`` (``scripts/ir_sum.py``) adds the worst rail of each level from the two levels'
-sign-off reports, against 2%. On the layouts of ``33b87fe`` the lane's 0.077% and the top's
-0.383% add to 0.460%, and the top's worst points lie in the narrow west region beside ``u_lane4`` (``VDD``, at x 22.0
+sign-off reports, against 2%. On the layouts of ``c8b4681`` the lane's 0.077% and the top's
+0.384% add to 0.461%, and the top's worst points lie in the narrow west region beside ``u_lane4`` (``VDD``, at x 22.0
 um, y 146.6 um) and ``u_lane0`` (``VSS``, at x 21.5 um, y 103.7 um). The top's analysis feeds each rail at the
 crossings of its M8 and M9 straps under each of its pads, 324 points a rail. ``make
 bump-sources`` writes them from the routed top into the ``[power]`` table of the top's sign-off
@@ -359,9 +359,9 @@ counts it. The release builds of 1.0 (commit ``c755633``) and of 1.1 gave these 
 Behind a clock gate were 4,833 of the lane's 5,642 flops and 5,754 of the top's 8,173 in 1.0,
 and 5,373 and 7,676 in 1.1. Of a 1.1 lane's 17.07 mW, 12 mW is the allowance for its SRAMs.
 
-The lane's whole sign-off run of the layouts of ``33b87fe`` gives 17.126 mW, of which 14.951 mW
-is its SRAMs', the 12 mW allowance included. ``make power-report`` was not run on the layouts of
-``33b87fe``, so their power by class is not in the table.
+The lane's sign-off run in the release build of ``c8b4681`` gives 17.126 mW, of which 14.951 mW
+is its SRAMs', the 12 mW allowance included, and the top's 145.682 mW. ``make power-report`` on
+that build splits both by class in the same way (``runs/power_2.0.txt``).
 
 From release 1.1 on, each of a lane's four SRAMs is clocked through a clock gate of its own,
 enabled by the macro's chip enable, so that a macro is clocked only in the cycles that read or
@@ -411,13 +411,13 @@ it is high. Shift with both clocks at 10 ns.
      - ``ring_clk``
      - 110
 
-The lengths are those of the routed levels of ``33b87fe``, from their chain lists
+The lengths are those of the routed levels of ``c8b4681``, from their chain lists
 (``scan_chains.txt`` in each level's build folder). The spare stage stitches each spare flop
 into the chain of its clock that holds the nearest flop, so the chains of ``clk`` differ in
 length by a few flops. Each flop's QN output feeds the next flop's scan input, so every flop
 inverts the shifted data, and a bit comes out of a chain of odd length inverted. The top holds
 8,260 flops, 87 of them spares, and each lane 5,662, 20 of them spares. On the layouts of
-``33b87fe``, ``make check-scan-top`` shifted a pattern through all 192 chains of the final
+``c8b4681``, ``make check-scan-top`` shifted a pattern through all 192 chains of the final
 netlists and ``make check-scan-lane`` through the lane's 20, and each pattern came out at
 ``scan_out`` after exactly its chain's length.
 
@@ -457,7 +457,7 @@ with the excluded cell list and a ``MANIFEST``. Make first builds any view that 
 then ``scripts/collect_handoff.py`` checks and copies them. The top's layout is
 the output of its electrical ECO stage (``make eco-top``), which buffers the nets of every pin
 that sign-off's electrical check of the routed top finds over a limit. On the layouts of
-``33b87fe`` that check found no such pin, and the stage buffered no net.
+``c8b4681`` that check found no such pin, and the stage buffered no net.
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +501,7 @@ The abstracts and timing views begin with a line that names their generator and 
 their sources. ``make commit-views`` copies them into ``views/`` for committing and refuses
 views built from uncommitted sources. Each level's sign-off configuration lists the committed
 views as rebuilt views, so that a whole sign-off run shows them equal to those that make builds.
-On the layouts of ``33b87fe`` the ``rebuilt`` check of each level's whole sign-off run found its
+On the layouts of ``c8b4681`` the ``rebuilt`` check of each level's whole sign-off run found its
 four committed views equal to the rebuilt ones.
 
 The timing model that the router writes can leave out the worst path of a setup or hold check
@@ -513,14 +513,14 @@ step fails, and writes no view, where the model's tables and the session's figur
 one to one or a table can't be read. Clock-to-output arcs are left as written, because the
 writer takes each from the paths that end on that edge of the output.
 
-On the layouts of ``33b87fe`` the step raised three tables of the top's 3,426 at SS, and none at
-TT or FF: the falling hold check of ``desc1_data[70]`` by 2.59 ps, and the rising setup check of
-``ring_in_data[4]`` and the falling one of ``ring_in_valid`` by 0.02 ps each. It raised none of
+On the layouts of ``c8b4681`` the step raised two tables of the top's 3,426 at SS, one at TT and
+none at FF: at SS the falling hold check of ``desc1_data[70]`` by 2.61 ps and the rising setup
+check of ``ring_in_data[4]`` by 0.02 ps, at TT the same setup check by 0.02 ps. It raised none of
 the lane's 2,354 at any corner, so the lane's views are the writer's own.
 
 ``make check-top-views`` holds the top's abstract to the routed top's pins and size, and its SS
 and FF timing views to the flat routed top, allowing the larger of 5 ps and 1% on each arc. On
-the layouts of ``33b87fe``, with the raised tables, the pins agreed and every arc of both views
+the layouts of ``c8b4681``, with the raised tables, the pins agreed and every arc of both views
 was within that allowance (5,246 arcs at each corner, largest gap +2.4 ps at SS and +2.0 ps at
 FF, both on the late falling arc of ``scan_out[144]``). The views of release 1.0 were written
 before the step. If you use them, raise their rising hold check of ``desc1_data[33]`` by 8.04 ps
@@ -632,7 +632,7 @@ sequential in one corner's file and not in another's.
 
 ``make check-excluded`` (``scripts/count_excluded.py``) counts the cells of ``excluded.txt`` in
 every netlist and routed layout of the build. It fails on any excluded cell and on any file
-that it can't count. On the layouts of ``33b87fe`` it found none.
+that it can't count. On the layouts of ``c8b4681`` it found none.
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +692,7 @@ cell of a level stands within 20 um (x plus y) of a cluster.
      - 87
      - 80
      - 1,879
-     - 4.2% of 45,189
+     - 4.2% of 45,190
 
 Every spare cell is named ``spare_NNN_<cell>_<k>`` after its cluster ``spare_NNN``, for example
 ``spare_007_nand2x1_1``, ``spare_007_flop_1`` and ``spare_007_tie_1``. A cluster's gate inputs

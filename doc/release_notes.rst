@@ -14,14 +14,15 @@ Release 2.0 is the next base layout of both levels. The exact-sequence RST rule 
 build patched (``runs/fold_2_0.txt``). Both levels carry spare clusters, so that a later change
 can be made in the metal layers alone. The lane's SRAM clock pins arrive close to its registers'
 mean, and the top's reorder buffer has a region of its own at the verdict pins. The function, the
-ports, the registers and the timing budgets are those of 1.2. It is not yet named with a
-release commit: its release build ran from a clean clone of ``966a8c7``, and the runs that the
-README lists as open come before the name.
+ports, the registers and the timing budgets are those of 1.2. Its release commit is ``c8b4681``.
 
 How it is made
 ~~~~~~~~~~~~~~
 
-Both levels are laid out anew, from synthesis on, from the sources of commit ``33b87fe``. No
+Both levels are laid out anew, from synthesis on. The lane of ``c8b4681`` equals, byte for byte,
+the lane built from the sources of ``33b87fe``; the top was laid out again from global routing
+after ``3916234``, which holds ``verdict_ready``'s net and stem in the hold repair there as the
+timing repair stage does, so that no hold buffer stands on the stem. No
 patch and no ECO configuration remain, and ``make signoff`` builds and judges the main tree
 alone, under ``signoff/ct_lane.toml`` and ``signoff/perlis_ct.toml``. A spare stage after scan
 stitching places the clusters, ties their inputs and stitches each spare flop into the nearest
@@ -60,9 +61,9 @@ Main figures
 ~~~~~~~~~~~~
 
 Each 1.2 figure comes from the release build of 1.2, ``make signoff`` from a clean clone at
-``c54b8a2``. Each 2.0 figure comes from the layouts built from the sources of commit ``33b87fe``,
-from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --seed 2
---record`` and the same for ``perlis_ct``) and from the project's checks on those layouts.
+``c54b8a2``. Each 2.0 figure comes from the release build of 2.0, ``make signoff`` from a clean
+clone at ``c8b4681``: the whole sign-off run of each level, the lane's first, and the project's
+checks on those layouts.
 
 .. list-table::
    :header-rows: 1
@@ -75,11 +76,8 @@ from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --
    * - Sign-off
      - SIGNOFF PASS at every level
      - ``ct_lane_eco`` 32 checks, ``perlis_ct_eco`` 33, ``frozen`` passing in both
-     - ``ct_lane`` SIGNOFF PASS, 30 checks (``record`` not applicable with ``--record``);
-       ``perlis_ct`` 30 checks passed and ``levels`` failed, because the top's run began before
-       the lane's ended (run record *Release 2.0 build from a clean clone*); in the release build,
-       ``make signoff`` from a clean clone of ``966a8c7``, ``ct_lane`` SIGNOFF PASS with 30
-       checks and ``perlis_ct`` with 31, ``record`` not applicable with ``--record``
+     - ``ct_lane`` SIGNOFF PASS, 31 checks, and ``perlis_ct`` SIGNOFF PASS, 32 checks, each
+       ``record`` check comparing 18 figures (run record *Release 2.0 build from a clean clone*)
      - lane's and top's runs
    * - Power, lane, workload at TT
      - at most 19.5 mW
@@ -89,8 +87,8 @@ from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --
    * - Power, top with its lanes
      - at most 170 mW
      - 145.924 mW
-     - 145.681 mW
-     - top's ``power`` check after the lane's run
+     - 145.682 mW
+     - top's run
    * - Throughput, uniform sessions
      - at least 1.8 a cycle
      - 1.8665
@@ -119,7 +117,7 @@ from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --
    * - Setup and hold, every mode and corner, top
      - 0 or more
      - setup +28.5 ps, hold +8.8 ps
-     - setup +116.5 ps at SS, hold +8.7 ps at FF
+     - setup +117.8 ps at SS, hold +8.7 ps at FF
      - top's run
    * - Flat timing, top with its lanes
      - 0 or more
@@ -129,12 +127,12 @@ from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --
    * - Clock insertion, every flop and SRAM pin
      - at most 595 ps
      - 434.3 ps at SS
-     - 415.8 ps at SS (320.5 ps at TT, 271.0 ps at FF)
+     - 415.2 ps at SS (320.0 ps at TT, 271.0 ps at FF)
      - ``make check-clock``
    * - Clock skew, overall and within a lane
      - 100 ps and 80 ps
      - 73.7 ps and 67.2 ps at SS
-     - 66.9 ps and 22.9 ps at SS
+     - 65.6 ps and 22.9 ps at SS
      - ``make check-clock``
    * - SRAM clock pins after the lane's registers, means at SS
      - 8 ps (specification, "SRAM clock pins")
@@ -144,7 +142,7 @@ from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --
    * - SLVT share at the routed top
      - at most 35%
      - 2.3% of 186,157 logic cells
-     - 4.0% of 189,268 logic cells
+     - 4.0% of 189,269 logic cells
      - ``make check-vt``
    * - Excluded cells
      - 0
@@ -155,7 +153,7 @@ from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --
    * - Static IR drop, lane and top
      - 0.3% and 1.7%, 2% together
      - 0.107% and 0.366%, 0.473% together
-     - 0.077% and 0.383%, 0.460% together
+     - 0.077% and 0.384%, 0.461% together
      - lane's and top's runs, ``make check-ir``
    * - Lane utilization
      - 52% at placement, within a point
@@ -186,7 +184,7 @@ from the whole sign-off run of each level (``signoff run signoff/ct_lane.toml --
    * - Cells as placed, all levels
      - about 194,000
      - 186,157 logic cells
-     - 189,268 logic cells
+     - 189,269 logic cells
      - ``make check-vt``
 
 Known limits

@@ -838,8 +838,8 @@ margin from +114.7 to +28.5 ps (run record "Worst paths of the release builds").
 ``verdict_ready`` needs hold delay only toward the verdict output registers, whose enable it is.
 Before hold is repaired, the loads of its input buffer whose fanout ends only at
 ``u_rob.verdict_data`` get a buffer of their own, and the input buffer's net and the port's net
-are held while hold is repaired. The path from the pin to the head pointers then carries no hold
-buffer.
+are held while hold is repaired, in the timing repair stage and again after global routing. The
+path from the pin to the head pointers then carries no hold buffer.
 
 The cells that synthesis leaves without a unit's name take a region in two rounds: first that
 of most of the cells that they drive, then, for a cell whose loads have none, that of most of its
@@ -924,7 +924,7 @@ cluster: the first 2.0 layout put two full clusters into the north channel's mou
 router was left with 28 violations there after 20 minutes, so clusters keep 6 um from a
 channel's mouth, and 8 um from every port, where the port buffers and the logic that must stand
 at the pins are placed. The top holds 87 full and 80 reduced clusters: 1,879 spare cells, 4.2%
-of its 45,189 logic cells.
+of its 45,190 logic cells.
 
 The spares count in the cells as placed, in utilization, in power and in the excluded-cell
 count, and ``make check-spares`` holds both routed levels to the spare stage's plan. The
@@ -1675,9 +1675,9 @@ Trial synthesis at the slow corner with the cell list gave these sizes:
 ``LANE_QUEUE_DEPTH`` is therefore 8: a shallower queue takes the lane further from its planned
 size, and the throughput figure holds only at depth 8. Two credits instead of four on each
 lane's miss link then took 1,296 flops from the top. In release 2.0 synthesis gives the lane
-14,876 cells and the top 23,682, and the routed top holds 189,268 logic cells with every lane
+14,876 cells and the top 23,682, and the routed top holds 189,269 logic cells with every lane
 counted and the spare cells included, against the planned 194,000 (sign-off ``size`` and ``make
-check-vt`` on the layouts of ``33b87fe``).
+check-vt`` on the layouts of ``c8b4681``).
 
 The lane's utilization is counted on the placed scan netlist: the area of every standard
 cell that synthesis and scan insertion produced, the tap cells and the four SRAMs, over the
