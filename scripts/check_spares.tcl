@@ -434,6 +434,8 @@ set clock_faults {}
 set enable_faults {}
 set chain_faults {}
 set flops 0
+set used_spares {}
+set used_faults {}
 set clock_depth 0
 set enable_depth 0
 set gates 0
@@ -446,9 +448,21 @@ dict for {cluster cells} $cluster_cells {
       continue
     }
 
-    # Gate inputs on the ties, outputs open
+    # A used gate drives a net and has no open input
     if {$type ne "flop"} {
       incr gates
+      set output_net [[$inst findITerm Y] getNet]
+      if {$output_net ne "NULL" && ([llength [$output_net getITerms]] > 1 || [llength [$output_net getBTerms]] > 0)} {
+        lappend used_spares $name
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+            lappend used_faults "[pin_name $iterm] open"
+          }
+        }
+        continue
+      }
+
+      # An unused gate has its inputs on the ties and its output open
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           incr inputs
@@ -551,9 +565,40 @@ dict for {cluster cells} $cluster_cells {
   }
 }
 result [expr {[llength $untied] == 0 && $inputs > 0}] ties \
-  "[llength $untied] of $inputs gate inputs and flop data pins off their cluster's ties[listed $untied]"
+  "[llength $untied] of $inputs inputs and flop data pins of unused spares off their cluster's ties[listed $untied]"
 result [expr {[llength $driven] == 0 && $gates > 0}] outputs \
-  "[llength $driven] of $gates spare gates drive a net[listed $driven]"
+  "[llength $driven] of [expr {$gates - [llength $used_spares]}] unused spare gates drive a net[listed $driven]"
+
+# Hold the used gates to the list that the ECO wrote, or to none
+set expected_used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {[catch {open $::env(SPARE_USED) r} used_file]} {
+    lappend used_faults "can't read $::env(SPARE_USED)"
+  } else {
+    foreach line [split [read $used_file] "\n"] {
+      if {[string trim $line] ne ""} {
+        lappend expected_used [string trim $line]
+      }
+    }
+    close $used_file
+    if {[llength $expected_used] == 0} {
+      lappend used_faults "$::env(SPARE_USED) lists no spare"
+    }
+  }
+}
+set used_spares [lsort $used_spares]
+foreach name $used_spares {
+  if {$name ni $expected_used} {
+    lappend used_faults "$name is used, and not listed"
+  }
+}
+foreach name [lsort $expected_used] {
+  if {$name ni $used_spares} {
+    lappend used_faults "$name is listed, and not used"
+  }
+}
+result [expr {[llength $used_faults] == 0}] used \
+  "[llength $used_spares] spare gates used, [llength $expected_used] listed[expr {[llength $used_spares] ? ": [join $used_spares {, }]" : ""}][expr {[llength $used_faults] ? "; [first $used_faults]" : ""}]"
 result [expr {[llength $clock_faults] == 0 && $flops > 0}] clock \
   "[llength $clock_faults] of $flops spare flops off the tree of $SPARE_CLOCK, up to $clock_depth buffers deep[listed $clock_faults]"
 result [expr {[llength $enable_faults] == 0 && $flops > 0}] "scan enable" \
@@ -739,6 +784,7 @@ if {[catch {
   if {[info exists worst_microns]} {
     puts $report [format "worst distance %.2f um, %s" $worst_microns $worst_place]
   }
+  puts $report "used spare gates [llength $used_spares][expr {[llength $used_spares] ? ": [join $used_spares {, }]" : ""}]"
   close $report
 } message]} {
   result 0 counts "can't write $::env(SPARE_REPORT): $message"

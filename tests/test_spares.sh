@@ -65,6 +65,15 @@ if broken gate_input_open sed -f tests/cases/spares/gate_input_open.sed "$def"; 
   expect gate_input_open "$work/gate_input_open.def" fail "FAIL spares ties: 1 of .*spare_003_nand2x1_1 A open"
 fi
 
+# Use one spare gate, unlisted and listed, and list one that is not used
+if broken gate_used sed -f tests/cases/spares/gate_used.sed "$def"; then
+  expect used_unlisted "$work/gate_used.def" fail "FAIL spares used: 1 spare gates used, 0 listed: spare_003_nand2x1_1"
+  echo spare_003_nand2x1_1 > "$work/used.txt"
+  SPARE_USED=$work/used.txt expect used_listed "$work/gate_used.def" fail "PASS spares used: 1 spare gates used, 1 listed"
+fi
+echo spare_005_nor2x1_1 > "$work/unused.txt"
+SPARE_USED=$work/unused.txt expect listed_unused "$def" fail "FAIL spares used: .*spare_005_nor2x1_1 is listed, and not used"
+
 # Check a plan with a line that can't be read, and a layout from before the spare stage
 sed '$a spare_999 full 1.00 2.00 eighteen cells 3 ties' "$plan" > "$work/plan_unreadable.txt"
 SPARE_PLAN=$work/plan_unreadable.txt expect plan_unreadable "$def" fail "FAIL spares plan: .*1 lines unread"

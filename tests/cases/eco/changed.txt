@@ -1,0 +1,2 @@
+middle
+spare_000_tie
