@@ -15,9 +15,8 @@ clone at ``caac3b6``.
 The exact-sequence RST rule of release 1.2 changes the session rules, so its plan was reviewed
 before it was built. E-1 to E-4 are that review's findings, and E-5 to E-12 give the case behind
 each decision of the rule. The bench cases are those of the ``rules`` run of the patched
-testbench, named as its log prints them, and their states come from the sign-off runs of
-``signoff/ct_lane_eco.toml`` and ``signoff/perlis_ct_eco.toml`` on the patched RTL and the ECO'd
-netlists.
+testbench of 1.2, named as its log prints them, and their states come from the 1.2 release
+build's sign-off runs of its two ECO configurations on the patched RTL and the ECO'd netlists.
 
 Release 2.0 lays both levels out anew, with the 1.2 rule folded into the sources, spare cells,
 the lane's SRAM clock pins moved into the registers' spread and a region for the reorder buffer.
@@ -26,6 +25,16 @@ rows E-1 to E-12 keep the states of the 1.2 build. From 2.0 the cases E-5 to E-1
 ``rules`` run of the bench on ``rtl/`` at both levels, and the fault ``rst_in_window`` moved into
 ``signoff/ct_lane.toml`` and ``signoff/perlis_ct.toml``. The states of BL-1 to BL-5 come from the
 release build of 2.0, ``make signoff`` from a clean clone of ``c8b4681``.
+
+Release 2.1 adds the challenge verdict for a SYN or SYN-ACK in a synchronized state, made in the
+metal layers alone on the routed 2.0 lane. Its first plan, a challenge for an inexact RST in the
+window, was reviewed before it was filed, and ME-1 to ME-5 are that review's findings. The RTL and
+testbench changes are patches in ``eco/`` applied to copies under ``build/eco/``, and
+``signoff/ct_lane_eco.toml`` and ``signoff/perlis_ct_eco.toml`` are now the configurations of 2.1.
+The bench cases named in these rows are those of the ``rules`` run of the patched testbench, as
+its log prints them. Their states come from the release build of 2.1, ``make signoff`` from a
+clean clone of its commit, from the ``--seed 2`` runs of the ECO configurations, and from runs of
+the patched testbench with the fault or the mutant planted by hand.
 
 .. list-table::
    :header-rows: 1
@@ -361,3 +370,75 @@ release build of 2.0, ``make signoff`` from a clean clone of ``c8b4681``.
        clusters along the channels at 2 (18 - w / 2) um, the share following from the count.
      - ``make check-spares`` (coverage and counts of each level)
      - passes
+   * - ME-1
+     - An RST challenge needs the sequence rule's window test alone (``sequence_ok``), but in
+       states 2 to 7 an RST's window result also holds the acknowledgment and exact terms. No
+       net of the flattened 2.0 lane carries it, rebuilding it takes about 100 gates against 40
+       XOR-type spares in the lane, and an all-layer fallback would end in SIGNOFF FAIL or OPEN,
+       which ``--release`` refuses.
+     - high
+     - The 2.1 function is the challenge for a SYN or SYN-ACK in ESTABLISHED, FIN_WAIT_O,
+       FIN_WAIT_R or LAST_ACK (RFC 5961, section 4), whose terms are registers of the loop's
+       second cycle: a few gates and one OR into result bit 0 of the verdict code register. The
+       RST challenge waits for the next base layout. The metal-only or all-layer decision follows
+       the recorded net search and the changed paths' timing.
+     - bench ``rules``: ``syn_in_window``, ``syn_far``, ``syn_ack_in_window``, ``syn_ack_far``
+       (each state from 3 to 6, from each side), ``time_wait_syn``, ``time_wait_syn_ack``,
+       ``syn_recv_syn``, ``syn_recv_syn_ack``, ``syn_sent_syn``, ``syn_sent_syn_ack``,
+       ``closed_syn``, ``closed_syn_ack``, ``syn_with_rst``, ``syn_with_fin``,
+       ``syn_behind_fin``, ``syn_behind_last_ack``, ``syn_ack_behind_handshake``,
+       ``challenge_refreshes_age``, ``miss``, ``state_drop_count``; fault ``syn_drop``; the
+       ECO's run record (terms found, cells used, D-pin slack before and after); sign-off
+       ``equiv``, ``rtl`` and ``frozen`` of ``ct_lane_eco``
+     - passes; the cases fail on the 2.0 RTL and on the fault (``rules`` and five other runs
+       whose random traffic meets a challenge)
+   * - ME-2
+     - A challenge for an inexact RST would not have ended the known limit E-2. With the segment
+       5000 to 5999 lost beyond the lane, the peer's challenge ACK carries 5000, and the
+       restarted sender's RST at 5000 is inexact for the lane on every round, since the verdict
+       does not carry the lane's next expected sequence.
+     - medium
+     - None needed with ME-1's function. E-2 and its text stay as in 2.0.
+     - bench ``rules``: ``rst_after_lost_segment`` (each retry dropped)
+     - known limit, unchanged on the patched RTL
+   * - ME-3
+     - A spare cell's inputs are M1 pins, the lane routes from M2, and the lane's grid has shapes
+       on M1 to M6, so a rule that the grid's layers stay untouched forbids every route. The
+       router's layer range is global, and the 1.2 ECO rerouted 109 nets, 72 of them untouched
+       by the edit.
+     - high
+     - Route only the changed nets with every other net's wires held, take the layers from that
+       route, compare the ECO'd DEF with the start layer by layer, hold the unchanged layers in
+       ``[frozen] layers`` and list the changed ones in the release note. The grid rule is that no
+       special wire of ``VDD`` or ``VSS`` changes.
+     - the layer comparison in the ECO's run record (``make layers-eco-lane``: 17 nets rerouted,
+       M1 to M6 and V1 to V5 changed, special nets unchanged); sign-off ``frozen`` of
+       ``ct_lane_eco`` with ``nets_rerouted`` at 17
+     - passes
+   * - ME-4
+     - The top is not changed, so its DEF is the frozen start and the final layout at once, which
+       sign-off refused in 1.2 ("frozen.start is the final layout itself"). The 1.2 step that
+       read the top from its DEF with the ECO'd lane's abstract left with the fold.
+     - medium
+     - A make step writes the top as a database read from the 2.0 DEF with the ECO'd lane's
+       abstract, which the ECO configuration judges as its layout. The frozen start stays the 2.0
+       DEF.
+     - sign-off ``frozen`` of ``perlis_ct_eco``, applicable and passing
+     - passes
+   * - ME-5
+     - A counter test could not be a new run, since each design lists the 12 runs that sign-off
+       takes at most and the ``ring`` run already holds 72,000 cycles. Survivor 2 of the top's
+       seed 2 mutant draw, kept since 1.1, loses the carry into the upper half of one counter
+       only, ``STATE_DROPS`` of ``u_lane2``, so a counter chosen freely misses it.
+     - medium
+     - The ``rules`` run ends with 65,552 packets of one session in lane 2, half SYN, which are
+       challenged, and half without flags, which are dropped with DROP_STATE, a lookup every two
+       cycles since each hit also takes the SRAM port for its write-back. It then reads
+       ``LOOKUPS``, ``HITS``, ``STATE_DROPS`` (address 0x14) and ``ECC_UNCORRECTABLE`` of lane 2
+       over the ring, each against the 65,552 packets sent, and the end of the run compares
+       every counter with the model. The run grows from 20,441 cycles in 2.0 to 163,222.
+     - bench ``rules`` (``counter carry: lane 2 STATE_DROPS reads 00010010``); sign-off
+       ``--seed 2`` of ``perlis_ct_eco`` with survivor 2 killed; the bench times at RTL and in
+       gate simulation
+     - passes; the mutant, planted by hand in a copy of the patched RTL, fails the ``rules`` run
+       and no other

@@ -5,7 +5,10 @@ This document lists what you see at the ports and registers of ``perlis_ct`` and
 partition ``ct_lane``. The rules behind them are in the Perlis-CT specification. Release 2.0
 is a new layout of release 1.2's function, and nothing at the ports or in the registers differs
 from 1.2 in functional operation. The spare cells of 2.0 are tied off, and only their flops show,
-in scan shift, as extra bits of some chains (integration notes, "Scan").
+in scan shift, as extra bits of some chains (integration notes, "Scan"). Release 2.1 changes one
+group of verdicts: a SYN or SYN-ACK that hits a session in ESTABLISHED, FIN_WAIT_O, FIN_WAIT_R or
+LAST_ACK gets result CHALLENGE (5) where 2.0 gave DROP_STATE (4) (see `SYN verdicts`_). Every
+other verdict, port and register behaves as in 2.0.
 
 Every valid and ready pair transfers on a rising edge of its clock at which both are high.
 Once valid is high it stays high, with its data unchanged, until the transfer. Ready may
@@ -382,7 +385,7 @@ Lane nodes
      - ``STATE_DROPS``
      - read, write clears
      - 0
-     - verdicts with result DROP_STATE
+     - verdicts with result DROP_STATE or CHALLENGE
    * - 0x15
      - ``ECC_CORRECTED``
      - read, write clears
@@ -457,6 +460,110 @@ Where requests meet
    * - The first ring cycle after a ring reset ends
      - ``ring_in_ready`` is low; it rises four ring cycles after the top's node leaves
        reset.
+
+Verdict codes
+-------------
+
+Each verdict slot of ``verdict_data`` holds the descriptor's handle in bits 15:0 and its code in
+bits 23:16. The code's bits 3:0 are the result and bits 7:4 are a connection state: the state
+after the packet on ACCEPT, the record's unchanged state on a drop or a challenge, and 0 on a
+miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Name
+     - Meaning
+     - Record
+     - Counted in
+   * - 1
+     - ACCEPT
+     - hit, state and window rules met
+     - updated, age stamp refreshed
+     - ``HITS``
+   * - 2
+     - MISS
+     - no record, a miss message is sent
+     - none
+     - ``MISSES``
+   * - 3
+     - DROP_WINDOW
+     - hit, sequence or acknowledgment outside the window, or an inexact RST
+     - kept, age stamp refreshed
+     - ``HITS``, ``WINDOW_DROPS``
+   * - 4
+     - DROP_STATE
+     - hit, the state machine takes no packet of this class and sender in this state
+     - kept, age stamp refreshed
+     - ``HITS``, ``STATE_DROPS``
+   * - 5
+     - CHALLENGE
+     - hit, a SYN or SYN-ACK in ESTABLISHED, FIN_WAIT_O, FIN_WAIT_R or LAST_ACK (from release
+       2.1); answer it with a challenge ACK
+     - kept, age stamp refreshed
+     - ``HITS``, ``STATE_DROPS``
+
+Every lookup also counts in ``LOOKUPS``. The results 0 and 6 to 15 never occur.
+
+SYN verdicts
+------------
+
+The table gives the verdict code of a SYN or SYN-ACK that hits a record (flags with SYN set and
+RST clear, FIN and data allowed), by the record's state and the sender, with the code of release
+2.0 beside it. The state is the one that the state machine reads, from the forwarded record when
+a write-back of the session is in flight. In SYN_SENT and SYN_RECV an accepted packet still
+passes the window check, so its code becomes the record's state and 0x3 (DROP_WINDOW) when the
+sequence or the acknowledgment breaks it. The reopening SYN in TIME_WAIT and CLOSED is accepted
+with any sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Packet
+     - Code (2.1)
+     - Code (2.0)
+   * - ESTABLISHED (3), FIN_WAIT_O (4), FIN_WAIT_R (5), LAST_ACK (6)
+     - SYN or SYN-ACK from either side, any sequence and acknowledgment
+     - state and 0x5, CHALLENGE (0x35, 0x45, 0x55, 0x65)
+     - state and 0x4, DROP_STATE
+   * - SYN_SENT (1)
+     - SYN from the originator
+     - 0x11, SYN_SENT and ACCEPT
+     - the same
+   * - SYN_SENT
+     - SYN-ACK from the responder
+     - 0x21, SYN_RECV and ACCEPT
+     - the same
+   * - SYN_SENT
+     - SYN from the responder, SYN-ACK from the originator
+     - 0x14, SYN_SENT and DROP_STATE
+     - the same
+   * - SYN_RECV (2)
+     - SYN-ACK from the responder
+     - 0x21, SYN_RECV and ACCEPT
+     - the same
+   * - SYN_RECV
+     - SYN from either side, SYN-ACK from the originator
+     - 0x24, SYN_RECV and DROP_STATE
+     - the same
+   * - TIME_WAIT (7), CLOSED (8)
+     - SYN from either side
+     - 0x11, reopened in SYN_SENT with the sender as originator
+     - the same
+   * - TIME_WAIT, CLOSED
+     - SYN-ACK from either side
+     - 0x74 or 0x84, state and DROP_STATE
+     - the same
+   * - NONE (0), a state code from 9 to 15
+     - SYN or SYN-ACK
+     - state and 0x4, DROP_STATE
+     - the same
+
+A CHALLENGE leaves the record as DROP_STATE does: state and sequences kept, the age stamp
+refreshed, and ``STATE_DROPS`` counts one. An RST that also carries SYN is in class RST and gets
+the verdicts of `RST verdicts`_ in every state.
 
 RST verdicts
 ------------

@@ -405,7 +405,9 @@ State machine
 The flags give the packet one class, the first that applies: RST (RST set), SYN-ACK (SYN and
 ACK set), SYN (SYN set), FIN (FIN set), ACK (ACK set), NONE. The table lists every accepted
 transition. Any other combination of state, class and sender is dropped with result
-DROP_STATE, and so is every packet in state NONE or in a state code from 9 to 15.
+DROP_STATE, and so is every packet in state NONE or in a state code from 9 to 15. From release
+2.1 a packet of class SYN or SYN-ACK that is dropped in ESTABLISHED, FIN_WAIT_O, FIN_WAIT_R or
+LAST_ACK gets result CHALLENGE instead (see `Challenge rule`_).
 
 .. list-table::
    :header-rows: 1
@@ -523,10 +525,10 @@ Reset rule
 ~~~~~~~~~~
 
 From release 1.2 an RST must also hit the sender's sequence exactly, as RFC 5961 ("Improving
-TCP's Robustness to Blind In-Window Attacks", section 3.2) asks. Release 1.1, whose RTL is
-the one in ``rtl/``, accepted any RST in ``[-W, W]``, so an off-path sender that guessed any
-sequence in the window could close a session. The 1.2 change is applied to a copy of the RTL
-(see `Implementation`_).
+TCP's Robustness to Blind In-Window Attacks", section 3.2) asks. Release 1.1 accepted any RST
+in ``[-W, W]``, so an off-path sender that guessed any sequence in the window could close a
+session. Release 1.2 made the rule as a patch to a copy of the 1.1 RTL, and release 2.0 folded
+it into ``rtl/`` (see `Implementation`_).
 
 - Where the sender's sequence is known, an RST is accepted only when
   ``seq - next_seq[d] = 0``.
@@ -556,6 +558,70 @@ resets the session at the peer's acknowledgment, which is below ``next_seq[d]``,
 drops that RST on every retry. The record holds no acknowledgment from the peer, so the lane
 cannot tell this RST from a blind one. The session then ends by its age.
 
+Challenge rule
+~~~~~~~~~~~~~~
+
+From release 2.1 a SYN or SYN-ACK that hits a session in a synchronized state gets result
+CHALLENGE (5), so that the policy block can answer it with a challenge ACK, as RFC 5961
+("Improving TCP's Robustness to Blind In-Window Attacks", section 4) asks. Release 2.0 dropped
+it with DROP_STATE. The rule takes every packet of class SYN or SYN-ACK (RST clear, SYN set)
+whose record is in ESTABLISHED, FIN_WAIT_O, FIN_WAIT_R or LAST_ACK (codes 3 to 6), from either
+side and with any sequence and acknowledgment. The verdict code holds the record's state in
+bits 7:4 and 5 in bits 3:0, so it lies between 0x35 and 0x65.
+
+In every other respect a challenge is a state drop. The record keeps its state and sequence
+numbers, the write-back refreshes the age stamp, and the lane's ``STATE_DROPS`` counter counts
+it. The window check plays no part, because the state table has already refused the packet.
+
+The class order is unchanged. An RST that also carries SYN is in class RST and follows the
+reset rule. A SYN that also carries FIN is in class SYN, or SYN-ACK when ACK is set, and is
+challenged in these four states.
+
+The state that decides is the one that the state machine reads, so the forwarded record counts
+where a producer is in flight (see `Forwarding`_). A SYN issued two cycles after the ACK that
+ends LAST_ACK finds TIME_WAIT and reopens the session, and a SYN-ACK issued two cycles after the
+ACK that ends the handshake finds ESTABLISHED and is challenged.
+
+The other states keep the verdicts of release 2.0 for a SYN and a SYN-ACK:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - SYN
+     - SYN-ACK
+     - Reason
+   * - SYN_SENT (1)
+     - accepted from the originator, DROP_STATE from the responder
+     - accepted from the responder, DROP_STATE from the originator
+     - not synchronized, since the handshake is still under way
+   * - SYN_RECV (2)
+     - DROP_STATE
+     - accepted from the responder, DROP_STATE from the originator
+     - not synchronized
+   * - TIME_WAIT (7)
+     - accepted, reopens the session
+     - DROP_STATE
+     - the state in which the tracker lets a new connection reuse the tuple
+   * - CLOSED (8)
+     - accepted, reopens the session
+     - DROP_STATE
+     - the session is closed, and a SYN opens a new one
+   * - NONE (0), 9 to 15
+     - DROP_STATE
+     - DROP_STATE
+     - no connection state
+
+In SYN_SENT and SYN_RECV an accepted SYN or SYN-ACK still passes the window check and can be
+dropped there with DROP_WINDOW. The reopening SYN in TIME_WAIT and CLOSED takes any sequence.
+
+RFC 5961 also asks for a challenge ACK in answer to an RST that lies in the window but is not
+exact (section 3.2). That needs the sequence rule's window test on its own, and the flattened
+netlist of the 2.0 lane holds no net for it, so it cannot be made from spare cells. It is
+listed for the next base layout. Until then such an RST is dropped with DROP_WINDOW as the
+reset rule says, and the limit that the reset rule states for an RST after a segment lost
+beyond the lane is unchanged.
+
 State update
 ~~~~~~~~~~~~
 
@@ -570,7 +636,7 @@ Verdicts
 
 A verdict is the 16-bit handle (bits 15:0) and an 8-bit code (bits 23:16). The code's bits
 3:0 are the result and bits 7:4 are the state after the packet: the next state on ACCEPT,
-the unchanged state on a drop, and 0 on a miss.
+the unchanged state on a drop or a challenge, and 0 on a miss.
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +656,12 @@ the unchanged state on a drop, and 0 on a miss.
    * - 4
      - DROP_STATE
      - hit, the flags are not allowed in the state
+   * - 5
+     - CHALLENGE
+     - hit, a SYN or SYN-ACK in ESTABLISHED, FIN_WAIT_O, FIN_WAIT_R or LAST_ACK, dropped as
+       DROP_STATE is (from release 2.1, see `Challenge rule`_)
+
+No other result occurs.
 
 Miss and install messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1709,3 +1781,15 @@ RTL is otherwise that of release 1.2. The layout adds the spare clusters (see `S
 places the lane's SRAM clock pins inside the registers' spread (see `SRAM clock pins`_), and
 gives the reorder buffer a region at the verdict pins (see `Reorder buffer region`_). Levels,
 clocks, modes, ports, partitions, budgets and the outline rule are those of release 1.x.
+
+Release 2.1 change
+~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds the challenge verdict (see `Challenge rule`_) as a change in the metal layers
+alone on the routed 2.0 lane, made with the spare cells of its clusters (see `Spare cells`_).
+``rtl/`` and ``tb/`` stay those of release 2.0, so that make still rebuilds the 2.0 layouts. The
+RTL and testbench changes are patches in ``eco/``, which the build applies to copies of ``rtl/``
+and ``tb/`` under ``build/eco/``. The RTL patch adds the result code and the challenge term of
+the state update. The testbench patch brings the reference model to the rule and adds the
+challenge cases and the state-drop counter's carry to the ``rules`` run. The top keeps the
+layout of 2.0 and is signed off again with the changed lane's views.
