@@ -18,19 +18,19 @@ ct_lane,wire_length_um,152447
 ct_lane_eco,bench_descriptors_per_cycle,1.8665
 ct_lane_eco,bench_latency_cycles,12
 ct_lane_eco,bench_session_descriptors_per_cycle,0.5
-ct_lane_eco,cell_area_um2,3327.56
+ct_lane_eco,cell_area_um2,3334.17
 ct_lane_eco,core_area_um2,11245
 ct_lane_eco,die_area_um2,11354.2
 ct_lane_eco,excepted_endpoints,2116
 ct_lane_eco,exceptions,10
-ct_lane_eco,hold_slack_ns,0.007758
+ct_lane_eco,hold_slack_ns,0.007373
 ct_lane_eco,max_delays_ns,11.176
 ct_lane_eco,period_ns,1.176
-ct_lane_eco,power_mw,17.0666
-ct_lane_eco,setup_slack_ns,0.073468
-ct_lane_eco,synth_cells,14876
-ct_lane_eco,timed_endpoints,23576
-ct_lane_eco,wire_length_um,155742
+ct_lane_eco,power_mw,17.126
+ct_lane_eco,setup_slack_ns,0.088255
+ct_lane_eco,synth_cells,14846
+ct_lane_eco,timed_endpoints,23616
+ct_lane_eco,wire_length_um,152527
 perlis_ct,bench_descriptors_per_cycle,1.8665
 perlis_ct,bench_latency_cycles,12
 perlis_ct,bench_session_descriptors_per_cycle,0.5
@@ -50,16 +50,16 @@ perlis_ct,wire_length_um,993623
 perlis_ct_eco,bench_descriptors_per_cycle,1.8665
 perlis_ct_eco,bench_latency_cycles,12
 perlis_ct_eco,bench_session_descriptors_per_cycle,0.5
-perlis_ct_eco,cell_area_um2,6959.4
+perlis_ct_eco,cell_area_um2,6882.74
 perlis_ct_eco,core_area_um2,134929
 perlis_ct_eco,die_area_um2,135491
 perlis_ct_eco,excepted_endpoints,1520
 perlis_ct_eco,exceptions,10
-perlis_ct_eco,hold_slack_ns,0.00878
+perlis_ct_eco,hold_slack_ns,0.008746
 perlis_ct_eco,max_delays_ns,11.176
 perlis_ct_eco,period_ns,1.176
-perlis_ct_eco,power_mw,145.924
-perlis_ct_eco,setup_slack_ns,0.028483
+perlis_ct_eco,power_mw,145.682
+perlis_ct_eco,setup_slack_ns,0.117814
 perlis_ct_eco,synth_cells,23682
-perlis_ct_eco,timed_endpoints,42856
-perlis_ct_eco,wire_length_um,934310
+perlis_ct_eco,timed_endpoints,43030
+perlis_ct_eco,wire_length_um,993946
