@@ -10,11 +10,10 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from compare_layers import nets, sections, via_layers  # noqa: E402
-from marked_picture import read_components, read_sizes  # noqa: E402
+from marked_picture import read_components, read_sizes, save_picture  # noqa: E402
 
 
 def names(path):
@@ -98,28 +97,10 @@ def main():
     outline(top.shapes(layers["die"]), db.Box(*die), round(0.3 * units))
 
     # Colour the layers and save the picture
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
     styles = {"cell": "#c3c9d1", "macro": "#3b5b8c", "spare": "#f0b060", "wire": "#1060e0", "used": "#d01010",
               "die": "#202020"}
-    for kind, color in styles.items():
-        props = lay.LayerPropertiesNode()
-        props.source = "%d/0@1" % (kinds.index(kind) + 1)
-        props.fill_color = int(color[1:], 16)
-        props.frame_color = int(color[1:], 16)
-        props.dither_pattern = 0
-        view.insert_layer(view.end_layers(), props)
-    view.max_hier()
-    if args.area:
-        x0, y0, x1, y1 = args.area
-        view.zoom_box(db.DBox(x0, y0, x1, y1))
-    else:
-        view.zoom_fit()
-    box = view.box()
-    height = max(1, round(args.width * box.height() / box.width()))
-    view.save_image(args.png, args.width, height)
+    save_picture(layout, [(kinds.index(kind) + 1, color, 0) for kind, color in styles.items()], args.png,
+                 args.width, args.area)
     print(f"eco_picture: {counts['cell']} cells, {counts['spare']} unused and {counts['used']} used spares, "
           f"{counts['wire']} wire segments of {len(changed)} changed nets in {args.png}")
 

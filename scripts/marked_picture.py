@@ -51,6 +51,33 @@ def read_components(path):
     return cells, units, die
 
 
+def save_picture(layout, styles, png, width, area=None):
+    """Colour the layers of a layout and save it as a PNG, the whole of it or an area in microns.
+
+    Each style is (layer, colour, dither pattern), the layer a number of datatype 0.
+    """
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    for layer, color, pattern in styles:
+        props = lay.LayerPropertiesNode()
+        props.source = "%d/0@1" % layer
+        props.fill_color = int(color[1:], 16)
+        props.frame_color = int(color[1:], 16)
+        props.dither_pattern = pattern
+        view.insert_layer(view.end_layers(), props)
+    view.max_hier()
+    if area:
+        x0, y0, x1, y1 = area
+        view.zoom_box(db.DBox(x0, y0, x1, y1))
+    else:
+        view.zoom_fit()
+    box = view.box()
+    height = max(1, round(width * box.height() / box.width()))
+    view.save_image(png, width, height)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -87,27 +114,8 @@ def main():
         sys.exit("marked_picture: no cell named %s* in %s" % (args.prefix, args.def_file))
     top.shapes(layout.layer(4, 0)).insert(db.Box(*die))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
-    styles = {1: ("#9aa4b1", 0), 2: ("#3b5b8c", 1), 3: ("#d01010", 0), 4: ("#000000", 1)}
-    for layer, (color, hollow) in styles.items():
-        props = lay.LayerPropertiesNode()
-        props.source = "%d/0@1" % layer
-        props.fill_color = int(color[1:], 16)
-        props.frame_color = int(color[1:], 16)
-        props.dither_pattern = 1 if hollow else 0
-        view.insert_layer(view.end_layers(), props)
-    view.max_hier()
-    if args.area:
-        x0, y0, x1, y1 = args.area
-        view.zoom_box(db.DBox(x0, y0, x1, y1))
-    else:
-        view.zoom_fit()
-    box = view.box()
-    height = max(1, round(args.width * box.height() / box.width()))
-    view.save_image(args.png, args.width, height)
+    styles = [(1, "#9aa4b1", 0), (2, "#3b5b8c", 1), (3, "#d01010", 0), (4, "#000000", 1)]
+    save_picture(layout, styles, args.png, args.width, args.area)
     print("marked_picture: %d cells, %d macros and %d cells named %s* in %s" % (
         counts["cell"], counts["macro"], counts["marked"], args.prefix, args.png))
 
