@@ -19,7 +19,10 @@ only the register ring and is asynchronous to ``clk``.
 
 Every figure below was measured on the layouts of the release commit ``c8b4681``, whose lane equals,
 byte for byte, the lane built from the sources of ``33b87fe``; the top was laid out again from global
-routing (run record *Release 2.0 layout*, section "Hold on verdict_ready's stem").
+routing (run record *Release 2.0 layout*, section "Hold on verdict_ready's stem"). Release 2.1
+changes wires of the lane's logic alone and keeps its clock tree, which its sign-off holds to
+that of 2.0. Its release build, ``make signoff`` from a clean clone of ``6062d71``, gave the same
+SLVT share, insertion and skew as 2.0 at every corner.
 
 Threshold flavours
 ------------------

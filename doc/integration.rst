@@ -15,6 +15,12 @@ whole sign-off runs are those of the release build, ``make signoff`` from a clea
 ``c8b4681``, which signs off the lane and then the top. Figures that rest on the SRAM's timing view are estimates, because
 ``fakeram_256x64`` has a typical view only (see `Estimates`_).
 
+Release 2.1 changes wires inside the lane alone (see `Changes after tape-out`_). The lane's LEF is
+that of 2.0, no value of its timing views moves by more than 0.7 ps, and the release build of
+2.1, ``make signoff`` from a clean clone of ``6062d71``, gave the 2.0 figures for the top's
+timing, clock insertion and skew, power, static drop and views. The figures below hold for 2.1
+too.
+
 Outline and pins
 ----------------
 
@@ -720,6 +726,11 @@ A metal-only change uses the spares in place:
    holds a ``[frozen]`` table whose start is the release's routed DEF and whose ``keep`` includes
    ``base_layers`` (the same cells in the same places, fill too), ``ports``, ``pins`` and
    ``outline``. The used spares keep their names, so ``except`` needs no entry for them.
+
+Release 2.1 is such a change. It uses seven gates of the lane's cluster ``spare_019``, which
+``make check-spares`` lists as used, and changes M1 to M6 and V1 to V5 of the lane and no layer
+of the top's own layout (run record *Challenge ECO of release 2.1*). The other 333 spare cells
+of each lane and all of the top's are free.
 
 Estimates
 ---------

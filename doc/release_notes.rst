@@ -6,6 +6,190 @@ cell list. Each release hands off the hardened lane ``ct_lane`` and the top leve
 The Perlis-CT integration notes tell you how to place and connect the block, and the Perlis-CT
 note for the clock owner gives its threshold flavours and clock insertion.
 
+Release 2.1
+-----------
+
+Release 2.1 gives a SYN or SYN-ACK that hits a session in ESTABLISHED, FIN_WAIT_O, FIN_WAIT_R or
+LAST_ACK the result CHALLENGE (5), where 2.0 dropped it with DROP_STATE (4), so that the policy
+block can answer it with a challenge ACK (RFC 5961, section 4; specification, "Challenge rule").
+The record, its age stamp and every counter behave as for DROP_STATE, and every other verdict is
+that of 2.0. The change is made in the metal layers alone on the signed-off 2.0 lane, which is
+the base layout of 2.1. Its release commit is ``6062d71``.
+
+How it is made
+~~~~~~~~~~~~~~
+
+``rtl/`` and ``tb/`` are those of 2.0, and ``make`` still rebuilds the 2.0 databases from them
+unchanged. ``eco/syn_challenge_rtl.patch`` and ``eco/syn_challenge_tb.patch`` are applied to a
+copy under ``build/eco/``. The ECO stage (``flow/lane_eco.tcl``) wires seven spare cells of the
+cluster ``spare_019`` on the routed 2.0 lane to the registers of the window check and the verdict
+code's bit 0, and routes the 17 changed nets alone with every other net's wires held. No cell is
+added, removed, moved or resized (run record *Challenge ECO of release 2.1*). The top's netlist,
+placement and wires are those of 2.0, and its GDS and views take the ECO'd lane.
+
+Masks that change, from the comparison of the ECO'd lane's DEF with the 2.0 DEF layer by layer:
+M1, M2, M3, M4, M5 and M6, and the vias V1 to V5. M7, M8, M9 and V6 to V8 are unchanged, and so
+are every base layer, every cell, pin and special wire of ``VDD`` and ``VSS``. At the top only the
+placed lane's layout changes, in the same layers.
+
+What changed for you
+~~~~~~~~~~~~~~~~~~~~
+
+* Verdicts of a SYN or SYN-ACK in states 3 to 6, as the interface's table "SYN verdicts" gives
+  them: codes 0x35, 0x45, 0x55 and 0x65. ``STATE_DROPS`` counts DROP_STATE and CHALLENGE.
+* No port, register address, timing budget or outline changed. The lane's LEF equals that of
+  2.0, and no value in its timing views differs from that of 2.0 by more than 0.7 at SS, 0.46
+  at TT and 0.37 at FF (ps, or fF for a capacitance).
+* The lane's GDS, netlist and SPEF change; its cell list is that of 2.0, with seven spare cells
+  now in use (``make check-spares`` lists them).
+* ``make handoff`` collects the 2.1 views, and ``make handoff-2.0`` those of 2.0. ``views/eco``
+  holds the 2.1 abstracts and timing views beside those of 2.0 in ``views/``.
+
+Main figures
+~~~~~~~~~~~~
+
+Each figure of both releases comes from the release build of 2.1, ``make signoff`` from a clean
+clone at ``6062d71``, which builds 2.0 and then the ECO and signs off all four configurations: the
+2.0 column from ``ct_lane`` and ``perlis_ct`` and the project's checks on the 2.0 layouts, the
+2.1 column from ``ct_lane_eco`` and ``perlis_ct_eco`` and the same checks on the ECO'd layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - 2.0
+     - 2.1
+     - Run
+   * - Sign-off
+     - SIGNOFF PASS at every level
+     - ``ct_lane`` 31 checks, ``perlis_ct`` 32, each ``record`` check comparing 18 figures
+     - ``ct_lane_eco`` 32 checks, ``perlis_ct_eco`` 33, ``frozen`` applicable and passing in
+       both, ``record`` comparing
+     - all four runs
+   * - Cells added, removed, resized and moved; nets rerouted
+     - 0; the changed nets
+     -
+     - 0, 0, 0 and 0; 17 nets
+     - ``ct_lane_eco`` ``frozen``
+   * - Layers changed
+     - the comparison's
+     -
+     - M1 to M6 and V1 to V5; M7 to M9 and V6 to V8 held
+     - ``make layers-eco-lane``
+   * - Equal to the patched RTL
+     - ``equiv`` and ``rtl``
+     -
+     - both pass
+     - ``ct_lane_eco``
+   * - Power, lane, workload at TT
+     - at most 19.5 mW
+     - 17.126 mW
+     - 17.126 mW
+     - lane's runs
+   * - Power, top with its lanes
+     - at most 170 mW
+     - 145.682 mW
+     - 145.682 mW
+     - top's runs
+   * - Throughput, uniform sessions
+     - at least 1.8 a cycle
+     - 1.8665
+     - 1.8665
+     - testbench ``workload``
+   * - One session
+     - at least 0.5 a cycle
+     - 0.5
+     - 0.5
+     - testbench ``session``
+   * - Uncontended latency
+     - at most 13 cycles
+     - 12
+     - 12
+     - testbench ``session``
+   * - Setup and hold, every mode and corner, lane
+     - 0 or more
+     - setup +88.3 ps at SS, hold +7.4 ps at FF
+     - setup +88.3 ps at SS, hold +7.4 ps at FF
+     - lane's runs
+   * - Setup and hold, every mode and corner, top
+     - 0 or more
+     - setup +117.8 ps at SS, hold +8.7 ps at FF
+     - setup +117.8 ps at SS, hold +8.7 ps at FF
+     - top's runs
+   * - Flat timing, top with its lanes
+     - 0 or more
+     - setup +78.7 ps (``func``, SS), hold +8.0 ps (FF)
+     - setup +78.7 ps (``func``, SS), hold +8.0 ps (FF)
+     - ``make check-flat-timing``
+   * - Clock insertion, every flop and SRAM pin
+     - at most 595 ps
+     - 415.2 ps at SS (320.0 ps at TT, 271.0 ps at FF)
+     - 415.2 ps at SS (320.0 ps at TT, 271.0 ps at FF)
+     - ``make check-clock``
+   * - Clock skew, overall and within a lane
+     - 100 ps and 80 ps
+     - 65.6 ps and 22.9 ps at SS
+     - 65.6 ps and 22.9 ps at SS
+     - ``make check-clock``
+   * - SLVT share at the routed top
+     - at most 35%
+     - 4.0% of 189,269 logic cells
+     - 4.0% of 189,269 logic cells
+     - ``make check-vt``
+   * - Excluded cells
+     - 0
+     - 0
+     - 0
+     - ``make check-excluded``
+   * - Static IR drop, lane and top
+     - 0.3% and 1.7%, 2% together
+     - 0.077% and 0.384%, 0.461% together
+     - 0.077% and 0.384%, 0.461% together
+     - lane's and top's runs, ``make check-ir``
+   * - Lane utilization
+     - 52% at placement, within a point
+     - 55.0% routed
+     - 55.0% routed
+     - ``make check-final-lane``
+   * - Die area, lane and top
+     - at most 11,550 and 137,900 um2
+     - 11,354 and 135,491 um2
+     - 11,354 and 135,491 um2
+     - lane's and top's runs
+   * - Channel width
+     - at most 12 um
+     - 11.88 um
+     - 11.88 um
+     - ``make check-final-top``
+   * - Spare cells, every logic cell within 20 um of a cluster
+     - the specification's rule ("Spare cells")
+     - lane 340, top 1,879, farthest logic cell 18.90 and 18.68 um
+     - the same, 7 of the lane's in use
+     - ``make check-spares``
+   * - Scan shift through every chain
+     - every chain
+     - 192 chains of the top, 20 of the lane
+     - 192 chains of the top, 20 of the lane
+     - ``make check-scan-top``, ``make check-scan-lane``
+
+Known limits
+~~~~~~~~~~~~
+
+* The challenge for an RST in the window that is not exact (RFC 5961, section 3.2) needs the
+  sequence rule's window test alone, which no net of the 2.0 lane carries. It is left for the
+  next base layout. Such an RST is still dropped with DROP_WINDOW, and the limit of 2.0 for an
+  RST after a segment lost beyond the lane stands (review, E-2 and ME-2).
+* The hold repair of 2.0 swapped ``verdict_ready``'s input buffer to a slower cell. A change in
+  the metal layers cannot resize it, so the path to the head pointers keeps its +121.4 ps of
+  2.0, and the swap is listed for the next base layout.
+* The mutant draws keep the survivors of 2.0 but one. The counter test of 2.1 drives four
+  counters of lane 2 past 65,536 and kills the seed 2 survivor in the carry of ``u_lane2``'s
+  ``STATE_DROPS``. The carry of a ``u_lane1`` counter (the top's first draw, survivor 91) and two
+  counter bits (the lane's first draw, survivors 30 and 103) still survive, and so do survivors
+  13 of the top's first draw, 4 and 95 of its seed 2 draw, and 20, 97 and 106 of the lane's first
+  draw, as in 2.0 (review, ME-5).
+
 Release 2.0
 -----------
 

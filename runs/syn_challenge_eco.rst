@@ -8,9 +8,9 @@ database whose DEF the 2.0 lane sign-off judges, in the metal layers alone. This
 plan, the nets that the ECO stage found and how each was shown to be its term, the spare cells
 used, the route, the layer comparison, and the timing of the changed paths before and after.
 
-The figures below come from the build of ``a8d59a6`` (``make eco eco-paths layers-eco-lane``),
-whose ECO'd DEF has SHA-256 ``224319f3260599ae…``. The release build at the 2.1 commit writes
-the same file (see the README).
+The figures below come from the working build of ``a8d59a6`` (``make eco eco-paths
+layers-eco-lane``), whose ECO'd DEF has SHA-256 ``224319f3260599ae…``. The release build of 2.1,
+from a clean clone of ``6062d71``, wrote the same file.
 
 Plan
 ----
@@ -227,6 +227,18 @@ The worst setup path into the D pin is now the old logic cone through the invert
 The term registers lose 17 to 27 ps of setup slack to the added loads. Hold only improves, since
 the new gates feed the one D pin and add delay. The lane's worst setup and hold paths are those
 of 2.0. The sign-off figures of both levels, beside 2.0's, are in the README.
+
+Sign-off
+--------
+
+The release build of 2.1 (run record *Release 2.1 build from a clean clone*) gave SIGNOFF PASS at
+``ct_lane_eco`` with 32 checks. Its ``frozen`` check passed 12 of 12 items: ``base_layers``, the
+clock tree, ports, pins, pin order, outline and the layers M7 to M9 and V6 to V8 unchanged since
+the 2.0 DEF, no cell added, removed, resized or moved, and 17 nets rerouted, the goal's exact
+count. ``equiv`` proved the ECO'd netlist equal to the patched RTL synthesized, and ``rtl``
+matched it with the patched RTL. At the top, ``perlis_ct_eco`` gave SIGNOFF PASS with 33 checks,
+``frozen`` passing 25 of 25 items with every cell and net figure at 0, and the project's checks
+on the ECO'd layouts gave the figures of 2.0 (flat setup +78.7 ps, hold +8.0 ps).
 
 Pictures
 --------

@@ -424,3 +424,32 @@ through the lanes' views at the top, are estimates.
      - 0 (kit deck: pass)
      - 6,882.7 um2, 72.7% with the lanes
      - Release 2.0 build from a clean clone
+   * - ``ct_lane``, challenge ECO on the routed 2.0 lane (``13_eco``, working build of ``4b58e9b``)
+     - ECO route of the 17 changed nets, other wires held
+     - +78.6 (flow timer, ``make eco-paths``)
+     - 0
+     - +7.6
+     - 5 gcell edges over the adjusted capacity, as in 2.0
+     - 0 (after 2 router iterations)
+     - 3,334.2 um2, 55.0% (no cell added)
+     - Challenge ECO of release 2.1
+   * - ``ct_lane_eco``, 2.1 release build (clean clone of ``6062d71``)
+     - whole sign-off from ``make signoff``: SIGNOFF PASS, 32 checks, ``frozen`` and ``record``
+       passing
+     - +88.3
+     - 0
+     - +7.4
+     - 5 gcell edges over the adjusted capacity
+     - 0 (kit deck: pass)
+     - 3,334.2 um2, 55.0%
+     - Release 2.1 build from a clean clone
+   * - ``perlis_ct_eco``, 2.1 release build (clean clone of ``6062d71``)
+     - whole sign-off from ``make signoff``: SIGNOFF PASS, 33 checks, ``frozen`` and ``record``
+       passing
+     - +117.8
+     - 0
+     - +8.7
+     - 2,463 gcell edges over the adjusted capacity (the 2.0 top's wires)
+     - 0 (kit deck: pass)
+     - 6,882.7 um2, 72.7% with the lanes
+     - Release 2.1 build from a clean clone
