@@ -191,3 +191,23 @@ and bench checks took 43 s each:
     13 passed, 0 failed
     CI took 949 s
 
+``.ci/run`` in a fresh clone of ``263faab``, the commit that names the release, passed 13 of 13
+steps in 718 s on the unloaded machine, under the aim of 20 minutes (1,117 s for 2.0):
+
+::
+
+    PASS  scripts             22 s
+    PASS  signoff-lane       144 s
+    PASS  signoff-top        296 s
+    PASS  eco-sources          1 s
+    PASS  signoff-lane-eco     37 s
+    PASS  signoff-top-eco     38 s
+    PASS  lane-flow           36 s
+    PASS  equiv-lane           5 s
+    PASS  equiv-test          17 s
+    PASS  early-lane          40 s
+    PASS  early-top           65 s
+    PASS  floorplan-lane       3 s
+    PASS  spares-test         11 s
+    13 passed, 0 failed
+    CI took 718 s

@@ -122,9 +122,9 @@ specification's "Reset rule" brought to 2.0; the views of 2.1 in `views/eco/`, h
 all four configurations); `signoff run --release` of `ct_lane_eco` (SIGNOFF PASS, 32 checks) and
 of `perlis_ct_eco` (SIGNOFF PASS, 33 checks); `--seed 2` of `ct_lane_eco` (SIGNOFF PASS, 32 checks, mutants 30 of
 30 and 20 of 20) and of `perlis_ct_eco` (SIGNOFF PASS, 33 checks, mutants 29 of 30 and 19 of 20 with survivor 2 caught by `rules`); `make handoff` alone in a fresh clone of
-`6062d71` (20 files, `runs/handoff_manifest_6062d71.txt`); CI of `77ed680`, which differs from
-`6062d71` only in figures and documents (13 of 13 passed, 949 s beside a whole lane sign-off
-run).
+`6062d71` (20 files, `runs/handoff_manifest_6062d71.txt`); CI of `263faab`, which names the
+release (13 of 13 passed, 718 s unloaded, with the ECO configurations' lock, design and bench
+checks at 37 and 38 s).
 
 Open: the challenge for an in-window RST that is not exact (RFC 5961, section 3.2) needs the
 sequence rule's window test alone, which no net of the 2.0 lane carries, and waits for the next
