@@ -77,7 +77,6 @@ check-cells: $(CELLS)/excluded.txt
 test-scripts:
 	bash tests/test_scripts.sh
 	bash tests/test_power_report.sh
-	bash tests/test_eco.sh
 
 FORCE:
 
@@ -266,7 +265,7 @@ bump-sources:
 	python3 scripts/bump_sources.py --def $(TOP)/final.def --settings flow/perlis_ct.cfg.tcl --toml signoff/perlis_ct.toml
 
 # Views of both levels, the excluded cell list and its script for chip integration, which make
-# handoff-2.0 collects with a manifest. It builds what is missing, and fails on a view that is stale
+# handoff collects with a manifest. It builds what is missing, and fails on a view that is stale
 # or built from uncommitted sources.
 HANDOFF_FILES := $(foreach level,$(LANE) $(TOP),$(addprefix $(level)/,final.gds final.v final.spef)) \
   $(LANE_VIEWS) $(TOP_VIEWS) $(MODE_SDC) $(CELLS)/excluded.txt
@@ -606,191 +605,8 @@ clock-note: $(CHECK_LIBERTY)/copied
 	done
 	python3 scripts/clock_cells.py $(CHECK_TOP)/final.def $(CHECK_LANE)/final.def
 
-# Release 2.1: the challenge verdict, made with spare cells in the metal layers of the routed 2.0
-# lane. The RTL and testbench changes are patches that are applied to copies under build/eco;
-# rtl/ and tb/ stay those of release 2.0, and the targets above still build 2.0.
-ECO := $(BUILD)/eco
-ECO_PATCHES := eco/syn_challenge_rtl.patch eco/syn_challenge_tb.patch
-ECO_LANE := $(ECO)/ct_lane
-ECO_TOP := $(ECO)/perlis_ct
-ECO_LANE_FILES := $(call design_files,ct_lane_eco)
-
-# Copy the RTL and the testbench, and apply the patches to the copies
-$(ECO)/sources.sum: FORCE
-	$(call record_inputs,$(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/models/*.sv) $(ECO_PATCHES),copy rtl tb; patch -p1)
-
-$(ECO)/applied: $(ECO)/sources.sum
-	rm -rf $(ECO)/rtl $(ECO)/tb
-	cp -r rtl tb $(ECO)/
-	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(ECO) --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-.PHONY: eco-sources eco-bench
-eco-sources: $(ECO)/applied
-
-# Run the patched bench on the patched RTL
-ECO_BENCH := BENCH_DIR=$(ECO)/bench BENCH_RTL="$(call design_files,perlis_ct_eco)" \
-  BENCH_FILES="$(patsubst tb/%,$(ECO)/tb/%,$(BENCH_FILES))" BENCH_MODELS="$(patsubst tb/%,$(ECO)/tb/%,$(BENCH_MODELS))"
-eco-bench: $(ECO)/applied
-	$(MAKE) --no-print-directory bench $(ECO_BENCH)
-
-# Synthesize the patched lane, the reference that the ECO'd lane is held equal to
-SYNTH_ECO_LANE = $(call synthesize,ct_lane,$(ECO_LANE),constraints/ct_lane.sdc,$(CELLS)/dont_use.txt,$(ECO_LANE_FILES))
-
-$(ECO_LANE)/synth.sum: $(CELLS)/dont_use.txt $(ECO)/applied FORCE
-	$(call record_inputs,$(ECO_LANE_FILES) constraints/ct_lane.sdc $(SYNTH_INPUTS),$(SYNTH_ECO_LANE) $(SYNTH_VERSION))
-
-$(ECO_LANE)/synth.v: $(ECO_LANE)/synth.sum
-	$(SYNTH_ECO_LANE) 2>&1 | tee $(ECO_LANE)/synth.log
-
-.PHONY: synth-eco-lane
-synth-eco-lane: $(ECO_LANE)/synth.v
-
-# ECO of the routed 2.0 lane: spare cells of the nearest cluster wired as the challenge term, the
-# changed nets routed with every other net's wires held
-ECO_LANE_LAYOUT := FLOW_CONFIG=flow/lane_eco.cfg.tcl BUILD_DIR=$(ECO_LANE) ECO_START=$(LANE)/12_final.odb \
-  SDC=constraints/ct_lane.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
-ECO_LANE_SETTINGS := flow/lane_eco.cfg.tcl $(LANE_SETTINGS)
-$(eval $(call layout_stage,$(ECO_LANE),13_eco,flow/lane_eco.tcl,$(LANE)/12_final.odb $(ECO_LANE_SETTINGS),$(ECO_LANE_LAYOUT)))
-$(ECO_LANE)/final.def $(ECO_LANE)/final.v $(ECO_LANE)/final.spef $(ECO_LANE)/reports/eco_nets.txt \
-  $(ECO_LANE)/reports/eco_cells.txt: $(ECO_LANE)/13_eco.odb
-
-$(ECO_LANE)/final.gds: $(ECO_LANE)/final.def scripts/stream_gds.py
-	$(call stream_gds,ct_lane,$<,$@,$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef,$(CELL_GDS))
-
-# The ECO'd lane's scan chains and spare plan are those of 2.0
-$(ECO_LANE)/scan_chains.txt $(ECO_LANE)/spare_cells.txt: $(ECO_LANE)/%: $(LANE)/%
-	@mkdir -p $(dir $@)
-	cp -p $< $@
-
-# Compare the ECO'd lane's DEF with the 2.0 DEF layer by layer: cells, pins and the supply grid
-# unchanged, no net outside the ECO's changed set rerouted
-ECO_LAYERS := python3 scripts/compare_layers.py --lef $(KIT_LEF)/asap7_tech_1x_201209.lef
-$(ECO_LANE)/reports/layers.txt: $(ECO_LANE)/final.def $(LANE)/final.def $(ECO_LANE)/reports/eco_nets.txt scripts/compare_layers.py
-	$(ECO_LAYERS) --start $(LANE)/final.def --final $(ECO_LANE)/final.def --changed $(ECO_LANE)/reports/eco_nets.txt \
-	  --report $@.new > $(ECO_LANE)/reports/layers.log || { tail -5 $(ECO_LANE)/reports/layers.log; exit 1; }
-	mv $@.new $@
-	@tail -2 $@
-
-# Abstract and timing views of the ECO'd lane, one corner a session
-ECO_LANE_VIEWS := $(ECO_LANE)/views/ct_lane.lef $(foreach corner,SS FF TT,$(ECO_LANE)/views/ct_lane_$(corner).lib)
-$(foreach corner,SS FF TT,$(eval $(call layout_step,$(ECO_LANE),abstract_$(corner),flow/abstract.tcl,\
-  $(ECO_LANE)/13_eco.odb $(ECO_LANE)/final.spef $(ECO_LANE_SETTINGS) $(VIEW_SCRIPTS),$(ECO_LANE_LAYOUT) CORNER=$(corner) \
-  FINAL_STAGE=13_eco LATENCY_NOTE=1,$(ECO_LANE)/views/ct_lane_$(corner).lib)))
-$(ECO_LANE)/views/ct_lane.lef: $(ECO_LANE)/views/ct_lane_SS.lib
-
-.PHONY: eco-lane gds-eco-lane abstract-eco-lane layers-eco-lane
-eco-lane: $(ECO_LANE)/13_eco.odb
-gds-eco-lane: $(ECO_LANE)/final.gds
-abstract-eco-lane: $(ECO_LANE_VIEWS)
-layers-eco-lane: $(ECO_LANE)/reports/layers.txt
-
-# The top keeps its 2.0 layout. Its copy under build/eco takes the ECO'd lane's views and GDS; the
-# copies keep their dates, which the hand-off's tracing compares with their records.
-ECO_TOP_COPIES := $(addprefix $(ECO_TOP)/,synth.v 13_eco.sum 13_eco.odb final.def final.v final.spef scan_chains.txt spare_cells.txt)
-$(ECO_TOP_COPIES): $(ECO_TOP)/%: $(TOP)/%
-	@mkdir -p $(dir $@)
-	cp -p $< $@
-
-TOP_ECO_LAYOUT := FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(ECO_TOP) NETLIST=$(TOP)/synth.v LANE_DIR=$(ECO_LANE) \
-  SDC=constraints/perlis_ct.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
-
-# Sign-off refuses a frozen start that is byte for byte the final layout, which the top's DEF of
-# 2.1 is. The top of 2.1 therefore goes to sign-off as a database, read from that DEF with the
-# ECO'd lane's abstract, which the frozen check compares with the 2.0 top's DEF.
-$(ECO_TOP)/final.odb: $(ECO_TOP)/final.def $(ECO_LANE_VIEWS) scripts/write_database.tcl
-	FLOW_CONFIG=flow/perlis_ct.cfg.tcl LANE_DIR=$(ECO_LANE) DATABASE_DEF=$< DATABASE_OUT=$@ \
-	  $(OPENROAD) scripts/write_database.tcl > $(ECO_TOP)/final_odb.log 2>&1 || { tail -5 $(ECO_TOP)/final_odb.log; exit 1; }
-	@tail -1 $(ECO_TOP)/final_odb.log
-
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) scripts/stream_gds.py
-	$(call stream_gds,perlis_ct,$<,$@,$(CELL_LEFS) $(ECO_LANE)/views/ct_lane.lef,$(CELL_GDS) $(ECO_LANE)/final.gds)
-
-# Views of the top with the ECO'd lanes, one corner a session
-$(foreach corner,SS FF TT,$(eval $(call layout_step,$(ECO_TOP),abstract_$(corner),flow/abstract.tcl,\
-  $(ECO_TOP)/13_eco.odb $(ECO_TOP)/final.spef $(ECO_LANE_VIEWS) $(TOP_SETTINGS) $(VIEW_SCRIPTS),$(TOP_ECO_LAYOUT) CORNER=$(corner) \
-  FINAL_STAGE=13_eco,$(ECO_TOP)/views/perlis_ct_$(corner).lib)))
-$(ECO_TOP)/views/perlis_ct.lef: $(ECO_TOP)/views/perlis_ct_SS.lib
-ECO_TOP_VIEWS := $(ECO_TOP)/views/perlis_ct.lef $(foreach corner,SS FF TT,$(ECO_TOP)/views/perlis_ct_$(corner).lib)
-
-# Constraints of each mode for the hand-off of the ECO'd levels
-$(foreach mode,func shift,$(eval $(call layout_step,$(ECO_LANE),sdc_$(mode),flow/mode_sdc.tcl,\
-  $(ECO_LANE)/13_eco.odb $(ECO_LANE)/final.spef $(ECO_LANE_SETTINGS),$(ECO_LANE_LAYOUT) SIGNOFF_MODE=$(mode) FINAL_STAGE=13_eco,$(ECO_LANE)/views/ct_lane_$(mode).sdc)))
-$(foreach mode,func shift,$(eval $(call layout_step,$(ECO_TOP),sdc_$(mode),flow/mode_sdc.tcl,\
-  $(ECO_TOP)/13_eco.odb $(ECO_TOP)/final.spef $(ECO_LANE_VIEWS) $(TOP_SETTINGS),$(TOP_ECO_LAYOUT) SIGNOFF_MODE=$(mode) FINAL_STAGE=13_eco,$(ECO_TOP)/views/perlis_ct_$(mode).sdc)))
-ECO_MODE_SDC := $(foreach mode,func shift,$(ECO_LANE)/views/ct_lane_$(mode).sdc $(ECO_TOP)/views/perlis_ct_$(mode).sdc)
-
-.PHONY: eco-top gds-eco-top abstract-eco-top eco
-eco-top: $(ECO_TOP_COPIES) $(ECO_TOP)/final.odb
-gds-eco-top: $(ECO_TOP)/final.gds
-abstract-eco-top: $(ECO_TOP_VIEWS)
-
-# Everything of release 2.1 that sign-off and the hand-off read
-eco: $(ECO_LANE)/synth.v $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) $(ECO_LANE)/scan_chains.txt $(ECO_LANE)/spare_cells.txt \
-  $(ECO_LANE)/reports/layers.txt eco-top $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS) $(ECO_MODE_SDC)
-
-# Timing of the paths that the ECO changes, on the 2.0 lane and on the ECO'd lane
-ECO_PATHS = FLOW_CONFIG=flow/lane_eco.cfg.tcl SDC=constraints/ct_lane.sdc DONT_USE=$(CELLS)/dont_use.txt \
-  REPORT_SDC=constraints/ct_lane.sdc SIGNOFF_MODE=func
-$(eval $(call layout_step,$(ECO)/paths_before,report,flow/eco_timing_report.tcl,$(LANE)/12_final.odb $(LANE)/final.spef $(ECO_LANE_SETTINGS),\
-  $(ECO_PATHS) BUILD_DIR=$(LANE) REPORT_STAGE=12_final REPORT_SPEF=$(LANE)/final.spef \
-  REPORT_FILE=$(ECO)/reports/paths_before.rpt,$(ECO)/reports/paths_before.rpt))
-$(eval $(call layout_step,$(ECO)/paths_after,report,flow/eco_timing_report.tcl,$(ECO_LANE)/13_eco.odb $(ECO_LANE)/final.spef $(ECO_LANE_SETTINGS),\
-  $(ECO_PATHS) BUILD_DIR=$(ECO_LANE) REPORT_STAGE=13_eco REPORT_SPEF=$(ECO_LANE)/final.spef \
-  REPORT_FILE=$(ECO)/reports/paths_after.rpt,$(ECO)/reports/paths_after.rpt))
-.PHONY: eco-paths
-eco-paths: $(ECO)/reports/paths_before.rpt $(ECO)/reports/paths_after.rpt
-
-# Pictures of the ECO'd lane, the used spares and the changed nets' wires marked: the whole lane,
-# and the window check's corner where they stand (microns)
-ECO_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
-ECO_PICTURE_AREA ?= 56 20 80 50
-ECO_PICTURE = $(ECO_PICTURE_PYTHON) scripts/eco_picture.py --def $(ECO_LANE)/final.def --nets $(ECO_LANE)/reports/eco_nets.txt \
-  --cells $(ECO_LANE)/reports/eco_cells.txt \
-  $(foreach lef,$(KIT_LEF)/asap7_tech_1x_201209.lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(KIT_LEF)/fakeram_256x64.lef,--lef $(lef))
-.PHONY: picture-eco
-picture-eco: $(ECO_LANE)/final.def
-	$(ECO_PICTURE) --png runs/ct_lane_eco_2_1.png --width 600
-	$(ECO_PICTURE) --png runs/ct_lane_eco_2_1_zoom.png --width 700 --area $(ECO_PICTURE_AREA)
-
-# The project's checks of the ECO'd levels: the same targets, pointed at the ECO's folders. The
-# sign-off runs of the ECO configurations are linked under the names that the checks read.
-ECO_CHECKS := CHECK_LANE=$(ECO_LANE) CHECK_TOP=$(ECO_TOP) CHECKS=$(ECO)/checks TOP_VIEW_LEF=$(ECO)/views/perlis_ct.lef \
-  TOP_VIEW_LIBERTY=$(ECO)/views CHECK_SIGNOFF=$(ECO)/signoff RESET_X_DESIGN=designs/perlis_ct_eco.json \
-  RESET_X_BENCH=$(ECO)/tb RESET_X_OUT=$(ECO)/bench/reset_x CHECK_LANE_SPARES_USED=$(ECO_LANE)/reports/eco_cells.txt
-$(ECO)/signoff/ct_lane $(ECO)/signoff/perlis_ct: FORCE
-	@mkdir -p $(dir $@)
-	ln -sfn ../../signoff/$(notdir $@)_eco $@
-.PHONY: eco-check-links print-eco-checks
-print-eco-checks:
-	@echo '$(ECO_CHECKS)'
-eco-check-links: $(ECO)/signoff/ct_lane $(ECO)/signoff/perlis_ct
-
-# Copies of the ECO'd levels' views with their generator's header
-ECO_LANE_COPIES := $(addprefix $(ECO)/views/,ct_lane.lef $(foreach corner,SS TT FF,ct_lane_$(corner).lib))
-ECO_TOP_COPIES_VIEWS := $(addprefix $(ECO)/views/,perlis_ct.lef $(foreach corner,SS TT FF,perlis_ct_$(corner).lib))
-$(ECO_LANE_COPIES) &: $(ECO_LANE_VIEWS) FORCE
-	python3 scripts/collect_handoff.py --views $(ECO)/views --target commit-eco-views --level ct_lane=$(ECO_LANE)
-
-$(ECO_TOP_COPIES_VIEWS) &: $(ECO_TOP_VIEWS) FORCE
-	python3 scripts/collect_handoff.py --views $(ECO)/views --target commit-eco-views --level perlis_ct=$(ECO_TOP)
-
-.PHONY: eco-views commit-eco-views handoff-2.0
-eco-views: $(ECO_LANE_COPIES) $(ECO_TOP_COPIES_VIEWS) $(ECO_MODE_SDC)
-
-# Copy the ECO'd levels' views into views/eco for committing
-commit-eco-views: $(ECO_LANE_COPIES) $(ECO_TOP_COPIES_VIEWS)
-	python3 scripts/collect_handoff.py --views $(ECO)/views --commit-to views/eco --target commit-eco-views \
-	  --level ct_lane=$(ECO_LANE) --level perlis_ct=$(ECO_TOP)
-
-# Hand off release 2.1: the ECO'd lane and the top with it. make handoff-2.0 collects the base
-# layout's levels.
-ECO_HANDOFF_FILES := $(foreach level,$(ECO_LANE) $(ECO_TOP),$(addprefix $(level)/,final.gds final.v final.spef)) \
-  $(ECO_LANE_VIEWS) $(ECO_TOP_VIEWS) $(ECO_MODE_SDC) $(ECO_TOP_COPIES) $(CELLS)/excluded.txt
-handoff: $(ECO_HANDOFF_FILES)
-	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --cells $(CELLS) --level ct_lane=$(ECO_LANE) \
-	  --level perlis_ct=$(ECO_TOP)
-
-handoff-2.0: $(HANDOFF_FILES)
-	python3 scripts/collect_handoff.py --out $(BUILD)/handoff-2.0 --cells $(CELLS) --level ct_lane=$(LANE) \
+# Hand off both levels: their layouts, netlists, parasitics, views, each mode's constraints and
+# the excluded cell list, with a manifest
+handoff: $(HANDOFF_FILES)
+	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --cells $(CELLS) --level ct_lane=$(LANE) \
 	  --level perlis_ct=$(TOP)

@@ -51,6 +51,7 @@ package ct_pkg;
   localparam logic [3:0] R_MISS        = 4'd2;
   localparam logic [3:0] R_DROP_WINDOW = 4'd3;
   localparam logic [3:0] R_DROP_STATE  = 4'd4;
+  localparam logic [3:0] R_CHALLENGE   = 4'd5;
 
   // Connection states (code bits 7:4 and record)
   localparam logic [3:0] S_NONE        = 4'd0;

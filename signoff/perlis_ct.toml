@@ -35,6 +35,12 @@ name = "rst_in_window"
 patch = "tests/faults/rst_in_window.patch"
 fails = "bench:run/test=rules"
 
+# The rule before the challenge verdict of release 2.1 put back, caught by the testbench's challenge cases
+[[fault]]
+name = "syn_drop"
+patch = "tests/faults/syn_drop.patch"
+fails = "bench:run/test=rules"
+
 # An SLVT flop planted in the top's netlist, caught by the excluded-cell count
 [[fault]]
 name = "excluded_cell"

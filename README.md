@@ -19,26 +19,39 @@ note and the release note are in [doc/](doc/). The run records and the run table
 Release 2.1, commit `6062d71`, is the signed-off state of the project. It gives a SYN or SYN-ACK
 that hits a session in ESTABLISHED, FIN_WAIT_O, FIN_WAIT_R or LAST_ACK the result CHALLENGE (5)
 in place of DROP_STATE (4), as RFC 5961, section 4, asks (specification, "Challenge rule"), and
-leaves every other verdict as it was. The change is made in the metal layers alone on the routed
-lane of release 2.0, which is the base layout of 2.1: seven spare gates of one cluster are wired
-to the window check's registers and the verdict code's bit 0, and only the 17 changed nets are
-routed again (run record "Challenge ECO of release 2.1"). `rtl/` and `tb/` are those of 2.0, and
-the RTL and testbench changes are patches in `eco/` that the build applies to a copy under
-`build/eco/`. The top's own layout is that of 2.0, with the ECO'd lane placed in it. Release 2.0
-(commit `c8b4681`) and releases 1.2 (`c54b8a2`) and 1.1 (`caac3b6`) were signed off before.
+leaves every other verdict as it was. In 2.1 the change was made in the metal layers alone on the
+routed lane of release 2.0: seven spare gates of one cluster wired to the window check's
+registers and the verdict code's bit 0, and only the 17 changed nets routed again (run record
+"Challenge ECO of release 2.1"), with the RTL and testbench changes kept as patches applied to a
+copy of the sources.
 
-The figures of both columns come from the release build of 2.1, `make signoff` from a clean clone
-of `6062d71` (94 min 45 s), which builds 2.0 and then the ECO, and judges all four
-configurations: `ct_lane` and `perlis_ct` (2.0), `ct_lane_eco` and `perlis_ct_eco` (2.1). Each
-whole run's `record` check compared its 18 figures with `runs/signoff.csv`, whose 2.1 rows were
-recorded from the 2.1 layouts of the working build and committed in `6062d71`, and all 32 steps
-passed (run record "Release 2.1 build from a clean clone"). The 2.0 column equals, figure for
-figure, that of the 2.0 release build of `c8b4681`. Reports are in `runs/signoff/` (`*_2.1*.txt`,
+The main tree has since folded those patches into `rtl/` and `tb/`, which are byte for byte the
+copies that the 2.1 build patched (`tb/` now equals the locked testbench), and no longer holds the
+ECO stage, its configurations or its checks. It is the start of release 3.0, a new base layout of
+both levels closed at 1 GHz and signed off at 850 MHz and 1 GHz (specification, "Speed grades"),
+and it is not signed off again until 3.0 is. Layouts built from the main tree now carry the
+challenge rule in their RTL, and no figure of them is recorded yet.
+
+To rebuild release 2.1, clone the repository, check out `6062d71` and run `make signoff` there
+(it builds 2.0, then the ECO, and judges `ct_lane`, `perlis_ct`, `ct_lane_eco` and
+`perlis_ct_eco`). Beside the current locked limits and testbench, its clone fails the lock check
+only, because its `tb/` is the 2.0 bench (`signoff lock` in a checkout of `6062d71`: 2 of 15
+locked files changed, `tb/perlis_ct_model.sv` and `tb/perlis_ct_rules.sv`); every other check
+judges as in its release build. Releases 2.0 (`c8b4681`), 1.2 (`c54b8a2`) and 1.1 (`caac3b6`)
+build from their release commits the same way; their `tb/` is an earlier bench, so their lock
+check fails as well.
+
+The figures below are those of release 2.1. Both columns come from its release build, `make
+signoff` from a clean clone of `6062d71` (94 min 45 s), which judged all four configurations of
+that commit: `ct_lane` and `perlis_ct` (2.0), `ct_lane_eco` and `perlis_ct_eco` (2.1). Each whole
+run's `record` check compared its 18 figures with `runs/signoff.csv`, and all 32 steps passed (run
+record "Release 2.1 build from a clean clone"). The 2.0 column equals, figure for figure, that of
+the 2.0 release build of `c8b4681`. Reports are in `runs/signoff/` (`*_2.1*.txt`,
 `*_6062d71.txt` and `make_signoff_6062d71.txt`), figures in `runs/signoff.csv`, and pictures of
 the ECO'd lane with its used spares and changed wires in `runs/ct_lane_eco_2_1.png` and
 `runs/ct_lane_eco_2_1_zoom.png`. Figures that rest on the SRAM's typical-only view are estimates.
 
-![ECO'd lane, used spares in red and changed wires in blue](runs/ct_lane_eco_2_1_zoom.png)
+![ECO'd lane of 2.1, used spares in red and changed wires in blue](runs/ct_lane_eco_2_1_zoom.png)
 
 | Target | Limit | 2.0 | 2.1 | Run |
 |---|---|---|---|---|
@@ -80,21 +93,13 @@ a missed aim would not block the release:
 | Top setup at SS in `func` at least +80 ps | +117.8 ps (met) | +117.8 ps (met) | top sign-off |
 | SRAM clock pins after the lane registers' mean at SS (specification, "SRAM clock pins": 8 ps) | +8.5 ps | clock tree held by `frozen`; not measured again | `make sram-gates-lane` |
 
-Release 2.0 builds from the same tree: `make` rebuilds its databases from `rtl/` and the layout
-scripts, and `make signoff` judges it beside 2.1. Releases 1.1 (`caac3b6`) and 1.2 (`c54b8a2`)
-build from their release commits: clone the commit and run `make signoff` (1.2 builds 1.1 and
-its ECO). Beside the current locked limits and testbench, a clone of either commit fails the
-lock check only, because its `tb/` is the 1.1 bench (`signoff lock` in a clone of `c54b8a2`: 2
-of 15 locked files changed). Their run records stay in `runs/`.
-
-Where the sign-off command finds the locked limits and testbench that the project's copies are
-held to, the lock check applies. A whole run then passes 31 checks at `ct_lane`, 32 at
-`perlis_ct` and `ct_lane_eco`, and 33 at `perlis_ct_eco`, with antenna (every configuration),
-frozen (the 2.0 ones) and levels (both lanes) not applicable. That is the setting of the release
-build. In a plain clone without the locked files the lock check is not applicable, and the same
-runs pass one check fewer with every figure equal. A run with `--record` writes
-`runs/signoff.csv` instead of comparing with it, so its record check is not applicable and it
-counts one check fewer.
+In the release build of 2.1, where the sign-off command found the locked limits and testbench,
+a whole run passed 31 checks at `ct_lane`, 32 at `perlis_ct` and `ct_lane_eco`, and 33 at
+`perlis_ct_eco`, with antenna (every configuration), frozen (the 2.0 ones) and levels (both
+lanes) not applicable. In a plain clone without the locked files the lock check is not
+applicable, and the same runs pass one check fewer with every figure equal. A run with `--record`
+writes `runs/signoff.csv` instead of comparing with it, so its record check is not applicable and
+it counts one check fewer.
 
 ## Status
 
@@ -103,42 +108,27 @@ build, `frozen` applicable and passing at both ECO configurations with `base_lay
 lane, and every own check passing on the 2.0 and the ECO'd layouts (run record "Release 2.1 build
 from a clean clone"); release 2.0 (`c8b4681`), 1.2 (`c54b8a2`) and 1.1 (`caac3b6`), each with
 SIGNOFF PASS at every level in its release build. The figures above come from the release build
-of `6062d71`; the commits after it change only the run records, the documents and a picture
-script.
+of `6062d71`.
 
-Closed for 2.1: the plan of the change from the net search and the timing of the routed 2.0
-lane, decided metal-only, and the ECO stage on the routed 2.0 lane with seven spares of
-`spare_019` and the 17 changed nets routed alone (D pin of the verdict code's bit 0 from +536.2
-to +458.3 ps of setup at SS; run record "Challenge ECO of release 2.1"); the layer comparison
-with the 2.0 DEF, seen to fail on bad inputs (`make test-scripts`); `make check-spares` on the
-ECO'd lane, listing the seven used spares, and seen to fail on used spares that are not listed
-and on listed spares that are not used (`make test-spares`); the patched testbench with the
-challenge cases, the fault `syn_drop` caught by `rules`, and the counter test that kills the
-seed 2 survivor in the carry of `u_lane2`'s `STATE_DROPS` (the `rules` run takes 16.6 s of CPU at
-RTL and 38.6 to 44.0 s in each gate simulation of the ECO'd lane's netlist); the specification,
-interface, review table (ME-1 to ME-5), integration notes and release note for 2.1, and the
-specification's "Reset rule" brought to 2.0; the views of 2.1 in `views/eco/`, held by
-`rebuilt`; `make signoff` from a clean clone of `6062d71` (32 of 32 steps, `record` comparing at
-all four configurations); `signoff run --release` of `ct_lane_eco` (SIGNOFF PASS, 32 checks) and
-of `perlis_ct_eco` (SIGNOFF PASS, 33 checks); `--seed 2` of `ct_lane_eco` (SIGNOFF PASS, 32 checks, mutants 30 of
-30 and 20 of 20) and of `perlis_ct_eco` (SIGNOFF PASS, 33 checks, mutants 29 of 30 and 19 of 20 with survivor 2 caught by `rules`); `make handoff` alone in a fresh clone of
-`6062d71` (20 files, `runs/handoff_manifest_6062d71.txt`); CI of `263faab`, which names the
-release (13 of 13 passed, 718 s unloaded, with the ECO configurations' lock, design and bench
-checks at 37 and 38 s).
+Closed since 2.1: the fold of the 2.1 rule into `rtl/` and `tb/`, shown byte for byte equal to
+the copies that `make eco-sources` of the 2.1 tree patched, with `tb/` equal to the locked bench
+(`signoff lock` passes); the ECO steps of 2.1 taken out of CI, `make signoff`, the Makefile and
+the sign-off configurations; the fault `syn_drop` (the rule before the challenge verdict put back)
+moved into `ct_lane` and `perlis_ct`, beside `rst_in_window`. The main tree is not signed off.
 
-Open: the challenge for an in-window RST that is not exact (RFC 5961, section 3.2) needs the
-sequence rule's window test alone, which no net of the 2.0 lane carries, and waits for the next
-base layout (specification, "Challenge rule"; review ME-1). The hold repair of 2.0 swapped
-`verdict_ready`'s input buffer to a slower cell (`BUFx4` RVT, 43.3 ps at SS, against `BUFx3`
-SLVT before); a change in the metal layers cannot resize it, so the path to the head pointers
-stays at +121.4 ps, and the swap is listed for the next base layout (run record "Worst paths of
-the release builds"). Known limits and weaknesses: an RST at the peer's acknowledgment after a
-segment that the lane accepted was lost beyond it is dropped on every retry (specification,
-"Reset rule"; review E-2); the mutants that survive in the draws are those of 2.0 but for the
-seed 2 counter carry, among them a counter carry of `u_lane1` (the top's first draw) and two
-counter bits (the lane's first draw), which the counter test does not reach because it drives
-four counters of lane 2 alone; the spare settings stand twice, once in each level's settings file; and the
-ECO stage and the 2.0 electrical ECO write their final views with the same six lines.
+Open: release 3.0, the 1 GHz grade with its new base layout of both levels (the trial at 1 GHz,
+the changes it calls for, the layouts, sign-off at both grades, the documents and the release
+build). The challenge for an in-window RST that is not exact (RFC 5961, section 3.2) stays for a
+later function change; 3.0 changes no verdict (specification, "Challenge rule"; review ME-1). The
+hold repair of 2.0 swapped `verdict_ready`'s input buffer to a slower cell (`BUFx4` RVT, 43.3 ps
+at SS, against `BUFx3` SLVT before), which the 2.1 layout keeps at +121.4 ps on the path to the
+head pointers; it is to be mended in the 3.0 layout (run record "Worst paths of the release
+builds"). Known limits and weaknesses: an RST at the peer's acknowledgment after a segment that
+the lane accepted was lost beyond it is dropped on every retry (specification, "Reset rule";
+review E-2); the mutants that survive in the draws of 2.1 are those of 2.0 but for the seed 2
+counter carry, among them a counter carry of `u_lane1` (the top's first draw) and two counter
+bits (the lane's first draw), which the counter test does not reach because it drives four
+counters of lane 2 alone; the spare settings stand twice, once in each level's settings file.
 
 ## Building and testing
 
@@ -147,32 +137,23 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the tests of the project's scripts, the sign-off checks of lock, design, bench,
-coverage and mutants at both levels of 2.0, the patched copy under `build/eco/` with the lock,
-design and bench checks of both ECO configurations, the lane's flow through scan stitching with
-its setup check, the lane's equivalence proof, the early sign-off of both levels, the floorplan
-check and the spare check's test, and ends with a line `N passed, N failed`.
+coverage and mutants at both levels, the lane's flow through scan stitching with its setup
+check, the lane's equivalence proof, the early sign-off of both levels, the floorplan check and
+the spare check's test, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds both levels of 2.0 from a clean checkout to GDS and views, then the ECO
-of 2.1 on the routed 2.0 lane (`make eco`: the patched copy, the patched lane synthesized as the
-equivalence reference, the ECO stage, the ECO'd lane's GDS and views, and the top's database
-read from its 2.0 DEF with the ECO'd lane's abstract). It signs off the two lanes side by side and
-then the two tops, and runs the project's own checks on the 2.0 layouts and again on the ECO'd
-ones (flat timing, clock insertion and skew, SLVT share, excluded cells, utilization and
-channels, scan shift simulation through every chain, the sum of both levels' static drops, the
-power report, the top's views against the routed top, the four-state reset check and the spare
-cells), and last the ECO'd lane's layer comparison with the 2.0 DEF (`make layers-eco-lane`).
-`make eco-paths` times the changed paths before and after the ECO, and `make picture-eco` draws
-the ECO'd lane with the used spares and the changed wires.
+`make signoff` rebuilds both levels from a clean checkout to GDS and views, signs off the lane
+and then the top, and runs the project's own checks on the routed layouts (flat timing, clock
+insertion and skew, SLVT share, excluded cells, utilization and channels, scan shift simulation
+through every chain, the sum of both levels' static drops, the power report, the top's views
+against the routed top, the four-state reset check and the spare cells).
 `make check-spares` checks the spare clusters of both routed levels and writes their lists, and
 `make test-spares` sees it fail on broken copies of the lane. `make sram-gates-lane` times the
 lane's SRAM clock gates and the two-cycle loop. `make picture-spares` draws both levels with
 their spare cells. `make power-report` writes each level's power by class of cell from its last
 whole sign-off run (`POWER_PROJECT` names another checkout, such as a release clone, whose build
-holds the runs). `make bench` runs the testbench runs, `make eco-bench` the patched testbench
-on the patched RTL, and `make model` the protocol models.
-`make handoff` builds and collects the hand-off views of 2.1 (GDS, LEF, Liberty, netlist, SPEF,
-each mode's SDC and the excluded-cell list, from the ECO'd lane and the top with it) with a
-manifest into `build/handoff/`, and `make handoff-2.0` those of 2.0 into `build/handoff-2.0/`.
+holds the runs). `make bench` runs the testbench runs and `make model` the protocol models.
+`make handoff` builds and collects the hand-off views of both levels (GDS, LEF, Liberty, netlist,
+SPEF, each mode's SDC and the excluded-cell list) with a manifest into `build/handoff/`.
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout, Python 3, GNU
 patch, rumur for the models, and the synthesis, layout, simulation and equivalence tools that
