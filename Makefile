@@ -11,6 +11,15 @@ CELLS := $(BUILD)/cells
 LANE := $(BUILD)/ct_lane
 TOP := $(BUILD)/perlis_ct
 
+# The core clock's period in ps at each speed grade. Both levels are laid out at the 1 GHz grade,
+# and the project's checks run at both grades. The constraints have no default period, so every
+# step that reads them is given one here.
+GRADES := 850mhz 1ghz
+PERIOD_850mhz := 1176
+PERIOD_1ghz := 1000
+FLOW_GRADE := 1ghz
+FLOW_PERIOD := CORE_PERIOD_PS=$(PERIOD_$(FLOW_GRADE))
+
 include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
@@ -48,7 +57,7 @@ SYNTH_INPUTS := tools/synth.tcl $(CELLS)/dont_use.txt /opt/signoff/sdc.tcl $(fil
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 # Lane synthesis
-SYNTH_LANE = $(call synthesize,ct_lane,$(LANE),constraints/ct_lane.sdc,$(CELLS)/dont_use.txt,$(LANE_FILES))
+SYNTH_LANE = $(FLOW_PERIOD) $(call synthesize,ct_lane,$(LANE),constraints/ct_lane.sdc,$(CELLS)/dont_use.txt,$(LANE_FILES))
 
 $(LANE)/synth.sum: $(CELLS)/dont_use.txt FORCE
 	$(call record_inputs,$(LANE_FILES) constraints/ct_lane.sdc $(SYNTH_INPUTS),$(SYNTH_LANE) $(SYNTH_VERSION))
@@ -59,7 +68,7 @@ $(LANE)/synth.v: $(LANE)/synth.sum
 synth-lane: $(LANE)/synth.v
 
 # Top synthesis, with the lanes as black boxes
-SYNTH_TOP = $(call synthesize,perlis_ct,$(TOP),constraints/perlis_ct.sdc,$(CELLS)/dont_use.txt,$(TOP_FILES),ct_lane)
+SYNTH_TOP = $(FLOW_PERIOD) $(call synthesize,perlis_ct,$(TOP),constraints/perlis_ct.sdc,$(CELLS)/dont_use.txt,$(TOP_FILES),ct_lane)
 
 $(TOP)/synth.sum: $(CELLS)/dont_use.txt FORCE
 	$(call record_inputs,$(TOP_FILES) constraints/perlis_ct.sdc $(SYNTH_INPUTS),$(SYNTH_TOP) $(SYNTH_VERSION))
@@ -97,9 +106,9 @@ LAYOUT_SHARED := flow/common.tcl $(CELLS)/dont_use.txt /opt/signoff/sdc.tcl \
 LANE_SETTINGS := flow/ct_lane.cfg.tcl constraints/ct_lane.sdc
 TOP_SETTINGS := flow/perlis_ct.cfg.tcl constraints/perlis_ct.sdc
 LANE_LAYOUT := FLOW_CONFIG=flow/ct_lane.cfg.tcl BUILD_DIR=$(LANE) NETLIST=$(LANE)/synth.v \
-  SDC=constraints/ct_lane.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
+  SDC=constraints/ct_lane.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow $(FLOW_PERIOD)
 TOP_LAYOUT := FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v LANE_DIR=$(LANE) \
-  SDC=constraints/perlis_ct.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
+  SDC=constraints/perlis_ct.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow $(FLOW_PERIOD)
 LANE_VIEWS := $(LANE)/views/ct_lane.lef $(foreach corner,SS FF TT,$(LANE)/views/ct_lane_$(corner).lib)
 
 # One layout step: folder, name, script, inputs, environment, product
@@ -262,7 +271,7 @@ commit-views: $(LANE_COPIES) $(TOP_COPIES)
 
 # Feed points of the top's supplies under the bumps, written into its sign-off configuration
 bump-sources:
-	python3 scripts/bump_sources.py --def $(TOP)/final.def --settings flow/perlis_ct.cfg.tcl --toml signoff/perlis_ct.toml
+	python3 scripts/bump_sources.py --def $(TOP)/final.def --settings flow/perlis_ct.cfg.tcl --toml signoff/perlis_ct.common.toml
 
 # Views of both levels, the excluded cell list and its script for chip integration, which make
 # handoff collects with a manifest. It builds what is missing, and fails on a view that is stale
@@ -344,7 +353,7 @@ check-setup-lane: $(LANE)/5_scan_stitch.odb
 	@failed=0; \
 	for mode in $(SETUP_MODES); do \
 	  report=$(LANE)/reports/check_setup_$$mode.txt; \
-	  FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_DEF=$(LANE)/5_scan_stitch.def CHECK_SDC=constraints/ct_lane.sdc \
+	  FLOW_CONFIG=flow/ct_lane.cfg.tcl CHECK_DEF=$(LANE)/5_scan_stitch.def CHECK_SDC=constraints/ct_lane.sdc $(FLOW_PERIOD) \
 	    SIGNOFF_MODE=$$mode $(OPENROAD) scripts/check_setup.tcl > $$report 2>&1 || failed=1; \
 	  grep -E '^(checking|PASS|FAIL|Warning: There)|checks failed$$' $$report || true; \
 	  grep -q '^0 checks failed$$' $$report || failed=1; \

@@ -12,8 +12,16 @@ if {$top_mode ni {func shift flow}} {
   error "perlis_ct.sdc: mode $top_mode is none of func, shift and flow"
 }
 
-# Define the clocks
-set core_period 1176
+# Define the clocks. The core period in ps is that of the speed grade, 1176 at 850 MHz or 1000 at
+# 1 GHz, which every flow stage, project check and sign-off mode gives as CORE_PERIOD_PS. It has
+# no default, so that no step is timed at a grade that it did not name.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "perlis_ct.sdc: CORE_PERIOD_PS is not set; give the speed grade's core period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+if {$core_period ni {1176 1000}} {
+  error "perlis_ct.sdc: CORE_PERIOD_PS $core_period is the period of no speed grade (1176, 1000)"
+}
 set ring_period 10000
 if {$top_mode eq "shift"} {
   set core_period 10000

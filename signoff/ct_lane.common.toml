@@ -1,14 +1,4 @@
-# ct_lane sign-off settings of every release
-
-# Functional operation at 850 MHz, scan_en held low
-[[mode]]
-name = "func"
-sdc = ["constraints/ct_lane.sdc"]
-
-# Scan shift, both clocks at 10 ns, scan_en held high
-[[mode]]
-name = "shift"
-sdc = ["constraints/ct_lane.sdc"]
+# ct_lane sign-off settings of both speed grades
 
 # The session cache SRAM runs on the project's model, because the kit's ORs each write into the old word
 [[macro]]
@@ -20,33 +10,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, and the RTL ties scan_out low until then"
-
-# Links to the top, registered at both ends; the top's flop, route and skew take these, the lane's own path the rest
-[[timing.port]]
-name = ["dsp*", "vrd_*", "miss_*", "install_*"]
-modes = ["func"]
-input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.700]
-
-# Ring hops between neighbouring nodes, on ring_clk
-[[timing.port]]
-name = ["ring_in_*", "ring_out_*"]
-modes = ["func"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-# Every port in scan shift at 100 MHz, as at the top
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-# Drivers and loads of every port in every mode, as at the top
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
 
 # Raw resets enter a two-flop reset synchronizer for each clock that uses them
 [[crossing]]
@@ -78,3 +41,59 @@ reason = "the node holds the access and the result stable while the synchronized
 what = "unread_input"
 names = ["dsp0_data[168]", "dsp0_data[169]", "dsp0_data[170]", "dsp0_data[171]", "dsp0_data[172]", "dsp0_data[173]", "dsp0_data[174]", "dsp0_data[175]", "dsp0_data[176]", "dsp0_data[177]", "dsp0_data[178]", "dsp0_data[179]", "dsp0_data[180]", "dsp0_data[181]", "dsp0_data[182]", "dsp0_data[183]", "dsp1_data[168]", "dsp1_data[169]", "dsp1_data[170]", "dsp1_data[171]", "dsp1_data[172]", "dsp1_data[173]", "dsp1_data[174]", "dsp1_data[175]", "dsp1_data[176]", "dsp1_data[177]", "dsp1_data[178]", "dsp1_data[179]", "dsp1_data[180]", "dsp1_data[181]", "dsp1_data[182]", "dsp1_data[183]"]
 reason = "the window field of both stream buses is not read by the tracker"
+
+# The layout that both grades judge
+[files]
+synth = "build/ct_lane/synth.v"
+def = "build/ct_lane/final.def"
+gds = "build/ct_lane/final.gds"
+
+# Power with the workload's activity at the grade's core period, counted as in 1.0 (2.1 at 850 MHz: 17.13 mW)
+[[goal]]
+figure = "power_mw"
+max = 19.5
+
+# Lane faults from the design review, each planted in the RTL and caught by a testbench run
+[[fault]]
+name = "inflight_compare"
+patch = "tests/faults/inflight_compare.patch"
+fails = "bench:run/test=session"
+
+[[fault]]
+name = "install_interlock"
+patch = "tests/faults/install_interlock.patch"
+fails = "bench:run/test=install"
+
+[[fault]]
+name = "duplicate_install"
+patch = "tests/faults/duplicate_install.patch"
+fails = "bench:run/test=install"
+
+# The reset rule of release 1.1 put back, caught by the testbench's reset cases
+[[fault]]
+name = "rst_in_window"
+patch = "tests/faults/rst_in_window.patch"
+fails = "bench:run/test=rules"
+
+# The rule before the challenge verdict of release 2.1 put back, caught by the testbench's challenge cases
+[[fault]]
+name = "syn_drop"
+patch = "tests/faults/syn_drop.patch"
+fails = "bench:run/test=rules"
+
+# An SLVT flop planted in the lane's netlist, caught by the excluded-cell count
+[[fault]]
+name = "excluded_cell"
+build = "python3 tests/faults/plant_excluded_cell.py build/ct_lane/synth.v"
+needs = ["build/ct_lane/synth.v", "build/perlis_ct/synth.v"]
+command = "make check-cells"
+says = "count_excluded: FAIL"
+
+# Committed abstract and timing views, equal to those that make commit-views writes from the routed lane
+[[rebuilt]]
+committed = "views/ct_lane.lef"
+built = "build/views/ct_lane.lef"
+
+[[rebuilt]]
+committed = "views/ct_lane_*.lib"
+built = "build/views/ct_lane_*.lib"

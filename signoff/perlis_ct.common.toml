@@ -1,14 +1,4 @@
-# perlis_ct sign-off settings of every release
-
-# Functional operation at 850 MHz, scan_en held low
-[[mode]]
-name = "func"
-sdc = ["constraints/perlis_ct.sdc"]
-
-# Scan shift, both clocks at 10 ns, scan_en held high
-[[mode]]
-name = "shift"
-sdc = ["constraints/perlis_ct.sdc"]
+# perlis_ct sign-off settings of both speed grades
 
 # The session cache SRAM runs on the project's model, because the kit's ORs each write into the old word
 [[macro]]
@@ -48,6 +38,55 @@ scheme = "qualified"
 from = ["*u_ring_node.held_*", "*u_ring_node.core_result_*"]
 modes = ["func"]
 reason = "the node holds the access and the result stable while the synchronized request or acknowledge that selects them is high"
+
+# The layout to judge: final, or routed for the electrical ECO's reading of the top before it
+[vars]
+layout = "final"
+
+[files]
+synth = "build/perlis_ct/synth.v"
+def = "build/perlis_ct/$layout.def"
+gds = "build/perlis_ct/$layout.gds"
+
+# Power with the workload's activity at the grade's core period, counted as in 1.0 (2.1 at 850 MHz: 145.68 mW)
+[[goal]]
+figure = "power_mw"
+max = 170
+
+# Dispatch order from the design review, planted in the RTL and caught by a testbench run
+[[fault]]
+name = "dispatch_order"
+patch = "tests/faults/dispatch_order.patch"
+fails = "bench:run/test=order"
+
+# The reset rule of release 1.1 put back, caught by the testbench's reset cases
+[[fault]]
+name = "rst_in_window"
+patch = "tests/faults/rst_in_window.patch"
+fails = "bench:run/test=rules"
+
+# The rule before the challenge verdict of release 2.1 put back, caught by the testbench's challenge cases
+[[fault]]
+name = "syn_drop"
+patch = "tests/faults/syn_drop.patch"
+fails = "bench:run/test=rules"
+
+# An SLVT flop planted in the top's netlist, caught by the excluded-cell count
+[[fault]]
+name = "excluded_cell"
+build = "python3 tests/faults/plant_excluded_cell.py build/perlis_ct/synth.v"
+needs = ["build/ct_lane/synth.v", "build/perlis_ct/synth.v"]
+command = "make check-cells"
+says = "count_excluded: FAIL"
+
+# Committed abstract and timing views, equal to those that make commit-views writes from the routed top
+[[rebuilt]]
+committed = "views/perlis_ct.lef"
+built = "build/views/perlis_ct.lef"
+
+[[rebuilt]]
+committed = "views/perlis_ct_*.lib"
+built = "build/views/perlis_ct_*.lib"
 
 # Bump feed points, from scripts/bump_sources.py (make bump-sources); not edited by hand
 [power]

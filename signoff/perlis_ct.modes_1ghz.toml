@@ -1,0 +1,14 @@
+# perlis_ct modes of the 1 GHz speed grade. Both grades name their modes func and shift, so that the
+# locked clock and port entries bind in both; the core period comes from CORE_PERIOD_PS.
+
+# Functional operation at 1 GHz, scan_en held low
+[[mode]]
+name = "func"
+sdc = ["constraints/perlis_ct.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+# Scan shift, both clocks at 10 ns, scan_en held high
+[[mode]]
+name = "shift"
+sdc = ["constraints/perlis_ct.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
