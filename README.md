@@ -114,7 +114,10 @@ Closed since 2.1: the fold of the 2.1 rule into `rtl/` and `tb/`, shown byte for
 the copies that `make eco-sources` of the 2.1 tree patched, with `tb/` equal to the locked bench
 (`signoff lock` passes); the ECO steps of 2.1 taken out of CI, `make signoff`, the Makefile and
 the sign-off configurations; the fault `syn_drop` (the rule before the challenge verdict put back)
-moved into `ct_lane` and `perlis_ct`, beside `rst_in_window`. The main tree is not signed off.
+moved into `ct_lane` and `perlis_ct`, beside `rst_in_window`; CI of the fold commit `d5c9aa6` in a
+fresh clone with an empty HOME and the locked files beside it, 10 of 10 steps passed in 754 s, the
+lock check passing in all four sign-off runs (`runs/fold_2_1.txt`, with the byte-for-byte
+comparison). The main tree is not signed off.
 
 Open: release 3.0, the 1 GHz grade with its new base layout of both levels (the trial at 1 GHz,
 the changes it calls for, the layouts, sign-off at both grades, the documents and the release
