@@ -26,10 +26,9 @@ module ct_install_fanout
   logic [MESSAGE_BITS-1:0]       second_data;
   logic                          head_valid_next;
   logic                          second_valid_next;
-  logic                          load_head;
   logic                          load_second;
-  logic                          head_clk;
-  logic                          second_clk;
+  logic                          head_room;
+  logic                          second_room;
 
   logic [2:0]                    head_lane;
   logic                          upper_beat;
@@ -44,7 +43,6 @@ module ct_install_fanout
   assign accept = install_valid & install_ready;
 
   // Keep a two-entry skid, head first
-  assign load_head   = (finish | ~head_valid) & (second_valid | accept);
   assign load_second = accept & head_valid & (~finish | second_valid);
 
   assign head_valid_next   = (head_valid & ~finish) | second_valid | accept;
@@ -62,30 +60,23 @@ module ct_install_fanout
     end
   end
 
-  ct_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (load_head | reset),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  // Take the port's beat into a free entry on every cycle that could accept one, from
+  // registered state alone. install_valid then reaches neither an enable nor a clock gate;
+  // an entry written while it is low stays invalid. install_ready is low exactly while
+  // second_valid is high, so the second entry is free whenever the port is ready.
+  assign head_room   = (finish | ~head_valid) & (second_valid | install_ready);
+  assign second_room = install_ready & head_valid & ~finish;
 
-  always_ff @(posedge head_clk) begin
-    if (second_valid) begin
-      head_data <= second_data;
-    end else begin
-      head_data <= install_data;
+  always_ff @(posedge clk) begin
+    if (head_room) begin
+      head_data <= second_valid ? second_data : install_data;
     end
   end
 
-  ct_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (load_second | reset),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
-
-  always_ff @(posedge second_clk) begin
-    second_data <= install_data;
+  always_ff @(posedge clk) begin
+    if (second_room) begin
+      second_data <= install_data;
+    end
   end
 
   // Send the head in two beats, each on a credit of its lane

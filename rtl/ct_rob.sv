@@ -34,8 +34,11 @@ module ct_rob
   logic                     second_valid;
   logic [VERDICT_BITS-1:0]  first_verdict;
   logic [VERDICT_BITS-1:0]  second_verdict;
-  logic                     load;
+  logic [1:0]               released;
   logic [1:0]               advance;
+  logic                     port_free;
+  logic [1:0]               skid_valid;
+  logic [2*VERDICT_BITS-1:0] skid_data;
 
   // Work out the lap of each written tag from the head
   for (genvar k = 0; k < PORTS; k++) begin : g_port
@@ -94,29 +97,45 @@ module ct_rob
   assign first_verdict  = entry_verdict[head[TAG_BITS-1:0]];
   assign second_verdict = entry_verdict[head_second[TAG_BITS-1:0]];
 
-  // Release the head, and the next entry only with it
-  assign load    = ~verdict_valid[0] | verdict_ready;
-  assign advance = load ? {first_valid & second_valid, first_valid & ~second_valid} : 2'd0;
+  // Release the head, and the next entry only with it, while the skid is empty. The release
+  // never waits on verdict_ready: a pair released while the port is held goes to the skid.
+  // The dispatcher gets its slots back only as verdicts reach the port register, so the
+  // skid's pair still counts against the reorder buffer's 64 entries.
+  assign released  = {first_valid & second_valid, first_valid} & {2{~skid_valid[0]}};
+  assign advance   = {released[1], released[0] & ~released[1]};
+  assign port_free = ~verdict_valid[0] | verdict_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head          <= '0;
       head_second   <= (TAG_BITS + 1)'(1);
       verdict_valid <= '0;
+      skid_valid    <= '0;
       release_count <= '0;
     end else begin
       head          <= head + (TAG_BITS + 1)'(advance);
       head_second   <= head_second + (TAG_BITS + 1)'(advance);
-      release_count <= advance;
-      if (load) begin
-        verdict_valid <= {first_valid & second_valid, first_valid};
+      release_count <= '0;
+      if (port_free) begin
+        release_count <= skid_valid[0] ? {skid_valid[1], ~skid_valid[1]} : advance;
+        verdict_valid <= skid_valid[0] ? skid_valid : released;
+        skid_valid    <= '0;
+      end else if (!skid_valid[0]) begin
+        skid_valid    <= released;
       end
     end
   end
 
+  // Fill the port register from the skid first, and the skid while the port is held
   always_ff @(posedge clk) begin
-    if (load) begin
-      verdict_data <= {second_verdict, first_verdict};
+    if (port_free) begin
+      verdict_data <= skid_valid[0] ? skid_data : {second_verdict, first_verdict};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_free && !skid_valid[0]) begin
+      skid_data <= {second_verdict, first_verdict};
     end
   end
 
