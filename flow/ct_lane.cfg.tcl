@@ -116,7 +116,6 @@ set SRAM_CLOCK_OFFSET 8
 # Repair after the tree, at the slow and fast corners. The setup margin is what routing took
 # from the placed estimate; the hold margin covers the lane read flat at the top.
 set REPAIR_CORNERS {SS FF}
-set HOLD_BRANCHES {}
 set HOLD_SETUP_MARGIN 0
 set REPAIR_SETUP_MARGIN 20
 set HOLD_SLACK_MARGIN 8

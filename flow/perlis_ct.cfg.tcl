@@ -166,17 +166,12 @@ set BALANCE_LIMIT 16
 # Repair after the tree, at the slow and fast corners
 set REPAIR_CORNERS {SS FF}
 
-# verdict_ready needs hold delay only toward the verdict output registers. Their loads get a
-# branch of their own before hold repair, and the rest of the net is held as it is, so that the
-# head pointers' setup path from the pin carries no hold buffer.
-set HOLD_BRANCHES {verdict_ready {u_rob.verdict_data*}}
-
-# Hold repair keeps this much setup slack on the paths that it delays. Without it, a hold buffer
-# of 68 ps went onto the release logic's input after the branch, where verdict_ready also reaches
-# the verdict output registers, and the flat top met setup by +47.8 ps at u_rob.head_second[6].
+# Hold repair keeps this much setup slack on the paths that it delays where it can, so that hold
+# buffers on the ports' paths do not eat their setup
 set HOLD_SETUP_MARGIN 80
-set HOLD_BRANCH_BUFFER BUFx2_ASAP7_75t_R
-set REPAIR_SETUP_MARGIN 110
+
+# Repair setup to the top's 20 ps aim at 1 GHz
+set REPAIR_SETUP_MARGIN 20
 set HOLD_SLACK_MARGIN 8
 
 # Routing: the platform's share of each layer kept for detailed routing
