@@ -100,7 +100,7 @@ stream_gds = klayout -zz -r scripts/stream_gds.py -rd tech=$(FLOW_HOME)/platform
   -rd black_boxes=fakeram_256x64 | tee $(basename $(3))_gds.log
 
 # Layout settings of each level, passed to every stage
-LAYOUT_SHARED := flow/common.tcl $(CELLS)/dont_use.txt /opt/signoff/sdc.tcl \
+LAYOUT_SHARED := flow/common.tcl flow/spares.cfg.tcl $(CELLS)/dont_use.txt /opt/signoff/sdc.tcl \
   $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef fakeram_256x64.lef \
   $(foreach flavor,R L SL,asap7sc7p5t_28_$(flavor)_1x_220121a.lef))
 LANE_SETTINGS := flow/ct_lane.cfg.tcl constraints/ct_lane.sdc

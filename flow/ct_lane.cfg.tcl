@@ -74,21 +74,10 @@ set SYNC_FIRST_STAGE {*first_stage*}
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# Spare cells: clusters on a lattice over the core, each logic cell within 18 um (x plus y) of
-# one, 2 um inside the 20 um rule for the legalizer's moves
+# Spare cells: clusters on a lattice over the core
+source [file dirname [info script]]/spares.cfg.tcl
 set SPARE_AREAS core
-set SPARE_REACH 18.0
 set SPARE_KEEP_REACH 17.0
-set SPARE_FLAVOR R
-set SPARE_FULL_GATES {INVx1 1 INVx4 1 BUFx2 1 BUFx4 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 XOR2x1 1 XNOR2x1 1
-  AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1}
-set SPARE_REDUCED_GATES {INVx1 1 BUFx2 1 NAND2x1 1 NOR2x1 1}
-set SPARE_FLOP SDFHx1
-set SPARE_FLOPS 1
-set SPARE_TIE TIELOx1
-set SPARE_TIE_LOADS 16
-set SPARE_CLUSTER_WIDTH 4.32
-set SPARE_CLOCK clk
 set SPARE_PORT_KEEPOUT 0
 
 # Placement and repair
@@ -110,8 +99,10 @@ set SRAM_GATE_MASTER ICG*
 set SRAM_GATE_CELLS {ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set SRAM_GATE_LEVELS 2
 set SRAM_GATE_CLOCK_PIN CLK
-# SRAM clock pins after the registers' mean, at SS with placement wires (specification, "SRAM clock pins")
-set SRAM_CLOCK_OFFSET 8
+# SRAM clock pins after the registers' mean, at SS with placement wires (specification, "SRAM clock
+# pins"). At 1 GHz the worst write into an SRAM and the worst read out of one balance about 2 ps
+# after the mean; the tree lands the nearer of its two levels.
+set SRAM_CLOCK_OFFSET 2
 
 # Repair after the tree, at the slow and fast corners. The setup margin is what routing took
 # from the placed estimate; the hold margin covers the lane read flat at the top.

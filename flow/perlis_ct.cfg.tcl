@@ -113,24 +113,13 @@ set SYNC_FIRST_STAGE {*first_stage*}
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# Spare cells: full clusters on a lattice over each region and fence, each logic cell within 18 um
-# (x plus y) of one, 2 um inside the 20 um rule for the legalizer's moves, and reduced clusters on
-# a line along each channel. The regions fill with repeaters and hold buffers after the spare
-# stage (167 of them stood beyond 20 um of a cluster when points were dropped where other points
+# Spare cells: full clusters on a lattice over each region and fence, and reduced clusters on a
+# line along each channel. The regions fill with repeaters and hold buffers after the spare stage
+# (167 of them stood beyond 20 um of a cluster when points were dropped where other points
 # reached the placed cells), so every point of a region is kept.
+source [file dirname [info script]]/spares.cfg.tcl
 set SPARE_AREAS regions
-set SPARE_REACH 18.0
 set SPARE_KEEP_REACH 0
-set SPARE_FLAVOR R
-set SPARE_FULL_GATES {INVx1 1 INVx4 1 BUFx2 1 BUFx4 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 XOR2x1 1 XNOR2x1 1
-  AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1}
-set SPARE_REDUCED_GATES {INVx1 1 BUFx2 1 NAND2x1 1 NOR2x1 1}
-set SPARE_FLOP SDFHx1
-set SPARE_FLOPS 1
-set SPARE_TIE TIELOx1
-set SPARE_TIE_LOADS 16
-set SPARE_CLUSTER_WIDTH 4.32
-set SPARE_CLOCK clk
 # The mouths of the channels, where the top row's verdict links, the ring and the miss chain turn
 # into the east region, took two full clusters in the first layout and left the router 28
 # violations after 20 minutes there; clusters keep this far from a channel's end and sides
