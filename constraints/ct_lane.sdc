@@ -69,9 +69,10 @@ proc budget_ports {reference way delay ports} {
   set_${way}_delay {*}$reference -min 0 $ports
 }
 
-# Budget the links to the top on clk
-set link_input_budget 560
-set link_output_budget 700
+# Budget the links to the top on clk. One pair serves both grades, because one top layout takes
+# one share of each link; make link-budgets holds the routed top's shares to it.
+set link_input_budget 580
+set link_output_budget 640
 if {$lane_mode eq "shift"} {
   set link_input_budget 4500
   set link_output_budget 4500

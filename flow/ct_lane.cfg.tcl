@@ -21,8 +21,8 @@ set CORNER SS
 
 # Floorplan
 set PLACE_SITE asap7sc7p5t
-set CORE_UTILIZATION 52
-set CORE_ASPECT_RATIO 1.10
+# The outline of the frozen floorplan, 101.088 x 112.32 um: sites and rows of the core
+set LANE_OUTLINE {1872 412}
 set CORE_EDGE_MARGIN 0.54
 set UTILIZATION_RANGE_LOW 51.0
 set UTILIZATION_RANGE_HIGH 53.0

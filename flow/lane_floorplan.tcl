@@ -35,7 +35,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
 
-# Size the outline for the utilization, on whole sites and rows
+# Keep the outline of the frozen floorplan, on whole sites and rows, and report the utilization
+# that it gives
 foreach lib [$db getLibs] {
   set site [$lib findSite $PLACE_SITE]
   if {$site ne "NULL"} {
@@ -44,13 +45,11 @@ foreach lib [$db getLibs] {
 }
 set site_width [to_microns [$site getWidth]]
 set row_height [to_microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set sites [expr {int(ceil(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
-set rows [expr {$rows + ($rows % 2)}]
+lassign $LANE_OUTLINE sites rows
 set lane_width [expr {$sites * $site_width}]
 set lane_height [expr {$rows * $row_height + 2 * $CORE_EDGE_MARGIN}]
-puts [format "lane outline %.3f x %.3f um, %d rows of %d sites" $lane_width $lane_height $rows $sites]
+puts [format "lane outline %.3f x %.3f um, %d rows of %d sites, %.1f%% utilization before scan and spares" \
+  $lane_width $lane_height $rows $sites [expr {100.0 * ($cell_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}]]
 
 # Make the rows over the whole width, so that pins sit on the lane boundary, and keep them off
 # the pin edges: the rails' via stacks there leave the router no room to reach the pins

@@ -6,8 +6,8 @@
 [[timing.port]]
 name = ["dsp*", "vrd_*", "miss_*", "install_*"]
 modes = ["func"]
-input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.700]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.640]
 
 # Ring hops between neighbouring nodes, on ring_clk
 [[timing.port]]
