@@ -20,6 +20,22 @@ PERIOD_1ghz := 1000
 FLOW_GRADE := 1ghz
 FLOW_PERIOD := CORE_PERIOD_PS=$(PERIOD_$(FLOW_GRADE))
 
+# Sign-off configuration of each level at each grade
+SIGNOFF_NAME_ct_lane_850mhz := ct_lane
+SIGNOFF_NAME_perlis_ct_850mhz := perlis_ct
+SIGNOFF_NAME_ct_lane_1ghz := ct_lane_1ghz
+SIGNOFF_NAME_perlis_ct_1ghz := perlis_ct_1ghz
+
+# Grades that the checks run at: every grade, or those that GRADE names. The recipes loop over them
+# as rows of grade, period and the lane's and the top's sign-off runs.
+CHECK_GRADES := $(or $(GRADE),$(GRADES))
+$(foreach grade,$(CHECK_GRADES),$(if $(filter $(grade),$(GRADES)),,$(error GRADE $(grade) is none of $(GRADES))))
+grade_row = $(1):$(PERIOD_$(1)):$(SIGNOFF_NAME_ct_lane_$(1)):$(SIGNOFF_NAME_perlis_ct_$(1))
+CHECK_GRADE_ROWS := $(foreach grade,$(CHECK_GRADES),$(call grade_row,$(grade)))
+
+# Open a shell loop over the check grades, which the recipe closes with done
+for_each_grade = for row in $(CHECK_GRADE_ROWS); do IFS=: read -r grade period lane_run top_run <<< "$$row";
+
 include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
@@ -403,21 +419,27 @@ $(CHECK_LIBERTY)/copied: $(SEQ_LIBS)
 	@echo "copied $(words $(SEQ_LIBS)) sequential views to $(CHECK_LIBERTY)"
 	@touch $@
 
-# Time the routed top flat with the lanes' netlists, in both modes at the slow and fast corners
+# Time the routed top flat with the lanes' netlists at each grade, in both modes at the slow and
+# fast corners
 check-flat-timing: $(CHECK_LIBERTY)/copied
-	@mkdir -p $(CHECKS)/logs
-	@passed=0; \
-	for mode in $(FLAT_MODES); do \
-	  for corner in $(FLAT_CORNERS); do \
-	    echo "flat timing, mode $$mode, corner $$corner"; \
-	    $(FLAT_CHECK) SIGNOFF_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$(CHECKS)/flat_timing/$${mode}_$$corner.rpt \
-	      $(call run_check,scripts/flat_timing.tcl,$(CHECKS)/logs/flat_timing_$${mode}_$$corner.log) \
-	      && passed=$$((passed + 1)); \
+	@failed=0; \
+	$(for_each_grade) \
+	  mkdir -p $(CHECKS)/$$grade/logs; \
+	  passed=0; \
+	  for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	      echo "flat timing $$grade ($$period ps), mode $$mode, corner $$corner"; \
+	      $(FLAT_CHECK) CHECK_GRADE=$$grade CORE_PERIOD_PS=$$period SIGNOFF_MODE=$$mode CHECK_CORNER=$$corner \
+	        CHECK_REPORT=$(CHECKS)/$$grade/flat_timing/$${mode}_$$corner.rpt \
+	        $(call run_check,scripts/flat_timing.tcl,$(CHECKS)/$$grade/logs/flat_timing_$${mode}_$$corner.log) \
+	        && passed=$$((passed + 1)); \
+	    done; \
 	  done; \
+	  sessions=$$(($(words $(FLAT_MODES)) * $(words $(FLAT_CORNERS)))); \
+	  echo "flat timing $$grade ($$period ps): $$passed of $$sessions mode and corner sessions passed"; \
+	  [ $$passed -eq $$sessions ] || failed=1; \
 	done; \
-	sessions=$$(($(words $(FLAT_MODES)) * $(words $(FLAT_CORNERS)))); \
-	echo "flat timing: $$passed of $$sessions mode and corner sessions passed"; \
-	[ $$passed -eq $$sessions ]
+	exit $$failed
 
 # Worst setup and hold paths of each sign-off timing session, loaded as sign-off loads it, four
 # sessions at a time. WORST_PATHS_PROJECT can name another checkout, such as a release clone,
@@ -480,18 +502,23 @@ trace-paths:
 	  || { echo "FAIL trace paths:"; tail -n 2 $(TRACE_REPORT:.txt=.log); exit 1; }
 	@echo "traced paths in $(TRACE_REPORT)"
 
-# Measure the core clock's insertion and skew on the flat routed top at every corner
+# Measure the core clock's insertion and skew on the flat routed top at each grade and every corner
 check-clock: $(CHECK_LIBERTY)/copied
-	@mkdir -p $(CHECKS)/logs
-	@passed=0; \
-	for corner in $(CLOCK_CORNERS); do \
-	  echo "clock insertion, corner $$corner"; \
-	  $(FLAT_CHECK) SIGNOFF_MODE=func CHECK_CORNER=$$corner CHECK_REPORT=$(CHECKS)/clock/insertion_$$corner.txt \
-	    $(call run_check,scripts/clock_insertion.tcl,$(CHECKS)/logs/clock_insertion_$$corner.log) \
-	    && passed=$$((passed + 1)); \
+	@failed=0; \
+	$(for_each_grade) \
+	  mkdir -p $(CHECKS)/$$grade/logs; \
+	  passed=0; \
+	  for corner in $(CLOCK_CORNERS); do \
+	    echo "clock insertion $$grade ($$period ps), corner $$corner"; \
+	    $(FLAT_CHECK) CHECK_GRADE=$$grade CORE_PERIOD_PS=$$period SIGNOFF_MODE=func CHECK_CORNER=$$corner \
+	      CHECK_REPORT=$(CHECKS)/$$grade/clock/insertion_$$corner.txt \
+	      $(call run_check,scripts/clock_insertion.tcl,$(CHECKS)/$$grade/logs/clock_insertion_$$corner.log) \
+	      && passed=$$((passed + 1)); \
+	  done; \
+	  echo "clock insertion $$grade ($$period ps): $$passed of $(words $(CLOCK_CORNERS)) corners passed"; \
+	  [ $$passed -eq $(words $(CLOCK_CORNERS)) ] || failed=1; \
 	done; \
-	echo "clock insertion: $$passed of $(words $(CLOCK_CORNERS)) corners passed"; \
-	[ $$passed -eq $(words $(CLOCK_CORNERS)) ]
+	exit $$failed
 
 # Share of SLVT cells at the routed top, each lane copy counted
 check-vt:
@@ -578,22 +605,25 @@ test-checks: $(CHECK_LIBERTY)/copied
 	bash tests/test_checks.sh
 
 # Hold the top's abstract to the routed top's pins, and its timing views to the flat routed top at
-# the slow and fast corners, in the flow's mode that the views are written in
+# the slow and fast corners. The views are written once, in the flow's mode at the flow's grade, and
+# serve both grades, so they are held to the flat top in that mode and grade alone, whatever GRADE says.
 TOP_VIEW_CORNERS ?= SS FF
 TOP_VIEW_LEF ?= $(VIEW_COPIES)/perlis_ct.lef
 TOP_VIEW_LIBERTY ?= $(VIEW_COPIES)
+TOP_VIEW_CHECKS = $(CHECKS)/$(FLOW_GRADE)
 .PHONY: check-top-views test-views
 check-top-views: $(CHECK_LIBERTY)/copied
-	@mkdir -p $(CHECKS)/logs $(CHECKS)/top_views
+	@mkdir -p $(TOP_VIEW_CHECKS)/logs $(TOP_VIEW_CHECKS)/top_views
 	@failed=0; \
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  echo "top views, flat port timing at $$corner"; \
-	  rm -f $(CHECKS)/top_views/flat_$$corner.txt; \
-	  $(FLAT_CHECK) SIGNOFF_MODE=flow CHECK_CORNER=$$corner CHECK_REPORT=$(CHECKS)/top_views/flat_$$corner.txt \
-	    $(call run_check,scripts/check_top_views.tcl,$(CHECKS)/logs/top_views_$$corner.log) || failed=1; \
+	  echo "top views $(FLOW_GRADE) ($(PERIOD_$(FLOW_GRADE)) ps), flat port timing at $$corner"; \
+	  rm -f $(TOP_VIEW_CHECKS)/top_views/flat_$$corner.txt; \
+	  $(FLAT_CHECK) CHECK_GRADE=$(FLOW_GRADE) $(FLOW_PERIOD) SIGNOFF_MODE=flow CHECK_CORNER=$$corner \
+	    CHECK_REPORT=$(TOP_VIEW_CHECKS)/top_views/flat_$$corner.txt \
+	    $(call run_check,scripts/check_top_views.tcl,$(TOP_VIEW_CHECKS)/logs/top_views_$$corner.log) || failed=1; \
 	done; \
 	python3 scripts/check_top_views.py --design perlis_ct --lef $(TOP_VIEW_LEF) --def $(CHECK_TOP)/final.def \
-	  $(foreach corner,$(TOP_VIEW_CORNERS),--corner $(corner)=$(TOP_VIEW_LIBERTY)/perlis_ct_$(corner).lib,$(CHECKS)/top_views/flat_$(corner).txt) \
+	  $(foreach corner,$(TOP_VIEW_CORNERS),--corner $(corner)=$(TOP_VIEW_LIBERTY)/perlis_ct_$(corner).lib,$(TOP_VIEW_CHECKS)/top_views/flat_$(corner).txt) \
 	  || failed=1; \
 	exit $$failed
 
@@ -601,16 +631,19 @@ check-top-views: $(CHECK_LIBERTY)/copied
 test-views: $(CHECK_LIBERTY)/copied
 	bash tests/test_views.sh
 
-# Figures of the clock owner's note: the core clock's arrival by level and kind of sink at every
-# corner on the flat routed top, and the flavours of the clock-tree cells
+# Figures of the clock owner's note: the core clock's arrival by level and kind of sink at each grade
+# and every corner on the flat routed top, and the flavours of the clock-tree cells
 .PHONY: clock-note
 clock-note: $(CHECK_LIBERTY)/copied
-	@mkdir -p $(CHECKS)/logs
-	@for corner in SS TT FF; do \
-	  echo "clock sinks, corner $$corner"; \
-	  $(FLAT_CHECK) SIGNOFF_MODE=func CHECK_CORNER=$$corner CHECK_REPORT=$(CHECKS)/clock/sinks_$$corner.txt \
-	    $(call run_check,scripts/clock_sinks.tcl,$(CHECKS)/logs/clock_sinks_$$corner.log); \
-	  cat $(CHECKS)/clock/sinks_$$corner.txt; \
+	@$(for_each_grade) \
+	  mkdir -p $(CHECKS)/$$grade/logs; \
+	  for corner in SS TT FF; do \
+	    echo "clock sinks $$grade ($$period ps), corner $$corner"; \
+	    $(FLAT_CHECK) CHECK_GRADE=$$grade CORE_PERIOD_PS=$$period SIGNOFF_MODE=func CHECK_CORNER=$$corner \
+	      CHECK_REPORT=$(CHECKS)/$$grade/clock/sinks_$$corner.txt \
+	      $(call run_check,scripts/clock_sinks.tcl,$(CHECKS)/$$grade/logs/clock_sinks_$$corner.log); \
+	    cat $(CHECKS)/$$grade/clock/sinks_$$corner.txt; \
+	  done; \
 	done
 	python3 scripts/clock_cells.py $(CHECK_TOP)/final.def $(CHECK_LANE)/final.def
 

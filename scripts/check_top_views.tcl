@@ -54,7 +54,8 @@ if {[catch {
 
   # Write the worst path of each port, edge and clock, in picoseconds
   set report [open $report_file w]
-  puts $report "# port timing of $DESIGN_NAME flat at $corner, mode $::env(SIGNOFF_MODE)"
+  puts $report "# port timing of $DESIGN_NAME flat at $corner, mode $::env(SIGNOFF_MODE), grade $check_grade\
+    (core period $check_period ps)"
   foreach clock $clocks {
     set port [lindex [get_property $clock sources] 0]
     puts $report [format "clock %s %s %.3f %.3f" [get_name $clock] [get_full_name $port] \

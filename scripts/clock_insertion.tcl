@@ -34,7 +34,7 @@ if {[catch {
   }
   puts "[tcl::mathop::+ {*}[lmap {group pins} $sinks {llength $pins}]] clock pins of clk, $gates clock gates left out"
   if {[llength $unclocked] > 0} {
-    puts "FAIL clock insertion $corner: [llength $unclocked] clock pins get no clock edge, [lrange $unclocked 0 2]"
+    puts "FAIL clock insertion $check_grade $corner: [llength $unclocked] clock pins get no clock edge, [lrange $unclocked 0 2]"
     exit 1
   }
 
@@ -42,7 +42,8 @@ if {[catch {
   set report_file $::env(CHECK_REPORT)
   file mkdir [file dirname $report_file]
   set report [open $report_file w]
-  puts $report "clk insertion at $corner in ps: late arrivals with the derates and the port's driving cell"
+  puts $report "clk insertion at $corner in ps, grade $check_grade (core period $check_period ps): late arrivals with the\
+    derates and the port's driving cell"
   puts $report "skew: spread of those arrivals within each level and over all"
   set failures 0
   set lane_skews {}
@@ -80,7 +81,7 @@ if {[catch {
     }
   }
   if {$all_latest eq ""} {
-    puts "FAIL clock insertion $corner: no clock pin of clk found"
+    puts "FAIL clock insertion $check_grade $corner: no clock pin of clk found"
     exit 1
   }
 
@@ -103,11 +104,11 @@ if {[catch {
   set summary [format "insertion %.1f ps (limit %.0f), overall skew %.1f ps (limit %.0f), worst lane skew %.1f ps (limit %.0f)" \
     $insertion $insertion_limit $skew $skew_limit [tcl::mathfunc::max 0 {*}$lane_skews] $lane_skew_limit]
   if {$failures > 0} {
-    puts "FAIL clock insertion $corner: $summary"
+    puts "FAIL clock insertion $check_grade $corner: $summary"
     exit 1
   }
-  puts "PASS clock insertion $corner: $summary"
+  puts "PASS clock insertion $check_grade $corner: $summary"
 } message]} {
-  puts "FAIL clock insertion $::env(CHECK_CORNER): $message"
+  puts "FAIL clock insertion $::env(CHECK_GRADE) $::env(CHECK_CORNER): $message"
   exit 1
 }

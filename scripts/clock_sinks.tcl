@@ -26,7 +26,8 @@ if {[catch {
   set report_file $::env(CHECK_REPORT)
   file mkdir [file dirname $report_file]
   set report [open $report_file w]
-  puts $report "clk arrival at $corner in ps, late, with the derates and the port's driving cell"
+  puts $report "clk arrival at $corner in ps, grade $check_grade (core period $check_period ps), late, with the derates\
+    and the port's driving cell"
   puts $report [format "%-22s %6s %8s %8s %8s" sinks pins latest mean earliest]
   foreach group [list "$DESIGN_NAME registers" "lanes registers" "lanes macro pins"] {
     if {![dict exists $arrivals $group]} {
@@ -39,6 +40,6 @@ if {[catch {
   close $report
   puts "table in $report_file"
 } message]} {
-  puts "FAIL clock sinks $::env(CHECK_CORNER): $message"
+  puts "FAIL clock sinks $::env(CHECK_GRADE) $::env(CHECK_CORNER): $message"
   exit 1
 }

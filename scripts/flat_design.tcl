@@ -4,7 +4,17 @@ source $::env(FLOW_CONFIG)
 set corner $::env(CHECK_CORNER)
 set top_dir $::env(BUILD_DIR)
 set lane_dir $::env(LANE_DIR)
-puts "reading $DESIGN_NAME with its $LANE_MASTER copies flat at $corner, mode $::env(SIGNOFF_MODE)"
+
+# Take the speed grade and its core period, which the constraints read too
+foreach name {CHECK_GRADE CORE_PERIOD_PS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set; give the speed grade and its core period"
+  }
+}
+set check_grade $::env(CHECK_GRADE)
+set check_period $::env(CORE_PERIOD_PS)
+puts "reading $DESIGN_NAME with its $LANE_MASTER copies flat at $corner, mode $::env(SIGNOFF_MODE),\
+  grade $check_grade (core period $check_period ps)"
 
 # Read one Liberty file, which the pattern must name alone
 proc read_one {pattern} {

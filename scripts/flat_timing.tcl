@@ -27,7 +27,7 @@ if {[catch {
   set report_file $::env(CHECK_REPORT)
   file mkdir [file dirname $report_file]
   set report [open $report_file w]
-  puts $report "flat timing of $DESIGN_NAME, mode $mode, corner $corner"
+  puts $report "flat timing of $DESIGN_NAME at grade $check_grade (core period $check_period ps), mode $mode, corner $corner"
   puts $report [format "setup_wns_ps %.1f" $setup_worst]
   puts $report [format "setup_tns_ps %.1f" $setup_total]
   puts $report [format "hold_wns_ps %.1f" $hold_worst]
@@ -43,15 +43,15 @@ if {[catch {
   set summary [format "setup WNS %.1f ps TNS %.1f ps at %s, hold WNS %.1f ps TNS %.1f ps at %s" \
     $setup_worst $setup_total $setup_end $hold_worst $hold_total $hold_end]
   if {$setup_end eq "none" || $hold_end eq "none"} {
-    puts "FAIL flat timing $mode $corner: no timed path, $summary"
+    puts "FAIL flat timing $check_grade $mode $corner: no timed path, $summary"
     exit 1
   }
   if {$setup_worst < 0 || $hold_worst < 0} {
-    puts "FAIL flat timing $mode $corner: $summary"
+    puts "FAIL flat timing $check_grade $mode $corner: $summary"
     exit 1
   }
-  puts "PASS flat timing $mode $corner: $summary"
+  puts "PASS flat timing $check_grade $mode $corner: $summary"
 } message]} {
-  puts "FAIL flat timing $::env(SIGNOFF_MODE) $::env(CHECK_CORNER): $message"
+  puts "FAIL flat timing $::env(CHECK_GRADE) $::env(SIGNOFF_MODE) $::env(CHECK_CORNER): $message"
   exit 1
 }

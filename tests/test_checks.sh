@@ -37,18 +37,24 @@ for file in $lane/final.v $lane/final.def $lane/final.spef $lane/scan_chains.txt
   [ -f "$file" ] || { echo "FAIL: no $file, so the cases on the routed levels can't run"; exit 1; }
 done
 
+# Grades: the checks refuse a grade that has no period
+check grade_unknown fail "GRADE 900mhz is none of 850mhz 1ghz" \
+  make --no-print-directory check-flat-timing CHECKS=$out/flat GRADE=900mhz
+
 # Flat timing: a cut period misses setup, and a lane without parasitics can't be timed
 broken_copy sed $cases/core_period_cut.sed constraints/perlis_ct.sdc $out/period_cut.sdc
-check flat_timing_period_cut fail "FAIL flat timing func SS: setup WNS -" \
-  make --no-print-directory check-flat-timing CHECKS=$out/flat FLAT_MODES=func FLAT_CORNERS=SS FLAT_SDC=$out/period_cut.sdc
+check flat_timing_period_cut fail "FAIL flat timing 1ghz func SS: setup WNS -" \
+  make --no-print-directory check-flat-timing CHECKS=$out/flat GRADE=1ghz FLAT_MODES=func FLAT_CORNERS=SS \
+  FLAT_SDC=$out/period_cut.sdc
 link_level $lane $out/lane_without_spef final.v final.def scan_chains.txt
-check flat_timing_no_lane_parasitics fail "FAIL flat timing func SS: .*final.spef" \
-  make --no-print-directory check-flat-timing CHECKS=$out/flat FLAT_MODES=func FLAT_CORNERS=SS LANE=$out/lane_without_spef
+check flat_timing_no_lane_parasitics fail "FAIL flat timing 850mhz func SS: .*final.spef" \
+  make --no-print-directory check-flat-timing CHECKS=$out/flat GRADE=850mhz FLAT_MODES=func FLAT_CORNERS=SS \
+  LANE=$out/lane_without_spef
 
 # Clock insertion: a late clock source breaks the cap
 broken_copy sed $cases/clock_source_late.sed constraints/perlis_ct.sdc $out/clock_late.sdc
 check clock_source_late fail "miss: insertion" \
-  make --no-print-directory check-clock CHECKS=$out/clock CLOCK_CORNERS=SS FLAT_SDC=$out/clock_late.sdc
+  make --no-print-directory check-clock CHECKS=$out/clock GRADE=1ghz CLOCK_CORNERS=SS FLAT_SDC=$out/clock_late.sdc
 
 # SLVT share: too many SLVT cells, and a layout that can't be read
 check vt_share_high fail "FAIL vt share: SLVT 80.0% of 5 logic cells" python3 scripts/vt_share.py $cases/vt_top.def $cases/vt_lane.def

@@ -1,2 +1,2 @@
-# Cut the core clock's period from 1176 to 900 ps
-s/^set core_period 1176$/set core_period 900/
+# Cut the core clock's period to 900 ps
+s/^create_clock -name clk -period \$core_period /create_clock -name clk -period 900 /
