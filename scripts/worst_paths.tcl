@@ -4,15 +4,18 @@ package require json
 
 # Report anything that stops the script as its failure
 if {[catch {
+  foreach name {PATHS_LEVEL PATHS_GRADE PATHS_PERIOD_PS PATHS_MODE PATHS_CORNER PATHS_SIGNOFF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "$name is not set"
+    }
+  }
   set level $::env(PATHS_LEVEL)
+  set grade $::env(PATHS_GRADE)
+  set period $::env(PATHS_PERIOD_PS)
   set mode $::env(PATHS_MODE)
   set corner $::env(PATHS_CORNER)
-  set signoff_dir build/signoff/$level
-  if {[info exists ::env(PATHS_SIGNOFF)] && $::env(PATHS_SIGNOFF) ne ""} {
-    set signoff_dir $::env(PATHS_SIGNOFF)
-  }
-  set session_dir [file normalize $signoff_dir/timing/$mode/$corner]
-  puts "worst paths of $level, mode $mode, corner $corner, from $session_dir"
+  set session_dir [file normalize $::env(PATHS_SIGNOFF)/timing/$mode/$corner]
+  puts "worst paths of $level at grade $grade ($period ps), mode $mode, corner $corner, from $session_dir"
 
   # Find the session's script and reports
   foreach file {sta.tcl setup.rpt hold.rpt} {
@@ -48,6 +51,15 @@ if {[catch {
     }
   }
   puts "session: [llength $session(libs)] libraries, $session(odb), [expr {$session(spef) eq {} ? {no extraction} : $session(spef)}]"
+
+  # Hold the session to the grade, since the constraints below are read with the session's own period
+  set session_period none
+  if {[dict exists $session(vars) CORE_PERIOD_PS]} {
+    set session_period [dict get $session(vars) CORE_PERIOD_PS]
+  }
+  if {$session_period ne $period} {
+    error "the session's CORE_PERIOD_PS is $session_period, not $period ps of the $grade grade"
+  }
 
   # Hold the session to the project whose commit the table names
   if {[info exists ::env(PATHS_PROJECT)] && $::env(PATHS_PROJECT) ne ""
@@ -344,7 +356,7 @@ if {[catch {
 
   # Write the table
   set lines [list \
-    "worst paths of $level, mode $mode, corner $corner" \
+    "worst paths of $level at grade $grade (core period $period ps), mode $mode, corner $corner" \
     "session: [project_path $session(here) $session(root)]" \
     "sign-off's reports: worst setup $signoff_setup ps, worst hold $signoff_hold ps" \
     "changed after sign-off's reports: [expr {[llength $changed] ? [join [lmap file $changed {project_path $file $session(root)}] {, }] : {nothing}}]" \
@@ -365,7 +377,7 @@ if {[catch {
   # where each cell of its data path stands and the span of each net that a cell drives
   if {[info exists ::env(PATHS_ENDPOINTS)] && $::env(PATHS_ENDPOINTS) ne ""} {
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
-    set traced {}
+    set traced [list "traced setup paths of $level at grade $grade (core period $period ps), mode $mode, corner $corner" ""]
     foreach name [regexp -all -inline {\S+} $::env(PATHS_ENDPOINTS)] {
       set pins [get_pins -quiet $name]
       if {[llength $pins] != 1} {

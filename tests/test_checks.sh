@@ -84,14 +84,20 @@ broken_copy sed $cases/lane_scan_input_tied.sed $lane/final.v $out/lane_scan_tie
 check scan_input_tied fail "FAIL scan shift: 1 of 20 chains wrong" \
   make --no-print-directory check-scan-lane CHECKS=$out/scan LANE=$out/lane_scan_tied
 
-# IR sum: shares within budget pass, a top over its share fails, and a missing report or figure fails
-check ir_within 0 "PASS ir sum: lane 0.210% + top 1.520% = 1.730%" \
-  python3 scripts/ir_sum.py --lane $cases/ir_lane.json --top $cases/ir_top.json
-check ir_top_over fail "FAIL ir sum: .*top 1.830% over 1.7%" \
-  python3 scripts/ir_sum.py --lane $cases/ir_lane.json --top $cases/ir_top_over.json
-check ir_report_missing fail "FAIL ir sum: cannot read the top's drop" \
-  python3 scripts/ir_sum.py --lane $cases/ir_lane.json --top $out/no_such_report.json
+# IR sum: shares within budget pass, a top over its share fails, and a missing report or figure, or
+# a run of another grade, fails
+ir_sum="python3 scripts/ir_sum.py --grade 850mhz --period-ps 1176"
+check ir_within 0 "PASS ir sum 850mhz (1176 ps): lane 0.210% + top 1.520% = 1.730%" \
+  $ir_sum --lane $cases/ir_lane.json --top $cases/ir_top.json
+check ir_top_over fail "FAIL ir sum 850mhz (1176 ps): .*top 1.830% over 1.7%" \
+  $ir_sum --lane $cases/ir_lane.json --top $cases/ir_top_over.json
+check ir_report_missing fail "FAIL ir sum 850mhz (1176 ps): cannot read the top's drop" \
+  $ir_sum --lane $cases/ir_lane.json --top $out/no_such_report.json
 check ir_figure_missing fail "gives no ir_drop_pct" \
-  python3 scripts/ir_sum.py --lane $cases/ir_lane.json --top $cases/ir_top_no_figure.json
+  $ir_sum --lane $cases/ir_lane.json --top $cases/ir_top_no_figure.json
+check ir_other_grade fail "FAIL ir sum 1ghz (1000 ps): cannot read the lane's drop: .*ir_lane.json is a run at period_ns 1.176, not the grade's 1.000" \
+  python3 scripts/ir_sum.py --grade 1ghz --period-ps 1000 --lane $cases/ir_lane.json --top $cases/ir_top.json
+check ir_through_make fail "FAIL ir sum 1ghz (1000 ps): cannot read the lane's drop: .*ct_lane_1ghz/report.json" \
+  make --no-print-directory check-ir CHECKS=$out/ir GRADE=1ghz CHECK_SIGNOFF=$out/no_such_signoff
 
 report
