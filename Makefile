@@ -121,10 +121,12 @@ LAYOUT_SHARED := flow/common.tcl flow/spares.cfg.tcl $(CELLS)/dont_use.txt /opt/
   $(foreach flavor,R L SL,asap7sc7p5t_28_$(flavor)_1x_220121a.lef))
 LANE_SETTINGS := flow/ct_lane.cfg.tcl constraints/ct_lane.sdc
 TOP_SETTINGS := flow/perlis_ct.cfg.tcl constraints/perlis_ct.sdc
-LANE_LAYOUT := FLOW_CONFIG=flow/ct_lane.cfg.tcl BUILD_DIR=$(LANE) NETLIST=$(LANE)/synth.v \
-  SDC=constraints/ct_lane.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow $(FLOW_PERIOD)
-TOP_LAYOUT := FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v LANE_DIR=$(LANE) \
-  SDC=constraints/perlis_ct.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow $(FLOW_PERIOD)
+LANE_SESSION := FLOW_CONFIG=flow/ct_lane.cfg.tcl BUILD_DIR=$(LANE) NETLIST=$(LANE)/synth.v \
+  SDC=constraints/ct_lane.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
+TOP_SESSION := FLOW_CONFIG=flow/perlis_ct.cfg.tcl BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v LANE_DIR=$(LANE) \
+  SDC=constraints/perlis_ct.sdc DONT_USE=$(CELLS)/dont_use.txt SIGNOFF_MODE=flow
+LANE_LAYOUT := $(LANE_SESSION) $(FLOW_PERIOD)
+TOP_LAYOUT := $(TOP_SESSION) $(FLOW_PERIOD)
 LANE_VIEWS := $(LANE)/views/ct_lane.lef $(foreach corner,SS FF TT,$(LANE)/views/ct_lane_$(corner).lib)
 
 # One layout step: folder, name, script, inputs, environment, product
@@ -254,12 +256,17 @@ $(foreach corner,SS FF TT,$(eval $(call layout_step,$(TOP),abstract_$(corner),fl
 $(TOP)/views/perlis_ct.lef: $(TOP)/views/perlis_ct_SS.lib
 TOP_VIEWS := $(TOP)/views/perlis_ct.lef $(foreach corner,SS FF TT,$(TOP)/views/perlis_ct_$(corner).lib)
 
-# Constraints of each mode for the hand-off, resolved on each routed level
-$(foreach mode,func shift,$(eval $(call layout_step,$(LANE),sdc_$(mode),flow/mode_sdc.tcl,\
-  $(LANE)/12_final.odb $(LANE)/final.spef $(LANE_SETTINGS),$(LANE_LAYOUT) SIGNOFF_MODE=$(mode),$(LANE)/views/ct_lane_$(mode).sdc)))
-$(foreach mode,func shift,$(eval $(call layout_step,$(TOP),sdc_$(mode),flow/mode_sdc.tcl,\
-  $(TOP)/13_eco.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),$(TOP_LAYOUT) SIGNOFF_MODE=$(mode) FINAL_STAGE=13_eco,$(TOP)/views/perlis_ct_$(mode).sdc)))
-MODE_SDC := $(foreach mode,func shift,$(LANE)/views/ct_lane_$(mode).sdc $(TOP)/views/perlis_ct_$(mode).sdc)
+# Constraints of each grade and mode for the hand-off, resolved on each routed level
+$(foreach grade,$(GRADES),$(foreach mode,func shift,$(eval $(call layout_step,$(LANE),sdc_$(grade)_$(mode),flow/mode_sdc.tcl,\
+  $(LANE)/12_final.odb $(LANE)/final.spef $(LANE_SETTINGS),\
+  $(LANE_SESSION) CORE_PERIOD_PS=$(PERIOD_$(grade)) SPEED_GRADE=$(grade) SIGNOFF_MODE=$(mode),\
+  $(LANE)/views/ct_lane_$(grade)_$(mode).sdc))))
+$(foreach grade,$(GRADES),$(foreach mode,func shift,$(eval $(call layout_step,$(TOP),sdc_$(grade)_$(mode),flow/mode_sdc.tcl,\
+  $(TOP)/13_eco.odb $(TOP)/final.spef $(LANE_VIEWS) $(TOP_SETTINGS),\
+  $(TOP_SESSION) CORE_PERIOD_PS=$(PERIOD_$(grade)) SPEED_GRADE=$(grade) SIGNOFF_MODE=$(mode) FINAL_STAGE=13_eco,\
+  $(TOP)/views/perlis_ct_$(grade)_$(mode).sdc))))
+MODE_SDC := $(foreach grade,$(GRADES),$(foreach mode,func shift,\
+  $(LANE)/views/ct_lane_$(grade)_$(mode).sdc $(TOP)/views/perlis_ct_$(grade)_$(mode).sdc))
 
 # Copies of the abstracts and timing views that begin with a line naming their generator and the
 # last commit of their sources; sign-off holds the committed views in views/ equal to these
@@ -677,8 +684,8 @@ clock-note: $(CHECK_LIBERTY)/copied
 	done
 	python3 scripts/clock_cells.py $(CHECK_TOP)/final.def $(CHECK_LANE)/final.def
 
-# Hand off both levels: their layouts, netlists, parasitics, views, each mode's constraints and
+# Hand off both levels: their layouts, netlists, parasitics, views, the constraints of each grade and mode and
 # the excluded cell list, with a manifest
 handoff: $(HANDOFF_FILES)
-	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --cells $(CELLS) --level ct_lane=$(LANE) \
-	  --level perlis_ct=$(TOP)
+	python3 scripts/collect_handoff.py --out $(BUILD)/handoff --cells $(CELLS) \
+	  $(foreach grade,$(GRADES),--grade $(grade)=$(PERIOD_$(grade))) --level ct_lane=$(LANE) --level perlis_ct=$(TOP)

@@ -11,7 +11,9 @@ time_built_tree read_spef $BUILD_DIR/final.spef
 set views $BUILD_DIR/views
 file mkdir $views
 
-# Write them as plain SDC, which needs none of the project's procedures
+# Write them as plain SDC, which needs none of the project's procedures, one file for each speed
+# grade and mode
 set mode $::env(SIGNOFF_MODE)
-write_sdc -no_timestamp $views/${DESIGN_NAME}_$mode.sdc
-puts "wrote the $mode constraints"
+set grade $::env(SPEED_GRADE)
+write_sdc -no_timestamp $views/${DESIGN_NAME}_${grade}_$mode.sdc
+puts "wrote the $mode constraints of the $grade grade, core period $::env(CORE_PERIOD_PS) ps"

@@ -35,7 +35,7 @@ class View:
         self.sources = list(sources)
 
 
-def views_of(design, folder):
+def views_of(design, folder, grades):
     views = [
         View("GDS", folder / "final.gds", f"{design}.gds", sources=["scripts/stream_gds.py"]),
         View("LEF", folder / "views" / f"{design}.lef", f"{design}.lef", f"MACRO {design}", folder / "abstract_SS.sum"),
@@ -44,8 +44,8 @@ def views_of(design, folder):
     ]
     views += [View(f"Liberty {corner}", folder / "views" / f"{design}_{corner}.lib", f"{design}_{corner}.lib",
                    f"library ({design}_{corner})", folder / f"abstract_{corner}.sum") for corner in CORNERS]
-    views += [View(f"SDC {mode}", folder / "views" / f"{design}_{mode}.sdc", f"{design}_{mode}.sdc", "create_clock",
-                   folder / f"sdc_{mode}.sum") for mode in MODES]
+    views += [View(f"SDC {grade} {mode}", folder / "views" / f"{design}_{grade}_{mode}.sdc", f"{design}_{grade}_{mode}.sdc",
+                   "create_clock", folder / f"sdc_{grade}_{mode}.sum") for grade in grades for mode in MODES]
     return views
 
 
@@ -104,7 +104,8 @@ class Records:
                     return folder.parent / f"abstract_{corner}.sum"
             for mode in MODES:
                 if path.suffix == ".sdc" and stem.endswith(f"_{mode}"):
-                    return folder.parent / f"sdc_{mode}.sum"
+                    grade = stem[:-len(mode) - 1].rpartition("_")[2]
+                    return folder.parent / f"sdc_{grade}_{mode}.sum"
             if path.suffix == ".lef":
                 return folder.parent / "abstract_SS.sum"
         return None
@@ -269,9 +270,9 @@ def summary(design, found):
     return lines
 
 
-def trace_level(design, folder, records, kinds=None):
+def trace_level(design, folder, records, grades, kinds=None):
     """Faults of each view of a level, and the sources of each; kinds keeps views whose kind starts so."""
-    views = [view for view in views_of(design, folder) if kinds is None or view.kind.startswith(kinds)]
+    views = [view for view in views_of(design, folder, grades) if kinds is None or view.kind.startswith(kinds)]
     faults = []
     stale = []
     traced = {}
@@ -318,6 +319,8 @@ def main():
                                                  "or head the abstracts and timing views for committing.")
     parser.add_argument("--level", action="append", required=True, metavar="DESIGN=FOLDER",
                         help="a level's design name and build folder")
+    parser.add_argument("--grade", action="append", default=[], metavar="GRADE=PS",
+                        help="a speed grade and its core period in ps, whose constraints are handed off")
     parser.add_argument("--build", default="build", help="the build area, whose files are traced by their records")
     parser.add_argument("--out", help="hand-off folder, replaced as a whole")
     parser.add_argument("--cells", help="folder of the excluded cell list, handed off with the list's script")
@@ -328,6 +331,14 @@ def main():
     options = parser.parse_args()
     if not options.out and not options.views:
         parser.error("give --out, --views or both")
+    grades = {}
+    for entry in options.grade:
+        grade, _, period = entry.partition("=")
+        if not grade or not period.isdigit():
+            parser.error(f"'{entry}' is not GRADE=PS")
+        grades[grade] = period
+    if options.out and not grades:
+        parser.error("give each speed grade with --grade, since the constraints are handed off for each")
 
     records = Records(Path(options.build))
     levels = []
@@ -338,7 +349,8 @@ def main():
             print(f"FAIL handoff: '{entry}' is not DESIGN=FOLDER")
             return 1
         print(f"handoff: tracing the views of {design} in {folder}")
-        views, traced, found = trace_level(design, Path(folder), records, None if options.out else ("LEF", "Liberty"))
+        views, traced, found = trace_level(design, Path(folder), records, grades,
+                                           None if options.out else ("LEF", "Liberty"))
         faults += found
         levels.append((design, views, traced))
 
@@ -353,10 +365,14 @@ def main():
                 if view.kind.startswith("Liberty"):
                     modes[(design, name)] = check_liberty(view, view.kind.split()[1], records)
                 if view.kind.startswith("SDC"):
+                    _, grade, mode = view.kind.split()
                     command, _ = records.read(view.record)
-                    mode = mode_of(command, "SIGNOFF_MODE")
-                    if mode != view.kind.split()[1]:
-                        raise HandoffError(f"{view.path} was written in mode {mode}")
+                    if mode_of(command, "SIGNOFF_MODE") != mode:
+                        raise HandoffError(f"{view.path} was written in mode {mode_of(command, 'SIGNOFF_MODE')}")
+                    periods = re.findall(r"(?:^|\s)CORE_PERIOD_PS=(\S+)", command)
+                    if periods != [grades[grade]]:
+                        found = " and ".join(f"{period} ps" for period in periods) or "no core period"
+                        raise HandoffError(f"{view.path} was written at {found}, not {grades[grade]} ps of the {grade} grade")
     except HandoffError as error:
         faults.append(str(error))
     if faults:
@@ -452,6 +468,8 @@ def main():
         "# SPEF: the ASAP7 platform has one extraction rule set (rcx_patterns.rules), so each level has one",
         "# SPEF, which serves every timing corner.",
         "# Liberty: each corner was written in a session of its own, from constraints without input drivers.",
+        "# SDC: each speed grade's constraints in each mode, at its core period ("
+        + ", ".join(f"{grade} {period} ps" for grade, period in grades.items()) + ").",
         "# GDS: a level that another places is merged into that level's GDS. The SRAM fakeram_256x64 is an",
         "# empty cell, because the platform has no layout of it.",
     ]
