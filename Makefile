@@ -383,9 +383,10 @@ check-setup-lane: $(LANE)/5_scan_stitch.odb
 	done; \
 	exit $$failed
 
-# The check must fail on broken copies of the stitched lane and its constraints
+# The check must fail on broken copies of the stitched lane and its constraints, and on constraints
+# read without a grade's core period
 test-setup-check: $(LANE)/5_scan_stitch.odb
-	bash tests/test_check_setup.sh $(LANE)/5_scan_stitch.def
+	$(FLOW_PERIOD) bash tests/test_check_setup.sh $(LANE)/5_scan_stitch.def
 
 include tools/equiv.mk
 
