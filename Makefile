@@ -390,6 +390,13 @@ test-setup-check: $(LANE)/5_scan_stitch.odb
 
 include tools/equiv.mk
 
+# Each grade with its period and its lane and top sign-off runs, one a line, the flow's grade marked,
+# for the scripts that sign off and check both grades
+.PHONY: print-grades
+print-grades:
+	@$(foreach grade,$(GRADES),echo "$(grade) $(PERIOD_$(grade)) $(SIGNOFF_NAME_ct_lane_$(grade)) \
+	  $(SIGNOFF_NAME_perlis_ct_$(grade))$(if $(filter $(grade),$(FLOW_GRADE)), flow)";)
+
 # Checks of every landing; add mutants to the sign-off checks once the bench passes
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 .PHONY: ci

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both levels and the project's own checks
+# Sign-off of both levels at both speed grades and the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,27 +14,57 @@ mkdir -p "$logs"
 
 source scripts/steps.sh
 
-# Build both levels to GDS and their views, and sign off each level. The top's levels check reads
-# the lane's run as it stood when the top's run began, so the lane goes first.
+# Read the speed grades, their lane and top sign-off runs and the flow's grade from the Makefile
+table=$(make --no-print-directory -s print-grades) || { echo "FAIL cannot read the speed grades from the Makefile"; exit 1; }
+grades=()
+lane_runs=()
+top_runs=()
+flow_grade=""
+while read -r grade period lane top flow; do
+  echo "grade $grade: core period $period ps, sign-off runs $lane and $top"
+  grades+=("$grade")
+  lane_runs+=("'signoff run signoff/$lane.toml -j $jobs $record'")
+  top_runs+=("'signoff run signoff/$top.toml -j $jobs $record'")
+  if [[ $flow == flow ]]; then
+    flow_grade=$grade
+  fi
+done <<< "$table"
+if [[ ${#grades[@]} -eq 0 || -z $flow_grade ]]; then
+  echo "FAIL the Makefile names no speed grade or no flow grade"
+  exit 1
+fi
+
+# Build both levels to GDS and their views, and sign off each level at every grade, the grades side
+# by side. Each top's levels check reads its own grade's lane run as it stood when the top's run
+# began, so the lanes go first.
 if [[ ${1:-} != --checks ]]; then
   step build-lane "make gds-lane abstract-lane"
   step build-top "make gds-top views"
-  step signoff-lane "signoff run signoff/ct_lane.toml -j $jobs $record"
-  step signoff-top "signoff run signoff/perlis_ct.toml -j $jobs $record"
+  step signoff-lanes "bash scripts/side_by_side.sh ${lane_runs[*]}"
+  step signoff-tops "bash scripts/side_by_side.sh ${top_runs[*]}"
 fi
 
-# Run the project's own checks of the routed levels
-step flat-timing "make check-flat-timing"
-step clock "make check-clock"
+# Run the project's own checks of the routed levels, those that depend on the core period once at
+# each grade. The top's views are written at the flow's grade and are checked at that grade.
+for grade in "${grades[@]}"; do
+  step flat-timing-$grade "make check-flat-timing GRADE=$grade"
+done
+for grade in "${grades[@]}"; do
+  step clock-$grade "make check-clock GRADE=$grade"
+done
 step vt "make check-vt"
 step excluded "make check-excluded"
 step floorplan-lane "make check-final-lane"
 step floorplan-top "make check-final-top"
 step scan-lane "make check-scan-lane"
 step scan-top "make check-scan-top"
-step ir "make check-ir"
-step power "make power-report"
-step top-views "make check-top-views"
+for grade in "${grades[@]}"; do
+  step ir-$grade "make check-ir GRADE=$grade"
+done
+for grade in "${grades[@]}"; do
+  step power-$grade "make power-report GRADE=$grade"
+done
+step top-views-$flow_grade "make check-top-views"
 step reset-x "make bench-reset-x"
 step spares "make check-spares"
 

@@ -33,7 +33,7 @@ run_steps() {
       failed=$((failed + 1))
     fi
     echo "=== step $((index + 1)) of $total, $name: $verdict (exit $status) in $seconds s"
-    rows+=("$(printf '%-5s %-15s %6d s' "$verdict" "$name" "$seconds")")
+    rows+=("$(printf '%-5s %-20s %6d s' "$verdict" "$name" "$seconds")")
     if [[ -n $after ]]; then
       "$after" "$name"
     fi
