@@ -15,6 +15,13 @@ source scripts/steps.sh
 step scripts "make test-scripts"
 step signoff-lane "signoff run signoff/ct_lane.toml --only $only -j $cores --out $out/ct_lane"
 step signoff-top "signoff run signoff/perlis_ct.toml --only $only -j $cores --out $out/perlis_ct"
+
+# The 1 GHz grade's configurations differ in their design files, which give the bench its period, so
+# their lock, design and bench checks run too, both levels side by side
+step signoff-1ghz "bash scripts/side_by_side.sh \
+  'signoff run signoff/ct_lane_1ghz.toml --only lock,design,bench -j $cores --out $out/ct_lane_1ghz' \
+  'signoff run signoff/perlis_ct_1ghz.toml --only lock,design,bench -j $cores --out $out/perlis_ct_1ghz'"
+
 step lane-flow "make synth-lane floorplan-lane stitch-lane check-setup-lane"
 step equiv-lane "make equiv-lane"
 step equiv-test "make test-equiv-lane"
