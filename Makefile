@@ -555,6 +555,23 @@ check-clock: $(CHECK_LIBERTY)/copied
 	done; \
 	exit $$failed
 
+# Hold the top's share of every lane link, read flat from each lane's mean clock arrival, to the
+# lane's pair of link budgets at each grade. The pair is one for both grades, so the check runs at both.
+LINK_CORNERS ?= SS
+.PHONY: link-budgets
+link-budgets: $(CHECK_LIBERTY)/copied
+	@failed=0; \
+	$(for_each_grade) \
+	  mkdir -p $(CHECKS)/$$grade/logs; \
+	  for corner in $(LINK_CORNERS); do \
+	    echo "link budgets $$grade ($$period ps), corner $$corner"; \
+	    $(FLAT_CHECK) CHECK_GRADE=$$grade CORE_PERIOD_PS=$$period SIGNOFF_MODE=func CHECK_CORNER=$$corner \
+	      LANE_SDC=constraints/ct_lane.sdc CHECK_REPORT=$(CHECKS)/$$grade/link_budgets/$$corner.txt \
+	      $(call run_check,scripts/link_budgets.tcl,$(CHECKS)/$$grade/logs/link_budgets_$$corner.log) || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
 # Share of SLVT cells at the routed top, each lane copy counted
 check-vt:
 	python3 scripts/vt_share.py $(CHECK_TOP)/final.def $(CHECK_LANE)/final.def

@@ -58,7 +58,8 @@ if {[catch {
   set report_file $::env(CHECK_REPORT)
   file mkdir [file dirname $report_file]
   set report [open $report_file w]
-  puts $report "top's share of each lane link at $corner, core period $period ps, in ps from the lane's mean clock arrival"
+  puts $report "top's share of each lane link at $corner, grade $check_grade (core period $check_period ps), in ps from the\
+    lane's mean clock arrival"
   puts $report "input share: arrival at the lane's first cell inside the pin; output share: period less uncertainty less the required time at the lane's driver of the pin"
   set input_worst ""
   set output_worst ""
@@ -116,11 +117,11 @@ if {[catch {
   puts $report "worst: $summary"
   close $report
   if {[lindex $input_worst 0] > $input_budget || [lindex $output_worst 0] > $output_budget} {
-    puts "FAIL link budgets $corner: $summary"
+    puts "FAIL link budgets $check_grade $corner: $summary"
     exit 1
   }
-  puts "PASS link budgets $corner: $summary"
+  puts "PASS link budgets $check_grade $corner: $summary"
 } message]} {
-  puts "FAIL link budgets $::env(CHECK_CORNER): $message"
+  puts "FAIL link budgets $::env(CHECK_GRADE) $::env(CHECK_CORNER): $message"
   exit 1
 }

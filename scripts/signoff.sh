@@ -52,6 +52,9 @@ done
 for grade in "${grades[@]}"; do
   step clock-$grade "make check-clock GRADE=$grade"
 done
+for grade in "${grades[@]}"; do
+  step links-$grade "make link-budgets GRADE=$grade"
+done
 step vt "make check-vt"
 step excluded "make check-excluded"
 step floorplan-lane "make check-final-lane"
@@ -74,7 +77,7 @@ keep_figures() {
   local name=$1 line
   while IFS= read -r line; do
     figures+=("$name: $line")
-  done < <(grep -E '^SIGNOFF [A-Z]+|^(PASS|FAIL) (flat timing|clock insertion|vt share|scan shift|ir sum|power report|utilization|channel|top views|reset_applied|core_reset_left_out|ring_reset_left_out|spares coverage|spares counts|spares used)|^spares [a-z_]+: [0-9]+ spare cells|^count_excluded: .*(excluded$|PASS|FAIL)|checks failed$' "$logs/$name.log")
+  done < <(grep -E '^SIGNOFF [A-Z]+|^(PASS|FAIL) (flat timing|clock insertion|link budgets|vt share|scan shift|ir sum|power report|utilization|channel|top views|reset_applied|core_reset_left_out|ring_reset_left_out|spares coverage|spares counts|spares used)|^spares [a-z_]+: [0-9]+ spare cells|^count_excluded: .*(excluded$|PASS|FAIL)|checks failed$' "$logs/$name.log")
 }
 
 # Run every step, even after a failure, and keep each one's output
