@@ -559,6 +559,7 @@ check-clock: $(CHECK_LIBERTY)/copied
 # lane's pair of link budgets at each grade. The pair is one for both grades, so the check runs at both.
 LINK_CORNERS ?= SS
 .PHONY: link-budgets
+LINK_LANE_SDC ?= constraints/ct_lane.sdc
 link-budgets: $(CHECK_LIBERTY)/copied
 	@failed=0; \
 	$(for_each_grade) \
@@ -566,7 +567,7 @@ link-budgets: $(CHECK_LIBERTY)/copied
 	  for corner in $(LINK_CORNERS); do \
 	    echo "link budgets $$grade ($$period ps), corner $$corner"; \
 	    $(FLAT_CHECK) CHECK_GRADE=$$grade CORE_PERIOD_PS=$$period SIGNOFF_MODE=func CHECK_CORNER=$$corner \
-	      LANE_SDC=constraints/ct_lane.sdc CHECK_REPORT=$(CHECKS)/$$grade/link_budgets/$$corner.txt \
+	      LANE_SDC=$(LINK_LANE_SDC) CHECK_REPORT=$(CHECKS)/$$grade/link_budgets/$$corner.txt \
 	      $(call run_check,scripts/link_budgets.tcl,$(CHECKS)/$$grade/logs/link_budgets_$$corner.log) || failed=1; \
 	  done; \
 	done; \

@@ -51,6 +51,11 @@ check flat_timing_no_lane_parasitics fail "FAIL flat timing 850mhz func SS: .*fi
   make --no-print-directory check-flat-timing CHECKS=$out/flat GRADE=850mhz FLAT_MODES=func FLAT_CORNERS=SS \
   LANE=$out/lane_without_spef
 
+# Link budgets: a lane input budget below the top's share fails
+broken_copy sed $cases/link_input_budget_cut.sed constraints/ct_lane.sdc $out/link_cut.sdc
+check link_input_budget_cut fail "FAIL link budgets 1ghz SS: input share .* budgets 500 and" \
+  make --no-print-directory link-budgets CHECKS=$out/links GRADE=1ghz LINK_LANE_SDC=$out/link_cut.sdc
+
 # Clock insertion: a late clock source breaks the cap
 broken_copy sed $cases/clock_source_late.sed constraints/perlis_ct.sdc $out/clock_late.sdc
 check clock_source_late fail "miss: insertion" \
