@@ -8,6 +8,11 @@ record=""
 if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
   record="--record"
 fi
+
+# Apply the release bars to every run of a release build
+if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+  record="$record --release"
+fi
 logs=build/checks/logs
 summary=build/checks/summary.txt
 mkdir -p "$logs"
