@@ -8,9 +8,10 @@ descriptor in the order in which the descriptors were accepted. Packets of unkno
 are reported to the flow-setup engine on the miss port, and the engine installs their records
 on the install port.
 
-The block is built in ASAP7 at 850 MHz on a reduced cell list. It is the top level
-``perlis_ct``, which holds the dispatcher, the verdict path, the miss and install heads and
-the register ring, and eight placements of one hardened lane partition, ``ct_lane``
+The block is built in ASAP7 on a reduced cell list. Each level has one layout, which is closed
+at 1 GHz and signed off at two speed grades, 850 MHz and 1 GHz (see `Speed grades`_). The block
+is the top level ``perlis_ct``, which holds the dispatcher, the verdict path, the miss and install
+heads and the register ring, and eight placements of one hardened lane partition, ``ct_lane``
 (``u_lane0`` to ``u_lane7``). Ports and registers are listed in the Perlis-CT interface
 document. This document gives the rules behind them.
 
@@ -23,7 +24,7 @@ Clocks, resets and modes
    * - Item
      - Value
    * - Core clock ``clk``
-     - 1.176 ns (850 MHz)
+     - 1.176 ns (850 MHz) or 1.000 ns (1 GHz), by speed grade
    * - Ring clock ``ring_clk``
      - 10 ns (100 MHz), asynchronous to ``clk``
    * - Core reset ``rst_n``
@@ -617,10 +618,10 @@ dropped there with DROP_WINDOW. The reopening SYN in TIME_WAIT and CLOSED takes 
 
 RFC 5961 also asks for a challenge ACK in answer to an RST that lies in the window but is not
 exact (section 3.2). That needs the sequence rule's window test on its own, and the flattened
-netlist of the 2.0 lane holds no net for it, so it cannot be made from spare cells. It is
-listed for the next base layout. Until then such an RST is dropped with DROP_WINDOW as the
-reset rule says, and the limit that the reset rule states for an RST after a segment lost
-beyond the lane is unchanged.
+netlist of the 2.0 lane holds no net for it, so it cannot be made from spare cells. Release 3.0,
+the next base layout, changes no verdict and leaves it for a later change of the function. Until
+then such an RST is dropped with DROP_WINDOW as the reset rule says, and the limit that the reset
+rule states for an RST after a segment lost beyond the lane is unchanged.
 
 State update
 ~~~~~~~~~~~~
@@ -776,9 +777,21 @@ in round-robin order.
 The reorder buffer has 64 flop entries written by tag. It releases the head entry when that
 entry is valid, and the next entry only together with the head. Slot 0 of the verdict port
 (bits 23:0 of ``verdict_data``) is the older, and ``verdict_valid[1]`` is high only with
-``verdict_valid[0]``. The output register holds its verdicts until ``verdict_ready`` is high
-at an edge, and both slots transfer on that edge. A released entry frees its slot for the
-dispatcher.
+``verdict_valid[0]``. A released pair goes into the verdict output register when that register
+is free, that is empty or transferring at this edge. The output register holds its verdicts
+until ``verdict_ready`` is high at an edge, and both slots transfer on that edge.
+
+While the output register is held, the buffer releases one more pair, as it stands in that
+cycle, into an output skid of two verdicts, and then waits. On the next edge at which the output
+register is free it takes the skid's pair, and on the edge after that the buffer's head again.
+The release therefore depends on registered state alone, and ``verdict_ready`` reaches only the
+output register, the skid, the count of returned slots and the event register of
+``VERDICT_BACKPRESSURE``. No verdict is lost or repeated when
+``verdict_ready`` falls, which a plain register on ``verdict_ready`` could not ensure. A verdict
+frees its slot for the dispatcher when it enters the output register, so the verdicts in the
+skid still hold their slots. At most 66 descriptors are then outstanding: the 64 slots and the
+two verdicts of the output register. Without backpressure a released pair goes straight to the
+output register, as before release 3.0, so the latency is unchanged.
 
 Misses of all lanes merge through a chain of registered round-robin stages that keep each
 message's two 80-bit beats together, and leave on the miss port. The first stage of each
@@ -789,7 +802,10 @@ message every two cycles, and under a sustained stream of misses the eastern col
 larger share than the western ones. Every message still leaves within a bounded time. ``miss_ready`` ends at a
 register. The install head holds a two-entry skid, so ``install_ready`` comes from a flop,
 and it forwards each install in two beats to the named lane using that lane's install
-credits.
+credits. The skid's two data registers are not clock gated. Each takes the port's data on every
+cycle in which it could accept a message, a condition of registered state alone, and an entry
+written while ``install_valid`` is low stays invalid. ``install_valid`` therefore reaches only
+the valid bits and the ready flop, and no enable or clock gate.
 
 Register ring
 -------------
@@ -901,17 +917,18 @@ Reorder buffer region
 The reorder buffer has a region of its own across the east region, centred on the height of the
 centre channel, where the verdict pins stand (30 um of the east edge around the channel's
 middle). Its height follows from its logic at the regions' utilization of 55%, and the east
-region keeps the rest of the east edge above and below it. The head pointers, the load gate and
-the verdict output registers therefore stand beside ``verdict_ready`` and the verdict pins, as
+region keeps the rest of the east edge above and below it. The head pointers, the output skid
+and the verdict output registers therefore stand beside ``verdict_ready`` and the verdict pins, as
 in release 1.0. In releases 1.1 and 1.2 the reorder buffer shared the east region's fence with
 the verdict arbiter, and the placer put it 52.6 um south of the pins, which took the top's setup
 margin from +114.7 to +28.5 ps (run record "Worst paths of the release builds").
 
-``verdict_ready`` needs hold delay only toward the verdict output registers, whose enable it is.
-Before hold is repaired, the loads of its input buffer whose fanout ends only at
-``u_rob.verdict_data`` get a buffer of their own, and the input buffer's net and the port's net
-are held while hold is repaired, in the timing repair stage and again after global routing. The
-path from the pin to the head pointers then carries no hold buffer.
+From release 3.0 ``verdict_ready`` reaches only the verdict output registers, the output skid,
+the count of returned slots and the backpressure event (see `Verdict path`_), and the hold repair
+treats it as any other input. Until release 2.1 it also reached the head pointers. The loads whose
+fanout ended only at ``u_rob.verdict_data`` then got a hold branch of their own, and the rest of
+its net was held while hold was repaired, which kept hold buffers off the path to the head
+pointers.
 
 The cells that synthesis leaves without a unit's name take a region in two rounds: first that
 of most of the cells that they drive, then, for a cell whose loads have none, that of most of its
@@ -1014,6 +1031,15 @@ and height. A lane about 16 um taller than it is wide (about 102 x 118 um) there
 about 100 um for the west and east regions, which hold the top's 18,000 cells at about 60%
 utilization. Trial synthesis replaces these figures (see `Implementation`_).
 
+Until release 2.1 the floorplan stage sized the lane's core from the synthesized area, flops
+counted as their scan twins, at 52% utilization and an aspect ratio of 1.10, on whole sites and
+an even number of rows. That gave 101.088 x 112.32 um in releases 1.1 to 2.1, and the top's
+channels, tracks and pins are laid out around it. From release 3.0 the outline is fixed at that
+size, 1,872 sites by 412 rows with 0.54 um of margin at the north and south edges. The 1 GHz
+netlist is larger, and the sizing rule grew the lane by two rows, which broke the alignment of the
+top's tracks. The floorplan stage now reports the utilization that the fixed outline gives, and
+the floorplan check holds it to the window that `Implementation`_ states.
+
 Channel tracks
 ~~~~~~~~~~~~~~
 
@@ -1113,85 +1139,55 @@ and the read into the syndrome registers loses as much. The gates' enables are c
 gate's clock pin, one level of the tree or more above the registers. The SRAM pins also count in
 the lane's own skew: a pin later than the latest register widens it by the difference.
 
+The offset is set from the slack of the write and the read, which one picosecond of the SRAM
+clock moves in opposite directions, and it must keep the SRAM pins inside the registers' spread.
 In releases 1.1 and 1.2 each gate hung on the net that drives the leaf buffer nearest its macro,
-with an LVT ICGx4. The gate, its wire and the macro's 25 fF pin were slower than a leaf buffer
-and its registers, so the SRAM pins arrived 40.1 ps after the registers' mean at SS. The latest
-SRAM pin then set the lane's skew, 67.2 ps at SS against the limit of 80 ps, where the registers
-alone spanned 38.8 ps.
+and the SRAM pins arrived 40.1 ps after the registers' mean at SS, which made the lane's skew
+67.2 ps. At 850 MHz the write had about 94 ps above the project's aim of +50 ps, so release 2.0
+set the offset at 8 ps, on the late side of the registers' spread, where the pins widened no skew
+and kept some of the write's gain. Its pins landed 8.5 ps after the registers' mean, and the
+lane's skew fell to 22.9 ps (``make sram-gates-lane`` and ``make check-clock`` on the layouts of
+``c8b4681``).
 
-The sign-off timing of the first 2.0 lane, with the 1.2 tree, gave these slacks at SS, with the
-SRAM pins about 39 ps after the registers' mean (run record "Release 2.0 layout"):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Setup slack at SS (ps)
-   * - write of the write-back record into SRAM B
-     - +143.8
-   * - read of SRAM B into the syndrome registers
-     - +155.5
-   * - gate enables (flow timing)
-     - +185.4 or more
-   * - the lane's worst path (``u_miss.count``)
-     - +137.1
-
-A picosecond taken from the write is given to the read, so these two balance near the 1.2
-offset. The write has about 94 ps above the project's aim of +50 ps for the lane's setup, and
-the enables over 130 ps. The skew has the least room: at the 1.2 offset the SRAM pins stood
-beyond the latest register. The offset is therefore set so that the SRAM pins stand inside the
-registers' spread, on its late side, where they widen no skew and keep some of the write's
-gain: 8 ps after the registers' mean at SS with placement wires, about half of the registers'
-spread above their mean. The write then loses about 30 ps and keeps over +100 ps.
+At 1 GHz every path of one cycle loses 176 ps, and the offset is derived again from the slack at
+1.000 ns.
+On the first 3.0 lane the worst path into an SRAM (control into SRAM B) had +57.6 ps of setup at
+SS, and the worst read (SRAM B into the syndrome registers) +81.4 ps. The two balance about 2 ps
+after the registers' mean, and ``SRAM_CLOCK_OFFSET`` is 2 ps from release 3.0. The pins then
+stand near the middle of the registers' spread. On that netlist the tree lands the same nets and
+drives at 2 ps as at 8 ps, and the rebuilt levels are the same to the picosecond.
 
 The tree lands the offset by its structure. For each gate the clock tree stage tries the two
 nets above the nearest leaf buffer (the leaf's parent and its grandparent) and three drives of
 the gate (LVT ICGx3, ICGx4 and ICGx5), times the macro's clock pin with placement wires at SS,
 and keeps the net and drive whose arrival comes nearest ``SRAM_CLOCK_OFFSET``. A level of the
-tree moves the pin by about 30 ps and a step of drive by about 10 ps. On the first 2.0 lane all
-four gates hang on the grandparent, with ICGx3, ICGx4, ICGx3 and ICGx5, at 7.8 to 9.0 ps after
-the registers' mean.
+tree moves the pin by about 30 ps and a step of drive by about 10 ps.
 
 ``make sram-gates-lane`` reports the gates on the placed and on the routed lane. Clock arrivals
 are late arrivals with the derates, and every figure that ends at an SRAM rests on the SRAM's
-typical-only view, so it is an estimate. The routed lane of release 2.0 gave these figures
-(``sram_gates_route.rpt``):
+typical-only view, so it is an estimate. On the routed lane it gave these figures at SS:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Corner
-     - Release 1.1 and 1.2 (ps)
-     - Release 2.0 (ps)
+     - Release 2.0, ``c8b4681``, 850 MHz (ps)
+     - Lane rebuilt at ``6cf1d70``, 1 GHz (ps)
    * - Clock arrival at the SRAMs, mean, against the registers' mean
-     - SS
-     - 222.5 against 182.4 (+40.1)
      - 196.4 against 187.9 (+8.5)
-   * - Same
-     - TT
-     - not reported
-     - 142.9 against 140.0 (+2.9)
-   * - Same
-     - FF
-     - 127.3 against 111.1 (+16.2)
-     - 113.8 against 114.1 (-0.3)
+     - 186.9 against 184.5 (+2.4)
    * - Clock arrival at the SRAMs, earliest and latest
-     - SS
-     - 220.8 and 226.9
      - 190.0 and 203.5
+     - 182.2 and 190.4
    * - Clock arrival at the registers, earliest and latest
-     - SS
-     - 159.7 and 198.5
      - 180.5 and 199.6
+     - 176.3 and 193.4
    * - Setup slack of the gates' enables
-     - SS
-     - +109.2 or more
      - +149.4 or more
-   * - Hold slack of the gates' enables
-     - FF
-     - +133.0 or more
-     - +99.5 or more
+     - +85.4 or more
+
+The gates of ``u_sram_a`` to ``u_sram_d`` are ICGx3, ICGx4, ICGx5 and ICGx5 on the lane rebuilt at
+``6cf1d70``, against ICGx3, ICGx4, ICGx3 and ICGx5 in release 2.0.
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1200,10 +1196,13 @@ A register bank of at least 8 bits that loads in only some cycles is clocked thr
 gate. A gate costs about as much clock power as one flop clocked in every cycle, besides its
 enable logic and its area, so a narrower bank that loads often saves little. A gate's enable is
 the bank's load condition OR the synchronized reset of its domain, and its test enable is
-``scan_en``. Registers on ``ring_clk`` and the synchronizers stay ungated.
+``scan_en``. Registers on ``ring_clk`` and the synchronizers stay ungated. So does a bank whose
+load condition would include a top input port, because the port would then reach a gate enable
+early in the tree. The two data registers of the install head are ungated for this reason from
+release 3.0 (see `Speed grades`_).
 
-Release 1.1 added the gates below. In the final netlists 5,373 of a lane's 5,642 flops and
-7,676 of the top's 8,173 are behind a clock gate, against 4,833 and 5,754 in release 1.0
+Release 1.1 added the gates below. In the final netlists of release 1.1, 5,373 of a lane's 5,642
+flops and 7,676 of the top's 8,173 are behind a clock gate, against 4,833 and 5,754 in release 1.0
 (``make power-report``).
 
 .. list-table::
@@ -1261,6 +1260,210 @@ Release 1.1 added the gates below. In the final netlists 5,373 of a lane's 5,642
 The install beat register keeps its send condition behind the gate. Its gate is also open in
 reset, and without the condition the register would load in reset cycles and could bring an
 unknown value to the lanes' install inputs.
+
+Speed grades
+------------
+
+From release 3.0 each level has one layout, which is signed off at two speed grades. Both levels
+are synthesized and laid out with ``clk`` at 1.000 ns, and the same databases are judged at each
+grade with that grade's core period. ``ring_clk`` and the shift clocks stay at 10 ns at both
+grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Sign-off configurations
+     - Design files
+   * - 850 MHz
+     - 1.176 ns
+     - ``ct_lane``, ``perlis_ct``
+     - ``designs/ct_lane.json``, ``designs/perlis_ct.json``
+   * - 1 GHz
+     - 1.000 ns
+     - ``ct_lane_1ghz``, ``perlis_ct_1ghz``
+     - ``designs/ct_lane_1ghz.json``, ``designs/perlis_ct_1ghz.json``
+
+Both grades include the same locked limits and name their modes ``func`` and ``shift``, so that the
+locked clock and port entries bind in both. The 1 GHz configurations add a goal on ``period_ns``
+of at most 1.0. Each top's lane macro names the sign-off run of its own grade's lane, and the
+top's levels check and its power read that run. Every other target of this specification holds
+at both grades in its own unit: uncertainty, insertion, skew and port budgets in ps, the SLVT
+share, excluded cells, static drop, utilization, channel width, chain length, throughput and
+latency in cycles, and the power goals of 19.5 mW a lane and 170 mW for the block, each measured
+at its grade's period.
+
+Core period
+~~~~~~~~~~~
+
+The core period is one variable, ``CORE_PERIOD_PS``, in ps and without a default. The constraints
+of both levels read it and stop when it is missing or is neither 1176 nor 1000, so that no step
+can be timed at a grade that it did not name. In ``shift`` the constraints set ``clk`` to 10 ns
+whatever the variable holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Period
+     - Given by
+   * - synthesis, every layout stage and its reports, the lane's setup check, the abstracts and
+       timing views
+     - 1000 ps
+     - the flow's grade in the Makefile (``FLOW_GRADE``)
+   * - sign-off timing sessions
+     - the configuration's grade
+     - the mode file of the grade (``signoff/ct_lane.modes_850mhz.toml``,
+       ``signoff/ct_lane.modes_1ghz.toml`` and the same for ``perlis_ct``), which sets
+       ``CORE_PERIOD_PS`` as a mode variable
+   * - testbench and power check
+     - the configuration's grade
+     - ``period_ns`` and ``target_ns`` of the grade's design file
+   * - the project's checks of the flat routed top and of the sign-off runs
+     - each grade in turn
+     - make, which runs each such check once for each grade
+   * - hand-off constraints
+     - each grade
+     - make, which writes one SDC for each grade and mode
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets are absolute and stay the same at both grades, because the parser, policy
+and flow-setup blocks do not get faster with this one. Each counts from the mean clock arrival at
+the block's registers. A port's path inside the block keeps the period less the setup uncertainty
+of 35 ps and the budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Inside the block at 850 MHz
+     - Inside the block at 1 GHz
+   * - descriptors, readies included
+     - 470 ps
+     - 671 ps
+     - 495 ps
+   * - verdicts
+     - 590 ps
+     - 551 ps
+     - 375 ps
+   * - install
+     - 640 ps
+     - 501 ps
+     - 325 ps
+   * - miss
+     - 640 ps
+     - 501 ps
+     - 325 ps
+   * - register ring, on ``ring_clk``
+     - 4.5 ns
+     - 5.465 ns
+     - 5.465 ns
+
+Sign-off's ``clocks`` check holds every register on a port's path within 5% of the period of the
+mean clock arrival at every corner on ASAP7, which is 58.8 ps at 850 MHz and 50 ps at 1 GHz, so
+the 1 GHz grade binds.
+
+Lane link budgets
+~~~~~~~~~~~~~~~~~
+
+Every link between the top and a lane is registered at both ends (see `Dispatcher`_), and the
+lane's constraints give its ports a budget on ``clk`` from the lane's mean clock arrival: one
+figure for every link input and one for every link output. The budget is the top's share of the
+link. For an input that is the skew between the lane's mean and the top's launching register,
+that register's delay and the wire, and for an output the same skew, the wire and the setup of
+the top's capturing register. The lane keeps the rest of the period, less the uncertainty.
+
+The top's share is a figure in ps that does not depend on the period, and one top layout gives
+one share for each link, so one pair of budgets serves both grades. ``scripts/link_budgets.tcl``
+(``make link-budgets``) measures the shares on the routed top read flat with the lanes' netlists,
+each from that lane's own mean clock arrival at its flops. For an input the share is the latest
+arrival at the lane's first cell inside the pin, and for an output the period less the
+uncertainty less the required time at the lane's driver of the pin. The worst share over the
+eight lanes is the top's figure, and the check fails where it exceeds the pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link ports
+     - Pair until release 2.1
+     - First 3.0 top
+     - Pair from release 3.0
+     - Top of ``6cf1d70``
+     - Left to the lane at 1 GHz
+     - Left to the lane at 850 MHz
+   * - inputs
+     - 560 ps
+     - 568.5 ps (``u_lane0``)
+     - 580 ps
+     - 550.2 ps (``u_lane4``)
+     - 385 ps
+     - 561 ps
+   * - outputs
+     - 700 ps
+     - 621.8 ps (``u_lane4``)
+     - 640 ps
+     - 585.8 ps (``u_lane4``)
+     - 325 ps
+     - 501 ps
+
+The shares were measured at SS, and each was the same at 1,176 and 1,000 ps. On the first routed
+top of 3.0, laid out from the sources of ``0e4ecdf`` with the earlier pair, the top needed 8.5 ps
+more than the input budget of 560 ps, and at 1 GHz an output budget of 700 ps would have left the
+lane 265 ps. The pair of 3.0 is those shares rounded up to the next 20 ps, 580 ps in and 640 ps
+out. It is written once in the lane's constraints (``link_input_budget`` and
+``link_output_budget``) and once in the lane's port settings (``signoff/ct_lane.ports.toml``),
+which both lane configurations include, so the lane is judged against the same pair at both
+grades. The top laid out against it at ``6cf1d70`` takes 550.2 and 585.8 ps, 29.8 and 54.2 ps
+inside the pair.
+
+RTL changes
+~~~~~~~~~~~
+
+Both levels were first laid out at 1 GHz from the sources of release 2.1 with the challenge rule
+folded in (run record "Trial at 1 GHz"). The lane closed without a change, with +39.3 ps of setup
+in the trial's sign-off timing at 1.000 ns. Read flat, the top missed by 19.5 ps in ``func`` at
+SS, and every failing path started at an input port of the top. Two causes added up on those
+paths. The port budgets count from the mean clock arrival, which read flat includes the lanes'
+registers that the top's tree leads by design. And the hold repair of the top alone had put up
+to five buffers in series behind ``install_data``, because the install head's registers hung
+behind clock gates and were clocked later than the top's mean at FF. The RTL changes of 3.0 are
+the two that the flat report calls for, both at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Flat report of the trial (``func``, SS)
+   * - The install head's two data registers are ungated. Each takes ``install_data`` on every
+       cycle in which its entry could accept a message, a condition of registered state alone
+       (see `Verdict path`_).
+     - ``install_valid`` was part of both entries' gate enables, and ``install_data`` reached
+       registers behind those gates and their hold buffers.
+     - ``install_data`` to the head entry's data -19.5 ps and to the second entry's data
+       -18.9 ps, ``install_valid`` to the second entry's gate enable -8.2 ps
+   * - The reorder buffer releases into an output skid of two verdicts, and slots return to the
+       dispatcher as verdicts enter the output register (see `Verdict path`_).
+     - ``verdict_ready`` decided the release, and so reached the head pointers.
+     - ``verdict_ready`` to the head pointers -4.0 ps
+
+With both changes the trial's top passed flat timing at 1.000 ns in every session, with +8.3 ps
+of setup in ``func`` at SS and +0.2 ps of hold at FF, and the hold buffers in series at the top's
+inputs fell from 860 to 564. On the layouts of ``6cf1d70`` the flat check at 1.000 ns gives
++18.4 ps of setup (``func``, SS, at ``u_install_fanout.head_data[11]``) and +3.0 ps of hold (FF).
+Flop sizing and SLVT were not needed on these paths. The lane changes that had been foreseen for
+1 GHz, a replicated ``match_near`` and larger launch flops, were not made, because no 1 GHz report
+calls for them.
+
+The locked testbench passed all 12 runs on the changed RTL, with a throughput of 1.8665
+descriptors a cycle, 0.5 for one session and an uncontended latency of 12 cycles. The latency
+stays 12 edges at both grades, because a released pair goes straight to the output register when
+the verdict port is free. The two-cycle loop of the window check and the state update stays two
+cycles, because the lane's RTL does not change.
 
 Power
 -----
@@ -1753,15 +1956,18 @@ check-vt`` on the layouts of ``c8b4681``).
 
 The lane's utilization is counted on the placed scan netlist: the area of every standard
 cell that synthesis and scan insertion produced, the tap cells and the four SRAMs, over the
-core area, after global placement and before timing repair. This is the figure that the core
-is sized to, and it must lie within one point of 52%. Port buffers and placement repair add
-about one point, and the clock tree and hold repair another, so the routed lane (fill and
-decap left out) stands near 55%.
+core area, after global placement and before timing repair. It must lie within one point of 52%.
+Until release 2.1 the core was sized to it. From release 3.0 the outline is fixed (see
+`Lane size`_), and ``make check-floorplan-lane`` holds the figure to the window: 52.7% with the
+spare cells on the lane rebuilt at ``6cf1d70``. Port buffers and placement repair add about one
+point, and the clock tree and hold repair another, so the routed lane (fill and decap left out)
+stands near 55%.
 
 The RTL is frozen at commit ``3e18a7e``. A later change to the RTL needs a reason from a
 report, a review or a failing test, and its commit names it. The RTL changes of release 1.1,
 the clock gates and the loading of the broadcast registers, follow from the power report of
-release 1.0 (see `Power goals`_).
+release 1.0 (see `Power goals`_). Those of release 3.0, at the install head and the reorder
+buffer, follow from the flat timing of the trial at 1 GHz (see `RTL changes`_).
 
 Release 1.2 change
 ~~~~~~~~~~~~~~~~~~
@@ -1793,3 +1999,21 @@ and ``tb/`` under ``build/eco/``. The RTL patch adds the result code and the cha
 the state update. The testbench patch brings the reference model to the rule and adds the
 challenge cases and the state-drop counter's carry to the ``rules`` run. The top keeps the
 layout of 2.0 and is signed off again with the changed lane's views.
+
+Release 3.0 change
+~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is a faster speed grade and the next base layout of both levels (see
+`Speed grades`_). The two 2.1 patches are folded into ``rtl/`` and ``tb/``, and the folded files
+equal, byte for byte, the copies that the 2.1 release build patched (``runs/fold_2_1.txt``).
+``tb/`` equals the locked testbench, which is the 2.1 bench, and the ECO stage, its configurations
+and its checks have left the tree. The RTL changes are those of the install head and the reorder
+buffer (see `RTL changes`_), and no verdict changes. The layout keeps the spare clusters, the
+structure of the SRAM clock gates and the reorder buffer's region of release 2.0. Its settings
+change in four places. The lane's outline is fixed (see `Lane size`_), and the SRAM clock offset
+is 2 ps (see `SRAM clock pins`_). The top's timing repair aims at 20 ps of setup in place of
+110 ps, at which the repair of a 1 GHz top stopped with the miss over 4% of the period, and the
+hold branch of ``verdict_ready`` is gone (see `Reorder buffer region`_). The lane's link budgets
+are 580 and 640 ps in place of 560 and 700 ps (see `Lane link budgets`_). The challenge for an
+in-window RST that is not exact is left for a later change of the function. Releases 2.1, 2.0,
+1.2 and 1.1 build from their release commits.
