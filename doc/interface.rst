@@ -8,7 +8,11 @@ from 1.2 in functional operation. The spare cells of 2.0 are tied off, and only 
 in scan shift, as extra bits of some chains (integration notes, "Scan"). Release 2.1 changes one
 group of verdicts: a SYN or SYN-ACK that hits a session in ESTABLISHED, FIN_WAIT_O, FIN_WAIT_R or
 LAST_ACK gets result CHALLENGE (5) where 2.0 gave DROP_STATE (4) (see `SYN verdicts`_). Every
-other verdict, port and register behaves as in 2.0.
+other verdict, port and register behaves as in 2.0. Release 3.0 is a new layout of the 2.1
+function, signed off at two speed grades (see `Clocks and budgets`_). Its verdicts, ports and
+registers are those of 2.1. While ``verdict_ready`` is low its reorder buffer fills an output skid,
+so after a stall the verdicts can be paired into the two slots otherwise than in 2.1, and never
+in another order (see `Verdict port`_).
 
 Every valid and ready pair transfers on a rising edge of its clock at which both are high.
 Once valid is high it stays high, with its data unchanged, until the transfer. Ready may
@@ -31,7 +35,7 @@ Top-level ports
      - 1
      -
      - south
-     - core clock, 850 MHz
+     - core clock, 850 MHz or 1 GHz by speed grade
    * - ``rst_n``
      - in
      - 1
@@ -174,6 +178,98 @@ Top-level ports
 
 ``ring_out_valid`` has no ready. You must take every frame that leaves the ring.
 
+Clocks and budgets
+------------------
+
+The block is signed off at two speed grades from one layout, and only the core clock's period in
+``func`` differs between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - 850 MHz grade
+     - 1 GHz grade
+   * - ``clk``
+     - ``func``
+     - 1.176 ns
+     - 1.000 ns
+   * - ``ring_clk``
+     - ``func``
+     - 10 ns
+     - 10 ns
+   * - ``clk`` and ``ring_clk``
+     - ``shift``
+     - 10 ns
+     - 10 ns
+
+A port's budget is its delay outside the block, counted from the mean arrival of its clock at the
+block's registers, and it is the same at both grades. For an input it is the latest arrival of the
+signal at the pin, and for an output the time that the signal may take from the pin to your
+register. The minimum delay is 0 for every port. Every input is driven by ``BUFx4_ASAP7_75t_R``
+and every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - descriptors
+     - ``desc0_*``, ``desc1_*``, readies included
+     - ``clk``
+     - 470 ps
+     - 4.5 ns
+   * - install
+     - ``install_*``
+     - ``clk``
+     - 640 ps
+     - 4.5 ns
+   * - verdicts
+     - ``verdict_*``
+     - ``clk``
+     - 590 ps
+     - 4.5 ns
+   * - miss
+     - ``miss_*``
+     - ``clk``
+     - 640 ps
+     - 4.5 ns
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - scan chains
+     - ``scan_in``, ``scan_out``
+     - ``clk``, or ``ring_clk`` for the ring chains
+     - not timed
+     - 4.5 ns
+
+Verdict port
+------------
+
+``verdict_valid`` and ``verdict_data`` change only at an edge at which the port is free, that is
+where ``verdict_valid[0]`` is low or ``verdict_ready`` is high. Both slots transfer together, slot
+0 is the older, and slot 1 is valid only with slot 0. Verdicts leave in the order in which the
+descriptors were accepted over both streams, stream 0 first when both are accepted on one edge.
+
+While the port is held, the block keeps one more pair in an output skid. It takes that pair in
+the first held cycle in which a verdict is waiting: the oldest waiting verdict, and the next one
+only if it is ready in that cycle too. On the first free edge after the stall the port presents
+the skid's pair, and on the free edges after that the verdicts that follow it. No verdict is lost
+or repeated, however ``verdict_ready`` changes. A pair from the skid can hold one verdict although
+the next one has become ready by the time the pair is presented.
+
+A descriptor is outstanding from the edge that accepts it to the edge at which its verdict
+transfers. At most 66 descriptors are outstanding: the reorder buffer's 64 slots, which the
+verdicts in the skid still hold, and the two verdicts at the port. ``desc0_ready`` and
+``desc1_ready`` are low while fewer than two slots are free, and ``ROB_STALLS`` counts those
+cycles.
+
 Lane ports
 ----------
 
@@ -255,6 +351,16 @@ worth one transfer.
      - in, in, out
      - 1, 20, 20
      - scan; chains 0 to 18 on ``clk``, chain 19 on ``ring_clk``
+
+The lane's link ports are budgeted on ``clk`` in ``func`` from the lane's mean clock arrival,
+with one pair at both grades: 580 ps on every link input (``dsp0_data``, ``dsp1_data``,
+``dsp_take0``, ``dsp_take1``, ``vrd_credit``, ``miss_credit`` and the ``install_*`` inputs) and
+640 ps on every link output (``dsp_credit``, ``vrd_valid``, ``vrd_data``, ``miss_valid``,
+``miss_last``, ``miss_data`` and ``install_credit``). The budget is the top's share of the link,
+and the lane's own path keeps the period less 35 ps of uncertainty and the budget, 385 ps on an
+input and 325 ps on an output at 1 GHz. The specification derives the pair (section "Lane link
+budgets"). The ring hops have 4.5 ns on ``ring_clk``, every port has 4.5 ns in ``shift``, and
+drivers and loads are those of the top's ports.
 
 The data inputs and outputs of the links change only with a transfer. ``dsp0_data`` holds the
 last descriptor that stream 0 sent, and ``dsp1_data`` holds the last descriptor that stream 1
@@ -446,6 +552,9 @@ Where requests meet
      - Corrected for the compare and counted, never written.
    * - A double-bit error in a way
      - The way never hits, is counted, and is the first victim of an install.
+   * - ``verdict_ready`` low while verdicts wait
+     - The port holds its pair and the block one more pair in its skid; no verdict is lost or
+       repeated, and the order is kept (see `Verdict port`_).
    * - A ring frame to a busy node
      - ``busy`` is set and the request is ignored; send it again later.
    * - A ring access while the core domain is in reset
