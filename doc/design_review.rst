@@ -36,6 +36,13 @@ its log prints them. Their states come from the release build of 2.1, ``make sig
 clean clone of its commit, from the ``--seed 2`` runs of the ECO configurations, and from runs of
 the patched testbench with the fault or the mutant planted by hand.
 
+Release 3.0 adds a faster speed grade: a new base layout of both levels, closed with ``clk`` at
+1.000 ns and signed off from the same databases at 850 MHz and 1 GHz, with the 2.1 rule folded
+into the sources. Its plan was reviewed before the work began, and SG-1 to SG-5 are that review's
+findings. Their states come from the runs named in each row. A run that belongs to the release
+build of 3.0, which has not been made yet, is marked as to be run there, and its state is added
+with that build.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 26 18 8
@@ -442,3 +449,86 @@ the patched testbench with the fault or the mutant planted by hand.
        gate simulation
      - passes; the mutant, planted by hand in a copy of the patched RTL, fails the ``rules`` run
        and no other
+   * - SG-1
+     - The testbench and the power check take the period from the design file, which gave
+       1.176 ns in both designs, and the power check simulates the workload at the SDC's period
+       within 1%, so a 1 GHz configuration on those files fails power and never measures the
+       power goals at 1 GHz. The flow's mode and the flat timing check read constraints that set
+       1176 ps, so the layout would be closed at 850 MHz, and the flat check, the only check of
+       the flat path (+78.7 ps at 850 MHz in 2.1, about 97 ps short at 1 GHz), would pass it.
+     - high
+     - Design files of the 1 GHz grade with ``period_ns`` and ``target_ns`` at 1.0. The core
+       period is one variable, ``CORE_PERIOD_PS``, without a default: both levels' constraints
+       stop without it, and every flow stage, sign-off mode, project timing check and hand-off
+       constraint is given it, each check once for each grade (specification, "Core period").
+     - power check of ``ct_lane_1ghz`` and ``perlis_ct_1ghz`` at 1.000 ns; ``make
+       check-flat-timing`` at both grades
+     - the flat check at 1.000 ns passes on the layouts of ``6cf1d70`` (setup +18.4 ps in
+       ``func`` at SS, hold +3.0 ps at FF); the power checks at 1.000 ns and ``make
+       check-flat-timing`` at both grades are to be run in the release build
+   * - SG-2
+     - The locked bench is the 2.1 bench, so every landing fails the lock check until ``tb/`` is
+       folded. Folding ``tb/`` alone fails the challenge cases on the 2.0 RTL, and folding both
+       makes the patch step in CI find the patches applied and exit 1, as in BL-1.
+     - high
+     - One commit (``d5c9aa6``) folds ``rtl/`` and ``tb/``, shown equal to the copies that the 2.1
+       release build patched, takes the ECO steps out of CI, the Makefile and the configurations,
+       and moves the fault ``syn_drop`` into ``ct_lane`` and ``perlis_ct``. The README says that
+       the main tree is not signed off until 3.0 is.
+     - CI of ``d5c9aa6`` (``runs/fold_2_1.txt``)
+     - passes: 10 of 10 steps, the lock check passing in all four sign-off runs; 41 files equal to
+       the patched copies
+   * - SG-3
+     - ``levels`` accepts a passing lane run on the same GDS and RTL, and the top's power counts
+       each lane at its own run's figure. Both lane grades judge the same GDS and RTL, so a top
+       whose lane macro names no report could pass ``perlis_ct_1ghz`` on the 850 MHz lane run
+       while ``ct_lane_1ghz`` fails, and count the lanes about 7 mW low.
+     - medium
+     - Each top's lane macro names its own grade's lane report
+       (``build/signoff/ct_lane/report.json`` and ``build/signoff/ct_lane_1ghz/report.json``),
+       and make signs off each top after its own grade's lane.
+     - ``levels`` and ``power`` of ``perlis_ct_1ghz`` reading the run of ``ct_lane_1ghz``, shown
+       in the release record
+     - to be run in the release build
+   * - SG-4
+     - At 1 GHz the lane's worst path of 2.0 ends at the window check's differences, which the
+       loop's first cycle captures (-97.3 ps on the routed 2.0 lane), and read flat it is 9.6 ps
+       worse than in the lane alone. On three of the five failing paths the largest delay is the
+       launching flop (90.1, 120.5 and 121.7 ps), which cannot be SLVT. Placement utilization is
+       52.7% against a ceiling of 53%, and the die area 11,354 against 11,550 um\ :sup:`2`, about
+       2% of cell area in all. The rule for port registers tightens from 58.8 to 50 ps, with the
+       reorder buffer's head pointers 47.6 ps before the mean, and a plain register on
+       ``verdict_ready`` would lose or repeat a verdict when it falls.
+     - high
+     - The specification places the window check in the loop's first cycle. Margin is sought at
+       the cause, first in RTL where a 1 GHz report shows fan-out or depth, then by flop sizing,
+       then SLVT, within the fixed outline. The trial's flat report called for two RTL changes at
+       the top and none in the lane: the install head's data registers load ungated from
+       registered state, and the reorder buffer releases into an output skid, so that
+       ``verdict_ready`` reaches only the output register, the skid and the slot count
+       (specification, "RTL changes"). The flat check at 1 GHz is the lane's bar, and port
+       registers stay within 50 ps of the mean.
+     - the trial record at 1 GHz (run record "Trial at 1 GHz"); the flat check and sign-off
+       ``clocks`` at 1 GHz
+     - the trial record gives the failing paths by class; the lane closed without an RTL change
+       (sign-off setup +39.3 ps and ``clocks`` 16 of 16 at 1 GHz in the trial); with the two top
+       changes the flat check at 1.000 ns passed (+8.3 ps in the trial, +18.4 ps on the layouts of
+       ``6cf1d70``); ``clocks`` of the top at 1 GHz is to be run in the release build
+   * - SG-5
+     - Both grades judge one top, so the top's share of each lane link (launch, wire and skew
+       from the lane's mean arrival) is one figure in ps at either grade. Keeping 560 and 700 ps
+       at 850 MHz and deriving another pair at 1 GHz leaves at least one pair that the top does
+       not meet, and sign-off never compares the budgets of the two levels. The link and mode
+       entries of the lane's shared settings bind first in any configuration that includes them.
+     - high
+     - One pair in ps for both grades, 580 ps in and 640 ps out, derived from the shares of the
+       routed top at 1 GHz (specification, "Lane link budgets"), written once in the lane's
+       constraints and once in the lane's port settings, which both lane configurations include.
+       The mode entries stand in a file for each grade. ``scripts/link_budgets.tcl`` fails where a
+       share of the routed top exceeds the pair.
+     - ``make link-budgets``; the flat check at both grades; the integration notes with the pair
+       and its derivation
+     - the link budget script gives shares of 550.2 ps in and 585.8 ps out on the top of
+       ``6cf1d70``, the same at 1,176 and 1,000 ps; the integration notes give the pair (section
+       "Lane link budgets"); ``make link-budgets`` and the flat check at both grades are to be run
+       in the release build
