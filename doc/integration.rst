@@ -21,6 +21,39 @@ that of 2.0, no value of its timing views moves by more than 0.7 ps, and the rel
 timing, clock insertion and skew, power, static drop and views. The figures below hold for 2.1
 too.
 
+Release 3.0 lays both levels out anew at 1 GHz and signs each layout off at two speed grades (see
+`Speed grades`_). That section, `Lane link budgets`_, and what the sections on port budgets,
+clocks and hand-off views say of the grades describe 3.0. Every other measured figure of this
+document is still that of 2.1 and does not hold for the 3.0 layouts. The release build of 3.0
+will give its own.
+
+Speed grades
+------------
+
+Each level has one layout, which is closed with ``clk`` at 1.000 ns and signed off at both grades
+from the same databases. You choose the grade when you integrate the block, and you time it with
+that grade's constraints from the hand-off (see `Hand-off views`_). The layout, the abstracts, the
+timing views and the port budgets are the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` in ``func``
+     - ``ring_clk``, and both clocks in ``shift``
+     - Sign-off configurations
+   * - 850 MHz
+     - 1.176 ns
+     - 10 ns
+     - ``ct_lane``, ``perlis_ct``
+   * - 1 GHz
+     - 1.000 ns
+     - 10 ns
+     - ``ct_lane_1ghz``, ``perlis_ct_1ghz``
+
+The Perlis-CT specification gives the reasons and what each step is timed at (section "Speed
+grades").
+
 Outline and pins
 ----------------
 
@@ -96,7 +129,9 @@ block's own registers. For an input it is the latest arrival of the signal at th
 an output the time that the signal may take from the pin to your register. The minimum delay
 is 0 for every port, counted the same way. An input must not change before the clock edge reaches
 the block's registers, and an output changes no earlier than that edge. Every input was timed as
-driven by ``BUFx4_ASAP7_75t_R``, and every output as loaded with 4 fF.
+driven by ``BUFx4_ASAP7_75t_R``, and every output as loaded with 4 fF. The budgets are in ps and
+are the same at both speed grades, so at 1 GHz the block keeps 176 ps less of each port's
+period.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +190,8 @@ period and has no hold check.
 Clocks
 ------
 
-``clk`` runs at 1.176 ns (850 MHz) in ``func`` and at 10 ns in ``shift``. It enters at the
+``clk`` runs at 1.176 ns at the 850 MHz grade or 1.000 ns at the 1 GHz grade in ``func``, and at
+10 ns in ``shift``. The insertion and skew limits are the same at both grades. It enters at the
 south edge below the middle of the lane array, and a trunk inside the block brings it to the
 eight lanes with equal branches. The insertion below runs from the ``clk`` pin, driven as above,
 to every flop and SRAM clock pin, with the 5% late derate. It was measured by ``make
@@ -486,9 +522,11 @@ that sign-off's electrical check of the routed top finds over a limit. On the la
    * - Parasitics (SPEF)
      - ``ct_lane.spef``
      - ``perlis_ct.spef``, the top's own wires
-   * - Constraints
-     - ``ct_lane_func.sdc``, ``ct_lane_shift.sdc``
-     - ``perlis_ct_func.sdc``, ``perlis_ct_shift.sdc``
+   * - Constraints, one for each grade and mode
+     - ``ct_lane_850mhz_func.sdc``, ``ct_lane_850mhz_shift.sdc``, ``ct_lane_1ghz_func.sdc``,
+       ``ct_lane_1ghz_shift.sdc``
+     - ``perlis_ct_850mhz_func.sdc``, ``perlis_ct_850mhz_shift.sdc``, ``perlis_ct_1ghz_func.sdc``,
+       ``perlis_ct_1ghz_shift.sdc``
 
 ``build/handoff/cells/`` holds ``excluded.txt`` and ``cell_list.py`` (see `Excluded cell
 list`_). The ``MANIFEST`` gives each file's level, size, SHA-256, kind and build file, and the
@@ -498,8 +536,8 @@ writes before every step. The collector fails, and writes nothing, when a view i
 empty, when an input has changed since its step recorded it, when a view is older than its
 record, or when any source has uncommitted changes. It also fails when a timing view does not
 state its corner's voltage and temperature or was not written in a session of that corner alone
-from constraints without input drivers, when an SDC belongs to another mode, and when the lane's
-layout in the top's GDS is not the lane's own GDS. Run with the arguments that ``make handoff``
+from constraints without input drivers, when an SDC belongs to another mode or grade, and when
+the lane's layout in the top's GDS is not the lane's own GDS. Run with the arguments that ``make handoff``
 gives it on the layouts of ``14a5554``, it traced every view of both levels to commit
 ``14a5554`` and passed.
 
@@ -537,8 +575,10 @@ so that no arc counts the clock pin's driving cell. They are written in the flow
 mode, in which ``scan_en`` and the scan inputs are free, so that they hold the checks of each
 chain's head and the arcs of each chain's tail. A view written in ``func``, where case analysis
 holds the scan inputs, has none, and the level above could not time its scan ports in shift
-mode. The constraints of each mode are written on the routed level, so their port budgets name
-the register whose clock arrival is the mean, and they need none of the project's procedures.
+mode. The constraints of each grade and mode are written on the routed level at that grade's core
+period, so their port budgets name the register whose clock arrival is the mean, and they need
+none of the project's procedures. The timing views are written once, at the flow's grade of
+1 GHz, and serve both grades, because their arcs hold delays and checks, not the period.
 The kit has no layout of ``fakeram_256x64``, so the GDS holds each SRAM as an empty cell of that
 name, which you must replace with the memory's layout. For timing across the levels, read the
 top's netlist and SPEF with the lane's netlist and its SPEF on each ``u_lane`` instance.
@@ -589,6 +629,52 @@ centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lan
 
 The miss pins sit on the east edge, 4.1 to 12.0 um from the inner edge, where they face the
 miss receivers of the lane's column.
+
+Lane link budgets
+-----------------
+
+Every link between the top and a lane is registered at both ends. When you time the lane alone
+with its own constraints, its link ports carry one pair of budgets at both grades, on ``clk`` in
+``func`` and counted from the lane's mean clock arrival: 580 ps on every link input and 640 ps on
+every link output. The Perlis-CT interface lists the ports of each side (section "Lane ports").
+The budget is the top's share of the link, which is the skew between the lane's mean and the
+top's register, that register's delay or setup, and the wire. The lane's own path keeps the rest
+of the period less 35 ps of uncertainty: 385 ps on an input and 325 ps on an output at 1 GHz, and
+561 and 501 ps at 850 MHz. When you read the top flat with each lane's netlist and SPEF, every
+link is timed whole and the pair takes no part.
+
+The pair is derived from the routed top. ``scripts/link_budgets.tcl`` (``make link-budgets``)
+reads the top flat with the lanes' netlists and measures, for each lane from its own mean clock
+arrival at its flops, the latest arrival at the lane's first cell inside each input pin, and the
+period less the uncertainty less the required time at the lane's driver of each output pin. The
+worst over the eight lanes is the top's share. Measured at SS, each share was the same at 1,176
+and 1,000 ps, because it holds no part of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link ports
+     - Budget until release 2.1
+     - First routed top of 3.0
+     - Budget from release 3.0
+     - Top of ``6cf1d70``
+   * - inputs
+     - 560 ps
+     - 568.5 ps (``u_lane0``)
+     - 580 ps
+     - 550.2 ps (``u_lane4``)
+   * - outputs
+     - 700 ps
+     - 621.8 ps (``u_lane4``)
+     - 640 ps
+     - 585.8 ps (``u_lane4``)
+
+The first routed top of 3.0 needed 8.5 ps more than the earlier input budget, and an output
+budget of 700 ps would have left the lane 265 ps at 1 GHz. The pair of 3.0 is the first top's
+shares rounded up to the next 20 ps. It stands once in the lane's constraints and once in the
+lane's sign-off port settings, which both lane grades include, and the script fails where a share
+of the routed top exceeds it. The top of ``6cf1d70`` keeps 29.8 ps on the inputs and 54.2 ps on
+the outputs.
 
 Excluded cell list
 ------------------
