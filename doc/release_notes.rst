@@ -1,10 +1,83 @@
 Perlis-CT release notes
 =======================
 
-Perlis-CT is the eight-lane TCP connection tracker, built in ASAP7 at 850 MHz on the reduced
-cell list. Each release hands off the hardened lane ``ct_lane`` and the top level ``perlis_ct``.
+Perlis-CT is the eight-lane TCP connection tracker, built in ASAP7 on the reduced cell list, at
+850 MHz and, from release 3.0, also at 1 GHz. Each release hands off the hardened lane ``ct_lane``
+and the top level ``perlis_ct``.
 The Perlis-CT integration notes tell you how to place and connect the block, and the Perlis-CT
 note for the clock owner gives its threshold flavours and clock insertion.
+
+Release 3.0
+-----------
+
+Release 3.0 adds a faster speed grade. Both levels are laid out anew with ``clk`` at 1.000 ns
+(1 GHz), and each layout is signed off at two grades, 850 MHz (1.176 ns) and 1 GHz. The function
+is that of 2.1, now in ``rtl/`` and ``tb/``, and no verdict changes. Its release commit and its
+figures are added here with its release build.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The two 2.1 patches are folded into ``rtl/`` and ``tb/`` (commit ``d5c9aa6``), and the folded
+files equal, byte for byte, the copies that the 2.1 release build patched
+(``runs/fold_2_1.txt``). The ECO stage, its configurations and its checks have left the tree.
+Synthesis and every layout stage run at 1.000 ns, and the core period is one variable without a
+default, which every step is given (specification, "Core period"). The 850 MHz grade is judged by
+``ct_lane`` and ``perlis_ct``, and the 1 GHz grade by ``ct_lane_1ghz`` and ``perlis_ct_1ghz``,
+which read the same databases and add a goal on ``period_ns`` of at most 1.0. Each top reads its
+own grade's lane run.
+
+The layouts of 2.0 missed 1 GHz, and a trial of the folded sources at 1 GHz closed the lane
+without a change and missed at the top, read flat, on paths from its input ports (run record
+*Trial at 1 GHz*). Two RTL changes at the top follow from that report (specification, "RTL
+changes"):
+
+* The install head's two data registers are no longer clock gated. Each loads from registered
+  state alone, so ``install_valid`` reaches no enable or clock gate.
+* The reorder buffer releases into an output skid of two verdicts while the verdict port is held,
+  so ``verdict_ready`` no longer reaches the head pointers. Slots return to the dispatcher as
+  verdicts enter the port register.
+
+The layout keeps the spare clusters, the SRAM clock gates' structure and the reorder buffer's
+region of 2.0. The lane's outline is fixed at 101.088 x 112.32 um, the lane's SRAM clock pins aim
+at 2 ps after its registers' mean in place of 8 ps, the top's timing repair aims at 20 ps of
+setup, and the hold branch of ``verdict_ready`` is gone. The lane's link budgets are one pair for
+both grades, 580 ps in and 640 ps out, in place of 560 and 700 ps (specification, "Lane link
+budgets").
+
+What changed for you
+~~~~~~~~~~~~~~~~~~~~
+
+* A second grade: ``clk`` at 1.000 ns. The 850 MHz grade stays, from the same layout.
+  ``ring_clk`` and scan shift stay at 10 ns.
+* The port budgets are the same in ps at both grades: descriptors 470 ps, install 640 ps,
+  verdicts 590 ps, miss 640 ps and the ring 4.5 ns.
+* Verdicts, ports and registers are those of 2.1. After ``verdict_ready`` has been low, the
+  verdicts can be paired into the two slots otherwise than in 2.1, in the same order, and at most
+  66 descriptors are outstanding (interface, "Verdict port").
+* ``make handoff`` gives one SDC for each level, grade and mode, four a level, in place of one for
+  each level and mode. The abstracts and timing views serve both grades.
+* The lane's constraints budget its links at 580 ps in and 640 ps out at both grades.
+* The power goals of 19.5 mW a lane and 170 mW for the block hold at each grade's period.
+
+Main figures
+~~~~~~~~~~~~
+
+The figures of both grades come from the release build of 3.0, ``make signoff`` from a clean
+clone, which signs off all four configurations and runs the project's checks once for each grade
+where the period matters. The targets are those of 2.1 at both grades, with the core period of
+each grade, and each will be given here beside the run that made it.
+
+Known limits
+~~~~~~~~~~~~
+
+* The challenge for an RST in the window that is not exact (RFC 5961, section 3.2) is left for a
+  later change of the function, and the limit of 2.0 for an RST after a segment lost beyond the
+  lane stands (review, E-2 and ME-2).
+* ``verdict_ready`` no longer reaches the head pointers, so the limit of 2.1 on its slower input
+  buffer does not apply to 3.0.
+* ``fakeram_256x64`` has a typical timing view only, so every figure through an SRAM, the clock
+  insertion at the SRAM pins, the power and the static drops remain estimates.
 
 Release 2.1
 -----------
