@@ -8,12 +8,13 @@ clocks the top's own registers a little ahead of the lanes' registers. Each lane
 register tree. A lane's four SRAM clock pins sit behind four LVT clock gates, one for each
 macro, which pass the clock only in the cycles that access the macro and take their test enable
 from ``scan_en``. Each gate stands beside its macro's clock pin and hangs on the grandparent of
-the leaf buffer nearest the macro, the net two levels above that leaf. The lane's clock tree
-stage chooses the gate's drive among ``ICGx3``, ``ICGx4`` and ``ICGx5`` so that the macro's clock
-pin lands nearest 8 ps after the mean of the lane's registers at SS. The Perlis-CT specification
-derives that offset (section "SRAM clock pins"). In every lane the gates of ``u_sram_a`` and
-``u_sram_c`` are ``ICGx3``, that of ``u_sram_b`` is ``ICGx4`` and that of ``u_sram_d`` is
-``ICGx5``. The spare flops, 20 in each lane and 87 at the top, are clocked from the clock root
+the leaf buffer nearest the macro, the net two levels above that leaf. In releases 2.0 and 2.1
+the lane's clock tree stage chose the gate's drive among ``ICGx3``, ``ICGx4`` and ``ICGx5`` so
+that the macro's clock pin landed nearest 8 ps after the mean of the lane's registers at SS, and
+in every lane the gates of ``u_sram_a`` and ``u_sram_c`` were ``ICGx3``, that of ``u_sram_b``
+``ICGx4`` and that of ``u_sram_d`` ``ICGx5``. Release 3.0 aims at 2 ps, which the Perlis-CT
+specification derives again at 1 GHz (section "SRAM clock pins"), and its figures come with its
+release build. The spare flops, 20 in each lane and 87 at the top, are clocked from the clock root
 without a clock gate and count among the registers below. The ring clock ``ring_clk`` reaches
 only the register ring and is asynchronous to ``clk``.
 
