@@ -519,7 +519,7 @@ with that build.
        from the lane's mean arrival) is one figure in ps at either grade. Keeping 560 and 700 ps
        at 850 MHz and deriving another pair at 1 GHz leaves at least one pair that the top does
        not meet, and sign-off never compares the budgets of the two levels. The link and mode
-       entries of the lane's shared settings bind first in any configuration that includes them.
+       entries of the lane's common settings bind first in any configuration that includes them.
      - high
      - One pair in ps for both grades, 580 ps in and 640 ps out, derived from the shares of the
        routed top at 1 GHz (specification, "Lane link budgets"), written once in the lane's
