@@ -537,9 +537,9 @@ empty, when an input has changed since its step recorded it, when a view is olde
 record, or when any source has uncommitted changes. It also fails when a timing view does not
 state its corner's voltage and temperature or was not written in a session of that corner alone
 from constraints without input drivers, when an SDC belongs to another mode or grade, and when
-the lane's layout in the top's GDS is not the lane's own GDS. Run with the arguments that ``make handoff``
-gives it on the layouts of ``14a5554``, it traced every view of both levels to commit
-``14a5554`` and passed.
+the lane's layout in the top's GDS is not the lane's own GDS. Run with the arguments that
+``make handoff`` gives it on the layouts of ``14a5554``, it traced every view of both levels to
+commit ``14a5554`` and passed.
 
 The abstracts and timing views begin with a line that names their generator and the commit of
 their sources. ``make commit-views`` copies them into ``views/`` for committing and refuses
