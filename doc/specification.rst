@@ -1150,10 +1150,11 @@ lane's skew fell to 22.9 ps (``make sram-gates-lane`` and ``make check-clock`` o
 ``c8b4681``).
 
 At 1 GHz every path of one cycle loses 176 ps, and the offset is derived again from the slack at
-1.000 ns.
-On the first 3.0 lane the worst path into an SRAM (control into SRAM B) had +57.6 ps of setup at
-SS, and the worst read (SRAM B into the syndrome registers) +81.4 ps. The two balance about 2 ps
-after the registers' mean, and ``SRAM_CLOCK_OFFSET`` is 2 ps from release 3.0. The pins then
+1.000 ns. On the first 3.0 lane the routed SRAM pins stood 14.4 ps before the registers' mean at
+SS (9.8 ps before it with placement wires). There the worst path into an SRAM (control into SRAM
+B) had +57.6 ps of setup, and the worst read (SRAM B into the syndrome registers) +81.4 ps. The
+two balance 11.9 ps later, about 2.5 ps before the mean routed, or about 2 ps after it with
+placement wires, where the offset is set. ``SRAM_CLOCK_OFFSET`` is therefore 2 ps from release 3.0. The pins then
 stand near the middle of the registers' spread. On that netlist the tree lands the same nets and
 drives at 2 ps as at 8 ps, and the rebuilt levels are the same to the picosecond.
 
