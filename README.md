@@ -103,35 +103,45 @@ it counts one check fewer.
 
 ## Status
 
-Signed off: release 2.1 (`6062d71`), with SIGNOFF PASS at all four configurations in its release
-build, `frozen` applicable and passing at both ECO configurations with `base_layers` kept at the
-lane, and every own check passing on the 2.0 and the ECO'd layouts (run record "Release 2.1 build
-from a clean clone"); release 2.0 (`c8b4681`), 1.2 (`c54b8a2`) and 1.1 (`caac3b6`), each with
-SIGNOFF PASS at every level in its release build. The figures above come from the release build
-of `6062d71`.
+Signed off: release 2.1 (`6062d71`), the figures above. Releases 2.0 (`c8b4681`), 1.2 (`c54b8a2`)
+and 1.1 (`caac3b6`) were signed off before.
 
-Closed since 2.1: the fold of the 2.1 rule into `rtl/` and `tb/`, shown byte for byte equal to
-the copies that `make eco-sources` of the 2.1 tree patched, with `tb/` equal to the locked bench
-(`signoff lock` passes); the ECO steps of 2.1 taken out of CI, `make signoff`, the Makefile and
-the sign-off configurations; the fault `syn_drop` (the rule before the challenge verdict put back)
-moved into `ct_lane` and `perlis_ct`, beside `rst_in_window`; CI of the fold commit `d5c9aa6` in a
-fresh clone with an empty HOME and the locked files beside it, 10 of 10 steps passed in 754 s, the
-lock check passing in all four sign-off runs (`runs/fold_2_1.txt`, with the byte-for-byte
-comparison). The main tree is not signed off.
+Release 3.0 (1 GHz and 850 MHz from one layout per level) is built and judged at commit `d9c9f30`
+but not yet named a release. `make signoff` with `SIGNOFF_RELEASE=1` in a clean clone of `d9c9f30`
+took 4,369 s, passed 23 of 23 steps and gave SIGNOFF PASS with the release bars at `ct_lane` and
+`ct_lane_1ghz` (31 checks each) and at `perlis_ct` and `perlis_ct_1ghz` (32 each), `record`
+comparing with the rows recorded from the working build (`runs/signoff/make_signoff_d9c9f30.txt`;
+whole runs in `runs/signoff/*_3.0_working.txt`). Figures of that build, 850 MHz and 1 GHz:
 
-Open: release 3.0, the 1 GHz grade with its new base layout of both levels (the trial at 1 GHz,
-the changes it calls for, the layouts, sign-off at both grades, the documents and the release
-build). The challenge for an in-window RST that is not exact (RFC 5961, section 3.2) stays for a
-later function change; 3.0 changes no verdict (specification, "Challenge rule"; review ME-1). The
-hold repair of 2.0 swapped `verdict_ready`'s input buffer to a slower cell (`BUFx4` RVT, 43.3 ps
-at SS, against `BUFx3` SLVT before), which the 2.1 layout keeps at +121.4 ps on the path to the
-head pointers; it is to be mended in the 3.0 layout (run record "Worst paths of the release
-builds"). Known limits and weaknesses: an RST at the peer's acknowledgment after a segment that
-the lane accepted was lost beyond it is dropped on every retry (specification, "Reset rule";
-review E-2); the mutants that survive in the draws of 2.1 are those of 2.0 but for the seed 2
-counter carry, among them a counter carry of `u_lane1` (the top's first draw) and two counter
-bits (the lane's first draw), which the counter test does not reach because it drives four
-counters of lane 2 alone; the spare settings stand twice, once in each level's settings file.
+| Figure | 850 MHz | 1 GHz | Run |
+|---|---|---|---|
+| Setup, lane / top (sign-off) | +226.4 / +209.7 ps | +50.4 / +33.7 ps | sign-off `slack` |
+| Hold, lane / top | +7.7 / +5.3 ps | +7.7 / +5.3 ps | sign-off `slack` |
+| Setup and hold read flat | +194.4 / +3.0 ps | +18.4 / +3.0 ps | `make check-flat-timing` |
+| Power, lane / top | 17.17 / 147.83 mW | 17.84 / 154.74 mW | sign-off `power`, `make power-report` |
+| Insertion, skew overall / lane (SS) | 411.1 ps, 41.4 / 17.1 ps | the same | `make check-clock` |
+| Link shares against the pair 580 / 640 ps | 550.2 / 585.8 ps | the same | `make link-budgets` |
+| SLVT share | 7.1% of 194,619 logic cells | | `make check-vt` |
+| Static IR together | 0.434% | 0.488% | `make check-ir` |
+| Lane utilization | 52.7% at placement, 55.4% routed | | `make check-floorplan-lane` |
+| Channels | 11.88 um at most | | `make check-final-top` |
+| Throughput, one session, latency | 1.8665, 0.5, 12 cycles | the same | bench |
+
+The aims are met at 1 GHz (lane setup +50.4 ps against +15, top +33.7 against +20, lane skew
+17.1 ps against 50). Closed for 3.0: the fold of 2.1 with its CI (`runs/fold_2_1.txt`), the core
+period as one variable without a default at every step and check, the configurations and design
+files of both grades, the trial at 1 GHz (run record "Trial at 1 GHz"), the two RTL changes at
+the top that its flat report called for (ungated install entries, reorder buffer output skid,
+which also removes the slower `verdict_ready` hold buffer of 2.0 from the head pointers' path),
+the lane link budget pair, the fixed lane outline, the SRAM clock offset derived at 1 GHz, the
+spare settings in one file, the documents brought to 3.0. CI of `d9c9f30`: 11 of 11 in 953 s.
+
+Open for 3.0: `--seed 2` runs of the 1 GHz configurations, `make handoff` from a fresh clone, the
+worst-path tables of both grades, the closure run record, the clock owner's note figures and the
+release note's figures, and naming the release. Known limits and weaknesses as for 2.1: the RST
+challenge of RFC 5961 section 3.2 (later function change), E-2, and the mutant survivors 13 and
+91, which the 3.0 runs show again. After a stall of `verdict_ready` a pair from the skid may carry
+one verdict where 2.1 presented two; order never changes (interface, "Verdict port").
 
 ## Building and testing
 
