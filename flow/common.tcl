@@ -113,6 +113,16 @@ proc save_stage {name} {
   puts "saved $name"
 }
 
+# Write a routed level's DEF and netlist, then extract its wires. The netlist goes first, because
+# extraction drops the router's patches.
+proc write_routed_views {name} {
+  write_def $::BUILD_DIR/$name.def
+  write_verilog $::BUILD_DIR/$name.v
+  extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
+  write_spef $::BUILD_DIR/$name.spef
+  puts "wrote $name.def, $name.v and $name.spef"
+}
+
 # Drop the pin shapes that the grid makes on other layers where its wires reach the edge
 proc keep_supply_pins_on {layer} {
   set block [ord::get_db_block]

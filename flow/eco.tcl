@@ -116,10 +116,6 @@ if {[llength $changed] > 0} {
 }
 puts "ECO: [expr {[llength $changed] / 2}] nets buffered"
 
-# Write the final views
+# Write the database and the final views
 save_stage 13_eco
-write_def $BUILD_DIR/final.def
-write_verilog $BUILD_DIR/final.v
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $BUILD_DIR/final.spef
-puts "wrote final.def, final.v and final.spef"
+write_routed_views final

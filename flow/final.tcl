@@ -14,13 +14,6 @@ filler_placement $FILL_CELLS
 global_connect
 check_placement
 
-# Write the database, its DEF and the netlist before extraction, which drops the router's patches
+# Write the database and the routed views
 save_stage 12_final
-write_def $BUILD_DIR/$ROUTED_NAME.def
-write_verilog $BUILD_DIR/$ROUTED_NAME.v
-puts "wrote $ROUTED_NAME.def and $ROUTED_NAME.v"
-
-# Extract the routed wires and keep them for the views and the top
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $BUILD_DIR/$ROUTED_NAME.spef
-puts "wrote $ROUTED_NAME.spef"
+write_routed_views $ROUTED_NAME
