@@ -1,29 +1,29 @@
 Perlis-CT note for the clock owner
 ==================================
 
-Perlis-CT takes the core clock ``clk`` at one pin on its south edge, at x = 243.0 um, below the
+Perlis-CT takes the core clock ``clk`` at one pin on its south edge, at x = 242.6 um, below the
 middle of its lane array. Inside the block a trunk of SLVT buffers brings it to the ``clk`` pins
 of the eight lanes in the centre channel with equal branches, and a tree from the block's centre
 clocks the top's own registers a little ahead of the lanes' registers. Each lane has its own
 register tree. A lane's four SRAM clock pins sit behind four LVT clock gates, one for each
 macro, which pass the clock only in the cycles that access the macro and take their test enable
 from ``scan_en``. Each gate stands beside its macro's clock pin and hangs on the grandparent of
-the leaf buffer nearest the macro, the net two levels above that leaf. In releases 2.0 and 2.1
-the lane's clock tree stage chose the gate's drive among ``ICGx3``, ``ICGx4`` and ``ICGx5`` so
-that the macro's clock pin landed nearest 8 ps after the mean of the lane's registers at SS, and
-in every lane the gates of ``u_sram_a`` and ``u_sram_c`` were ``ICGx3``, that of ``u_sram_b``
-``ICGx4`` and that of ``u_sram_d`` ``ICGx5``. Release 3.0 aims at 2 ps, which the Perlis-CT
-specification derives again at 1 GHz (section "SRAM clock pins"), and its figures come with its
-release build. The spare flops, 20 in each lane and 87 at the top, are clocked from the clock root
-without a clock gate and count among the registers below. The ring clock ``ring_clk`` reaches
-only the register ring and is asynchronous to ``clk``.
+the leaf buffer nearest the macro, the net two levels above that leaf. The lane's clock tree
+stage chooses the gate's drive among ``ICGx3``, ``ICGx4`` and ``ICGx5`` so that the macro's clock
+pin lands nearest 2 ps after the mean of the lane's registers at SS with placement wires, the
+offset that the Perlis-CT specification derives at 1 GHz (section "SRAM clock pins"). The spare
+flops, 20 in each lane and 83 at the top, are clocked from the clock root without a clock gate
+and count among the registers below. The ring clock ``ring_clk`` reaches only the register ring
+and is asynchronous to ``clk``.
 
-Every figure below was measured on the layouts of the release commit ``c8b4681``, whose lane equals,
-byte for byte, the lane built from the sources of ``33b87fe``; the top was laid out again from global
-routing (run record *Release 2.0 layout*, section "Hold on verdict_ready's stem"). Release 2.1
-changes wires of the lane's logic alone and keeps its clock tree, which its sign-off holds to
-that of 2.0. Its release build, ``make signoff`` from a clean clone of ``6062d71``, gave the same
-SLVT share, insertion and skew as 2.0 at every corner.
+Every figure below was measured on the layouts of release 3.0, built from the release commit
+``d9c9f30``. Each level has one layout, closed at 1 GHz and signed off at 850 MHz and 1 GHz. The
+insertion, skew and SLVT share come from ``make check-clock`` and ``make check-vt`` in the release
+build, ``make signoff`` from a clean clone of ``d9c9f30``. The other figures come from ``make
+clock-note`` and ``make sram-gates-lane`` in a second clone of ``d9c9f30``, whose layouts equal
+the release build's byte for byte. A clock arrival does not depend on the period, and ``make
+check-clock`` and ``make clock-note`` ran at both grades and gave the same figures at every
+corner, so each table below holds for both grades.
 
 Threshold flavours
 ------------------
@@ -43,26 +43,27 @@ The 32 SRAMs are left out.
      - LVT
      - SLVT
    * - Logic cells
-     - 189,269
-     - 92.5%
-     - 3.5%
-     - 4.0%
+     - 194,619
+     - 162,182 (83.3%)
+     - 18,551 (9.5%)
+     - 13,886 (7.1%)
    * - All cells, with fill, decap and taps
-     - 559,315
-     - 92.1%
-     - 3.3%
-     - 4.6%
+     - 558,895
+     - 484,086 (86.6%)
+     - 43,632 (7.8%)
+     - 31,177 (5.6%)
    * - Clock-tree cells
-     - 2,568
-     - 0.9%
-     - 21.3%
-     - 77.7%
+     - 2,692
+     - 128 (4.8%)
+     - 442 (16.4%)
+     - 2,122 (78.8%)
 
-SLVT is 4.0% of the logic cells, against the limit of 35% of the instances. The clock tree's
-1,996 SLVT cells are buffers (``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``). Its 571 clock
-gates are ICG cells, 548 LVT and 23 RVT, because the cell list excludes SLVT flops, latches and
-clock gates. The LVT gates include the 32 gates of the SRAMs (16 ``ICGx3``, 8 ``ICGx4`` and 8
-``ICGx5``).
+SLVT is 7.1% of the logic cells, against the specification's limit of 35% of the instances. Each
+lane drives its clock nets from 270 cells and the top from 532 of its own. The clock tree's 2,122
+SLVT cells are buffers (``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``), and one RVT
+``BUFx2`` of the top is its only other buffer. Its 569 clock gates are ICG cells, 442 LVT and 127
+RVT, because the cell list excludes SLVT flops, latches and clock gates. The LVT gates include
+the 32 gates of the SRAMs (8 ``ICGx3``, 8 ``ICGx4`` and 16 ``ICGx5``).
 
 Insertion delay and skew
 ------------------------
@@ -71,8 +72,9 @@ The arrivals run from the ``clk`` pin, driven by ``BUFx4_ASAP7_75t_R``, to the c
 the registers and SRAMs. They are late arrivals with the 5% late derate, measured by ``make
 check-clock`` on the flat routed top with the lanes read as their own netlists and
 extractions, in the functional mode. The insertion of a level is its latest pin, and its skew
-the spread of its pins. The pins of the top include its 87 spare flops, and those of each lane
-its 4 SRAM clock pins and its 20 spare flops.
+the spread of its pins. The pins of the top include its 83 spare flops, and those of each lane
+its 4 SRAM clock pins and its 20 spare flops. The run at 850 MHz (1,176 ps) and the run at
+1 GHz (1,000 ps) gave the figures below to the tenth of a picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -86,99 +88,128 @@ its 4 SRAM clock pins and its 20 spare flops.
      - TT (ps)
      - FF (ps)
    * - top's own registers
-     - 8,131
-     - 391.3
-     - 312.5
-     - 271.0
-     - 41.7
-     - 33.0
-     - 30.2
+     - 8,177
+     - 407.7
+     - 323.6
+     - 280.3
+     - 37.9
+     - 32.6
+     - 31.3
    * - ``u_lane0``
      - 5,556
-     - 414.5
-     - 319.3
-     - 269.4
-     - 22.9
-     - 13.8
-     - 11.4
+     - 410.9
+     - 322.0
+     - 274.7
+     - 17.1
+     - 15.2
+     - 16.4
    * - ``u_lane1``
      - 5,556
-     - 415.1
-     - 319.9
-     - 270.0
-     - 22.9
-     - 13.8
-     - 11.4
+     - 411.1
+     - 322.2
+     - 274.9
+     - 17.1
+     - 15.2
+     - 16.4
    * - ``u_lane2``
      - 5,556
-     - 408.4
-     - 313.6
-     - 263.8
-     - 22.9
-     - 13.8
-     - 11.4
+     - 406.7
+     - 317.9
+     - 270.7
+     - 17.1
+     - 15.2
+     - 16.4
    * - ``u_lane3``
      - 5,556
-     - 407.7
-     - 313.0
-     - 263.2
-     - 22.9
-     - 13.8
-     - 11.4
+     - 406.3
+     - 317.6
+     - 270.4
+     - 17.1
+     - 15.2
+     - 16.4
    * - ``u_lane4``
      - 5,556
-     - 414.5
-     - 319.4
-     - 269.5
-     - 22.9
-     - 13.8
-     - 11.4
+     - 411.0
+     - 322.1
+     - 274.8
+     - 17.1
+     - 15.2
+     - 16.4
    * - ``u_lane5``
      - 5,556
-     - 415.2
-     - 320.0
-     - 270.1
-     - 22.9
-     - 13.8
-     - 11.4
+     - 411.0
+     - 322.1
+     - 274.8
+     - 17.1
+     - 15.2
+     - 16.4
    * - ``u_lane6``
      - 5,556
-     - 408.3
-     - 313.5
-     - 263.7
-     - 22.9
-     - 13.8
-     - 11.4
+     - 406.6
+     - 317.8
+     - 270.6
+     - 17.1
+     - 15.2
+     - 16.4
    * - ``u_lane7``
      - 5,556
-     - 407.7
-     - 313.0
-     - 263.2
-     - 22.9
-     - 13.8
-     - 11.4
+     - 406.4
+     - 317.7
+     - 270.5
+     - 17.1
+     - 15.2
+     - 16.4
    * - all sinks
-     - 52,579
-     - 415.2
-     - 320.0
-     - 271.0
-     - 65.6
-     - 40.5
-     - 30.2
+     - 52,625
+     - 411.1
+     - 323.6
+     - 280.3
+     - 41.4
+     - 32.6
+     - 31.3
 
-The insertion is 415.2 ps at SS against the cap of 595 ps, at the SRAM clock pin of
-``u_lane5``'s ``u_cache.u_sram_a``. At TT the latest pin is a register of ``u_lane5``
-(``u_queue.previous_signature[13]``), and at FF a register of the top
-(``u_miss_merge.g_chain[2].u_stage.out_data[38]``). On the layouts of releases 1.1 and 1.2 the
-same command gave 434.3 ps at SS.
+The insertion is 411.1 ps at SS against the specification's cap of 595 ps, at a register of
+``u_lane1`` (``u_queue.input_packet[18]``). At TT and FF the latest pin is a register of the top's
+miss merge (``u_miss_merge.g_column[1].u_stage.second_data[65]`` at TT,
+``u_miss_merge.g_link[5].u_receiver.g_entry[0].stored[0]`` at FF).
 
-The skew over all sinks is at most 65.6 ps, against 100 ps, and within one lane at most 22.9 ps,
-against 80 ps. At SS the latest pin of every lane is the clock pin of ``u_cache.u_sram_a`` and
-the earliest a register of ``u_verdict``. At TT and FF the latest pin of every lane is a
-register of ``u_queue``. The earliest pin over all sinks is a spare flop of the top
-(``spare_076_flop_1`` at SS and TT, ``spare_078_flop_1`` at FF).
+The skew over all sinks is at most 41.4 ps, against 100 ps, and within one lane at most 17.1 ps,
+against 80 ps. At SS the latest pin of every lane is ``u_queue.input_packet[18]`` and at TT and
+FF ``u_handshake_reset.second_stage``. The earliest pin of every lane is a register of
+``u_miss`` at SS and TT and of ``u_queue`` at FF. No SRAM clock pin is the latest or the earliest
+pin of its lane at any corner. The earliest pin over all sinks is a register of the top, in
+``u_miss_merge`` at SS and in ``u_rob`` at TT and FF.
 
-``make sram-gates-lane`` on the routed lane gave these late arrivals, in ps:
+SRAM clock gates
+----------------
+
+Every lane is the same layout, so every lane has the same gates. The lane's clock tree stage of
+``d9c9f30`` put each gate two levels above the leaf buffer nearest its macro, and its log gives
+these drives and offsets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Gate
+     - Offset chosen with placement wires at SS
+   * - ``u_cache.u_sram_a``
+     - ``ICGx3``, LVT
+     - 2.4 ps after the registers' mean
+   * - ``u_cache.u_sram_b``
+     - ``ICGx4``, LVT
+     - 1.7 ps after it
+   * - ``u_cache.u_sram_c``
+     - ``ICGx5``, LVT
+     - 0.8 ps after it
+   * - ``u_cache.u_sram_d``
+     - ``ICGx5``, LVT
+     - 13.6 ps after it
+
+For ``u_sram_d`` the strongest gate on the grandparent was the earliest of the six choices, so
+none came nearer 2 ps. ``make sram-gates-lane`` on the routed lane gave these late arrivals, in
+ps. It reads the lane alone, without the top's trunk, at the flow's grade of 1 GHz. The rows of
+the SRAM clock pins rest on the SRAM's typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -190,42 +221,46 @@ register of ``u_queue``. The earliest pin over all sinks is a spare flop of the 
      - Latest
    * - SS
      - the lane's registers (5,552, spare flops included)
-     - 180.5
-     - 187.9
-     - 199.6
+     - 176.3
+     - 184.5
+     - 193.4
    * - SS
      - the lane's SRAM clock pins (4)
-     - 190.0
-     - 196.4
-     - 203.5
+     - 182.2
+     - 186.9
+     - 190.4
    * - TT
      - the lane's registers (5,552)
-     - 133.6
-     - 140.0
-     - 147.4
+     - 130.0
+     - 137.5
+     - 145.1
    * - TT
      - the lane's SRAM clock pins (4)
-     - 139.2
-     - 142.9
-     - 147.3
+     - 133.3
+     - 136.5
+     - 139.5
    * - FF
      - the lane's registers (5,552)
-     - 108.1
-     - 114.1
-     - 119.5
+     - 104.8
+     - 112.4
+     - 121.3
    * - FF
      - the lane's SRAM clock pins (4)
-     - 112.1
-     - 113.8
-     - 116.6
+     - 107.1
+     - 109.6
+     - 112.5
 
-The SRAM pins' mean follows the registers' mean by 8.5 ps at SS and 2.9 ps at TT, and leads it
-by 0.3 ps at FF. At SS the latest SRAM pin stands 3.9 ps after the latest register, so the SRAM
-pins set the latest pin of each lane at that corner only.
+The SRAM pins' mean follows the registers' mean by 2.4 ps at SS, and leads it by 1.0 ps at TT
+and 2.8 ps at FF. At every corner the SRAM pins lie inside the registers' spread, so they widen
+no lane's skew. The same run gave the gates' enables at least +85.4 ps of setup at SS at 1 GHz
+and +128.1 ps of hold at FF.
+
+Mean arrivals for balancing
+---------------------------
 
 If you balance the parser and policy blocks on the shared root to Perlis-CT, balance to the
 mean arrivals below, which ``make clock-note`` (``scripts/clock_sinks.tcl``) gives by kind of
-sink on the same flat top. The registers include the spare flops, 87 of the top's 8,131 and 160
+sink on the same flat top. The registers include the spare flops, 83 of the top's 8,177 and 160
 of the lanes' 44,416.
 
 .. list-table::
@@ -236,28 +271,51 @@ of the lanes' 44,416.
      - Lanes' registers, mean (ps)
      - Lanes' SRAM pins, mean (ps)
    * - SS
-     - 372.2
-     - 395.8
-     - 404.4
+     - 384.0
+     - 399.8
+     - 402.3
    * - TT
-     - 295.1
-     - 309.1
-     - 312.0
+     - 304.4
+     - 312.3
+     - 311.3
    * - FF
-     - 254.3
-     - 261.2
+     - 262.5
+     - 263.8
      - 260.9
 
-On their means the top's own registers lead the lanes' registers by 23.6 ps at SS, 14.0 ps at TT
-and 6.9 ps at FF. The lanes' SRAM pins follow the lanes' registers by 8.6 ps at SS and 2.9 ps at
-TT, and lead them by 0.3 ps at FF. Every figure that ends at an SRAM pin rests on the SRAM's
+On their means the top's own registers lead the lanes' registers by 15.8 ps at SS, 7.9 ps at TT
+and 1.3 ps at FF. The lanes' SRAM pins follow the lanes' registers by 2.5 ps at SS, and lead
+them by 1.0 ps at TT and 2.9 ps at FF. Every figure that ends at an SRAM pin rests on the SRAM's
 typical-only view and is an estimate.
 
-Change from release 1.2
+Change from release 2.1
 -----------------------
 
-Release 2.0 moved the lane's SRAM clock pins close to the registers' mean. In releases 1.1 and 1.2
-each gate hung on the net that drives the leaf buffer nearest its macro. The SRAM pins then
-arrived 40.1 ps after the registers' mean at SS, and the lane's skew was 67.2 ps. On the 2.0
-layouts they arrive 8.5 ps after it, and the lane's skew is 22.9 ps. If you balanced to the
-lanes' SRAM pins' mean of 1.x, use the table above instead.
+Release 3.0 lays both levels out anew, with the lane's SRAM pins aimed at 2 ps after the
+registers' mean in place of 8 ps. Release 2.1 kept the clock tree of release 2.0, whose figures
+were measured by the same commands on the layouts of ``c8b4681``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+   * - Insertion at SS
+     - 415.2 ps, at an SRAM clock pin
+     - 411.1 ps, at a register
+   * - Skew at SS, overall and within a lane
+     - 65.6 and 22.9 ps
+     - 41.4 and 17.1 ps
+   * - SLVT share of the logic cells
+     - 4.0% of 189,269
+     - 7.1% of 194,619
+   * - SRAM pins' mean after the lane registers' mean at SS
+     - +8.5 ps
+     - +2.4 ps
+   * - Gates of ``u_sram_a`` to ``u_sram_d``
+     - ``ICGx3``, ``ICGx4``, ``ICGx3``, ``ICGx5``
+     - ``ICGx3``, ``ICGx4``, ``ICGx5``, ``ICGx5``
+
+If you balanced to the means of release 2.1, use the table above instead. The top's registers
+now lead the lanes' registers by 15.8 ps at SS, where they led by 23.6 ps.
