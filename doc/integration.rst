@@ -8,24 +8,18 @@ its supplies from the bumps above it. This document gives what you need for that
 and registers are listed in the Perlis-CT interface document, and the rules behind them in the
 Perlis-CT specification.
 
-Every figure below comes from the layouts of release 2.0, commit ``c8b4681``, and names the run
-that made it, unless it names other layouts. The lane of ``c8b4681`` equals, byte for byte, the
-lane built from the sources of ``33b87fe``; the top was laid out again from global routing. The
-whole sign-off runs are those of the release build, ``make signoff`` from a clean clone of
-``c8b4681``, which signs off the lane and then the top. Figures that rest on the SRAM's timing view are estimates, because
+Every figure below comes from the layouts of release 3.0, built from the release commit
+``d9c9f30``, and names the run that made it. The whole sign-off runs are those of the release
+build, ``make signoff`` from a clean clone of ``d9c9f30``, which signs off each grade's lane and
+then that grade's top. Where a figure depends on the period (setup slack, power and static drop),
+it is given at both grades. Figures that rest on the SRAM's timing view are estimates, because
 ``fakeram_256x64`` has a typical view only (see `Estimates`_).
 
-Release 2.1 changes wires inside the lane alone (see `Changes after tape-out`_). The lane's LEF is
-that of 2.0, no value of its timing views moves by more than 0.7 ps, and the release build of
-2.1, ``make signoff`` from a clean clone of ``6062d71``, gave the 2.0 figures for the top's
-timing, clock insertion and skew, power, static drop and views. The figures below hold for 2.1
-too.
-
-Release 3.0 lays both levels out anew at 1 GHz and signs each layout off at two speed grades (see
-`Speed grades`_). That section, `Lane link budgets`_, and what the sections on port budgets,
-clocks and hand-off views say of the grades describe 3.0. Every other measured figure of this
-document is still that of 2.1 and does not hold for the 3.0 layouts. The release build of 3.0
-will give its own.
+Release 3.0 lays both levels out anew, with the challenge rule of release 2.1 in the sources, so
+no figure of the 2.0 and 2.1 layouts holds for it. The ports, the top's port budgets, the outline
+and the bump plan are those of 2.1. The pin positions, the views, the constraints, the spare
+cells and the clock arrivals are new, so if you integrated 2.1, take all of them again from the
+3.0 hand-off and the Perlis-CT note for the clock owner.
 
 Speed grades
 ------------
@@ -52,7 +46,46 @@ timing views and the port budgets are the same at both grades.
      - ``ct_lane_1ghz``, ``perlis_ct_1ghz``
 
 The Perlis-CT specification gives the reasons and what each step is timed at (section "Speed
-grades").
+grades"). The release build gave these margins, the worst over both modes and the slow and fast
+corners. Sign-off times each level alone, with the top reading the lanes through their timing
+views, and ``make check-flat-timing`` reads the routed top flat with each lane's netlist and
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - 850 MHz
+     - 1 GHz
+     - Run
+   * - Setup, lane
+     - +226.4 ps
+     - +50.4 ps
+     - sign-off ``slack`` of ``ct_lane`` and ``ct_lane_1ghz``
+   * - Hold, lane
+     - +7.7 ps
+     - +7.7 ps
+     - the same runs
+   * - Setup, top
+     - +209.7 ps
+     - +33.7 ps
+     - sign-off ``slack`` of ``perlis_ct`` and ``perlis_ct_1ghz``
+   * - Hold, top
+     - +5.3 ps
+     - +5.3 ps
+     - the same runs
+   * - Setup, read flat
+     - +194.4 ps
+     - +18.4 ps
+     - ``make check-flat-timing``, ``func`` at SS, at ``u_install_fanout.head_data[11]``
+   * - Hold, read flat
+     - +3.0 ps
+     - +3.0 ps
+     - the same check, at FF, at a scan input of ``u_miss_merge``
+
+The flat figures are the ones that hold for the block in your chip, because they time every path
+across the lane boundary whole. Hold does not depend on the period, so it is the same at both
+grades.
 
 Outline and pins
 ----------------
@@ -72,7 +105,7 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
    * - west
      - ``desc1_valid``, ``desc1_ready``, ``desc1_data``
      - M4
-     - y 71.1 to 92.7
+     - y 66.8 to 88.4
    * - west
      - ``desc0_valid``, ``desc0_ready``, ``desc0_data``
      - M4
@@ -80,42 +113,42 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
    * - east
      - ``verdict_ready``, ``verdict_data``, ``verdict_valid``
      - M4
-     - y 137.6 to 142.4
+     - y 122.8 to 127.6
    * - north
      - ``install_ready``, ``install_valid``, ``install_data``
      - M5
-     - x 461.1 to 476.6
+     - x 462.3 to 477.8
    * - north
      - ``miss_ready``, ``miss_valid``, ``miss_data``
      - M5
-     - x 489.7 to 505.2
+     - x 489.4 to 504.9
    * - south
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_ready``, ``ring_in_valid``, ``ring_in_data``
      - M5
-     - x 16.2 to 21.0
+     - x 15.9 to 20.7
    * - south
      - ``scan_en``
      - M5
-     - x 10.5
+     - x 12.2
    * - south
      - ``clk``
      - M5
-     - x 243.0
+     - x 242.6
    * - south
      - ``rst_n``
      - M5
-     - x 245.0
+     - x 244.6
    * - south
      - ``ring_out_valid``, ``ring_out_data``
      - M5
-     - x 462.7 to 467.2
+     - x 462.3 to 466.8
    * - south
      - ``scan_in``, ``scan_out``
      - M5 and M7
      - x 2.0 to 518.5, in groups (see `Scan`_)
 
-The positions are pin centres in the top's abstract. ``make check-top-views`` on the layouts of
-``c8b4681`` found the abstract's 1,315 pins (452 west, 51 east, 486 south, 324 north and the two
+The positions are pin centres in the top's abstract. ``make check-top-views`` in the release
+build found the abstract's 1,315 pins (452 west, 51 east, 486 south, 324 north and the two
 supplies) equal to those of the routed top in name, direction, layer, shape and edge. Keep the
 blocks that drive the descriptors to the west, the verdict receiver to the east and the
 flow-setup engine to the north, because the port budgets below leave little time for wire
@@ -195,8 +228,9 @@ Clocks
 south edge below the middle of the lane array, and a trunk inside the block brings it to the
 eight lanes with equal branches. The insertion below runs from the ``clk`` pin, driven as above,
 to every flop and SRAM clock pin, with the 5% late derate. It was measured by ``make
-check-clock`` (``scripts/clock_insertion.tcl``) on the layouts of ``c8b4681``, on the flat
-routed top with each lane read as its own netlist and extraction, in the functional mode.
+check-clock`` (``scripts/clock_insertion.tcl``) in the release build, on the flat routed top
+with each lane read as its own netlist and extraction, in the functional mode. The check ran at
+both grades and gave the same figures, because no clock arrival depends on the period.
 
 .. list-table::
    :header-rows: 1
@@ -207,24 +241,24 @@ routed top with each lane read as its own netlist and extraction, in the functio
      - Skew overall (ps)
      - Worst skew in a lane (ps)
    * - SS
-     - 415.2
-     - an SRAM clock pin of ``u_lane5`` (``u_cache.u_sram_a``)
-     - 65.6
-     - 22.9
+     - 411.1
+     - a register of ``u_lane1`` (``u_queue.input_packet[18]``)
+     - 41.4
+     - 17.1
    * - TT
-     - 320.0
-     - a register of ``u_lane5`` (``u_queue.previous_signature[13]``)
-     - 40.5
-     - 13.8
+     - 323.6
+     - a register of the top (``u_miss_merge.g_column[1].u_stage.second_data[65]``)
+     - 32.6
+     - 15.2
    * - FF
-     - 271.0
-     - a register of the top (``u_miss_merge.g_chain[2].u_stage.out_data[38]``)
-     - 30.2
-     - 11.4
+     - 280.3
+     - a register of the top (``u_miss_merge.g_link[5].u_receiver.g_entry[0].stored[0]``)
+     - 31.3
+     - 16.4
 
 The limits are 595 ps of insertion at SS, 100 ps of skew overall and 80 ps within a lane. The
-earliest pin over all sinks is a spare flop of the top, which is clocked from the clock root
-without a clock gate. If you balance other blocks on the same clock root to Perlis-CT, use the mean
+earliest pin over all sinks is a register of the top (in ``u_miss_merge`` at SS, in ``u_rob`` at
+TT and FF). If you balance other blocks on the same clock root to Perlis-CT, use the mean
 arrivals in the Perlis-CT note for the clock owner.
 
 ``ring_clk`` runs at 10 ns (100 MHz) in both modes and is asynchronous to ``clk``. It reaches
@@ -282,9 +316,10 @@ Place the block so that the bump plan below falls on the chip's bump grid.
      - three M9 straps (1.6 um wide, vertical) and three M8 straps (1.6 um wide, horizontal)
        of the pad's own net
 
-The pitch follows from the block's current. The top's sign-off power check of the layouts of
-``c8b4681`` gave 145.68 mW on the sign-off workload at the typical corner, each lane counted with
-the 17.13 mW of that lane's run, so each rail carries about 208 mA, or 5.8 mA a pad. The pitch
+The pitch follows from the block's current. The top's sign-off power check in the release build
+gave 147.83 mW at 850 MHz and 154.74 mW at 1 GHz on the sign-off workload at the typical corner,
+each lane counted with the power of its own grade's lane run (17.17 and 17.84 mW). At 1 GHz each
+rail carries about 221 mA, or 6.1 mA a pad. The pitch
 was set when the block drew 210.5 mW (release 1.0), which leaves room for over twice the
 measured power within 17 mA a pad, which you must hold against your package's
 bump current rule. A pitch of 43.2 um is eight M8 and M9 strap pairs of 5.4 um, so every pad sits
@@ -341,78 +376,76 @@ Power
 from the level's last whole sign-off run and its final netlist, and checks that the classes add
 up to the figure that sign-off reports. The top's run counts each lane as a cell of no power, so
 the report adds each lane at the lane run's figure, with 3 mW for each SRAM macro as sign-off
-counts it. The release builds of 1.0 (commit ``c755633``) and of 1.1 gave these figures, in mW
-(``runs/power_1.0.txt`` and ``runs/power_1.1.txt``):
+counts it. ``make power-report`` on the release build's runs of both grades gave these figures,
+in mW (``runs/power_3.0_850mhz.txt`` and ``runs/power_3.0_1ghz.txt``):
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - ``ct_lane`` 1.0
-     - ``ct_lane`` 1.1
-     - ``perlis_ct`` own cells 1.0
-     - ``perlis_ct`` own cells 1.1
+     - ``ct_lane`` 850 MHz
+     - ``ct_lane`` 1 GHz
+     - ``perlis_ct`` own cells 850 MHz
+     - ``perlis_ct`` own cells 1 GHz
    * - SRAMs
-     - 9.720
      - 2.951
+     - 3.294
      - 0
      - 0
    * - flops
-     - 1.413
-     - 0.896
-     - 3.584
-     - 1.840
+     - 0.920
+     - 1.058
+     - 2.325
+     - 2.685
    * - clock-tree buffers and inverters
-     - 0.760
-     - 0.503
-     - 2.394
-     - 1.979
+     - 0.569
+     - 0.663
+     - 2.451
+     - 2.865
    * - clock gates
-     - 0.020
      - 0.053
-     - 0.089
-     - 0.152
+     - 0.062
+     - 0.147
+     - 0.172
    * - other logic
-     - 0.771
-     - 0.662
-     - 6.965
-     - 5.420
+     - 0.674
+     - 0.762
+     - 5.571
+     - 6.307
    * - sum of the cells
-     - 12.684
-     - 5.066
-     - 13.032
-     - 9.391
+     - 5.167
+     - 5.839
+     - 10.494
+     - 12.028
    * - SRAM allowance, 3 mW a macro
      - 12.000
      - 12.000
      - 0
      - 0
-   * - lanes, at the lane's figure
+   * - lanes, at the lane's figure of the same grade
      -
      -
-     - 197.472
-     - 136.525
+     - 137.334
+     - 142.711
    * - total, as sign-off reports it
-     - 24.684
-     - 17.066
-     - 210.504
-     - 145.916
+     - 17.167
+     - 17.839
+     - 147.828
+     - 154.739
 
-Behind a clock gate were 4,833 of the lane's 5,642 flops and 5,754 of the top's 8,173 in 1.0,
-and 5,373 and 7,676 in 1.1. Of a 1.1 lane's 17.07 mW, 12 mW is the allowance for its SRAMs.
-
-The lane's sign-off run in the release build of ``c8b4681`` gives 17.126 mW, of which 14.951 mW
-is its SRAMs', the 12 mW allowance included, and the top's 145.682 mW. ``make power-report`` on
-that build splits both by class in the same way (``runs/power_2.0.txt``).
+Behind a clock gate are 5,373 of the lane's 5,662 flops and 7,356 of the top's 8,306. Of a lane's
+17.17 mW at 850 MHz, 14.95 mW is its SRAMs', the 12 mW allowance included, and at 1 GHz 15.29 of
+17.84 mW. The limits are the specification's 19.5 mW a lane and 170 mW for the block, now at
+1 GHz.
 
 From release 1.1 on, each of a lane's four SRAMs is clocked through a clock gate of its own,
 enabled by the macro's chip enable, so that a macro is clocked only in the cycles that read or
 write it. The gates' test enable is ``scan_en``, so in ``shift`` they pass the clock as every
 other clock gate does. The gates stand inside the lane, beside their macros' clock pins, and
 change none of the lane's pins or port budgets, nor the block's. The insertion and skew limits
-apply to the SRAM clock pins behind them as before. From release 2.0 each gate hangs two levels
-above its nearest leaf buffer, so that the SRAM pins' mean arrives 8.5 ps after the lane's
-registers' mean at SS (see the Perlis-CT note for the clock owner).
+apply to the SRAM clock pins behind them as before. Each gate hangs two levels above its nearest
+leaf buffer, and on the 3.0 lane the SRAM pins' mean arrives 2.4 ps after the lane's registers'
+mean at SS (see the Perlis-CT note for the clock owner).
 
 Scan
 ----
@@ -431,11 +464,11 @@ it is high. Shift with both clocks at 10 ns.
    * - top, 0 to 29
      - 0 to 29
      - ``clk``
-     - 260 to 277
+     - 262 to 273
    * - top, 30
      - 30
      - ``clk``
-     - 247
+     - 237
    * - top, 31
      - 31
      - ``ring_clk``
@@ -453,15 +486,15 @@ it is high. Shift with both clocks at 10 ns.
      - ``ring_clk``
      - 110
 
-The lengths are those of the routed levels of ``c8b4681``, from their chain lists
+The lengths are those of the routed levels of ``d9c9f30``, from their chain lists
 (``scan_chains.txt`` in each level's build folder). The spare stage stitches each spare flop
 into the chain of its clock that holds the nearest flop, so the chains of ``clk`` differ in
 length by a few flops. Each flop's QN output feeds the next flop's scan input, so every flop
 inverts the shifted data, and a bit comes out of a chain of odd length inverted. The top holds
-8,260 flops, 87 of them spares, and each lane 5,662, 20 of them spares. On the layouts of
-``c8b4681``, ``make check-scan-top`` shifted a pattern through all 192 chains of the final
-netlists and ``make check-scan-lane`` through the lane's 20, and each pattern came out at
-``scan_out`` after exactly its chain's length.
+8,306 flops, 83 of them spares, and each lane 5,662, 20 of them spares. In the release build
+``make check-scan-top`` shifted a pattern through all 192 chains of the final netlists and
+``make check-scan-lane`` through the lane's 20, and each pattern came out at ``scan_out`` after
+exactly its chain's length.
 
 The scan pins lie on the south edge in groups, on M5 and M7 in turn. A lane's chains have their
 pins below the lane's column, and the top's own chains at the two ends of the edge.
@@ -474,22 +507,22 @@ pins below the lane's column, and the top's own chains at the two ends of the ed
      - ``scan_out`` (x, um)
    * - top, 0 to 15
      - 2.0 to 2.8
-     - 19.7 to 21.3
+     - 19.1 to 20.9
    * - top, 16 to 31
-     - 462.7 to 463.9 (16 to 25), 518.3 to 518.5 (26 to 31)
-     - 464.1 to 466.1
+     - 464.4 to 465.6 (16 to 25), 518.3 to 518.5 (26 to 31)
+     - 462.4 to 464.3
    * - ``u_lane0`` and ``u_lane4``
-     - 92.6 to 94.7
-     - 97.7 to 99.9
+     - 92.2 to 94.3
+     - 97.3 to 99.4
    * - ``u_lane1`` and ``u_lane5``
-     - 205.3 to 207.5
-     - 210.4 to 212.6
+     - 204.9 to 207.1
+     - 210.0 to 212.1
    * - ``u_lane2`` and ``u_lane6``
-     - 318.1 to 320.3
-     - 323.2 to 325.4
+     - 317.7 to 319.8
+     - 322.8 to 324.9
    * - ``u_lane3`` and ``u_lane7``
-     - 430.9 to 433.0
-     - 435.9 to 438.1
+     - 430.4 to 432.5
+     - 435.5 to 437.6
 
 Hand-off views
 --------------
@@ -499,7 +532,7 @@ with the excluded cell list and a ``MANIFEST``. Make first builds any view that 
 then ``scripts/collect_handoff.py`` checks and copies them. The top's layout is
 the output of its electrical ECO stage (``make eco-top``), which buffers the nets of every pin
 that sign-off's electrical check of the routed top finds over a limit. On the layouts of
-``c8b4681`` that check found no such pin, and the stage buffered no net.
+``d9c9f30`` that check found no such pin, and the stage buffered no net.
 
 .. list-table::
    :header-rows: 1
@@ -537,16 +570,18 @@ empty, when an input has changed since its step recorded it, when a view is olde
 record, or when any source has uncommitted changes. It also fails when a timing view does not
 state its corner's voltage and temperature or was not written in a session of that corner alone
 from constraints without input drivers, when an SDC belongs to another mode or grade, and when
-the lane's layout in the top's GDS is not the lane's own GDS. Run with the arguments that
-``make handoff`` gives it on the layouts of ``14a5554``, it traced every view of both levels to
-commit ``14a5554`` and passed.
+the lane's layout in the top's GDS is not the lane's own GDS. ``make handoff`` in a fresh clone
+of ``d9c9f30`` built both levels and collected the 24 files above in 364 s, and the collector
+passed. Its manifest traces the layouts, netlists, parasitics, abstracts and timing views of both
+levels to commit ``6cf1d70``, the last change of their sources, each grade's constraints to
+``b8477cb`` and the cell list and its script to ``1a0e5f0``.
 
 The abstracts and timing views begin with a line that names their generator and the commit of
 their sources. ``make commit-views`` copies them into ``views/`` for committing and refuses
 views built from uncommitted sources. Each level's sign-off configuration lists the committed
 views as rebuilt views, so that a whole sign-off run shows them equal to those that make builds.
-On the layouts of ``c8b4681`` the ``rebuilt`` check of each level's whole sign-off run found its
-four committed views equal to the rebuilt ones.
+In the release build the ``rebuilt`` check of each configuration's whole sign-off run found its
+level's four committed views equal to the rebuilt ones.
 
 The timing model that the router writes can leave out the worst path of a setup or hold check
 where that path inverts the data's edge on its way to a register. The abstract step therefore
@@ -557,18 +592,19 @@ step fails, and writes no view, where the model's tables and the session's figur
 one to one or a table can't be read. Clock-to-output arcs are left as written, because the
 writer takes each from the paths that end on that edge of the output.
 
-On the layouts of ``c8b4681`` the step raised two tables of the top's 3,426 at SS, one at TT and
-none at FF: at SS the falling hold check of ``desc1_data[70]`` by 2.61 ps and the rising setup
-check of ``ring_in_data[4]`` by 0.02 ps, at TT the same setup check by 0.02 ps. It raised none of
-the lane's 2,354 at any corner, so the lane's views are the writer's own.
+On the layouts of ``d9c9f30`` the step raised 8 tables of the top's 3,426 at SS, 5 at TT and 4
+at FF. The raises of 0.7 ps and more are on the rising hold checks of ``desc0_data`` bits 32,
+34, 59 and 61, with the largest at bit 34 (4.49 ps at SS, 5.24 ps at TT) and bit 61 (4.74 ps at
+FF). The others are setup checks of ``ring_in_data`` and ``ring_in_valid`` on ``ring_clk``, by at
+most 0.03 ps. It raised none of the
+lane's 2,354 at any corner, so the lane's views are the writer's own.
 
 ``make check-top-views`` holds the top's abstract to the routed top's pins and size, and its SS
-and FF timing views to the flat routed top, allowing the larger of 5 ps and 1% on each arc. On
-the layouts of ``c8b4681``, with the raised tables, the pins agreed and every arc of both views
-was within that allowance (5,246 arcs at each corner, largest gap +2.4 ps at SS and +2.0 ps at
-FF, both on the late falling arc of ``scan_out[144]``). The views of release 1.0 were written
-before the step. If you use them, raise their rising hold check of ``desc1_data[33]`` by 8.04 ps
-at SS, 6.93 ps at TT and 3.28 ps at FF, as the step did on the layouts of ``14a5554``.
+and FF timing views to the flat routed top, allowing the larger of 5 ps and 1% on each arc. In
+the release build, with the raised tables, the pins agreed and every arc of both views was within
+that allowance (5,246 arcs at each corner, largest gap +3.9 ps at SS on the late falling arc of
+``scan_out[189]``). The same check in the clone of ``make handoff`` gave +1.9 ps at FF, on the
+late falling arc of ``scan_out[138]``.
 
 The timing views are written one corner a session from constraints without the input drivers,
 so that no arc counts the clock pin's driving cell. They are written in the flow's constraint
@@ -583,8 +619,8 @@ The kit has no layout of ``fakeram_256x64``, so the GDS holds each SRAM as an em
 name, which you must replace with the memory's layout. For timing across the levels, read the
 top's netlist and SPEF with the lane's netlist and its SPEF on each ``u_lane`` instance.
 
-The lane's abstract is 101.088 um wide and 112.32 um high, with its supplies on M6 and its
-signals on M4 and M5. In its own frame the inner edge is the north edge, which faces the
+The lane's abstract of ``d9c9f30`` is 101.088 um wide and 112.32 um high, with its supplies on
+M6 and its signals on M4 and M5. In its own frame the inner edge is the north edge, which faces the
 centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lane7`` MX).
 
 .. list-table::
@@ -601,7 +637,7 @@ centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lan
    * - north (inner)
      - ``install_*``
      - M5
-     - x 56.4 to 64.2
+     - x 54.9 to 62.8
    * - east
      - ``miss_*``
      - M4
@@ -613,7 +649,7 @@ centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lan
    * - south (outer)
      - ``dsp1_data``, ``dsp_take1``
      - M5
-     - x 34.0 to 56.0 (``dsp_take1`` at 67.5)
+     - x 34.1 to 56.1 (``dsp_take1`` at 67.5)
    * - south (outer)
      - ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5
@@ -657,7 +693,7 @@ and 1,000 ps, because it holds no part of the period.
      - Budget until release 2.1
      - First routed top of 3.0
      - Budget from release 3.0
-     - Top of ``6cf1d70``
+     - Release top, ``d9c9f30``
    * - inputs
      - 560 ps
      - 568.5 ps (``u_lane0``)
@@ -673,8 +709,9 @@ The first routed top of 3.0 needed 8.5 ps more than the earlier input budget, an
 budget of 700 ps would have left the lane 265 ps at 1 GHz. The pair of 3.0 is the first top's
 shares rounded up to the next 20 ps. It stands once in the lane's constraints and once in the
 lane's sign-off port settings, which both lane grades include, and the script fails where a share
-of the routed top exceeds it. The top of ``6cf1d70`` keeps 29.8 ps on the inputs and 54.2 ps on
-the outputs.
+of the routed top exceeds it. In the release build ``make link-budgets`` gave the shares of the
+last column at both grades, so the release top keeps 29.8 ps of the pair on the inputs and
+54.2 ps on the outputs.
 
 Excluded cell list
 ------------------
@@ -685,7 +722,7 @@ step. You receive the script and its list, so that you can hold anything you add
 block to the same exclusion. ``make cells`` runs it as ``python3 scripts/cell_list.py --out-dir
 build/cells``, and make runs it again whenever the script or a Liberty file changes. By default
 it reads every RVT, LVT and SLVT Liberty file of the platform (``--lib-dir`` and ``--flavours``
-change that), which gave 73 files and 633 cells. A cell counts as sequential when its Liberty
+change that). In the clone of ``make handoff`` it read 73 files and 633 cells. A cell counts as sequential when its Liberty
 group holds a flop, a latch or an integrated clock gate. The script only removes cells.
 
 .. list-table::
@@ -724,7 +761,7 @@ sequential in one corner's file and not in another's.
 
 ``make check-excluded`` (``scripts/count_excluded.py``) counts the cells of ``excluded.txt`` in
 every netlist and routed layout of the build. It fails on any excluded cell and on any file
-that it can't count. On the layouts of ``c8b4681`` it found none.
+that it can't count. In the release build it found none on the layouts of ``d9c9f30``.
 
 .. list-table::
    :header-rows: 1
@@ -733,25 +770,23 @@ that it can't count. On the layouts of ``c8b4681`` it found none.
      - Instances
      - Excluded
    * - ``build/ct_lane/synth.v``
-     - 14,802
+     - 14,862
      - 0
    * - ``build/ct_lane/final.v``
-     - 45,023
+     - 46,100
      - 0
    * - ``build/ct_lane/final.def``
-     - 45,023
+     - 46,100
      - 0
    * - ``build/perlis_ct/synth.v``
-     - 23,690
+     - 24,214
      - 0
    * - ``build/perlis_ct/final.v``
-     - 199,171
+     - 190,135
      - 0
    * - ``build/perlis_ct/final.def``
-     - 199,171
+     - 190,135
      - 0
-
-The count of the release build is recorded with the release run.
 
 Changes after tape-out
 ----------------------
@@ -765,7 +800,9 @@ A full cluster holds 17 RVT cells: ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``, `
 ``AOI22x1``, ``OAI22x1``, one ``SDFHx1`` and two ``TIELOx1``. A reduced cluster, in the top's
 channels, holds ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` and one ``TIELOx1``. The
 specification ("Spare cells") gives the reasons for the mix and the placement rule: every logic
-cell of a level stands within 20 um (x plus y) of a cluster.
+cell of a level stands within 20 um (x plus y) of a cluster. In the release build ``make
+check-spares`` counted these clusters and found the farthest logic cell 17.01 um from a spare
+cell in the lane and 19.55 um at the top.
 
 .. list-table::
    :header-rows: 1
@@ -779,12 +816,12 @@ cell of a level stands within 20 um (x plus y) of a cluster.
      - 20
      - 0
      - 340
-     - 2.0% of 17,435
+     - 1.9% of 18,222
    * - ``perlis_ct`` (own logic)
-     - 87
+     - 83
      - 80
-     - 1,879
-     - 4.2% of 45,190
+     - 1,811
+     - 4.1% of 44,312
 
 Every spare cell is named ``spare_NNN_<cell>_<k>`` after its cluster ``spare_NNN``, for example
 ``spare_007_nand2x1_1``, ``spare_007_flop_1`` and ``spare_007_tie_1``. A cluster's gate inputs
@@ -797,8 +834,8 @@ count the spare flops.
 
 ``make check-spares`` writes the list of each level's clusters, with the middle of each
 cluster's cells and its cells by type, to ``build/checks/spares/ct_lane.txt`` and
-``build/checks/spares/perlis_ct.txt``. The lists of the release build are in
-``runs/spares_ct_lane_2.0.txt`` and ``runs/spares_perlis_ct_2.0.txt``.
+``build/checks/spares/perlis_ct.txt``. The lists kept under ``runs/`` are those of release 2.0,
+so run it on the 3.0 layouts for theirs.
 
 A metal-only change uses the spares in place:
 
@@ -813,18 +850,18 @@ A metal-only change uses the spares in place:
    ``base_layers`` (the same cells in the same places, fill too), ``ports``, ``pins`` and
    ``outline``. The used spares keep their names, so ``except`` needs no entry for them.
 
-Release 2.1 is such a change. It uses seven gates of the lane's cluster ``spare_019``, which
-``make check-spares`` lists as used, and changes M1 to M6 and V1 to V5 of the lane and no layer
-of the top's own layout (run record *Challenge ECO of release 2.1*). The other 333 spare cells
-of each lane and all of the top's are free.
+Release 2.1 was such a change on the 2.0 lane (run record *Challenge ECO of release 2.1*). Release
+3.0 carries its rule in the sources and lays both levels out anew, so every spare cell of both
+levels is free, and ``make check-spares`` in the release build found no spare gate used.
 
 Estimates
 ---------
 
 ``fakeram_256x64`` has a typical timing view only. Sign-off derates it by 10% at every corner, and
 every timing figure that passes through an SRAM is an estimate, the slacks of both levels and the
-lanes' and the top's timing views included. The insertion figures at SS end at an SRAM clock pin,
-the latest pin of each lane at that corner, and the load of those pins comes from the same view.
+lanes' and the top's timing views included. The clock arrivals at the SRAM clock pins, which the
+Perlis-CT note for the clock owner gives, rest on the load of those pins in the same view. No SRAM
+pin is the latest pin of a lane in release 3.0, so the insertion and skew figures do not.
 The power of each lane includes its SRAMs as their view and the sign-off configuration state them,
 and the IR analysis adds 3 mW for each SRAM, so the power and the static drops of both levels are
 estimates too.
