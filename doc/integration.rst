@@ -9,11 +9,17 @@ and registers are listed in the Perlis-CT interface document, and the rules behi
 Perlis-CT specification.
 
 Every figure below comes from the layouts of release 3.0, built from the release commit
-``d9c9f30``, and names the run that made it. The whole sign-off runs are those of the release
-build, ``make signoff`` from a clean clone of ``d9c9f30``, which signs off each grade's lane and
-then that grade's top. Where a figure depends on the period (setup slack, power and static drop),
-it is given at both grades. Figures that rest on the SRAM's timing view are estimates, because
-``fakeram_256x64`` has a typical view only (see `Estimates`_).
+``d9c9f30``, and names the run that made it. The release build, ``make signoff`` from a clean
+clone of ``d9c9f30``, signed off each grade's lane and then that grade's top with SIGNOFF PASS at
+all four configurations, and ran the project's checks of the routed levels. The record check of
+each of its sign-off runs found the run's figures within 2% of those recorded from whole runs of
+the same configuration on layouts built from the same sources, and the slacks below are the
+recorded ones (``runs/signoff/*_3.0_working.txt``). The other figures come from the release
+build's own checks, or from ``make handoff`` and the checks in a second fresh clone of
+``d9c9f30``, which gave the release build's figures again wherever both ran. Where a figure
+depends on the period (setup slack, power and static drop), it is given at both grades. Figures
+that rest on the SRAM's timing view are estimates, because ``fakeram_256x64`` has a typical view
+only (see `Estimates`_).
 
 Release 3.0 lays both levels out anew, with the challenge rule of release 2.1 in the sources, so
 no figure of the 2.0 and 2.1 layouts holds for it. The ports, the top's port budgets, the outline
@@ -46,7 +52,7 @@ timing views and the port budgets are the same at both grades.
      - ``ct_lane_1ghz``, ``perlis_ct_1ghz``
 
 The Perlis-CT specification gives the reasons and what each step is timed at (section "Speed
-grades"). The release build gave these margins, the worst over both modes and the slow and fast
+grades"). These are the margins of release 3.0, the worst over both modes and the slow and fast
 corners. Sign-off times each level alone, with the top reading the lanes through their timing
 views, and ``make check-flat-timing`` reads the routed top flat with each lane's netlist and
 extraction.
@@ -61,7 +67,7 @@ extraction.
    * - Setup, lane
      - +226.4 ps
      - +50.4 ps
-     - sign-off ``slack`` of ``ct_lane`` and ``ct_lane_1ghz``
+     - whole sign-off runs of ``ct_lane`` and ``ct_lane_1ghz``
    * - Hold, lane
      - +7.7 ps
      - +7.7 ps
@@ -69,7 +75,7 @@ extraction.
    * - Setup, top
      - +209.7 ps
      - +33.7 ps
-     - sign-off ``slack`` of ``perlis_ct`` and ``perlis_ct_1ghz``
+     - whole sign-off runs of ``perlis_ct`` and ``perlis_ct_1ghz``
    * - Hold, top
      - +5.3 ps
      - +5.3 ps
@@ -77,7 +83,7 @@ extraction.
    * - Setup, read flat
      - +194.4 ps
      - +18.4 ps
-     - ``make check-flat-timing``, ``func`` at SS, at ``u_install_fanout.head_data[11]``
+     - ``make check-flat-timing`` in the release build, ``func`` at SS, from ``install_data[11]``
    * - Hold, read flat
      - +3.0 ps
      - +3.0 ps
@@ -215,6 +221,10 @@ period.
      - at most one ``clk`` period
      - at most one ``clk`` period
 
+Read flat in the release build (``make check-flat-timing``), the worst setup path of the block
+at SS enters at ``install_data[11]`` and ends at the install head's register, with +194.4 ps at
+850 MHz and +18.4 ps at 1 GHz inside the budget of 640 ps. Every other port path has more.
+
 In ``func`` the scan inputs reach only the scan multiplexers that ``scan_en`` holds, and
 ``scan_out`` carries the last flop of each chain, whose value means nothing there, so neither
 is timed. The raw resets enter two-flop reset synchronizers, so each is bounded by one core
@@ -319,53 +329,44 @@ Place the block so that the bump plan below falls on the chip's bump grid.
 The pitch follows from the block's current. The top's sign-off power check in the release build
 gave 147.83 mW at 850 MHz and 154.74 mW at 1 GHz on the sign-off workload at the typical corner,
 each lane counted with the power of its own grade's lane run (17.17 and 17.84 mW). At 1 GHz each
-rail carries about 221 mA, or 6.1 mA a pad. The pitch
-was set when the block drew 210.5 mW (release 1.0), which leaves room for over twice the
-measured power within 17 mA a pad, which you must hold against your package's
-bump current rule. A pitch of 43.2 um is eight M8 and M9 strap pairs of 5.4 um, so every pad sits
-on the same pattern. Its centre lies between a ``VSS`` and a ``VDD`` strap, and it covers three
-straps of each net on both layers. The pad's openings must land only on the straps of its own net.
+rail carries about 221 mA, or 6.1 mA a pad. The pitch was set when the block drew 210.5 mW
+(release 1.0), which leaves room for over twice the measured power within 17 mA a pad, which you
+must hold against your package's bump current rule. A pitch of 43.2 um is eight M8 and M9 strap
+pairs of 5.4 um, so every pad sits on the same pattern. Its centre lies between a ``VSS`` and a
+``VDD`` strap, and it covers three straps of each net on both layers. The pad's openings must land
+only on the straps of its own net.
 
 The static drop limit of 2% for each rail is shared between the levels, 0.3% inside a lane and
-1.7% at the top, because their drops add.
+1.7% at the top, because their drops add. ``make check-ir`` (``scripts/ir_sum.py``) in the release
+build took the worst rail of each level from that level's sign-off run of each grade and added
+them, against 2%.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Rail
-     - Static drop
+     - Worst rail, 850 MHz
+     - Worst rail, 1 GHz
      - Limit
-     - Run
    * - ``ct_lane``
-     - ``VDD``
-     - 0.077% (0.538 mV)
+     - 0.071%
+     - 0.083%
      - 0.3%
-     - the lane's sign-off run in the release build of ``c8b4681``, fed at its 78 M6 pin shapes a
-       rail
-   * - ``ct_lane``
-     - ``VSS``
-     - 0.068% (0.475 mV)
-     - 0.3%
-     - the same run
    * - ``perlis_ct``
-     - ``VDD``
-     - 0.344% (2.41 mV)
+     - 0.363%
+     - 0.405%
      - 1.7%
-     - the top's sign-off run in the release build of ``c8b4681``, after the lane's run, fed at
-       the bumps
-   * - ``perlis_ct``
-     - ``VSS``
-     - 0.384% (2.69 mV)
-     - 1.7%
-     - the same run
+   * - both levels added
+     - 0.434%
+     - 0.488%
+     - 2%
 
-``make check-ir`` (``scripts/ir_sum.py``) adds the worst rail of each level from the two levels'
-sign-off reports, against 2%. On the layouts of ``c8b4681`` the lane's 0.077% and the top's
-0.384% add to 0.461%, and the top's worst points lie in the narrow west region beside ``u_lane4`` (``VDD``, at x 22.0
-um, y 146.6 um) and ``u_lane0`` (``VSS``, at x 21.5 um, y 103.7 um). The top's analysis feeds each rail at the
-crossings of its M8 and M9 straps under each of its pads, 324 points a rail. ``make
-bump-sources`` writes them from the routed top into the ``[power]`` table of the top's sign-off
+The release build's record keeps each level's worst rail alone, so the drop of each rail and the
+position of the worst points are not given for the 3.0 layouts.
+
+The top's analysis feeds each rail at the crossings of its M8 and M9 straps under each of its
+pads, 324 points a rail, and the lane's at its pin shapes, 78 a rail. ``make bump-sources``
+writes the top's points from the routed top into the ``[power]`` table of the top's sign-off
 configuration. Run it again whenever the top is routed again. The run record *IR drop and bumps
 of the top* compares this grid with the first one.
 
@@ -722,8 +723,9 @@ step. You receive the script and its list, so that you can hold anything you add
 block to the same exclusion. ``make cells`` runs it as ``python3 scripts/cell_list.py --out-dir
 build/cells``, and make runs it again whenever the script or a Liberty file changes. By default
 it reads every RVT, LVT and SLVT Liberty file of the platform (``--lib-dir`` and ``--flavours``
-change that). In the clone of ``make handoff`` it read 73 files and 633 cells. A cell counts as sequential when its Liberty
-group holds a flop, a latch or an integrated clock gate. The script only removes cells.
+change that). In the clone of ``make handoff`` it read 73 files and 633 cells. A cell counts as
+sequential when its Liberty group holds a flop, a latch or an integrated clock gate. The script
+only removes cells.
 
 .. list-table::
    :header-rows: 1
