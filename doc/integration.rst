@@ -15,11 +15,11 @@ all four configurations, and ran the project's checks of the routed levels. The 
 each of its sign-off runs found the run's figures within 2% of those recorded from whole runs of
 the same configuration on layouts built from the same sources, and the slacks below are the
 recorded ones (``runs/signoff/*_3.0_working.txt``). The other figures come from the release
-build's own checks, or from ``make handoff`` and the checks in a second fresh clone of
-``d9c9f30``, which gave the release build's figures again wherever both ran. Where a figure
-depends on the period (setup slack, power and static drop), it is given at both grades. Figures
-that rest on the SRAM's timing view are estimates, because ``fakeram_256x64`` has a typical view
-only (see `Estimates`_).
+build's own checks, or from the clone of ``make handoff``, a second fresh clone of ``d9c9f30``
+whose checks gave the release build's figures again wherever both ran. Where a figure depends on
+the period (setup slack, power and static drop), it is given at both grades. Figures that rest on
+the SRAM's timing view are estimates, because ``fakeram_256x64`` has a typical view only (see
+`Estimates`_).
 
 Release 3.0 lays both levels out anew, with the challenge rule of release 2.1 in the sources, so
 no figure of the 2.0 and 2.1 layouts holds for it. The ports, the top's port budgets, the outline
@@ -83,14 +83,15 @@ extraction.
    * - Setup, read flat
      - +194.4 ps
      - +18.4 ps
-     - ``make check-flat-timing`` in the release build, ``func`` at SS, from ``install_data[11]``
+     - ``make check-flat-timing``, ``func`` at SS, at ``u_install_fanout.head_data[11]``
    * - Hold, read flat
      - +3.0 ps
      - +3.0 ps
      - the same check, at FF, at a scan input of ``u_miss_merge``
 
 The flat figures are the ones that hold for the block in your chip, because they time every path
-across the lane boundary whole. Hold does not depend on the period, so it is the same at both
+across the lane boundary whole. A slack on a path through an SRAM is an estimate (see
+`Estimates`_). Hold does not depend on the period, so it is the same at both
 grades.
 
 Outline and pins
@@ -221,9 +222,10 @@ period.
      - at most one ``clk`` period
      - at most one ``clk`` period
 
-Read flat in the release build (``make check-flat-timing``), the worst setup path of the block
-at SS enters at ``install_data[11]`` and ends at the install head's register, with +194.4 ps at
-850 MHz and +18.4 ps at 1 GHz inside the budget of 640 ps. Every other port path has more.
+Read flat by ``make check-flat-timing``, the worst setup path of the block at SS enters at
+``install_data[11]`` and ends at the install head's register, with +194.4 ps at 850 MHz and
++18.4 ps at 1 GHz inside the budget of 640 ps. Every other path of the block has more setup
+slack, whether it passes a port or not.
 
 In ``func`` the scan inputs reach only the scan multiplexers that ``scan_en`` holds, and
 ``scan_out`` carries the last flop of each chain, whose value means nothing there, so neither
@@ -361,7 +363,8 @@ them, against 2%.
      - 0.488%
      - 2%
 
-The release build's record keeps each level's worst rail alone, so the drop of each rail and the
+These drops are estimates, because they rest on the estimated power (see `Estimates`_). The
+release build's record keeps each level's worst rail alone, so the drop of each rail and the
 position of the worst points are not given for the 3.0 layouts.
 
 The top's analysis feeds each rail at the crossings of its M8 and M9 straps under each of its
@@ -437,7 +440,8 @@ in mW (``runs/power_3.0_850mhz.txt`` and ``runs/power_3.0_1ghz.txt``):
 Behind a clock gate are 5,373 of the lane's 5,662 flops and 7,356 of the top's 8,306. Of a lane's
 17.17 mW at 850 MHz, 14.95 mW is its SRAMs', the 12 mW allowance included, and at 1 GHz 15.29 of
 17.84 mW. The limits are the specification's 19.5 mW a lane and 170 mW for the block, now at
-1 GHz.
+1 GHz. Every figure of this table is an estimate, because the SRAMs count as their typical-only
+view and the allowance state them (see `Estimates`_).
 
 From release 1.1 on, each of a lane's four SRAMs is clocked through a clock gate of its own,
 enabled by the macro's chip enable, so that a macro is clocked only in the cycles that read or
@@ -532,8 +536,8 @@ Hand-off views
 with the excluded cell list and a ``MANIFEST``. Make first builds any view that is missing, and
 then ``scripts/collect_handoff.py`` checks and copies them. The top's layout is
 the output of its electrical ECO stage (``make eco-top``), which buffers the nets of every pin
-that sign-off's electrical check of the routed top finds over a limit. On the layouts of
-``d9c9f30`` that check found no such pin, and the stage buffered no net.
+that sign-off's electrical check of the routed top finds over a limit. In the clone of ``make
+handoff`` that check found no such pin, and the stage buffered no net.
 
 .. list-table::
    :header-rows: 1
@@ -593,12 +597,12 @@ step fails, and writes no view, where the model's tables and the session's figur
 one to one or a table can't be read. Clock-to-output arcs are left as written, because the
 writer takes each from the paths that end on that edge of the output.
 
-On the layouts of ``d9c9f30`` the step raised 8 tables of the top's 3,426 at SS, 5 at TT and 4
-at FF. The raises of 0.7 ps and more are on the rising hold checks of ``desc0_data`` bits 32,
+In the clone of ``make handoff`` the step raised 8 tables of the top's 3,426 at SS, 5 at TT and
+4 at FF. The raises of 0.7 ps and more are on the rising hold checks of ``desc0_data`` bits 32,
 34, 59 and 61, with the largest at bit 34 (4.49 ps at SS, 5.24 ps at TT) and bit 61 (4.74 ps at
 FF). The others are setup checks of ``ring_in_data`` and ``ring_in_valid`` on ``ring_clk``, by at
-most 0.03 ps. It raised none of the
-lane's 2,354 at any corner, so the lane's views are the writer's own.
+most 0.03 ps. It raised none of the lane's 2,354 at any corner, so the lane's views are the
+writer's own.
 
 ``make check-top-views`` holds the top's abstract to the routed top's pins and size, and its SS
 and FF timing views to the flat routed top, allowing the larger of 5 ps and 1% on each arc. In
