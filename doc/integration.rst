@@ -11,7 +11,8 @@ Perlis-CT specification.
 Every figure below comes from the layouts of release 3.0, built from the release commit
 ``d9c9f30``, and names the run that made it. The release build, ``make signoff`` from a clean
 clone of ``d9c9f30``, signed off each grade's lane and then that grade's top with SIGNOFF PASS at
-all four configurations, and ran the project's checks of the routed levels. The record check of
+all four configurations, and ran the project's checks of the routed levels (its summary is
+``runs/signoff/make_signoff_d9c9f30.txt``). The record check of
 each of its sign-off runs found the run's figures within 2% of those recorded from whole runs of
 the same configuration on layouts built from the same sources, and the slacks below are the
 recorded ones (``runs/signoff/*_3.0_working.txt``). The other figures come from the release
