@@ -319,5 +319,5 @@ were measured by the same commands on the layouts of ``c8b4681``.
      - ``ICGx3``, ``ICGx4``, ``ICGx3``, ``ICGx5``
      - ``ICGx3``, ``ICGx4``, ``ICGx5``, ``ICGx5``
 
-If you balanced to the means of release 2.1, use the table above instead. The top's registers
-now lead the lanes' registers by 15.8 ps at SS, where they led by 23.6 ps.
+If you balanced to the means of release 2.1, balance to the mean arrivals above instead. The
+top's registers now lead the lanes' registers by 15.8 ps at SS, where they led by 23.6 ps.
