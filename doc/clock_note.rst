@@ -75,8 +75,50 @@ the registers and SRAMs. They are late arrivals with the 5% late derate, measure
 check-clock`` on the flat routed top with the lanes read as their own netlists and
 extractions, in the functional mode. The insertion of a level is its latest pin, and its skew
 the spread of its pins. The pins of the top include its 83 spare flops, and those of each lane
-its 4 SRAM clock pins and its 20 spare flops. The run at 850 MHz (1,176 ps) and the run at
-1 GHz (1,000 ps) gave the figures below to the tenth of a picosecond.
+its 4 SRAM clock pins and its 20 spare flops. The release build ran the check once for each
+grade, with these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Corner
+     - Insertion (ps)
+     - Skew overall (ps)
+     - Worst skew in a lane (ps)
+   * - 850 MHz (1,176 ps)
+     - SS
+     - 411.1
+     - 41.4
+     - 17.1
+   * -
+     - TT
+     - 323.6
+     - 32.6
+     - 15.2
+   * -
+     - FF
+     - 280.3
+     - 31.3
+     - 16.4
+   * - 1 GHz (1,000 ps)
+     - SS
+     - 411.1
+     - 41.4
+     - 17.1
+   * -
+     - TT
+     - 323.6
+     - 32.6
+     - 15.2
+   * -
+     - FF
+     - 280.3
+     - 31.3
+     - 16.4
+
+The two grades agree to the tenth of a picosecond. The check in the second clone gave the same
+figures, and at both grades the same insertion and skew for every level, as below.
 
 .. list-table::
    :header-rows: 1
