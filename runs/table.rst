@@ -453,3 +453,77 @@ through the lanes' views at the top, are estimates.
      - 0 (kit deck: pass)
      - 6,882.7 um2, 72.7% with the lanes
      - Release 2.1 build from a clean clone
+   * - ``ct_lane``, routed 2.0 lane timed at 1.000 ns
+     - routed (2.0 layout, flow timer)
+     - -97.3
+     - not recorded
+     - +7.6
+     - as in 2.0
+     - as in 2.0
+     - as in 2.0
+     - Trial at 1 GHz
+   * - ``perlis_ct``, routed 2.0 top timed at 1.000 ns
+     - routed (2.0 layout, flow timer)
+     - -62.8
+     - not recorded
+     - +9.1
+     - as in 2.0
+     - as in 2.0
+     - as in 2.0
+     - Trial at 1 GHz
+   * - ``ct_lane``, folded 2.1 sources synthesized and laid out at 1.000 ns
+     - routed; sign-off ``slack``, ``clocks`` and ``electrical`` at 1 GHz
+     - +26.5 (flow), +39.3 (sign-off)
+     - 0
+     - +7.9 (flow), +7.4 (sign-off)
+     - not recorded
+     - not recorded
+     - 52.7% at placement with spares
+     - Trial at 1 GHz
+   * - ``perlis_ct``, folded sources at 1.000 ns, repair margin 20 ps
+     - routed; flat timing at 1.000 ns
+     - +17.9 (flow), -19.5 (flat)
+     - -1,444.8 (flat)
+     - +8.6 (flow)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Trial at 1 GHz
+   * - ``perlis_ct``, ungated install entries and reorder buffer skid (``d377ff5``)
+     - routed; flat timing at 1.000 ns
+     - +36.4 (flow), +8.3 (flat)
+     - 0 (flat)
+     - +6.3 (flow), +0.2 (flat)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Closure of release 3.0
+   * - both levels, lane link pair 580 and 640 ps and fixed lane outline (``6cf1d70``)
+     - routed; flat timing at 1.000 ns
+     - lane +47.0, top +27.0 (flow); +18.4 (flat)
+     - 0 (flat)
+     - lane +8.5, top +3.0 (flow); +3.0 (flat)
+     - lane 6, top 3,423 gcell edges over the adjusted capacity
+     - 0 at both levels
+     - lane 3,385.7 um2, 55.4% routed; top 7,429.6 um2, 73.1% with the lanes
+     - Closure of release 3.0
+   * - ``ct_lane`` and ``ct_lane_1ghz``, 3.0 release build (clean clone of ``2eb4551``)
+     - whole sign-off from ``make signoff`` with the release bars: SIGNOFF PASS, 31 checks each,
+       ``record`` comparing
+     - +226.4 (850 MHz), +50.4 (1 GHz)
+     - 0
+     - +7.7
+     - 6 gcell edges over the adjusted capacity
+     - 0 (kit deck: pass)
+     - 3,385.7 um2, 55.4%
+     - Release 3.0 build from a clean clone
+   * - ``perlis_ct`` and ``perlis_ct_1ghz``, 3.0 release build (clean clone of ``2eb4551``)
+     - whole sign-off from ``make signoff`` with the release bars: SIGNOFF PASS, 32 checks each,
+       ``record`` comparing
+     - +209.7 (850 MHz), +33.7 (1 GHz)
+     - 0
+     - +5.3
+     - 3,423 gcell edges over the adjusted capacity
+     - 0 (kit deck: pass)
+     - 7,429.6 um2, 73.1% with the lanes
+     - Release 3.0 build from a clean clone

@@ -12,6 +12,64 @@ with both clock paths expanded and the position of every cell of the data path.
 Each release's table is kept in ``runs/``, and this record gives its summary and the paths that
 limit it.
 
+Release 3.0
+-----------
+
+``runs/worst_paths_3_0_850mhz.txt`` and ``runs/worst_paths_3_0_1ghz.txt`` hold the tables of the
+release build of 3.0, ``make signoff`` from a clean clone of ``2eb4551``, made by ``make
+worst-paths WORST_PATHS_PROJECT=`` that clone. Each grade's table reads its own grade's runs:
+``ct_lane`` and ``perlis_ct`` at 850 MHz, ``ct_lane_1ghz`` and ``perlis_ct_1ghz`` at 1 GHz. All 16
+sessions were written, each worst setup and hold equals that of sign-off's own report in the
+same session, and no input of any session changed after sign-off wrote its reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Setup 850 MHz (ps)
+     - Setup 1 GHz (ps)
+     - Where the worst setup path runs
+     - Hold (ps)
+     - Where the worst hold path runs
+   * - ``ct_lane``, func, SS
+     - +226.4
+     - +50.4
+     - ``dsp_take0`` into ``u_queue.input_packet[160]``, behind the input budget of 580 ps
+     - +29.6
+     - ``u_verdict.vrd_valid`` into the scan input of ``u_verdict.vrd_data[9]``
+   * - ``ct_lane``, func, FF
+     - +378.9
+     - +202.9
+     - the same path
+     - +7.9
+     - ``u_miss`` entry 3 into the scan input of entry 0
+   * - ``ct_lane``, shift, FF
+     - +5,223.4
+     - +5,223.4
+     - ``ring_in_data[3]`` into the ring node
+     - +7.7
+     - ``scan_in[10]`` into ``u_ring_regs.counts_low[92]``
+   * - ``perlis_ct``, func, SS
+     - +209.7
+     - +33.7
+     - ``install_data[11]`` into ``u_install_fanout.head_data[11]``, behind the input budget of
+       640 ps
+     - +16.6
+     - scan neighbours in the receiver of miss link 6
+   * - ``perlis_ct``, func, FF
+     - +338.1
+     - +162.1
+     - ``miss_ready`` into the miss port's second clock gate enable
+     - +5.3
+     - ``u_miss_merge.g_link[6].u_receiver.arrival_data[21]``, from its scan neighbour
+
+At 1 GHz both levels are limited by a port path: the lane's by the descriptor take into its
+input queue, at the link budget pair's 580 ps, and the top's by the install beat into the
+ungated install head. The window check that limited the lane in 2.0 stands at +101.3 ps and the
+release logic behind ``verdict_ready`` that limited the top in 1.x and 2.0 at +49.4 ps, traced
+with ``make trace-paths`` in the ``func`` sessions at SS (run record *Closure of release 3.0*).
+In shift mode the worst setup paths run on ``ring_clk``, whose period does not change with the grade, so they read the same at both grades.
+
 Release 1.2
 -----------
 
