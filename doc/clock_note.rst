@@ -16,14 +16,14 @@ flops, 20 in each lane and 83 at the top, are clocked from the clock root withou
 and count among the registers below. The ring clock ``ring_clk`` reaches only the register ring
 and is asynchronous to ``clk``.
 
-Every figure below was measured on the layouts of release 3.0, built from the release commit
-``d9c9f30``. Each level has one layout, closed at 1 GHz and signed off at 850 MHz and 1 GHz. The
-insertion, the skews and the SLVT share of the logic cells come from ``make check-clock`` and
-``make check-vt`` in the release build, ``make signoff`` from a clean clone of ``d9c9f30`` (its
-summary is ``runs/signoff/make_signoff_d9c9f30.txt``). The tables by level and by kind of sink
-and the other figures come from ``make check-clock``, ``make check-vt``, ``make clock-note`` and
-``make sram-gates-lane`` in a second fresh clone of ``d9c9f30``, where the first two gave the
-release build's figures again. A clock arrival does not depend on the period, and ``make
+Every figure below was measured on the layouts of release 3.0, commit ``2eb4551``, which equal
+byte for byte those built from ``d9c9f30``. Each level has one layout, closed at 1 GHz and signed
+off at 850 MHz and 1 GHz. The insertion, the skews and the SLVT share of the logic cells come from
+``make check-clock`` and ``make check-vt`` in the release build, ``make signoff`` from a clean
+clone of ``2eb4551`` (its summary is ``runs/signoff/make_signoff_2eb4551.txt``). The tables by
+level and by kind of sink and the other figures come from ``make check-clock``, ``make check-vt``,
+``make clock-note`` and ``make sram-gates-lane`` in a fresh clone of ``d9c9f30``, where the first
+two gave the release build's figures again. A clock arrival does not depend on the period, and ``make
 check-clock`` and ``make clock-note`` ran at both grades and gave the same figures at every
 corner, so each table below holds for both grades.
 

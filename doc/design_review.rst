@@ -39,9 +39,8 @@ the patched testbench with the fault or the mutant planted by hand.
 Release 3.0 adds a faster speed grade: a new base layout of both levels, closed with ``clk`` at
 1.000 ns and signed off from the same databases at 850 MHz and 1 GHz, with the 2.1 rule folded
 into the sources. Its plan was reviewed before the work began, and SG-1 to SG-5 are that review's
-findings. Their states come from the runs named in each row. A run that belongs to the release
-build of 3.0, which has not been made yet, is marked as to be run there, and its state is added
-with that build.
+findings. Their states come from the runs named in each row, the last of them the release build
+of 3.0, ``make signoff`` with the release bars from a clean clone of ``2eb4551``.
 
 .. list-table::
    :header-rows: 1
@@ -463,9 +462,10 @@ with that build.
        constraint is given it, each check once for each grade (specification, "Core period").
      - power check of ``ct_lane_1ghz`` and ``perlis_ct_1ghz`` at 1.000 ns; ``make
        check-flat-timing`` at both grades
-     - the flat check at 1.000 ns passes on the layouts of ``6cf1d70`` (setup +18.4 ps in
-       ``func`` at SS, hold +3.0 ps at FF); the power checks at 1.000 ns and ``make
-       check-flat-timing`` at both grades are to be run in the release build
+     - passes in the release build of ``2eb4551``: ``power`` of ``ct_lane_1ghz`` and
+       ``perlis_ct_1ghz`` at 1.000 ns (17.84 and 154.74 mW), and ``make check-flat-timing`` at
+       both grades (setup +194.4 ps at 850 MHz and +18.4 ps at 1 GHz in ``func`` at SS, hold
+       +3.0 ps at FF)
    * - SG-2
      - The locked bench is the 2.1 bench, so every landing fails the lock check until ``tb/`` is
        folded. Folding ``tb/`` alone fails the challenge cases on the 2.0 RTL, and folding both
@@ -489,7 +489,8 @@ with that build.
        and make signs off each top after its own grade's lane.
      - ``levels`` and ``power`` of ``perlis_ct_1ghz`` reading the run of ``ct_lane_1ghz``, shown
        in the release record
-     - to be run in the release build
+     - passes in the release build of ``2eb4551``: ``levels`` of ``perlis_ct_1ghz`` reads the run
+       of ``ct_lane_1ghz``, and its ``power`` counts each lane at that run's 17.84 mW
    * - SG-4
      - At 1 GHz the lane's worst path of 2.0 ends at the window check's differences, which the
        loop's first cycle captures (-97.3 ps on the routed 2.0 lane), and read flat it is 9.6 ps
@@ -513,7 +514,8 @@ with that build.
      - the trial record gives the failing paths by class; the lane closed without an RTL change
        (sign-off setup +39.3 ps and ``clocks`` 16 of 16 at 1 GHz in the trial); with the two top
        changes the flat check at 1.000 ns passed (+8.3 ps in the trial, +18.4 ps on the layouts of
-       ``6cf1d70``); ``clocks`` of the top at 1 GHz is to be run in the release build
+       ``6cf1d70`` and in the release build of ``2eb4551``); ``clocks`` passes 16 of 16 items at
+       both levels and both grades in that build
    * - SG-5
      - Both grades judge one top, so the top's share of each lane link (launch, wire and skew
        from the lane's mean arrival) is one figure in ps at either grade. Keeping 560 and 700 ps
@@ -530,5 +532,5 @@ with that build.
        and its derivation
      - the link budget script gives shares of 550.2 ps in and 585.8 ps out on the top of
        ``6cf1d70``, the same at 1,176 and 1,000 ps; the integration notes give the pair (section
-       "Lane link budgets"); ``make link-budgets`` and the flat check at both grades are to be run
-       in the release build
+       "Lane link budgets"); ``make link-budgets`` and the flat check pass at both grades in the
+       release build of ``2eb4551`` (shares 550.2 and 585.8 ps)

@@ -8,15 +8,15 @@ its supplies from the bumps above it. This document gives what you need for that
 and registers are listed in the Perlis-CT interface document, and the rules behind them in the
 Perlis-CT specification.
 
-Every figure below comes from the layouts of release 3.0, built from the release commit
-``d9c9f30``, and names the run that made it. The release build, ``make signoff`` from a clean
-clone of ``d9c9f30``, signed off each grade's lane and then that grade's top with SIGNOFF PASS at
-all four configurations, and ran the project's checks of the routed levels (its summary is
-``runs/signoff/make_signoff_d9c9f30.txt``). The record check of
-each of its sign-off runs found the run's figures within 2% of those recorded from whole runs of
-the same configuration on layouts built from the same sources, and the slacks below are the
-recorded ones (``runs/signoff/*_3.0_working.txt``). The other figures come from the release
-build's own checks, or from the clone of ``make handoff``, a second fresh clone of ``d9c9f30``
+Every figure below comes from the layouts of release 3.0, commit ``2eb4551``, and names the run
+that made it. Those layouts equal, byte for byte, the ones built from ``d9c9f30`` and from the
+sources of ``6cf1d70``. The release build, ``make signoff`` from a clean clone of ``2eb4551``,
+signed off each grade's lane and then that grade's top with SIGNOFF PASS at all four
+configurations, and ran the project's checks of the routed levels (its summary is
+``runs/signoff/make_signoff_2eb4551.txt``). The record check of each of its sign-off runs found
+the run's figures within 2% of those recorded from whole runs of the same configuration on the
+same layouts, and the slacks below are the recorded ones (``runs/signoff/*_3.0_working.txt``).
+The other figures come from the release build's own checks, or from a fresh clone of ``d9c9f30``
 whose checks gave the release build's figures again wherever both ran. Where a figure depends on
 the period (setup slack, power and static drop), it is given at both grades. Figures that rest on
 the SRAM's timing view are estimates, because ``fakeram_256x64`` has a typical view only (see
@@ -492,7 +492,7 @@ it is high. Shift with both clocks at 10 ns.
      - ``ring_clk``
      - 110
 
-The lengths are those of the routed levels of ``d9c9f30``, from their chain lists
+The lengths are those of the routed levels of ``2eb4551``, from their chain lists
 (``scan_chains.txt`` in each level's build folder). The spare stage stitches each spare flop
 into the chain of its clock that holds the nearest flop, so the chains of ``clk`` differ in
 length by a few flops. Each flop's QN output feeds the next flop's scan input, so every flop
@@ -577,9 +577,10 @@ record, or when any source has uncommitted changes. It also fails when a timing 
 state its corner's voltage and temperature or was not written in a session of that corner alone
 from constraints without input drivers, when an SDC belongs to another mode or grade, and when
 the lane's layout in the top's GDS is not the lane's own GDS. ``make handoff`` in a fresh clone
-of ``d9c9f30`` built both levels and collected the 24 files above in 364 s, and the collector
-passed. Its manifest traces the layouts, netlists, parasitics, abstracts and timing views of both
-levels to commit ``6cf1d70``, the last change of their sources, each grade's constraints to
+of ``2eb4551`` built both levels and collected the 24 files above in 366 s, and the collector
+passed (``runs/handoff_manifest_2eb4551.txt``). Its manifest traces the layouts, netlists,
+parasitics, abstracts and timing views of both levels to commit ``9ec7037``, the last change of
+their sources, each grade's constraints to
 ``b8477cb`` and the cell list and its script to ``1a0e5f0``.
 
 The abstracts and timing views begin with a line that names their generator and the commit of
@@ -625,7 +626,7 @@ The kit has no layout of ``fakeram_256x64``, so the GDS holds each SRAM as an em
 name, which you must replace with the memory's layout. For timing across the levels, read the
 top's netlist and SPEF with the lane's netlist and its SPEF on each ``u_lane`` instance.
 
-The lane's abstract of ``d9c9f30`` is 101.088 um wide and 112.32 um high, with its supplies on
+The lane's abstract of ``2eb4551`` is 101.088 um wide and 112.32 um high, with its supplies on
 M6 and its signals on M4 and M5. In its own frame the inner edge is the north edge, which faces the
 centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lane7`` MX).
 
@@ -699,7 +700,7 @@ and 1,000 ps, because it holds no part of the period.
      - Budget until release 2.1
      - First routed top of 3.0
      - Budget from release 3.0
-     - Release top, ``d9c9f30``
+     - Release top, ``2eb4551``
    * - inputs
      - 560 ps
      - 568.5 ps (``u_lane0``)
@@ -768,7 +769,7 @@ sequential in one corner's file and not in another's.
 
 ``make check-excluded`` (``scripts/count_excluded.py``) counts the cells of ``excluded.txt`` in
 every netlist and routed layout of the build. It fails on any excluded cell and on any file
-that it can't count. In the release build it found none on the layouts of ``d9c9f30``.
+that it can't count. In the release build it found none on the layouts of ``2eb4551``.
 
 .. list-table::
    :header-rows: 1

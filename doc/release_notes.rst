@@ -12,8 +12,8 @@ Release 3.0
 
 Release 3.0 adds a faster speed grade. Both levels are laid out anew with ``clk`` at 1.000 ns
 (1 GHz), and each layout is signed off at two grades, 850 MHz (1.176 ns) and 1 GHz. The function
-is that of 2.1, now in ``rtl/`` and ``tb/``, and no verdict changes. Its release commit and its
-figures are added here with its release build.
+is that of 2.1, now in ``rtl/`` and ``tb/``, and no verdict changes. Its release commit is
+``2eb4551``.
 
 How it is made
 ~~~~~~~~~~~~~~
@@ -63,10 +63,68 @@ What changed for you
 Main figures
 ~~~~~~~~~~~~
 
-The figures of both grades come from the release build of 3.0, ``make signoff`` from a clean
-clone, which signs off all four configurations and runs the project's checks once for each grade
-where the period matters. The targets are those of 2.1 at both grades, with the core period of
-each grade, and each will be given here beside the run that made it.
+The figures come from the release build of 3.0, ``make signoff`` with the release bars from a
+clean clone of ``2eb4551`` (run record *Release 3.0 build from a clean clone*), which signs off
+all four configurations and runs the project's checks once for each grade where the period
+matters. The 2.1 column is that of its release build. Figures through an SRAM are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 2.1, 850 MHz
+     - 3.0, 850 MHz
+     - 3.0, 1 GHz
+   * - Sign-off
+     - SIGNOFF PASS
+     - pass
+     - pass, ``ct_lane`` and ``perlis_ct``
+     - pass, ``ct_lane_1ghz`` and ``perlis_ct_1ghz``
+   * - Setup, lane and top (ps)
+     - 0 or more
+     - +88.3, +117.8
+     - +226.4, +209.7
+     - +50.4, +33.7
+   * - Hold, lane and top (ps)
+     - 0 or more
+     - +7.4, +8.7
+     - +7.7, +5.3
+     - +7.7, +5.3
+   * - Setup and hold read flat (ps)
+     - 0 or more
+     - +78.7, +8.0
+     - +194.4, +3.0
+     - +18.4, +3.0
+   * - Power, lane and top (mW)
+     - 19.5 and 170
+     - 17.13, 145.68
+     - 17.17, 147.83
+     - 17.84, 154.74
+   * - Static IR drop, lane and top
+     - 0.3% and 1.7%
+     - 0.077%, 0.384%
+     - 0.071%, 0.363%
+     - 0.083%, 0.405%
+   * - Clock insertion at SS, skew overall and in a lane (ps)
+     - 595, 100, 80
+     - 415.2, 65.6, 22.9
+     - 411.1, 41.4, 17.1
+     - the same
+   * - SLVT share of the logic cells
+     - 35%
+     - 4.0% of 189,269
+     - 7.1% of 194,619
+     - the same layout
+   * - Throughput, one session, latency
+     - 1.8, 0.5, 13 cycles
+     - 1.8665, 0.5, 12
+     - 1.8665, 0.5, 12
+     - 1.8665, 0.5, 12
+
+The die areas (11,354 and 135,491 um\ :sup:`2`), the lane's utilization at placement (52.7%),
+the channels (11.88 um at most), the 32 macros and the scan chains (192 at the top, 20 in each
+lane) are those of 2.1.
 
 Known limits
 ~~~~~~~~~~~~
@@ -75,7 +133,13 @@ Known limits
   later change of the function, and the limit of 2.0 for an RST after a segment lost beyond the
   lane stands (review, E-2 and ME-2).
 * ``verdict_ready`` no longer reaches the head pointers, so the limit of 2.1 on its slower input
-  buffer does not apply to 3.0.
+  buffer does not apply to 3.0. The hold repair still swaps that buffer for the slower RVT cell
+  (41.9 ps at SS), and the path from ``verdict_ready`` holds +49.4 ps at 1 GHz in sign-off, more
+  than the top's worst path (run record *Closure of release 3.0*).
+* After ``verdict_ready`` has been low, no test counts how the skid pairs the verdicts. The
+  bench's runs with ``verdict_ready`` low at random check every verdict in order.
+* The mutant survivors are those of 2.1: 13 and 91 of the top's first draw, and 20, 30, 97, 103
+  and 106 of the lane's (review, ME-5).
 * ``fakeram_256x64`` has a typical timing view only, so every figure through an SRAM, the clock
   insertion at the SRAM pins, the power and the static drops remain estimates.
 
