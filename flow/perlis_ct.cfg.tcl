@@ -51,7 +51,7 @@ set MISS_STAGE_MODULES {
   {u_miss_merge.g_column[0]}
   {u_miss_merge.g_column[1] u_miss_merge.g_chain[1]}
   {u_miss_merge.g_column[2] u_miss_merge.g_chain[2]}}
-set WEST_MODULES {u_dispatch u_ring_node u_ring_regs scratch ring_in_ready ring_ready_count}
+set WEST_MODULES {u_dispatch u_ring_node u_ring_regs scratch ring_open ring_ready_count}
 set EAST_MODULES {u_verdict_arb u_miss_merge.g_link[3] u_miss_merge.g_link[7] u_miss_merge.g_column[3]}
 
 # The reorder buffer has a region of its own at the east edge, centred on the verdict pins at the

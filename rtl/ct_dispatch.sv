@@ -79,9 +79,12 @@ module ct_dispatch
 
   assign in_valid    = {desc1_valid, desc0_valid};
   assign in_data     = {desc1_data, desc0_data};
-  assign desc0_ready = ready[0];
-  assign desc1_ready = ready[1];
-  assign accept      = in_valid & ready;
+  assign accept = in_valid & ready;
+
+  // Hold the ports low while the synchronized reset is asserted. Their flops clear only on the
+  // edge at which the reset acts, too late to refuse that edge's transfer.
+  assign desc0_ready = ready[0] & ~reset;
+  assign desc1_ready = ready[1] & ~reset;
 
   // Give tags in arrival order, stream 0 first on a tie
   assign in_tag[0] = allocate_pointer;

@@ -20,6 +20,7 @@ module ct_install_fanout
   localparam int CREDIT_BITS = $clog2(INSTALL_CREDITS + 1);
 
   logic                          accept;
+  logic                          ready;
   logic                          head_valid;
   logic [MESSAGE_BITS-1:0]       head_data;
   logic                          second_valid;
@@ -40,7 +41,11 @@ module ct_install_fanout
   logic [LANES-1:0][CREDIT_BITS-1:0] credit_count;
   logic [LANES-1:0]              lane_sent;
 
-  assign accept = install_valid & install_ready;
+  assign accept = install_valid & ready;
+
+  // Hold the ports low while the synchronized reset is asserted. Their flops clear only on the
+  // edge at which the reset acts, too late to refuse that edge's transfer.
+  assign install_ready = ready & ~reset;
 
   // Keep a two-entry skid, head first
   assign load_second = accept & head_valid & (~finish | second_valid);
@@ -52,20 +57,20 @@ module ct_install_fanout
     if (reset) begin
       head_valid    <= 1'b0;
       second_valid  <= 1'b0;
-      install_ready <= 1'b0;
+      ready         <= 1'b0;
     end else begin
       head_valid    <= head_valid_next;
       second_valid  <= second_valid_next;
-      install_ready <= ~second_valid_next;
+      ready         <= ~second_valid_next;
     end
   end
 
   // Take the port's beat into a free entry on every cycle that could accept one, from
   // registered state alone. install_valid then reaches neither an enable nor a clock gate;
-  // an entry written while it is low stays invalid. install_ready is low exactly while
+  // an entry written while it is low stays invalid. The ready flop is low exactly while
   // second_valid is high, so the second entry is free whenever the port is ready.
-  assign head_room   = (finish | ~head_valid) & (second_valid | install_ready);
-  assign second_room = install_ready & head_valid & ~finish;
+  assign head_room   = (finish | ~head_valid) & (second_valid | ready);
+  assign second_room = ready & head_valid & ~finish;
 
   always_ff @(posedge clk) begin
     if (head_room) begin

@@ -39,6 +39,7 @@ module ct_miss_merge
   logic                               push;
   logic [MESSAGE_BITS-1:0]            push_data;
 
+  logic                               port_valid;
   logic                               second_valid;
   logic [MESSAGE_BITS-1:0]            second_data;
   logic                               take;
@@ -134,19 +135,23 @@ module ct_miss_merge
   end
 
   // Hold messages in the port register and one behind it
-  assign take        = miss_valid & miss_ready;
-  assign load_head   = (take | ~miss_valid) & (second_valid | push);
-  assign load_second = push & miss_valid & ~take;
+  assign take        = port_valid & miss_ready;
+  assign load_head   = (take | ~port_valid) & (second_valid | push);
+  assign load_second = push & port_valid & ~take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      miss_valid   <= 1'b0;
+      port_valid   <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      miss_valid   <= (miss_valid & ~take) | second_valid | push;
+      port_valid   <= (port_valid & ~take) | second_valid | push;
       second_valid <= (second_valid & ~take) | load_second;
     end
   end
+
+  // Hold the port low while the synchronized reset is asserted. Its flops clear only on the
+  // edge at which the reset acts, too late to refuse that edge's transfer.
+  assign miss_valid = port_valid & ~reset;
 
   ct_clock_gate u_head_gate (
     .clk         (clk),

@@ -23,6 +23,7 @@ module ct_ring_node
   input  logic [31:0]          access_read_data
 );
 
+  logic        forward_valid;
   logic        request;
   logic        acknowledge_ring;
   logic        working;
@@ -51,11 +52,15 @@ module ct_ring_node
   // Forward the frame, answering it when addressed
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      out_valid <= 1'b0;
+      forward_valid <= 1'b0;
     end else begin
-      out_valid <= in_valid;
+      forward_valid <= in_valid;
     end
   end
+
+  // Hold the output low while the synchronized ring reset is asserted. Its flop clears only on
+  // the edge at which the reset acts, too late to refuse that edge's frame.
+  assign out_valid = forward_valid & ~ring_reset;
 
   always_ff @(posedge ring_clk) begin
     out_data <= in_data;

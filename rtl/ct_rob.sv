@@ -37,6 +37,7 @@ module ct_rob
   logic [1:0]               released;
   logic [1:0]               advance;
   logic                     port_free;
+  logic [1:0]               port_valid;
   logic [1:0]               skid_valid;
   logic [2*VERDICT_BITS-1:0] skid_data;
 
@@ -103,13 +104,13 @@ module ct_rob
   // skid's pair still counts against the reorder buffer's 64 entries.
   assign released  = {first_valid & second_valid, first_valid} & {2{~skid_valid[0]}};
   assign advance   = {released[1], released[0] & ~released[1]};
-  assign port_free = ~verdict_valid[0] | verdict_ready;
+  assign port_free = ~port_valid[0] | verdict_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head          <= '0;
       head_second   <= (TAG_BITS + 1)'(1);
-      verdict_valid <= '0;
+      port_valid    <= '0;
       skid_valid    <= '0;
       release_count <= '0;
     end else begin
@@ -118,13 +119,17 @@ module ct_rob
       release_count <= '0;
       if (port_free) begin
         release_count <= skid_valid[0] ? {skid_valid[1], ~skid_valid[1]} : advance;
-        verdict_valid <= skid_valid[0] ? skid_valid : released;
+        port_valid    <= skid_valid[0] ? skid_valid : released;
         skid_valid    <= '0;
       end else if (!skid_valid[0]) begin
         skid_valid    <= released;
       end
     end
   end
+
+  // Hold the port low while the synchronized reset is asserted. Its flops clear only on the
+  // edge at which the reset acts, too late to refuse that edge's transfer.
+  assign verdict_valid = port_valid & {2{~reset}};
 
   // Fill the port register from the skid first, and the skid while the port is held
   always_ff @(posedge clk) begin
@@ -144,7 +149,7 @@ module ct_rob
     if (reset) begin
       backpressure_event <= 1'b0;
     end else begin
-      backpressure_event <= verdict_valid[0] & ~verdict_ready;
+      backpressure_event <= port_valid[0] & ~verdict_ready;
     end
   end
 

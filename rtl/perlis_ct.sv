@@ -72,6 +72,7 @@ module perlis_ct
   logic [LANES:0]                         ring_valid;
   logic [LANES:0][RING_BITS-1:0]          ring_data;
   logic [1:0]                             ring_ready_count;
+  logic                                   ring_open;
 
   logic                                   access_valid;
   logic                                   access_write;
@@ -444,16 +445,20 @@ module perlis_ct
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       ring_ready_count <= '0;
-      ring_in_ready    <= 1'b0;
+      ring_open        <= 1'b0;
     end else begin
-      if (!ring_in_ready) begin
+      if (!ring_open) begin
         ring_ready_count <= ring_ready_count + 1'b1;
       end
       if (ring_ready_count == 2'd3) begin
-        ring_in_ready <= 1'b1;
+        ring_open <= 1'b1;
       end
     end
   end
+
+  // Hold the input closed while the synchronized ring reset is asserted. The flop clears only
+  // on the edge at which the reset acts, too late to refuse that edge's frame.
+  assign ring_in_ready = ring_open & ~ring_reset;
 
   // Answer ring frames for node 0
   ct_ring_node u_ring_node (
