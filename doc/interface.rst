@@ -266,9 +266,10 @@ the next one has become ready by the time the pair is presented.
 
 A descriptor is outstanding from the edge that accepts it to the edge at which its verdict
 transfers. At most 66 descriptors are outstanding: the reorder buffer's 64 slots, which the
-verdicts in the skid still hold, and the two verdicts at the port. ``desc0_ready`` and
-``desc1_ready`` are low while fewer than two slots are free, and ``ROB_STALLS`` counts those
-cycles.
+verdicts in the skid still hold, and the two verdicts at the port. A verdict's slot returns to
+the dispatcher on the second edge after the verdict enters the port register. ``desc0_ready``
+and ``desc1_ready`` are low while the dispatcher counts fewer than two free slots, and
+``ROB_STALLS`` counts those cycles.
 
 Lane ports
 ----------
@@ -426,7 +427,7 @@ Top node
      - ``ROB_STALLS``
      - read, write clears
      - 0
-     - cycles in which fewer than two reorder-buffer slots are free
+     - cycles in which the dispatcher counts fewer than two free reorder-buffer slots
    * - 0x15
      - ``VERDICT_BACKPRESSURE``
      - read, write clears

@@ -35,8 +35,8 @@ changes"):
 * The install head's two data registers are no longer clock gated. Each loads from registered
   state alone, so ``install_valid`` reaches no enable or clock gate.
 * The reorder buffer releases into an output skid of two verdicts while the verdict port is held,
-  so ``verdict_ready`` no longer reaches the head pointers. Slots return to the dispatcher as
-  verdicts enter the port register.
+  so ``verdict_ready`` no longer reaches the head pointers. A verdict's slot returns to the
+  dispatcher on the second edge after the verdict enters the port register.
 
 The layout keeps the spare clusters, the SRAM clock gates' structure and the reorder buffer's
 region of 2.0. The lane's outline is fixed at 101.088 x 112.32 um, the lane's SRAM clock pins aim

@@ -184,11 +184,11 @@ Dispatcher
 ~~~~~~~~~~
 
 Each stream enters a two-entry skid buffer, so ``desc0_ready`` and ``desc1_ready`` come
-straight from flops. A stream's ready is high when its skid buffer has a free entry and at
-least two reorder-buffer slots are free. On the edge that accepts a descriptor it gets its
-6-bit arrival tag, which is its reorder-buffer slot. Tags count up by one per accepted
-descriptor and wrap. When both streams are accepted on one edge, stream 0 gets the lower
-tag and is the older.
+straight from flops. A stream's ready is high when its skid buffer has a free entry and the
+dispatcher counts at least two free reorder-buffer slots (see `Verdict path`_). On the edge
+that accepts a descriptor it gets its 6-bit arrival tag, which is its reorder-buffer slot.
+Tags count up by one per accepted descriptor and wrap. When both streams are accepted on one
+edge, stream 0 gets the lower tag and is the older.
 
 The dispatcher computes the lane of both skid heads and sends each head to its lane when
 
@@ -786,11 +786,11 @@ cycle, into an output skid of two verdicts, and then waits. On the next edge at 
 register is free it takes the skid's pair, and on the edge after that the buffer's head again.
 The release therefore depends on registered state alone, and ``verdict_ready`` reaches only the
 output register, the skid, the count of returned slots and the event register of
-``VERDICT_BACKPRESSURE``. No verdict is lost or repeated when
-``verdict_ready`` falls, which a plain register on ``verdict_ready`` could not ensure. A verdict
-frees its slot for the dispatcher when it enters the output register, so the verdicts in the
-skid still hold their slots. At most 66 descriptors are then outstanding: the 64 slots and the
-two verdicts of the output register. Without backpressure a released pair goes straight to the
+``VERDICT_BACKPRESSURE``. No verdict is lost or repeated when ``verdict_ready`` falls, which a
+plain register on ``verdict_ready`` could not ensure. A verdict's slot returns to the dispatcher
+on the second edge after the verdict enters the output register, so the verdicts in the skid
+still hold their slots. At most 66 descriptors are then outstanding: the 64 slots and the two
+verdicts of the output register. Without backpressure a released pair goes straight to the
 output register, as before release 3.0, so the latency is unchanged.
 
 Misses of all lanes merge through a chain of registered round-robin stages that keep each
@@ -1447,8 +1447,9 @@ the two that the flat report calls for, both at the top:
        registers behind those gates and their hold buffers.
      - ``install_data`` to the head entry's data -19.5 ps and to the second entry's data
        -18.9 ps, ``install_valid`` to the second entry's gate enable -8.2 ps
-   * - The reorder buffer releases into an output skid of two verdicts, and slots return to the
-       dispatcher as verdicts enter the output register (see `Verdict path`_).
+   * - The reorder buffer releases into an output skid of two verdicts, and a verdict's slot
+       returns to the dispatcher on the second edge after the verdict enters the output register
+       (see `Verdict path`_).
      - ``verdict_ready`` decided the release, and so reached the head pointers.
      - ``verdict_ready`` to the head pointers -4.0 ps
 
