@@ -841,8 +841,9 @@ operation is a read or a write, it takes the request. If it is still working on 
 request, it sets ``busy`` and ignores this one. In both cases it replaces the data field with
 its result register and sets ``error`` from the last completed access. The result register
 holds the data of the last completed read, and zero after a write or an access that ended in
-error. The result of a read therefore comes back in the next frame that you send to that
-node, for example a no-op. A no-op never starts an access.
+error. The result register takes an access's result a few ring cycles before the node is idle
+again, so a busy answer can already carry it. The result of a read therefore comes back in the
+next frame that you send to that node, for example a no-op. A no-op never starts an access.
 
 A node that takes a request holds the operation, address and data stable and runs a
 four-phase request and acknowledge handshake through two-flop synchronizers to its core
