@@ -794,18 +794,19 @@ verdicts of the output register. Without backpressure a released pair goes strai
 output register, as before release 3.0, so the latency is unchanged.
 
 Misses of all lanes merge through a chain of registered round-robin stages that keep each
-message's two 80-bit beats together, and leave on the miss port. The first stage of each
-column merges lane i and lane i + 4, which face each other across the centre channel, and the
-columns join one 80-bit beat bus from west to east. Each column's receivers and stages sit in
-the gap east of the column, so the chain runs along the north channel to the heads. The port therefore carries at most one
-message every two cycles, and under a sustained stream of misses the eastern columns get a
-larger share than the western ones. Every message still leaves within a bounded time. ``miss_ready`` ends at a
-register. The install head holds a two-entry skid, so ``install_ready`` comes from a flop,
-and it forwards each install in two beats to the named lane using that lane's install
-credits. The skid's two data registers are not clock gated. Each takes the port's data on every
-cycle in which it could accept a message, a condition of registered state alone, and an entry
-written while ``install_valid`` is low stays invalid. ``install_valid`` therefore reaches only
-the valid bits and the ready flop, and no enable or clock gate.
+message's two 80-bit beats together, and leave on the miss port. The first stage of each column
+merges lane i and lane i + 4, which face each other across the centre channel, and the columns
+join one 80-bit beat bus from west to east. Each column's receivers and stages sit in the gap
+east of the column, so the chain runs along the north channel to the heads. The port therefore
+carries at most one message every two cycles on average, although two can leave on consecutive
+edges after ``miss_ready`` has been low. Under a sustained stream of misses the eastern columns
+get a larger share than the western ones. Every message still leaves within a bounded time.
+``miss_ready`` ends at a register. The install head holds a two-entry skid, so ``install_ready``
+comes from a flop, and it forwards each install in two beats to the named lane using that lane's
+install credits. The skid's two data registers are not clock gated. Each takes the port's data
+on every cycle in which it could accept a message, a condition of registered state alone, and an
+entry written while ``install_valid`` is low stays invalid. ``install_valid`` therefore reaches
+only the valid bits and the ready flop, and no enable or clock gate.
 
 Register ring
 -------------
