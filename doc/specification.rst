@@ -692,6 +692,12 @@ A miss message has 160 bits:
 Each miss produces one message. Messages of one lane leave in the order of their lookups;
 the order between lanes is free.
 
+A miss message holds neither the acknowledgment nor the length, so the record of a session met
+in mid-stream cannot be built from it alone. For a session that was evicted, or lost with a core
+reset, the flow-setup engine knows neither the end of the missed segment nor the other
+direction's sequence, and the sequence and acknowledgment rules drop the session's packets until
+its record is right.
+
 An install message has 160 bits:
 
 .. list-table::
@@ -711,6 +717,8 @@ An install message has 160 bits:
      - zero
    * - 135:16
      - record (install), or a record whose signature field names the session (delete)
+   * - 143:136
+     - ignored by install and delete
    * - 143:16
      - codeword (raw write)
    * - 159:144
@@ -763,7 +771,9 @@ lookups of its set that are already queued or in flight in that lane is free: ea
 sees either the old or the new content of the set. Once one lookup has seen the install,
 every later lookup of that lane sees it too, because lookups issue in tag order and a waiting
 install blocks its set. Each lookup issued after the install reaches the head of the
-lane's install buffer sees it.
+lane's install buffer sees it. A descriptor accepted two or more cycles after an install is
+accepted sees it when no earlier install message waits in the install head and the head holds
+all four of that lane's install credits.
 
 Verdict path
 ~~~~~~~~~~~~
