@@ -288,21 +288,26 @@ each reset for each clock that uses it, so a lane can leave reset one cycle befo
 top. You can assert either reset alone, in the middle of traffic.
 
 A core reset alone (``rst_n``) returns all core-domain state to its reset value, configuration
-registers and counters included. Every descriptor, verdict, miss and install inside the block
-when ``rst_n`` falls is lost, and you must treat them as lost. While the top is in reset,
-``desc0_ready``, ``desc1_ready`` and ``install_ready`` are low, and ``verdict_valid`` and
-``miss_valid`` are low. After the reset each lane clears its session cache for 256 cycles and
-returns no credits until it has done so. The top accepts descriptors into its skid buffers as
-soon as it leaves reset, and the first verdict comes about 270 cycles after the reset ends. A
-ring access that reaches a node whose core domain is in reset is answered at once with the
-error flag and changes nothing.
+registers and counters included. ``rst_n`` reaches the logic through a two-flop synchronizer, so
+the block goes into reset on the third ``clk`` edge after ``rst_n`` falls (the fourth if the
+first flop goes metastable). On the edges before it the ports work as usual. Every descriptor,
+verdict, miss and install inside the block at that edge is lost, and you must treat them as
+lost. From the cycle before that edge and while the top is in reset, ``desc0_ready``,
+``desc1_ready`` and ``install_ready`` are low, and ``verdict_valid`` and ``miss_valid`` are low.
+After the reset each lane clears its session cache for 256 cycles and returns no credits until
+it has done so. The top accepts descriptors into its skid buffers as soon as it leaves reset,
+and the first verdict comes about 270 cycles after the reset ends. A ring access that reaches a
+node whose core domain is in reset is answered at once with the error flag and changes nothing.
 
 A ring reset alone (``ring_rst_n``) clears the ring nodes and their handshake state.
 Configuration registers and counters keep their values, and descriptor traffic goes on.
-``ring_out_valid`` and ``ring_in_ready`` are low during the reset, and ``ring_in_ready`` rises
-four ``ring_clk`` cycles after the top's ring node leaves reset. An access that was in progress
-when the reset came is lost. The Perlis-CT specification gives both cases in full (sections
-*Core reset alone* and *Ring reset alone*).
+``ring_rst_n`` reaches the ring nodes through a two-flop synchronizer, so the ring goes into
+reset on the third ``ring_clk`` edge after ``ring_rst_n`` falls (the fourth if the first flop
+goes metastable). On the edges before it the ring ports work as usual. From the cycle before
+that edge and while the ring is in reset, ``ring_out_valid`` and ``ring_in_ready`` are low, and
+``ring_in_ready`` rises four ``ring_clk`` cycles after the top's ring node leaves reset. Every
+frame and access in progress at that edge is lost. The Perlis-CT specification gives both cases
+in full (sections *Core reset alone* and *Ring reset alone*).
 
 Bumps and power
 ---------------

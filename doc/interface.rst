@@ -15,8 +15,8 @@ so after a stall the verdicts can be paired into the two slots otherwise than in
 in another order (see `Verdict port`_).
 
 Every valid and ready pair transfers on a rising edge of its clock at which both are high.
-Once valid is high it stays high, with its data unchanged, until the transfer. Ready may
-change at any time, and the block's own ready outputs come straight from flops.
+Once valid is high it stays high, with its data unchanged, until the transfer or a reset.
+Ready may change at any time, and the block's own ready outputs come straight from flops.
 
 Top-level ports
 ---------------
@@ -561,9 +561,17 @@ Where requests meet
    * - A ring access while the core domain is in reset
      - Answered with ``error``; nothing changes, and nothing runs after the reset.
    * - A core reset in mid-traffic
-     - Everything in flight is lost; ring and ring-domain state stay.
+     - The block goes into reset on the third ``clk`` edge after ``rst_n`` falls (the fourth if
+       the first synchronizer flop goes metastable). The descriptor, verdict, install and miss
+       ports work as usual on the edges before it, their readies and valids are low from the
+       cycle before it, and everything inside the block at that edge is lost. Ring and
+       ring-domain state stay.
    * - A ring reset in mid-traffic
-     - Frames and the access in progress are lost; registers and traffic stay.
+     - The ring goes into reset on the third ``ring_clk`` edge after ``ring_rst_n`` falls (the
+       fourth if the first synchronizer flop goes metastable). The ring ports work as usual on
+       the edges before it, ``ring_in_ready`` and ``ring_out_valid`` are low from the cycle
+       before it, and every frame and access in progress at that edge is lost. Registers and
+       traffic stay.
    * - The first cycle after a core reset ends
      - ``desc*_ready`` may be high and descriptors are taken into the skid buffers; they
        wait for lane credits, which come after the sweep.

@@ -36,8 +36,10 @@ Clocks, resets and modes
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 reset. Each level brings each raw reset through its own two-flop reset synchronizer for each
-clock that uses it, so a lane can leave reset one cycle before or after the top. Every clock
-gate's enable includes its domain's synchronized reset, so gated registers reset too.
+clock that uses it, so a lane can leave reset one cycle before or after the top. The readies
+and valids of the ports are gated by a copy of the synchronizer's second stage, so they are low
+in the cycle before the edge at which the reset acts. Every clock gate's enable includes its
+domain's synchronized reset, so gated registers reset too.
 
 The clock gates of the session cache SRAMs are the exception. Their enable is the macro's chip
 enable alone (see `SRAM clock gates`_). A macro holds no state that a reset sets, and the sweep
@@ -48,10 +50,12 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset returns all core-domain state to its reset value, configuration registers and
-counters included. Every descriptor, verdict, miss and install that is inside the block when
-``rst_n`` falls is lost, and you must treat them as lost. While the top is in reset,
-``desc0_ready``, ``desc1_ready`` and ``install_ready`` are low and ``verdict_valid`` and
-``miss_valid`` are low.
+counters included. ``rst_n`` reaches the logic through a two-flop synchronizer, so the block
+goes into reset on the third ``clk`` edge after ``rst_n`` falls (the fourth if the first flop
+goes metastable). On the edges before it the ports work as usual. Every descriptor, verdict,
+miss and install that is inside the block at that edge is lost, and you must treat them as lost.
+From the cycle before that edge and while the top is in reset, ``desc0_ready``, ``desc1_ready``
+and ``install_ready`` are low and ``verdict_valid`` and ``miss_valid`` are low.
 
 After the reset each lane runs an initialization sweep of 256 cycles that writes an invalid
 record (the all-zero codeword, whose check bits are zero) into every set of both ways,
@@ -69,12 +73,15 @@ Ring reset alone
 
 A ring reset clears the ring nodes, their frames and their handshake state on both sides of
 the crossing. Configuration registers and counters, which live in the core domain, keep their
-values, and descriptor traffic goes on undisturbed. ``ring_out_valid`` and ``ring_in_ready``
-are low during the reset. ``ring_in_ready`` rises four ring cycles after the top's ring
-node leaves reset. Every node uses the same two-flop synchronizer on the same raw reset, so
-every lane's node has left reset by then. An access whose frame or handshake was in progress
-when the reset came is lost. A write that the core domain had already carried out stays
-carried out.
+values, and descriptor traffic goes on undisturbed. ``ring_rst_n`` reaches the ring nodes
+through a two-flop synchronizer, so the ring goes into reset on the third ``ring_clk`` edge
+after ``ring_rst_n`` falls (the fourth if the first flop goes metastable). On the edges before
+it the ring ports work as usual. From the cycle before that edge and while the ring is in
+reset, ``ring_out_valid`` and ``ring_in_ready`` are low. ``ring_in_ready`` rises four ring
+cycles after the top's ring node leaves reset. Every node uses the same two-flop synchronizer
+on the same raw reset, so every lane's node has left reset by then. Every frame in the ring at
+that edge is lost, and so is an access whose handshake is in progress. A write that the core
+domain had already carried out stays carried out.
 
 Data flow
 ---------
