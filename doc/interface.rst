@@ -15,8 +15,8 @@ so after a stall the verdicts can be paired into the two slots otherwise than in
 in another order (see `Verdict port`_).
 
 Every valid and ready pair transfers on a rising edge of its clock at which both are high.
-Once valid is high it stays high, with its data unchanged, until the transfer. Ready may
-change at any time, and the block's own ready outputs come straight from flops.
+Once valid is high it stays high, with its data unchanged, until the transfer or a reset.
+Ready may change at any time, and the block's own ready outputs come straight from flops.
 
 Top-level ports
 ---------------
@@ -266,9 +266,10 @@ the next one has become ready by the time the pair is presented.
 
 A descriptor is outstanding from the edge that accepts it to the edge at which its verdict
 transfers. At most 66 descriptors are outstanding: the reorder buffer's 64 slots, which the
-verdicts in the skid still hold, and the two verdicts at the port. ``desc0_ready`` and
-``desc1_ready`` are low while fewer than two slots are free, and ``ROB_STALLS`` counts those
-cycles.
+verdicts in the skid still hold, and the two verdicts at the port. A verdict's slot returns to
+the dispatcher on the second edge after the verdict enters the port register. ``desc0_ready``
+and ``desc1_ready`` are low while the dispatcher counts fewer than two free slots, and
+``ROB_STALLS`` counts those cycles.
 
 Lane ports
 ----------
@@ -426,7 +427,7 @@ Top node
      - ``ROB_STALLS``
      - read, write clears
      - 0
-     - cycles in which fewer than two reorder-buffer slots are free
+     - cycles in which the dispatcher counts fewer than two free reorder-buffer slots
    * - 0x15
      - ``VERDICT_BACKPRESSURE``
      - read, write clears
@@ -560,9 +561,17 @@ Where requests meet
    * - A ring access while the core domain is in reset
      - Answered with ``error``; nothing changes, and nothing runs after the reset.
    * - A core reset in mid-traffic
-     - Everything in flight is lost; ring and ring-domain state stay.
+     - The block goes into reset on the third ``clk`` edge after ``rst_n`` falls (the fourth if
+       the first synchronizer flop goes metastable). The descriptor, verdict, install and miss
+       ports work as usual on the edges before it, their readies and valids are low from the
+       cycle before it, and everything inside the block at that edge is lost. Ring and
+       ring-domain state stay.
    * - A ring reset in mid-traffic
-     - Frames and the access in progress are lost; registers and traffic stay.
+     - The ring goes into reset on the third ``ring_clk`` edge after ``ring_rst_n`` falls (the
+       fourth if the first synchronizer flop goes metastable). The ring ports work as usual on
+       the edges before it, ``ring_in_ready`` and ``ring_out_valid`` are low from the cycle
+       before it, and every frame and access in progress at that edge is lost. Registers and
+       traffic stay.
    * - The first cycle after a core reset ends
      - ``desc*_ready`` may be high and descriptors are taken into the skid buffers; they
        wait for lane credits, which come after the sweep.

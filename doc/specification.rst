@@ -36,8 +36,10 @@ Clocks, resets and modes
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 reset. Each level brings each raw reset through its own two-flop reset synchronizer for each
-clock that uses it, so a lane can leave reset one cycle before or after the top. Every clock
-gate's enable includes its domain's synchronized reset, so gated registers reset too.
+clock that uses it, so a lane can leave reset one cycle before or after the top. The readies
+and valids of the ports are gated by a copy of the synchronizer's second stage, so they are low
+in the cycle before the edge at which the reset acts. Every clock gate's enable includes its
+domain's synchronized reset, so gated registers reset too.
 
 The clock gates of the session cache SRAMs are the exception. Their enable is the macro's chip
 enable alone (see `SRAM clock gates`_). A macro holds no state that a reset sets, and the sweep
@@ -48,10 +50,12 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset returns all core-domain state to its reset value, configuration registers and
-counters included. Every descriptor, verdict, miss and install that is inside the block when
-``rst_n`` falls is lost, and you must treat them as lost. While the top is in reset,
-``desc0_ready``, ``desc1_ready`` and ``install_ready`` are low and ``verdict_valid`` and
-``miss_valid`` are low.
+counters included. ``rst_n`` reaches the logic through a two-flop synchronizer, so the block
+goes into reset on the third ``clk`` edge after ``rst_n`` falls (the fourth if the first flop
+goes metastable). On the edges before it the ports work as usual. Every descriptor, verdict,
+miss and install that is inside the block at that edge is lost, and you must treat them as lost.
+From the cycle before that edge and while the top is in reset, ``desc0_ready``, ``desc1_ready``
+and ``install_ready`` are low and ``verdict_valid`` and ``miss_valid`` are low.
 
 After the reset each lane runs an initialization sweep of 256 cycles that writes an invalid
 record (the all-zero codeword, whose check bits are zero) into every set of both ways,
@@ -69,12 +73,15 @@ Ring reset alone
 
 A ring reset clears the ring nodes, their frames and their handshake state on both sides of
 the crossing. Configuration registers and counters, which live in the core domain, keep their
-values, and descriptor traffic goes on undisturbed. ``ring_out_valid`` and ``ring_in_ready``
-are low during the reset. ``ring_in_ready`` rises four ring cycles after the top's ring
-node leaves reset. Every node uses the same two-flop synchronizer on the same raw reset, so
-every lane's node has left reset by then. An access whose frame or handshake was in progress
-when the reset came is lost. A write that the core domain had already carried out stays
-carried out.
+values, and descriptor traffic goes on undisturbed. ``ring_rst_n`` reaches the ring nodes
+through a two-flop synchronizer, so the ring goes into reset on the third ``ring_clk`` edge
+after ``ring_rst_n`` falls (the fourth if the first flop goes metastable). On the edges before
+it the ring ports work as usual. From the cycle before that edge and while the ring is in
+reset, ``ring_out_valid`` and ``ring_in_ready`` are low. ``ring_in_ready`` rises four ring
+cycles after the top's ring node leaves reset. Every node uses the same two-flop synchronizer
+on the same raw reset, so every lane's node has left reset by then. Every frame in the ring at
+that edge is lost, and so is an access whose handshake is in progress. A write that the core
+domain had already carried out stays carried out.
 
 Data flow
 ---------
@@ -184,11 +191,11 @@ Dispatcher
 ~~~~~~~~~~
 
 Each stream enters a two-entry skid buffer, so ``desc0_ready`` and ``desc1_ready`` come
-straight from flops. A stream's ready is high when its skid buffer has a free entry and at
-least two reorder-buffer slots are free. On the edge that accepts a descriptor it gets its
-6-bit arrival tag, which is its reorder-buffer slot. Tags count up by one per accepted
-descriptor and wrap. When both streams are accepted on one edge, stream 0 gets the lower
-tag and is the older.
+straight from flops. A stream's ready is high when its skid buffer has a free entry and the
+dispatcher counts at least two free reorder-buffer slots (see `Verdict path`_). On the edge
+that accepts a descriptor it gets its 6-bit arrival tag, which is its reorder-buffer slot.
+Tags count up by one per accepted descriptor and wrap. When both streams are accepted on one
+edge, stream 0 gets the lower tag and is the older.
 
 The dispatcher computes the lane of both skid heads and sends each head to its lane when
 
@@ -692,6 +699,12 @@ A miss message has 160 bits:
 Each miss produces one message. Messages of one lane leave in the order of their lookups;
 the order between lanes is free.
 
+A miss message holds neither the acknowledgment nor the length, so the record of a session met
+in mid-stream cannot be built from it alone. For a session that was evicted, or lost with a core
+reset, the flow-setup engine knows neither the end of the missed segment nor the other
+direction's sequence, and the sequence and acknowledgment rules drop the session's packets until
+its record is right.
+
 An install message has 160 bits:
 
 .. list-table::
@@ -711,6 +724,8 @@ An install message has 160 bits:
      - zero
    * - 135:16
      - record (install), or a record whose signature field names the session (delete)
+   * - 143:136
+     - ignored by install and delete
    * - 143:16
      - codeword (raw write)
    * - 159:144
@@ -763,7 +778,9 @@ lookups of its set that are already queued or in flight in that lane is free: ea
 sees either the old or the new content of the set. Once one lookup has seen the install,
 every later lookup of that lane sees it too, because lookups issue in tag order and a waiting
 install blocks its set. Each lookup issued after the install reaches the head of the
-lane's install buffer sees it.
+lane's install buffer sees it. A descriptor accepted two or more cycles after an install is
+accepted sees it when no earlier install message waits in the install head and the head holds
+all four of that lane's install credits.
 
 Verdict path
 ~~~~~~~~~~~~
@@ -786,26 +803,27 @@ cycle, into an output skid of two verdicts, and then waits. On the next edge at 
 register is free it takes the skid's pair, and on the edge after that the buffer's head again.
 The release therefore depends on registered state alone, and ``verdict_ready`` reaches only the
 output register, the skid, the count of returned slots and the event register of
-``VERDICT_BACKPRESSURE``. No verdict is lost or repeated when
-``verdict_ready`` falls, which a plain register on ``verdict_ready`` could not ensure. A verdict
-frees its slot for the dispatcher when it enters the output register, so the verdicts in the
-skid still hold their slots. At most 66 descriptors are then outstanding: the 64 slots and the
-two verdicts of the output register. Without backpressure a released pair goes straight to the
+``VERDICT_BACKPRESSURE``. No verdict is lost or repeated when ``verdict_ready`` falls, which a
+plain register on ``verdict_ready`` could not ensure. A verdict's slot returns to the dispatcher
+on the second edge after the verdict enters the output register, so the verdicts in the skid
+still hold their slots. At most 66 descriptors are then outstanding: the 64 slots and the two
+verdicts of the output register. Without backpressure a released pair goes straight to the
 output register, as before release 3.0, so the latency is unchanged.
 
 Misses of all lanes merge through a chain of registered round-robin stages that keep each
-message's two 80-bit beats together, and leave on the miss port. The first stage of each
-column merges lane i and lane i + 4, which face each other across the centre channel, and the
-columns join one 80-bit beat bus from west to east. Each column's receivers and stages sit in
-the gap east of the column, so the chain runs along the north channel to the heads. The port therefore carries at most one
-message every two cycles, and under a sustained stream of misses the eastern columns get a
-larger share than the western ones. Every message still leaves within a bounded time. ``miss_ready`` ends at a
-register. The install head holds a two-entry skid, so ``install_ready`` comes from a flop,
-and it forwards each install in two beats to the named lane using that lane's install
-credits. The skid's two data registers are not clock gated. Each takes the port's data on every
-cycle in which it could accept a message, a condition of registered state alone, and an entry
-written while ``install_valid`` is low stays invalid. ``install_valid`` therefore reaches only
-the valid bits and the ready flop, and no enable or clock gate.
+message's two 80-bit beats together, and leave on the miss port. The first stage of each column
+merges lane i and lane i + 4, which face each other across the centre channel, and the columns
+join one 80-bit beat bus from west to east. Each column's receivers and stages sit in the gap
+east of the column, so the chain runs along the north channel to the heads. The port therefore
+carries at most one message every two cycles on average, although two can leave on consecutive
+edges after ``miss_ready`` has been low. Under a sustained stream of misses the eastern columns
+get a larger share than the western ones. Every message still leaves within a bounded time.
+``miss_ready`` ends at a register. The install head holds a two-entry skid, so ``install_ready``
+comes from a flop, and it forwards each install in two beats to the named lane using that lane's
+install credits. The skid's two data registers are not clock gated. Each takes the port's data
+on every cycle in which it could accept a message, a condition of registered state alone, and an
+entry written while ``install_valid`` is low stays invalid. ``install_valid`` therefore reaches
+only the valid bits and the ready flop, and no enable or clock gate.
 
 Register ring
 -------------
@@ -841,8 +859,9 @@ operation is a read or a write, it takes the request. If it is still working on 
 request, it sets ``busy`` and ignores this one. In both cases it replaces the data field with
 its result register and sets ``error`` from the last completed access. The result register
 holds the data of the last completed read, and zero after a write or an access that ended in
-error. The result of a read therefore comes back in the next frame that you send to that
-node, for example a no-op. A no-op never starts an access.
+error. The result register takes an access's result a few ring cycles before the node is idle
+again, so a busy answer can already carry it. The result of a read therefore comes back in the
+next frame that you send to that node, for example a no-op. A no-op never starts an access.
 
 A node that takes a request holds the operation, address and data stable and runs a
 four-phase request and acknowledge handshake through two-flop synchronizers to its core
@@ -1447,8 +1466,9 @@ the two that the flat report calls for, both at the top:
        registers behind those gates and their hold buffers.
      - ``install_data`` to the head entry's data -19.5 ps and to the second entry's data
        -18.9 ps, ``install_valid`` to the second entry's gate enable -8.2 ps
-   * - The reorder buffer releases into an output skid of two verdicts, and slots return to the
-       dispatcher as verdicts enter the output register (see `Verdict path`_).
+   * - The reorder buffer releases into an output skid of two verdicts, and a verdict's slot
+       returns to the dispatcher on the second edge after the verdict enters the output register
+       (see `Verdict path`_).
      - ``verdict_ready`` decided the release, and so reached the head pointers.
      - ``verdict_ready`` to the head pointers -4.0 ps
 
