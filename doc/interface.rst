@@ -16,7 +16,8 @@ in another order (see `Verdict port`_).
 
 Every valid and ready pair transfers on a rising edge of its clock at which both are high.
 Once valid is high it stays high, with its data unchanged, until the transfer or a reset.
-Ready may change at any time, and the block's own ready outputs come straight from flops.
+Ready may change at any time. The block's own ready outputs come from flops, gated only by the
+synchronized reset, so they change only at clock edges.
 
 Top-level ports
 ---------------

@@ -37,8 +37,8 @@ Clocks, resets and modes
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 reset. Each level brings each raw reset through its own two-flop reset synchronizer for each
 clock that uses it, so a lane can leave reset one cycle before or after the top. The readies
-and valids of the ports are gated by a copy of the synchronizer's second stage, so they are low
-in the cycle before the edge at which the reset acts. Every clock gate's enable includes its
+and valids of the ports are gated by the synchronized reset, the output of the second stage, so
+they are low in the cycle before the edge at which the reset acts. Every clock gate's enable includes its
 domain's synchronized reset, so gated registers reset too.
 
 The clock gates of the session cache SRAMs are the exception. Their enable is the macro's chip
@@ -190,12 +190,12 @@ when ``d = orig`` and from the responder otherwise.
 Dispatcher
 ~~~~~~~~~~
 
-Each stream enters a two-entry skid buffer, so ``desc0_ready`` and ``desc1_ready`` come
-straight from flops. A stream's ready is high when its skid buffer has a free entry and the
-dispatcher counts at least two free reorder-buffer slots (see `Verdict path`_). On the edge
-that accepts a descriptor it gets its 6-bit arrival tag, which is its reorder-buffer slot.
-Tags count up by one per accepted descriptor and wrap. When both streams are accepted on one
-edge, stream 0 gets the lower tag and is the older.
+Each stream enters a two-entry skid buffer, so ``desc0_ready`` and ``desc1_ready`` come from
+flops, gated only by the synchronized reset. A stream's ready is high when its skid buffer has
+a free entry and the dispatcher counts at least two free reorder-buffer slots (see `Verdict
+path`_). On the edge that accepts a descriptor it gets its 6-bit arrival tag, which is its
+reorder-buffer slot. Tags count up by one per accepted descriptor and wrap. When both streams
+are accepted on one edge, stream 0 gets the lower tag and is the older.
 
 The dispatcher computes the lane of both skid heads and sends each head to its lane when
 
@@ -779,8 +779,8 @@ sees either the old or the new content of the set. Once one lookup has seen the 
 every later lookup of that lane sees it too, because lookups issue in tag order and a waiting
 install blocks its set. Each lookup issued after the install reaches the head of the
 lane's install buffer sees it. A descriptor accepted two or more cycles after an install is
-accepted sees it when no earlier install message waits in the install head and the head holds
-all four of that lane's install credits.
+accepted sees it when no earlier install message waits in the install head and all four of
+that lane's install credits have returned.
 
 Verdict path
 ~~~~~~~~~~~~
@@ -819,7 +819,7 @@ carries at most one message every two cycles on average, although two can leave 
 edges after ``miss_ready`` has been low. Under a sustained stream of misses the eastern columns
 get a larger share than the western ones. Every message still leaves within a bounded time.
 ``miss_ready`` ends at a register. The install head holds a two-entry skid, so ``install_ready``
-comes from a flop, and it forwards each install in two beats to the named lane using that lane's
+comes from a flop gated only by the synchronized reset, and it forwards each install in two beats to the named lane using that lane's
 install credits. The skid's two data registers are not clock gated. Each takes the port's data
 on every cycle in which it could accept a message, a condition of registered state alone, and an
 entry written while ``install_valid`` is low stays invalid. ``install_valid`` therefore reaches
