@@ -5,6 +5,7 @@ module ct_dispatch
 (
   input  logic                               clk,
   input  logic                               reset,
+  input  logic                               port_reset,
   input  logic                               scan_en,
 
   input  logic                               desc0_valid,
@@ -79,12 +80,11 @@ module ct_dispatch
 
   assign in_valid    = {desc1_valid, desc0_valid};
   assign in_data     = {desc1_data, desc0_data};
-  assign accept = in_valid & ready;
+  assign accept      = in_valid & ready;
 
-  // Hold the ports low while the synchronized reset is asserted. Their flops clear only on the
-  // edge at which the reset acts, too late to refuse that edge's transfer.
-  assign desc0_ready = ready[0] & ~reset;
-  assign desc1_ready = ready[1] & ~reset;
+  // Close the ports from the edge before the reset acts
+  assign desc0_ready = ready[0] & ~port_reset;
+  assign desc1_ready = ready[1] & ~port_reset;
 
   // Give tags in arrival order, stream 0 first on a tie
   assign in_tag[0] = allocate_pointer;

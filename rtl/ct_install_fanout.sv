@@ -5,6 +5,7 @@ module ct_install_fanout
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    port_reset,
   input  logic                    scan_en,
 
   input  logic                    install_valid,
@@ -43,9 +44,8 @@ module ct_install_fanout
 
   assign accept = install_valid & ready;
 
-  // Hold the ports low while the synchronized reset is asserted. Their flops clear only on the
-  // edge at which the reset acts, too late to refuse that edge's transfer.
-  assign install_ready = ready & ~reset;
+  // Close the port from the edge before the reset acts
+  assign install_ready = ready & ~port_reset;
 
   // Keep a two-entry skid, head first
   assign load_second = accept & head_valid & (~finish | second_valid);

@@ -45,6 +45,7 @@ module ct_lane
   logic core_reset;
   logic handshake_reset;
   logic ring_reset;
+  logic ring_port_reset;
 
   logic                     last_lookup_valid;
   logic                     lookup_issue;
@@ -142,18 +143,21 @@ module ct_lane
   ct_reset_sync u_core_reset (
     .clk         (clk),
     .raw_reset_n (rst_n),
+    .port_reset  (),
     .reset       (core_reset)
   );
 
   ct_reset_sync u_handshake_reset (
     .clk         (clk),
     .raw_reset_n (ring_rst_n),
+    .port_reset  (),
     .reset       (handshake_reset)
   );
 
   ct_reset_sync u_ring_reset (
     .clk         (ring_clk),
     .raw_reset_n (ring_rst_n),
+    .port_reset  (ring_port_reset),
     .reset       (ring_reset)
   );
 
@@ -394,6 +398,7 @@ module ct_lane
   ct_ring_node u_ring_node (
     .ring_clk          (ring_clk),
     .ring_reset        (ring_reset),
+    .ring_port_reset   (ring_port_reset),
     .clk               (clk),
     .handshake_reset   (handshake_reset),
     .core_reset        (core_reset),

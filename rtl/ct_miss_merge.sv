@@ -5,6 +5,7 @@ module ct_miss_merge
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          port_reset,
   input  logic                          scan_en,
 
   input  logic [LANES-1:0]              lane_valid,
@@ -149,9 +150,8 @@ module ct_miss_merge
     end
   end
 
-  // Hold the port low while the synchronized reset is asserted. Its flops clear only on the
-  // edge at which the reset acts, too late to refuse that edge's transfer.
-  assign miss_valid = port_valid & ~reset;
+  // Close the port from the edge before the reset acts
+  assign miss_valid = port_valid & ~port_reset;
 
   ct_clock_gate u_head_gate (
     .clk         (clk),

@@ -5,6 +5,7 @@ module ct_ring_node
 (
   input  logic                 ring_clk,
   input  logic                 ring_reset,
+  input  logic                 ring_port_reset,
   input  logic                 clk,
   input  logic                 handshake_reset,
   input  logic                 core_reset,
@@ -58,9 +59,8 @@ module ct_ring_node
     end
   end
 
-  // Hold the output low while the synchronized ring reset is asserted. Its flop clears only on
-  // the edge at which the reset acts, too late to refuse that edge's frame.
-  assign out_valid = forward_valid & ~ring_reset;
+  // Close the output from the edge before the ring reset acts
+  assign out_valid = forward_valid & ~ring_port_reset;
 
   always_ff @(posedge ring_clk) begin
     out_data <= in_data;

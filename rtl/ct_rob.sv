@@ -5,6 +5,7 @@ module ct_rob
 (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  port_reset,
   input  logic                                  scan_en,
 
   input  logic [LANES/2-1:0][ROB_ENTRIES-1:0]   write_entry,
@@ -127,9 +128,8 @@ module ct_rob
     end
   end
 
-  // Hold the port low while the synchronized reset is asserted. Its flops clear only on the
-  // edge at which the reset acts, too late to refuse that edge's transfer.
-  assign verdict_valid = port_valid & {2{~reset}};
+  // Close the port from the edge before the reset acts
+  assign verdict_valid = port_valid & {2{~port_reset}};
 
   // Fill the port register from the skid first, and the skid while the port is held
   always_ff @(posedge clk) begin

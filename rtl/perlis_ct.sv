@@ -41,7 +41,11 @@ module perlis_ct
   localparam logic [31:0] BLOCK_ID = 32'h5043_5400;
 
   logic                                   core_reset;
+  logic                                   west_port_open;
+  logic                                   east_port_open;
+  logic                                   north_port_open;
   logic                                   ring_reset;
+  logic                                   ring_port_reset;
   logic                                   handshake_reset;
 
   logic [DESC_BITS+TAG_BITS-1:0]          stream0_bus;
@@ -97,18 +101,42 @@ module perlis_ct
   ct_reset_sync u_core_reset_sync (
     .clk         (clk),
     .raw_reset_n (rst_n),
+    .port_reset  (),
     .reset       (core_reset)
+  );
+
+  // Close the core ports of each edge from a synchronizer of their own beside their pins. The
+  // logic's reset comes one register later, so a port closes at least one edge before the logic
+  // behind it resets, even where a first stage goes metastable.
+  ct_sync u_west_port_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (west_port_open)
+  );
+
+  ct_sync u_east_port_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (east_port_open)
+  );
+
+  ct_sync u_north_port_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (north_port_open)
   );
 
   ct_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .raw_reset_n (ring_rst_n),
+    .port_reset  (ring_port_reset),
     .reset       (ring_reset)
   );
 
   ct_reset_sync u_handshake_reset_sync (
     .clk         (clk),
     .raw_reset_n (ring_rst_n),
+    .port_reset  (),
     .reset       (handshake_reset)
   );
 
@@ -116,6 +144,7 @@ module perlis_ct
   ct_dispatch u_dispatch (
     .clk                (clk),
     .reset              (core_reset),
+    .port_reset         (~west_port_open),
     .scan_en            (scan_en),
     .desc0_valid        (desc0_valid),
     .desc0_ready        (desc0_ready),
@@ -402,6 +431,7 @@ module perlis_ct
   ct_rob u_rob (
     .clk                (clk),
     .reset              (core_reset),
+    .port_reset         (~east_port_open),
     .scan_en            (scan_en),
     .write_entry        (rob_write_entry),
     .write_tag          (rob_write_tag),
@@ -417,6 +447,7 @@ module perlis_ct
   ct_miss_merge u_miss_merge (
     .clk         (clk),
     .reset       (core_reset),
+    .port_reset  (~north_port_open),
     .scan_en     (scan_en),
     .lane_valid  (lane_miss_valid),
     .lane_last   (lane_miss_last),
@@ -431,6 +462,7 @@ module perlis_ct
   ct_install_fanout u_install_fanout (
     .clk           (clk),
     .reset         (core_reset),
+    .port_reset    (~north_port_open),
     .scan_en       (scan_en),
     .install_valid (install_valid),
     .install_ready (install_ready),
@@ -456,14 +488,14 @@ module perlis_ct
     end
   end
 
-  // Hold the input closed while the synchronized ring reset is asserted. The flop clears only
-  // on the edge at which the reset acts, too late to refuse that edge's frame.
-  assign ring_in_ready = ring_open & ~ring_reset;
+  // Close the input from the edge before the ring reset acts
+  assign ring_in_ready = ring_open & ~ring_port_reset;
 
   // Answer ring frames for node 0
   ct_ring_node u_ring_node (
     .ring_clk          (ring_clk),
     .ring_reset        (ring_reset),
+    .ring_port_reset   (ring_port_reset),
     .clk               (clk),
     .scan_en           (scan_en),
     .handshake_reset   (handshake_reset),
