@@ -93,6 +93,17 @@ budget_ports $core_reference output $message_budget [get_ports install_ready]
 budget_ports $core_reference output $message_budget [get_ports {miss_valid miss_data*}]
 budget_ports $core_reference input $message_budget [get_ports miss_ready]
 
+# Pad the core inputs for setup by 20 ps more than sign-off asks, in the flow alone. The budgets
+# count from the register nearest the mean clock arrival, which read flat with the lanes' own
+# registers comes about 19 ps later at SS than among the top's registers (393.2 against 374.5 ps
+# at 1 GHz), so an input that just meets its budget at the top misses it flat.
+if {$top_mode eq "flow"} {
+  foreach {budget ports} [list $descriptor_budget {desc0_valid desc0_data* desc1_valid desc1_data*} \
+      $verdict_budget verdict_ready $message_budget {install_valid install_data* miss_ready}] {
+    set_input_delay {*}$core_reference -max [expr {$budget + 20}] [get_ports $ports]
+  }
+}
+
 # Budget the scan chains: the top's chain 31 and each lane's chain 19 run on ring_clk (south)
 set scan_budget 0
 if {$top_mode eq "shift"} {

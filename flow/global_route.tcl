@@ -19,7 +19,8 @@ foreach corner $REPAIR_CORNERS {
 # Repair what the routes' wires took, legalize, and route the changed nets again
 global_route -start_incremental
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+set hold_options [expr {$HOLD_SETUP_MARGIN > 0 ? [list -setup_margin $HOLD_SETUP_MARGIN] : {}}]
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN {*}$hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
