@@ -42,6 +42,10 @@ into the sources. Its plan was reviewed before the work began, and SG-1 to SG-5 
 findings. Their states come from the runs named in each row, the last of them the release build
 of 3.0, ``make signoff`` with the release bars from a clean clone of ``2eb4551``.
 
+After release 3.0 a reading of the reset entry against the testbench's rule, that no port may
+take a transfer from the third edge after a raw reset falls, found RS-1. Its state comes from the
+bench and from the sign-off runs of the layouts that carry its fix (run record "Reset entry").
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 26 18 8
@@ -534,3 +538,19 @@ of 3.0, ``make signoff`` with the release bars from a clean clone of ``2eb4551``
        ``6cf1d70``, the same at 1,176 and 1,000 ps; the integration notes give the pair (section
        "Lane link budgets"); ``make link-budgets`` and the flat check pass at both grades in the
        release build of ``2eb4551`` (shares 550.2 and 585.8 ps)
+   * - RS-1
+     - The ports' flops took their synchronous reset from the synchronizer that resets the logic
+       behind them, so they fell on the edge at which that logic resets. A descriptor, an install
+       beat or a ring frame taken at that edge was lost in a port that had accepted it, and a
+       verdict or miss message could leave logic that was in reset.
+     - high
+     - The logic takes its reset from a register behind the synchronizer's second flop. Each
+       port's readies and valids are gated by two flops alone, the ring ports by the ring
+       synchronizer's second flop and the top's core ports by a synchronizer of their own beside
+       the pins of each edge. The ports are low from the third edge after the raw reset falls, and
+       the logic resets on the fourth (specification, "Clocks, resets and modes", "Core reset
+       alone" and "Ring reset alone").
+     - bench ``core_reset`` and ``ring_reset``, which judge the ports from the third edge;
+       sign-off of both levels at both grades
+     - passes: both runs failed before the fix and pass after it, in two-state and four-state
+       simulation

@@ -288,12 +288,15 @@ each reset for each clock that uses it, so a lane can leave reset one cycle befo
 top. You can assert either reset alone, in the middle of traffic.
 
 A core reset alone (``rst_n``) returns all core-domain state to its reset value, configuration
-registers and counters included. ``rst_n`` reaches the logic through a two-flop synchronizer, so
-the block goes into reset on the third ``clk`` edge after ``rst_n`` falls (the fourth if the
-first flop goes metastable). On the edges before it the ports work as usual. Every descriptor,
-verdict, miss and install inside the block at that edge is lost, and you must treat them as
-lost. From the cycle before that edge and while the top is in reset, ``desc0_ready``,
-``desc1_ready`` and ``install_ready`` are low, and ``verdict_valid`` and ``miss_valid`` are low.
+registers and counters included. ``rst_n`` reaches the logic through a two-flop synchronizer
+and one more register, so the block goes into reset on the fourth ``clk`` edge after ``rst_n``
+falls (the fifth if the first flop goes metastable). The ports close earlier. ``desc0_ready``,
+``desc1_ready``, ``install_ready``, ``verdict_valid`` and ``miss_valid`` fall just after the
+second edge (the third if the first flop of their synchronizer goes metastable), so none of
+them is high at the edge at which the block goes into reset or at any later edge while it is in
+reset. On the edges before they fall the ports work as usual. Every
+descriptor, verdict, miss and install inside the block when it goes into reset is lost, and you
+must treat them as lost.
 After the reset each lane clears its session cache for 256 cycles and returns no credits until
 it has done so. The top accepts descriptors into its skid buffers as soon as it leaves reset,
 and the first verdict comes about 270 cycles after the reset ends. A ring access that reaches a
@@ -301,12 +304,14 @@ node whose core domain is in reset is answered at once with the error flag and c
 
 A ring reset alone (``ring_rst_n``) clears the ring nodes and their handshake state.
 Configuration registers and counters keep their values, and descriptor traffic goes on.
-``ring_rst_n`` reaches the ring nodes through a two-flop synchronizer, so the ring goes into
-reset on the third ``ring_clk`` edge after ``ring_rst_n`` falls (the fourth if the first flop
-goes metastable). On the edges before it the ring ports work as usual. From the cycle before
-that edge and while the ring is in reset, ``ring_out_valid`` and ``ring_in_ready`` are low, and
-``ring_in_ready`` rises four ``ring_clk`` cycles after the top's ring node leaves reset. Every
-frame and access in progress at that edge is lost. The Perlis-CT specification gives both cases
+``ring_rst_n`` reaches the ring nodes through a two-flop synchronizer and one more register,
+so the ring goes into reset on the fourth ``ring_clk`` edge after ``ring_rst_n`` falls (the
+fifth if the first flop goes metastable). ``ring_out_valid`` and ``ring_in_ready`` fall just
+after the second edge (the third if the first flop goes metastable), one edge before the ring
+goes into reset, and stay low while it is in reset. ``ring_in_ready`` rises four ``ring_clk``
+cycles after the top's ring node leaves reset. On the edges before they fall the ring ports
+work as usual. Every frame and
+access in progress when the ring goes into reset is lost. The Perlis-CT specification gives both cases
 in full (sections *Core reset alone* and *Ring reset alone*).
 
 Bumps and power

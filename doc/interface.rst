@@ -16,8 +16,8 @@ in another order (see `Verdict port`_).
 
 Every valid and ready pair transfers on a rising edge of its clock at which both are high.
 Once valid is high it stays high, with its data unchanged, until the transfer or a reset.
-Ready may change at any time. The block's own ready outputs come from flops, gated only by the
-synchronized reset, so they change only at clock edges.
+Ready may change at any time. The block's own ready outputs come from flops, gated only by a
+reset synchronizer's second flop, so they change only at clock edges.
 
 Top-level ports
 ---------------
@@ -562,17 +562,17 @@ Where requests meet
    * - A ring access while the core domain is in reset
      - Answered with ``error``; nothing changes, and nothing runs after the reset.
    * - A core reset in mid-traffic
-     - The block goes into reset on the third ``clk`` edge after ``rst_n`` falls (the fourth if
+     - The block goes into reset on the fourth ``clk`` edge after ``rst_n`` falls (the fifth if
        the first synchronizer flop goes metastable). The descriptor, verdict, install and miss
-       ports work as usual on the edges before it, their readies and valids are low from the
-       cycle before it, and everything inside the block at that edge is lost. Ring and
-       ring-domain state stay.
+       ports work as usual on the first two edges, their readies and valids are low from the
+       third edge (the fourth if their synchronizer's first flop goes metastable) and while the
+       block is in reset, and everything inside the block when it goes into reset is lost. Ring and ring-domain state stay.
    * - A ring reset in mid-traffic
-     - The ring goes into reset on the third ``ring_clk`` edge after ``ring_rst_n`` falls (the
-       fourth if the first synchronizer flop goes metastable). The ring ports work as usual on
-       the edges before it, ``ring_in_ready`` and ``ring_out_valid`` are low from the cycle
-       before it, and every frame and access in progress at that edge is lost. Registers and
-       traffic stay.
+     - The ring goes into reset on the fourth ``ring_clk`` edge after ``ring_rst_n`` falls (the
+       fifth if the first synchronizer flop goes metastable). The ring ports work as usual on
+       the first two edges, ``ring_in_ready`` and ``ring_out_valid`` are low from the third edge
+       (the fourth if the first flop goes metastable) and while the ring is in reset, and every frame and access in progress when the ring goes
+       into reset is lost. Registers and traffic stay.
    * - The first cycle after a core reset ends
      - ``desc*_ready`` may be high and descriptors are taken into the skid buffers; they
        wait for lane credits, which come after the sweep.

@@ -36,10 +36,13 @@ Clocks, resets and modes
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 reset. Each level brings each raw reset through its own two-flop reset synchronizer for each
-clock that uses it, so a lane can leave reset one cycle before or after the top. The readies
-and valids of the ports are gated by the synchronized reset, the output of the second stage, so
-they are low in the cycle before the edge at which the reset acts. Every clock gate's enable includes its
-domain's synchronized reset, so gated registers reset too.
+clock that uses it, so a lane can leave reset one cycle before or after the top. The logic
+takes its reset from a register behind the synchronizer's second flop. The readies and valids
+of the ports are gated by two flops alone: the ring ports by the second flop of the ring's
+synchronizer, and the top's core ports by a two-flop synchronizer of their own beside the pins
+of each edge (west, east and north). Each port therefore closes at least one edge before the
+logic behind it resets, even where a first flop goes metastable. Every clock gate's enable
+includes its domain's synchronized reset, so gated registers reset too.
 
 The clock gates of the session cache SRAMs are the exception. Their enable is the macro's chip
 enable alone (see `SRAM clock gates`_). A macro holds no state that a reset sets, and the sweep
@@ -50,12 +53,15 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset returns all core-domain state to its reset value, configuration registers and
-counters included. ``rst_n`` reaches the logic through a two-flop synchronizer, so the block
-goes into reset on the third ``clk`` edge after ``rst_n`` falls (the fourth if the first flop
-goes metastable). On the edges before it the ports work as usual. Every descriptor, verdict,
-miss and install that is inside the block at that edge is lost, and you must treat them as lost.
-From the cycle before that edge and while the top is in reset, ``desc0_ready``, ``desc1_ready``
-and ``install_ready`` are low and ``verdict_valid`` and ``miss_valid`` are low.
+counters included. ``rst_n`` reaches the logic through a two-flop synchronizer and one more
+register, so the block goes into reset on the fourth ``clk`` edge after ``rst_n`` falls (the
+fifth if the first flop goes metastable). The ports close earlier. ``desc0_ready``,
+``desc1_ready``, ``install_ready``, ``verdict_valid`` and ``miss_valid`` fall just after the
+second edge (the third if the first flop of their synchronizer goes metastable), so none of
+them is high at the edge at which the block goes into reset or at any later edge while it is in
+reset. On the edges before they fall the ports work as usual. Every descriptor, verdict, miss
+and install that is inside the block when it goes into reset is lost, and you must treat them
+as lost.
 
 After the reset each lane runs an initialization sweep of 256 cycles that writes an invalid
 record (the all-zero codeword, whose check bits are zero) into every set of both ways,
@@ -74,13 +80,14 @@ Ring reset alone
 A ring reset clears the ring nodes, their frames and their handshake state on both sides of
 the crossing. Configuration registers and counters, which live in the core domain, keep their
 values, and descriptor traffic goes on undisturbed. ``ring_rst_n`` reaches the ring nodes
-through a two-flop synchronizer, so the ring goes into reset on the third ``ring_clk`` edge
-after ``ring_rst_n`` falls (the fourth if the first flop goes metastable). On the edges before
-it the ring ports work as usual. From the cycle before that edge and while the ring is in
-reset, ``ring_out_valid`` and ``ring_in_ready`` are low. ``ring_in_ready`` rises four ring
-cycles after the top's ring node leaves reset. Every node uses the same two-flop synchronizer
-on the same raw reset, so every lane's node has left reset by then. Every frame in the ring at
-that edge is lost, and so is an access whose handshake is in progress. A write that the core
+through a two-flop synchronizer and one more register, so the ring goes into reset on the
+fourth ``ring_clk`` edge after ``ring_rst_n`` falls (the fifth if the first flop goes
+metastable). ``ring_out_valid`` and ``ring_in_ready`` fall just after the second edge (the
+third if the first flop goes metastable), one edge before the ring goes into reset, and stay low
+while it is in reset. On the edges before they fall the ring ports work as usual. ``ring_in_ready`` rises four ring cycles after
+the top's ring node leaves reset. Every node uses the same synchronizer on the same raw reset,
+so every lane's node has left reset by then. Every frame in the ring when it goes into reset is
+lost, and so is an access whose handshake is in progress. A write that the core
 domain had already carried out stays carried out.
 
 Data flow
@@ -191,7 +198,7 @@ Dispatcher
 ~~~~~~~~~~
 
 Each stream enters a two-entry skid buffer, so ``desc0_ready`` and ``desc1_ready`` come from
-flops, gated only by the synchronized reset. A stream's ready is high when its skid buffer has
+flops, gated only by the reset synchronizer. A stream's ready is high when its skid buffer has
 a free entry and the dispatcher counts at least two free reorder-buffer slots (see `Verdict
 path`_). On the edge that accepts a descriptor it gets its 6-bit arrival tag, which is its
 reorder-buffer slot. Tags count up by one per accepted descriptor and wrap. When both streams
@@ -819,10 +826,11 @@ carries at most one message every two cycles on average, although two can leave 
 edges after ``miss_ready`` has been low. Under a sustained stream of misses the eastern columns
 get a larger share than the western ones. Every message still leaves within a bounded time.
 ``miss_ready`` ends at a register. The install head holds a two-entry skid, so ``install_ready``
-comes from a flop gated only by the synchronized reset, and it forwards each install in two beats to the named lane using that lane's
-install credits. The skid's two data registers are not clock gated. Each takes the port's data
-on every cycle in which it could accept a message, a condition of registered state alone, and an
-entry written while ``install_valid`` is low stays invalid. ``install_valid`` therefore reaches
+comes from a flop gated only by the reset synchronizer, and it forwards each install in two
+beats to the named lane using that lane's install credits. The skid's two data registers are not
+clock gated. Each takes the port's data on every cycle in which it could accept a message, a
+condition of registered state alone, and an entry written while ``install_valid`` is low stays
+invalid. ``install_valid`` therefore reaches
 only the valid bits and the ready flop, and no enable or clock gate.
 
 Register ring
