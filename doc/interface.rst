@@ -566,13 +566,15 @@ Where requests meet
        the first synchronizer flop goes metastable). The descriptor, verdict, install and miss
        ports work as usual on the first two edges, their readies and valids are low from the
        third edge (the fourth if their synchronizer's first flop goes metastable) and while the
-       block is in reset, and everything inside the block when it goes into reset is lost. Ring and ring-domain state stay.
+       block is in reset, and everything inside the block when it goes into reset is lost. Ring
+       and ring-domain state stay.
    * - A ring reset in mid-traffic
      - The ring goes into reset on the fourth ``ring_clk`` edge after ``ring_rst_n`` falls (the
        fifth if the first synchronizer flop goes metastable). The ring ports work as usual on
        the first two edges, ``ring_in_ready`` and ``ring_out_valid`` are low from the third edge
-       (the fourth if the first flop goes metastable) and while the ring is in reset, and every frame and access in progress when the ring goes
-       into reset is lost. Registers and traffic stay.
+       (the fourth if the first flop goes metastable) and while the ring is in reset, and every
+       frame and access in progress when the ring goes into reset is lost. Registers and traffic
+       stay.
    * - The first cycle after a core reset ends
      - ``desc*_ready`` may be high and descriptors are taken into the skid buffers; they
        wait for lane credits, which come after the sweep.
