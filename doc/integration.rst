@@ -8,25 +8,26 @@ its supplies from the bumps above it. This document gives what you need for that
 and registers are listed in the Perlis-CT interface document, and the rules behind them in the
 Perlis-CT specification.
 
-Every figure below comes from the layouts of release 3.0, commit ``2eb4551``, and names the run
-that made it. Those layouts equal, byte for byte, the ones built from ``d9c9f30`` and from the
-sources of ``6cf1d70``. The release build, ``make signoff`` from a clean clone of ``2eb4551``,
-signed off each grade's lane and then that grade's top with SIGNOFF PASS at all four
-configurations, and ran the project's checks of the routed levels (its summary is
-``runs/signoff/make_signoff_2eb4551.txt``). The record check of each of its sign-off runs found
-the run's figures within 2% of those recorded from whole runs of the same configuration on the
-same layouts, and the slacks below are the recorded ones (``runs/signoff/*_3.0_working.txt``).
-The other figures come from the release build's own checks, or from a fresh clone of ``d9c9f30``
-whose checks gave the release build's figures again wherever both ran. Where a figure depends on
-the period (setup slack, power and static drop), it is given at both grades. Figures that rest on
-the SRAM's timing view are estimates, because ``fakeram_256x64`` has a typical view only (see
-`Estimates`_).
+Every figure below comes from the layouts built from the sources of ``4c73e31``, and names the run
+that made it. The release build, ``make signoff`` from a clean clone of ``8658aad``, which differs
+from ``4c73e31`` in records and documents only, built the same routed DEF of both levels, byte for byte, as a
+build of ``4c73e31``. It signed off each grade's lane and then that grade's top with SIGNOFF PASS
+at all four configurations, and ran the project's checks of the routed levels, which passed in all
+23 steps (3,956 s, summary in ``runs/signoff/make_signoff_8658aad.txt``). The record check of each
+of its sign-off runs passed, and each run's figures equal those recorded from whole runs of the
+same configuration on the same layouts (``runs/signoff/record_4c73e31.txt``), the slacks below
+included. The other figures come from the release build's own checks, and those of the hand-off
+from a clone of its own (see `Hand-off views`_). Where a figure depends on the period (setup slack,
+power and static drop), it is given at both grades. Figures that rest on the SRAM's timing view are
+estimates, because ``fakeram_256x64`` has a typical view only (see `Estimates`_).
 
-Release 3.0 lays both levels out anew, with the challenge rule of release 2.1 in the sources, so
-no figure of the 2.0 and 2.1 layouts holds for it. The ports, the top's port budgets, the outline
-and the bump plan are those of 2.1. The pin positions, the views, the constraints, the spare
-cells and the clock arrivals are new, so if you integrated 2.1, take all of them again from the
-3.0 hand-off and the Perlis-CT note for the clock owner.
+Release 3.0 laid both levels out anew, with the challenge rule of release 2.1 in the sources.
+The sources of ``4c73e31`` mend the reset entry of 3.0 (see `Resets`_) and lay both levels out
+anew once more, so no figure of the 2.0, 2.1 and 3.0 layouts holds for them. The ports, the top's
+port budgets, the outline and the bump plan are those of 2.1. The pin positions, the views, the
+constraints, the spare cells and the clock arrivals are new, so if you integrated 2.1 or 3.0,
+take all of them again from the hand-off of ``8658aad`` and the Perlis-CT note for the clock
+owner.
 
 Speed grades
 ------------
@@ -53,10 +54,10 @@ timing views and the port budgets are the same at both grades.
      - ``ct_lane_1ghz``, ``perlis_ct_1ghz``
 
 The Perlis-CT specification gives the reasons and what each step is timed at (section "Speed
-grades"). These are the margins of release 3.0, the worst over both modes and the slow and fast
-corners. Sign-off times each level alone, with the top reading the lanes through their timing
-views, and ``make check-flat-timing`` reads the routed top flat with each lane's netlist and
-extraction.
+grades"). These are the margins of the layouts of ``4c73e31``, the worst over both modes and the
+slow and fast corners. Sign-off times each level alone, with the top reading the lanes through
+their timing views, and ``make check-flat-timing`` reads the routed top flat with each lane's
+netlist and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -66,29 +67,29 @@ extraction.
      - 1 GHz
      - Run
    * - Setup, lane
-     - +226.4 ps
-     - +50.4 ps
+     - +268.6 ps
+     - +92.6 ps
      - whole sign-off runs of ``ct_lane`` and ``ct_lane_1ghz``
    * - Hold, lane
-     - +7.7 ps
-     - +7.7 ps
+     - +8.0 ps
+     - +8.0 ps
      - the same runs
    * - Setup, top
-     - +209.7 ps
-     - +33.7 ps
+     - +209.2 ps
+     - +33.2 ps
      - whole sign-off runs of ``perlis_ct`` and ``perlis_ct_1ghz``
    * - Hold, top
-     - +5.3 ps
-     - +5.3 ps
+     - +7.2 ps
+     - +7.2 ps
      - the same runs
    * - Setup, read flat
-     - +194.4 ps
-     - +18.4 ps
-     - ``make check-flat-timing``, ``func`` at SS, at ``u_install_fanout.head_data[11]``
+     - +181.1 ps
+     - +5.1 ps
+     - ``make check-flat-timing``, ``func`` at SS, at ``u_install_fanout.head_data[116]``
    * - Hold, read flat
-     - +3.0 ps
-     - +3.0 ps
-     - the same check, at FF, at a scan input of ``u_miss_merge``
+     - +5.7 ps
+     - +5.7 ps
+     - the same check, at FF, at the output ``miss_data[13]``
 
 The flat figures are the ones that hold for the block in your chip, because they time every path
 across the lane boundary whole. A slack on a path through an SRAM is an estimate (see
@@ -113,7 +114,7 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
    * - west
      - ``desc1_valid``, ``desc1_ready``, ``desc1_data``
      - M4
-     - y 66.8 to 88.4
+     - y 71.1 to 92.7
    * - west
      - ``desc0_valid``, ``desc0_ready``, ``desc0_data``
      - M4
@@ -121,11 +122,11 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
    * - east
      - ``verdict_ready``, ``verdict_data``, ``verdict_valid``
      - M4
-     - y 122.8 to 127.6
+     - y 124.5 to 129.3
    * - north
      - ``install_ready``, ``install_valid``, ``install_data``
      - M5
-     - x 462.3 to 477.8
+     - x 461.6 to 477.0
    * - north
      - ``miss_ready``, ``miss_valid``, ``miss_data``
      - M5
@@ -133,7 +134,7 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
    * - south
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_ready``, ``ring_in_valid``, ``ring_in_data``
      - M5
-     - x 15.9 to 20.7
+     - x 15.4 to 20.2
    * - south
      - ``scan_en``
      - M5
@@ -145,7 +146,7 @@ M1 to M9 over the whole outline, so route nothing of the chip across it. The sup
    * - south
      - ``rst_n``
      - M5
-     - x 244.6
+     - x 248.6
    * - south
      - ``ring_out_valid``, ``ring_out_data``
      - M5
@@ -224,8 +225,8 @@ period.
      - at most one ``clk`` period
 
 Read flat by ``make check-flat-timing``, the worst setup path of the block at SS enters at
-``install_data[11]`` and ends at the install head's register, with +194.4 ps at 850 MHz and
-+18.4 ps at 1 GHz inside the budget of 640 ps. Every other path of the block has more setup
+``install_data[116]`` and ends at the install head's register, with +181.1 ps at 850 MHz and
++5.1 ps at 1 GHz inside the budget of 640 ps. Every other path of the block has more setup
 slack, whether it passes a port or not.
 
 In ``func`` the scan inputs reach only the scan multiplexers that ``scan_en`` holds, and
@@ -254,25 +255,26 @@ both grades and gave the same figures, because no clock arrival depends on the p
      - Skew overall (ps)
      - Worst skew in a lane (ps)
    * - SS
-     - 411.1
-     - a register of ``u_lane1`` (``u_queue.input_packet[18]``)
-     - 41.4
-     - 17.1
+     - 441.7
+     - the clock pin of SRAM D in ``u_lane5`` (``u_cache.u_sram_d.u_macro``)
+     - 83.5
+     - 42.1
    * - TT
-     - 323.6
-     - a register of the top (``u_miss_merge.g_column[1].u_stage.second_data[65]``)
-     - 32.6
-     - 15.2
+     - 351.2
+     - a register of the top (``u_miss_merge.g_chain[1].u_stage.out_data[65]``)
+     - 64.4
+     - 31.5
    * - FF
-     - 280.3
-     - a register of the top (``u_miss_merge.g_link[5].u_receiver.g_entry[0].stored[0]``)
-     - 31.3
-     - 16.4
+     - 309.9
+     - the same register of the top
+     - 62.2
+     - 26.8
 
 The limits are 595 ps of insertion at SS, 100 ps of skew overall and 80 ps within a lane. The
-earliest pin over all sinks is a register of the top (in ``u_miss_merge`` at SS, in ``u_rob`` at
-TT and FF). If you balance other blocks on the same clock root to Perlis-CT, use the mean
-arrivals in the Perlis-CT note for the clock owner.
+latest pin of every lane is its SRAM D clock pin at every corner, and the latest register at SS
+is the top's register above, at 431.2 ps. The earliest pin over all sinks is a register of the
+top (in ``u_miss_merge`` at SS, in ``u_rob`` at TT and FF). If you balance other blocks on the
+same clock root to Perlis-CT, use the mean arrivals in the Perlis-CT note for the clock owner.
 
 ``ring_clk`` runs at 10 ns (100 MHz) in both modes and is asynchronous to ``clk``. It reaches
 only the register ring, the top's node near the south edge and each lane's at its outer edge,
@@ -340,9 +342,9 @@ Place the block so that the bump plan below falls on the chip's bump grid.
        of the pad's own net
 
 The pitch follows from the block's current. The top's sign-off power check in the release build
-gave 147.83 mW at 850 MHz and 154.74 mW at 1 GHz on the sign-off workload at the typical corner,
-each lane counted with the power of its own grade's lane run (17.17 and 17.84 mW). At 1 GHz each
-rail carries about 221 mA, or 6.1 mA a pad. The pitch was set when the block drew 210.5 mW
+gave 148.06 mW at 850 MHz and 155.01 mW at 1 GHz on the sign-off workload at the typical corner,
+each lane counted with the power of its own grade's lane run (17.19 and 17.86 mW). At 1 GHz each
+rail carries about 221 mA, or 6.2 mA a pad. The pitch was set when the block drew 210.5 mW
 (release 1.0), which leaves room for over twice the measured power within 17 mA a pad, which you
 must hold against your package's bump current rule. A pitch of 43.2 um is eight M8 and M9 strap
 pairs of 5.4 um, so every pad sits on the same pattern. Its centre lies between a ``VSS`` and a
@@ -362,21 +364,21 @@ them, against 2%.
      - Worst rail, 1 GHz
      - Limit
    * - ``ct_lane``
-     - 0.071%
-     - 0.083%
+     - 0.068%
+     - 0.080%
      - 0.3%
    * - ``perlis_ct``
-     - 0.363%
-     - 0.405%
+     - 0.447%
+     - 0.504%
      - 1.7%
    * - both levels added
-     - 0.434%
-     - 0.488%
+     - 0.515%
+     - 0.584%
      - 2%
 
 These drops are estimates, because they rest on the estimated power (see `Estimates`_). The
 release build's record keeps each level's worst rail alone, so the drop of each rail and the
-position of the worst points are not given for the 3.0 layouts.
+position of the worst points are not given for the layouts of ``4c73e31``.
 
 The top's analysis feeds each rail at the crossings of its M8 and M9 straps under each of its
 pads, 324 points a rail, and the lane's at its pin shapes, 78 a rail. ``make bump-sources``
@@ -392,7 +394,7 @@ from the level's last whole sign-off run and its final netlist, and checks that 
 up to the figure that sign-off reports. The top's run counts each lane as a cell of no power, so
 the report adds each lane at the lane run's figure, with 3 mW for each SRAM macro as sign-off
 counts it. ``make power-report`` on the release build's runs of both grades gave these figures,
-in mW (``runs/power_3.0_850mhz.txt`` and ``runs/power_3.0_1ghz.txt``):
+in mW (``runs/power_8658aad_850mhz.txt`` and ``runs/power_8658aad_1ghz.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -408,30 +410,30 @@ in mW (``runs/power_3.0_850mhz.txt`` and ``runs/power_3.0_1ghz.txt``):
      - 0
      - 0
    * - flops
-     - 0.920
-     - 1.058
-     - 2.325
-     - 2.685
+     - 0.921
+     - 1.059
+     - 2.355
+     - 2.719
    * - clock-tree buffers and inverters
-     - 0.569
-     - 0.663
-     - 2.451
-     - 2.865
+     - 0.585
+     - 0.682
+     - 2.307
+     - 2.695
    * - clock gates
-     - 0.053
-     - 0.062
-     - 0.147
-     - 0.172
+     - 0.052
+     - 0.061
+     - 0.148
+     - 0.173
    * - other logic
-     - 0.674
-     - 0.762
-     - 5.571
-     - 6.307
+     - 0.678
+     - 0.767
+     - 5.766
+     - 6.525
    * - sum of the cells
-     - 5.167
-     - 5.839
-     - 10.494
-     - 12.028
+     - 5.186
+     - 5.862
+     - 10.577
+     - 12.114
    * - SRAM allowance, 3 mW a macro
      - 12.000
      - 12.000
@@ -440,17 +442,17 @@ in mW (``runs/power_3.0_850mhz.txt`` and ``runs/power_3.0_1ghz.txt``):
    * - lanes, at the lane's figure of the same grade
      -
      -
-     - 137.334
-     - 142.711
+     - 137.488
+     - 142.892
    * - total, as sign-off reports it
-     - 17.167
-     - 17.839
-     - 147.828
-     - 154.739
+     - 17.186
+     - 17.862
+     - 148.064
+     - 155.006
 
-Behind a clock gate are 5,373 of the lane's 5,662 flops and 7,356 of the top's 8,306. Of a lane's
-17.17 mW at 850 MHz, 14.95 mW is its SRAMs', the 12 mW allowance included, and at 1 GHz 15.29 of
-17.84 mW. The limits are the specification's 19.5 mW a lane and 170 mW for the block, now at
+Behind a clock gate are 5,373 of the lane's 5,665 flops and 7,356 of the top's 8,315. Of a lane's
+17.19 mW at 850 MHz, 14.95 mW is its SRAMs', the 12 mW allowance included, and at 1 GHz 15.29 of
+17.86 mW. The limits are the specification's 19.5 mW a lane and 170 mW for the block, now at
 1 GHz. Every figure of this table is an estimate, because the SRAMs count as their typical-only
 view and the allowance state them (see `Estimates`_).
 
@@ -460,8 +462,8 @@ write it. The gates' test enable is ``scan_en``, so in ``shift`` they pass the c
 other clock gate does. The gates stand inside the lane, beside their macros' clock pins, and
 change none of the lane's pins or port budgets, nor the block's. The insertion and skew limits
 apply to the SRAM clock pins behind them as before. Each gate hangs two levels above its nearest
-leaf buffer, and on the 3.0 lane the SRAM pins' mean arrives 2.4 ps after the lane's registers'
-mean at SS (see the Perlis-CT note for the clock owner).
+leaf buffer, and on the lane of ``4c73e31`` the SRAM pins' mean arrives 19.7 ps after the lane's
+registers' mean at SS (see the Perlis-CT note for the clock owner).
 
 Scan
 ----
@@ -480,15 +482,15 @@ it is high. Shift with both clocks at 10 ns.
    * - top, 0 to 29
      - 0 to 29
      - ``clk``
-     - 262 to 273
+     - 262 to 272
    * - top, 30
      - 30
      - ``clk``
-     - 237
+     - 245
    * - top, 31
      - 31
      - ``ring_clk``
-     - 129
+     - 130
    * - lane i, 0 to 17
      - 32 + 20i to 49 + 20i
      - ``clk``
@@ -496,18 +498,18 @@ it is high. Shift with both clocks at 10 ns.
    * - lane i, 18
      - 50 + 20i
      - ``clk``
-     - 278
+     - 280
    * - lane i, 19
      - 51 + 20i
      - ``ring_clk``
-     - 110
+     - 111
 
-The lengths are those of the routed levels of ``2eb4551``, from their chain lists
+The lengths are those of the routed levels of ``4c73e31``, from their chain lists
 (``scan_chains.txt`` in each level's build folder). The spare stage stitches each spare flop
 into the chain of its clock that holds the nearest flop, so the chains of ``clk`` differ in
 length by a few flops. Each flop's QN output feeds the next flop's scan input, so every flop
 inverts the shifted data, and a bit comes out of a chain of odd length inverted. The top holds
-8,306 flops, 83 of them spares, and each lane 5,662, 20 of them spares. In the release build
+8,315 flops, 83 of them spares, and each lane 5,665, 20 of them spares. In the release build
 ``make check-scan-top`` shifted a pattern through all 192 chains of the final netlists and
 ``make check-scan-lane`` through the lane's 20, and each pattern came out at ``scan_out`` after
 exactly its chain's length.
@@ -522,11 +524,11 @@ pins below the lane's column, and the top's own chains at the two ends of the ed
      - ``scan_in`` (x, um)
      - ``scan_out`` (x, um)
    * - top, 0 to 15
-     - 2.0 to 2.8
-     - 19.1 to 20.9
+     - 2.0 to 2.8, and 20.3 (9)
+     - 17.0 to 20.9
    * - top, 16 to 31
-     - 464.4 to 465.6 (16 to 25), 518.3 to 518.5 (26 to 31)
-     - 462.4 to 464.3
+     - 462.4 to 463.5 (16 to 25), 518.3 to 518.5 (26 to 31)
+     - 465.0 to 466.9
    * - ``u_lane0`` and ``u_lane4``
      - 92.2 to 94.3
      - 97.3 to 99.4
@@ -548,7 +550,8 @@ with the excluded cell list and a ``MANIFEST``. Make first builds any view that 
 then ``scripts/collect_handoff.py`` checks and copies them. The top's layout is
 the output of its electrical ECO stage (``make eco-top``), which buffers the nets of every pin
 that sign-off's electrical check of the routed top finds over a limit. In the clone of ``make
-handoff`` that check found no such pin, and the stage buffered no net.
+handoff`` that check found 11 pins over the slew limit of 0.32 ns at SS and 3 at TT and FF, the
+worst ``load_slew1616/A`` with 0.393 ns at SS, and the stage buffered 11 nets.
 
 .. list-table::
    :header-rows: 1
@@ -587,11 +590,10 @@ record, or when any source has uncommitted changes. It also fails when a timing 
 state its corner's voltage and temperature or was not written in a session of that corner alone
 from constraints without input drivers, when an SDC belongs to another mode or grade, and when
 the lane's layout in the top's GDS is not the lane's own GDS. ``make handoff`` in a fresh clone
-of ``2eb4551`` built both levels and collected the 24 files above in 366 s, and the collector
-passed (``runs/handoff_manifest_2eb4551.txt``). Its manifest traces the layouts, netlists,
-parasitics, abstracts and timing views of both levels to commit ``9ec7037``, the last change of
-their sources, each grade's constraints to
-``b8477cb`` and the cell list and its script to ``1a0e5f0``.
+of ``8658aad`` built both levels and collected the 24 files above in 465 s, and the collector
+passed (``runs/handoff_manifest_8658aad.txt``). Its manifest traces every view of both levels,
+each grade's constraints included, to commit ``9f17fb9``, the last change of their sources, and
+the cell list and its script to ``1a0e5f0``.
 
 The abstracts and timing views begin with a line that names their generator and the commit of
 their sources. ``make commit-views`` copies them into ``views/`` for committing and refuses
@@ -609,19 +611,21 @@ step fails, and writes no view, where the model's tables and the session's figur
 one to one or a table can't be read. Clock-to-output arcs are left as written, because the
 writer takes each from the paths that end on that edge of the output.
 
-In the clone of ``make handoff`` the step raised 8 tables of the top's 3,426 at SS, 5 at TT and
-4 at FF. The raises of 0.7 ps and more are on the rising hold checks of ``desc0_data`` bits 32,
-34, 59 and 61, with the largest at bit 34 (4.49 ps at SS, 5.24 ps at TT) and bit 61 (4.74 ps at
-FF). The others are setup checks of ``ring_in_data`` and ``ring_in_valid`` on ``ring_clk``, by at
-most 0.03 ps. It raised none of the lane's 2,354 at any corner, so the lane's views are the
-writer's own.
+In the clone of ``make handoff`` the step raised 22 tables of the top's 3,426 at SS, 21 at TT
+and 22 at FF. At every corner 21 of them are hold checks of ``desc0_data`` and ``desc1_data``
+bits 32 to 34, 59 to 61 and 69 to 71 and of ``desc0_data`` bits 85 to 87, raised by 2.8 to
+11.4 ps. The largest raises are at ``desc0_data[87]`` at SS (11.42 ps), ``desc0_data[61]`` and
+``desc1_data[59]`` at TT (8.81 ps) and ``desc0_data[59]`` at FF (8.57 ps). The other two are
+falling hold checks of ``desc0_data[29]`` at SS (0.36 ps) and ``desc0_data[28]`` at FF
+(0.03 ps). Of the lane's 2,354 tables the step raised one, the falling setup check of
+``dsp_take0`` at FF, by 0.02 ps.
 
 ``make check-top-views`` holds the top's abstract to the routed top's pins and size, and its SS
 and FF timing views to the flat routed top, allowing the larger of 5 ps and 1% on each arc. In
 the release build, with the raised tables, the pins agreed and every arc of both views was within
-that allowance (5,246 arcs at each corner, largest gap +3.9 ps at SS on the late falling arc of
-``scan_out[189]``). The same check in the clone of ``make handoff`` gave +1.9 ps at FF, on the
-late falling arc of ``scan_out[138]``.
+that allowance (5,246 arcs at each corner, largest gap +5.1 ps at SS on the late rising arc of
+``scan_out[158]``). The abstracts and timing views that ``make handoff`` collected in its clone
+equal the release build's but for their first line, which names the commit of their sources.
 
 The timing views are written one corner a session from constraints without the input drivers,
 so that no arc counts the clock pin's driving cell. They are written in the flow's constraint
@@ -636,7 +640,7 @@ The kit has no layout of ``fakeram_256x64``, so the GDS holds each SRAM as an em
 name, which you must replace with the memory's layout. For timing across the levels, read the
 top's netlist and SPEF with the lane's netlist and its SPEF on each ``u_lane`` instance.
 
-The lane's abstract of ``2eb4551`` is 101.088 um wide and 112.32 um high, with its supplies on
+The lane's abstract of ``4c73e31`` is 101.088 um wide and 112.32 um high, with its supplies on
 M6 and its signals on M4 and M5. In its own frame the inner edge is the north edge, which faces the
 centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lane7`` MX).
 
@@ -650,11 +654,11 @@ centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lan
    * - north (inner)
      - ``dsp0_data``, ``dsp_take0``, ``dsp_credit``, ``clk``, ``rst_n``, ``lane_id``
      - M5
-     - x 26.7 to 51.5 (``clk`` at 50.6)
+     - x 26.7 to 50.6 (``clk`` at 50.6)
    * - north (inner)
      - ``install_*``
      - M5
-     - x 54.9 to 62.8
+     - x 57.2 to 65.1
    * - east
      - ``miss_*``
      - M4
@@ -666,7 +670,7 @@ centre channel (``u_lane0`` to ``u_lane3`` are placed R0, ``u_lane4`` to ``u_lan
    * - south (outer)
      - ``dsp1_data``, ``dsp_take1``
      - M5
-     - x 34.1 to 56.1 (``dsp_take1`` at 67.5)
+     - x 33.9 to 55.9 (``dsp_take1`` at 68.2)
    * - south (outer)
      - ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5
@@ -711,24 +715,29 @@ and 1,000 ps, because it holds no part of the period.
      - First routed top of 3.0
      - Budget from release 3.0
      - Release top, ``2eb4551``
+     - Top of ``4c73e31``
    * - inputs
      - 560 ps
      - 568.5 ps (``u_lane0``)
      - 580 ps
      - 550.2 ps (``u_lane4``)
+     - 544.9 ps (``u_lane7``)
    * - outputs
      - 700 ps
      - 621.8 ps (``u_lane4``)
      - 640 ps
      - 585.8 ps (``u_lane4``)
+     - 626.4 ps (``u_lane4``)
 
 The first routed top of 3.0 needed 8.5 ps more than the earlier input budget, and an output
 budget of 700 ps would have left the lane 265 ps at 1 GHz. The pair of 3.0 is the first top's
 shares rounded up to the next 20 ps. It stands once in the lane's constraints and once in the
 lane's sign-off port settings, which both lane grades include, and the script fails where a share
-of the routed top exceeds it. In the release build ``make link-budgets`` gave the shares of the
-last column at both grades, so the release top keeps 29.8 ps of the pair on the inputs and
-54.2 ps on the outputs.
+of the routed top exceeds it. In the release build of 3.0 ``make link-budgets`` gave the shares
+of the fourth column at both grades, so that top kept 29.8 ps of the pair on the inputs and
+54.2 ps on the outputs. In the release build of ``8658aad`` the check gave the shares of the last
+column at both grades, so the top of ``4c73e31`` keeps 35.1 ps of the pair on the inputs and
+13.6 ps on the outputs.
 
 Excluded cell list
 ------------------
@@ -779,7 +788,7 @@ sequential in one corner's file and not in another's.
 
 ``make check-excluded`` (``scripts/count_excluded.py``) counts the cells of ``excluded.txt`` in
 every netlist and routed layout of the build. It fails on any excluded cell and on any file
-that it can't count. In the release build it found none on the layouts of ``2eb4551``.
+that it can't count. In the release build it found none on the layouts of ``4c73e31``.
 
 .. list-table::
    :header-rows: 1
@@ -788,22 +797,22 @@ that it can't count. In the release build it found none on the layouts of ``2eb4
      - Instances
      - Excluded
    * - ``build/ct_lane/synth.v``
-     - 14,862
+     - 14,839
      - 0
    * - ``build/ct_lane/final.v``
-     - 46,100
+     - 45,428
      - 0
    * - ``build/ct_lane/final.def``
-     - 46,100
+     - 45,428
      - 0
    * - ``build/perlis_ct/synth.v``
-     - 24,214
+     - 24,322
      - 0
    * - ``build/perlis_ct/final.v``
-     - 190,135
+     - 189,492
      - 0
    * - ``build/perlis_ct/final.def``
-     - 190,135
+     - 189,492
      - 0
 
 Changes after tape-out
@@ -819,8 +828,8 @@ A full cluster holds 17 RVT cells: ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``, `
 channels, holds ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` and one ``TIELOx1``. The
 specification ("Spare cells") gives the reasons for the mix and the placement rule: every logic
 cell of a level stands within 20 um (x plus y) of a cluster. In the release build ``make
-check-spares`` counted these clusters and found the farthest logic cell 17.01 um from a spare
-cell in the lane and 19.55 um at the top.
+check-spares`` counted these clusters and found the farthest logic cell 16.82 um from a spare
+cell in the lane and 19.66 um at the top.
 
 .. list-table::
    :header-rows: 1
@@ -834,12 +843,12 @@ cell in the lane and 19.55 um at the top.
      - 20
      - 0
      - 340
-     - 1.9% of 18,222
+     - 1.9% of 17,894
    * - ``perlis_ct`` (own logic)
      - 83
      - 80
      - 1,811
-     - 4.1% of 44,312
+     - 3.9% of 46,107
 
 Every spare cell is named ``spare_NNN_<cell>_<k>`` after its cluster ``spare_NNN``, for example
 ``spare_007_nand2x1_1``, ``spare_007_flop_1`` and ``spare_007_tie_1``. A cluster's gate inputs
@@ -853,7 +862,7 @@ count the spare flops.
 ``make check-spares`` writes the list of each level's clusters, with the middle of each
 cluster's cells and its cells by type, to ``build/checks/spares/ct_lane.txt`` and
 ``build/checks/spares/perlis_ct.txt``. The lists kept under ``runs/`` are those of release 2.0,
-so run it on the 3.0 layouts for theirs.
+so run it on the layouts of ``4c73e31`` for theirs.
 
 A metal-only change uses the spares in place:
 
@@ -869,8 +878,9 @@ A metal-only change uses the spares in place:
    ``outline``. The used spares keep their names, so ``except`` needs no entry for them.
 
 Release 2.1 was such a change on the 2.0 lane (run record *Challenge ECO of release 2.1*). Release
-3.0 carries its rule in the sources and lays both levels out anew, so every spare cell of both
-levels is free, and ``make check-spares`` in the release build found no spare gate used.
+3.0 carries its rule in the sources and laid both levels out anew, as do the sources of
+``4c73e31``, so every spare cell of both levels is free, and ``make check-spares`` in the release
+build found no spare gate used.
 
 Estimates
 ---------
@@ -878,8 +888,9 @@ Estimates
 ``fakeram_256x64`` has a typical timing view only. Sign-off derates it by 10% at every corner, and
 every timing figure that passes through an SRAM is an estimate, the slacks of both levels and the
 lanes' and the top's timing views included. The clock arrivals at the SRAM clock pins, which the
-Perlis-CT note for the clock owner gives, rest on the load of those pins in the same view. No SRAM
-pin is the latest pin of a lane in release 3.0, so the insertion and skew figures do not.
-The power of each lane includes its SRAMs as their view and the sign-off configuration state them,
-and the IR analysis adds 3 mW for each SRAM, so the power and the static drops of both levels are
-estimates too.
+Perlis-CT note for the clock owner gives, rest on the load of those pins in the same view. In the
+layouts of ``4c73e31`` an SRAM clock pin is the latest pin of every lane at every corner, and of
+the block at SS, so the insertion at SS, the skew within a lane and the skew over all sinks at SS
+rest on that view as well. The power of each lane includes its SRAMs as their view and the
+sign-off configuration state them, and the IR analysis adds 3 mW for each SRAM, so the power and
+the static drops of both levels are estimates too.
