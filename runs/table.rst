@@ -527,3 +527,60 @@ through the lanes' views at the top, are estimates.
      - 0 (kit deck: pass)
      - 7,429.6 um2, 73.1% with the lanes
      - Release 3.0 build from a clean clone
+   * - both levels, ports gated by the synchronized reset (``5087ce1``)
+     - routed; sign-off ``slack`` and ``electrical`` at 1 GHz; flat timing at 1.000 ns
+     - lane +47.6, top +4.4 (sign-off); -17.8 (flat)
+     - -785.0 (flat)
+     - lane +6.6, top +9.2 (sign-off)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Reset entry
+   * - the same with the hold repair after global routing keeping its setup margin
+     - routed; sign-off ``slack`` and ``electrical`` at 1 GHz; flat timing at 1.000 ns
+     - top +3.6 (sign-off); -21.4 (flat)
+     - -56.1 (flat)
+     - top +4.3 (sign-off)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Reset entry
+   * - top, inputs padded by 20 ps in the flow, then the logic reset one register later
+     - routed; three runs judged by the flow's figures at placement and global routing
+     - -159.0, -448.7 and -185.2 (flow, placed); -114.9 (flow, routed)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - Reset entry
+   * - both levels, core ports gated by synchronizers of their own (``033abfe``, ``9f17fb9``)
+     - routed; sign-off ``slack`` and ``electrical`` at 1 GHz; flat timing at both grades
+     - lane +92.6, top +33.2 (sign-off); +5.1 (flat, 1 GHz)
+     - 0
+     - lane +8.0, top +7.2 (sign-off); +5.7 (flat)
+     - not recorded
+     - not recorded
+     - lane 3,367.7 um2, top 7,674.9 um2 (sign-off)
+     - Reset entry
+   * - ``ct_lane`` and ``ct_lane_1ghz``, release build (clean clone of ``8658aad``)
+     - whole sign-off from ``make signoff`` with the release bars: SIGNOFF PASS, 31 checks each,
+       ``record`` comparing
+     - +268.6 (850 MHz), +92.6 (1 GHz)
+     - 0
+     - +8.0
+     - not recorded
+     - 0 (kit deck: pass)
+     - 3,367.7 um2, 55.3%
+     - Reset entry
+   * - ``perlis_ct`` and ``perlis_ct_1ghz``, release build (clean clone of ``8658aad``)
+     - whole sign-off from ``make signoff`` with the release bars: SIGNOFF PASS, 32 checks each,
+       ``record`` comparing
+     - +209.2 (850 MHz), +33.2 (1 GHz)
+     - 0
+     - +7.2
+     - not recorded
+     - 0 (kit deck: pass)
+     - 7,674.9 um2, 73.2% with the lanes
+     - Reset entry
+
