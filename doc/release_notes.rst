@@ -7,6 +7,35 @@ and the top level ``perlis_ct``.
 The Perlis-CT integration notes tell you how to place and connect the block, and the Perlis-CT
 note for the clock owner gives its threshold flavours and clock insertion.
 
+Reset entry after release 3.0
+-----------------------------
+
+Commit ``8658aad`` mends the reset entry of release 3.0 and is signed off at both grades. In 3.0
+each port flop fell on the edge at which the logic behind it resets, so a port could take a
+descriptor, an install beat or a ring frame into logic in reset, and a verdict or miss message
+could leave it. Now the logic resets one register behind each reset synchronizer, on the fourth
+edge after a raw reset falls, and every port is low from the third edge (the fourth where a first
+flop goes metastable). The ring ports are gated by the ring's synchronizer and the top's core
+ports by a two-flop synchronizer of their own at each edge (specification, "Core reset alone" and
+"Ring reset alone"). Verdicts, ports, registers, the outline and the minimum reset widths are
+those of 3.0, and the block leaves reset one cycle later than 3.0 did.
+
+Both levels are laid out anew. The flow's hold repair after global routing now keeps the setup
+margin of the repair before it, and the flow pads the top's core inputs for setup by 20 ps so that
+they close as the flat reading times them. The release build of ``8658aad`` passed all 23 steps
+with SIGNOFF PASS at the four configurations: setup +209.2 ps at the top and +268.6 ps in the lane
+at 850 MHz, +33.2 and +92.6 ps at 1 GHz, hold +7.2 and +8.0 ps, power 148.06 and 155.01 mW at the
+top (run record "Reset entry").
+
+Known limits beside those of 3.0:
+
+* The lanes' SRAM clock pins arrive 19.7 ps after the registers' mean at SS, against the aim of
+  2 ps, and SRAM D's pin stands 13.0 ps after the latest register. The lane's skew is 42.1 ps and
+  the overall skew 83.5 ps at SS, within their limits of 80 and 100 ps.
+* Read flat at 1 GHz, the worst input path into the install head holds +5.1 ps.
+* The mutant draws of the new sources leave survivors 9, 14, 18 and 93 at the top and 20, 91,
+  92, 98 and 104 in the lane.
+
 Release 3.0
 -----------
 
