@@ -138,8 +138,10 @@ What is open
 
 - The lanes' SRAM clock pins landed 19.7 ps after the registers' mean at SS against the aim of
   2 ps, and SRAM D's pin 13.0 ps after the latest register, outside the registers' spread that
-  the specification asks for. For SRAM D the clock tree stage's best net and drive came 36.4 ps
-  late with placement wires. The stage was not changed in this work.
+  the specification asks for. The gates of SRAMs A, B and D all hang above the same leaf buffer,
+  ``clkbuf_leaf_33_clk``, and for SRAM D the clock tree stage's best choice there, an ``ICGx5``
+  on the leaf's grandparent, came 36.4 ps late with placement wires (its log of the six choices
+  tried for each macro). The stage was not changed in this work.
 - The mutant draws of the new sources leave survivors 9, 14, 18 and 93 at the top and 20, 91, 92,
   98 and 104 in the lane. The ``--seed 2`` draws were not run.
 - The worst-path tables of ``make worst-paths`` were not made for these layouts.

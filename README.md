@@ -119,7 +119,7 @@ bits 143:136, sessions met in mid-stream, and the reset entry (specification, in
 integration notes, review table, and the clock owner's note and integration notes brought to
 these layouts). In these layouts `verdict_ready` enters through a `BUFx6f` SLVT buffer, so the
 slower input buffer that the hold repair left in 3.0 is gone. CI of `8658aad`: 11 of 11 steps in
-779 s.
+779 s; CI of `35d9b80`, which adds documents and records only: 11 of 11 steps in 760 s.
 
 Open, and listed as known limits or weaknesses:
 
@@ -141,8 +141,9 @@ Open, and listed as known limits or weaknesses:
   that the specification asks them to keep (section "SRAM clock pins"). It widens the lane's skew
   to 42.1 ps and the overall skew to 83.5 ps at SS (41.4 and 17.1 ps in 3.0), within their limits
   and the lane's aim. The write into the SRAMs keeps +96.3 ps of setup at 1 GHz (`make
-  sram-gates-lane`). The stage tries only the parent and grandparent of the nearest
-  leaf buffer, and widening that choice is the next step.
+  sram-gates-lane`). The stage tries only the parent and grandparent of the nearest leaf
+  buffer, and the gates of SRAMs A, B and D share one leaf (run record "Reset entry"); widening
+  that choice is the next step.
 - The flat reading at 1 GHz holds +5.1 ps of setup, at an `install_data` bit into the install
   head, the least margin of any check.
 - The routed case of `make test-spares` is skipped in CI, which builds the lane through
